@@ -1,0 +1,552 @@
+=====================================
+Loches-GTR specification
+=====================================
+
+Loches-GTR is a 48-channel multi-GNSS timing baseband. It takes three 2-bit I/Q sample
+streams (GPS/QZSS L1, BeiDou B1I and GLONASS L1OF) from an RF front end on one forwarded
+clock, tracks up to 48 satellites in eight correlator lanes, and solves the receiver clock
+at every tick: a weighted clock bias and drift, a test statistic, and up to three excluded
+satellites. A station host reads the solution over APB3, and the chip drives a 1PPS pulse
+and an interrupt. The target is IHP SG13G2 at 117.5 MHz in the slow corner (1.08 V, 125 C).
+
+This document is the specification. What the host sees at the ports and registers is in
+"Loches-GTR interface" (doc/interface.rst), and the integration notes are in
+"Loches-GTR integration notes". Sizes and margins are derived in the section Budgets.
+
+Overview
+========
+
+The data flow is a loop over blocks of 1,024 samples.
+
+#. The capture unit registers the samples of all three bands on ``fe_clk``, packs four
+   samples into a 16-bit word and writes one two-port ring per band. A ring holds two
+   blocks.
+#. Once a block is complete in the rings, the core processes it in six rounds. In a round
+   every lane correlates the whole block for one channel, one sample per cycle, from a
+   12-bit sample bus that the broadcast unit drives to all lanes.
+#. Between rounds, the state swap writes each lane's channel state back to the state RAM
+   and loads the next channel. A lane that reached a code epoch in the round leaves a dump,
+   which goes to the loop engine's dump queue.
+#. The loop engine turns each dump into a carrier and code discriminator, updates the
+   second-order loop filters, writes the new rate word, and pushes the prompt correlation
+   into the dump FIFO for the host's navigation-data decoding.
+#. On the block before each tick, every swap-out also stores the channel's measurement.
+   After the last one, the clock solver resolves the millisecond ambiguity against the
+   host's predicted ranges, forms weighted residuals, excludes the worst satellite up to
+   three times, and publishes bias, drift and statistic.
+#. The time pulse runs a phase accumulator on ``core_clk``. Each valid solution steps its
+   phase onto GNSS time and sets its rate from two consecutive ticks.
+
+Parameters
+----------
+
+============== ============ ==================================================
+Name           Value        Meaning
+============== ============ ==================================================
+``LANES``      8 (6 to 10)  correlator lanes
+``CHANNELS``   6 x LANES    channels; channel ``c`` runs on lane ``c mod LANES``
+                            in round ``c div LANES``
+Block          1,024        samples per block, and cycles per round
+Ring           512 words    2,048 samples (two blocks) per band
+============== ============ ==================================================
+
+We settled ``LANES`` = 8 from the first synthesis count (see Budgets).
+
+Clocks, resets and modes
+========================
+
+=============== ============== ==================================================
+Clock           Period         Domain contents
+=============== ============== ==================================================
+``core_clk``    8.51 ns        everything but the two domains below
+``fe_clk``      61.09 ns       input registers, packing, ring write ports
+``apb_pclk``    40 ns          APB slave, interrupt register
+=============== ============== ==================================================
+
+The three clocks are asynchronous to each other. In ``shift`` mode (``test_mode`` = 1) a
+clock mux replaces ``fe_clk`` and ``apb_pclk`` by ``core_clk`` inside the core, so every
+chain shifts on one clock, and the reset synchronisers pass their raw reset through.
+
+Resets
+------
+
+- ``core_rst_n`` resets the core domain and, through its own two-flop synchroniser on
+  ``fe_clk``, the front-end domain. Assertion is asynchronous and release is synchronised.
+  While it is low the rings are not written, every channel is disabled, the solution is
+  invalid, ``pps_out`` is low and every register behind the handshake reads as reset.
+- ``apb_presetn`` resets the APB domain alone: the slave, the interrupt enable register
+  and the request side of the handshake. The host releases it synchronously to
+  ``apb_pclk``, and the slave accepts a setup phase in the first cycle after release. The
+  core keeps tracking, the tick schedule and the time pulse run on, and no dump is lost.
+- Each side's reset state crosses to the other through two flops. While the core is in
+  reset an access to a core register ends at once with ``apb_pslverr``, and a write is
+  dropped. A transfer that is waiting when the core enters reset ends the same way.
+
+The crossings are the only paths between domains:
+
+========================= ======================= =====================================
+Crossing                  From -> to              Scheme
+========================= ======================= =====================================
+Ring write word count     fe -> core              Gray code, two flops
+Block flag                fe -> core              toggle, two flops
+Request                   APB -> core             four-phase, two flops
+Acknowledge               core -> APB             four-phase, two flops
+Request address and data  APB -> core             held while the request is up
+Read data                 core -> APB             registered in the core before the acknowledge
+Pop toggle                APB -> core             toggle, two flops
+Core reset-state flag     core -> APB             two flops
+Interrupt sources         core -> APB             levels, two flops
+Front-end reset           core reset -> fe        reset synchroniser
+========================= ======================= =====================================
+
+Samples and capture
+===================
+
+A sample code ``s[1:0]`` has the value ``(s[1] ? -1 : +1) * (s[0] ? 3 : 1)``. A band's
+sample is the four bits ``{i[1:0], q[1:0]}``.
+
+The capture unit registers the twelve data pins on each ``fe_clk`` rising edge. A sample
+counter ``n`` (11 bits, from 0 after reset) numbers the samples. Sample ``n`` goes into
+bits ``[4k+3:4k]`` of word ``n[10:2]`` of its band's ring, with ``k = n[1:0]``, and the
+word is written once its fourth sample is in. The 10-bit count of written words crosses
+to the core in Gray code. A word is readable by the core once the count shows it.
+
+The block flag toggles on the ``fe_clk`` edge that registers a sample with
+``n mod 1024 = 0``, that is the first sample of each block. In the core it passes two
+flops and an edge detector; on the detected edge the core latches its time stamp (see
+Tick). The stamp is taken two core cycles after the first ``core_clk`` edge that samples
+the new flag value, so it follows the registering ``fe_clk`` edge by 2 to 3 core cycles
+(17.0 to 25.5 ns).
+
+Block schedule
+==============
+
+Blocks are numbered from 0 after reset. Block ``b`` holds samples ``1024 b`` to
+``1024 b + 1023``. The core processes block ``b`` once its last word is written, in six
+rounds ``r`` = 0 to 5. Each round reads the block's 256 words from all three rings in step
+and presents one sample per cycle for 1,024 cycles.
+
+Before round 0 the swap loads the round's channels into the lanes. Between rounds it
+stores the finished channels and loads the next ones. After round 5 it stores the last
+channels. The core then waits for the next block. ``block_cycles`` counts from the first
+cycle of the block's first swap to the last cycle of its last swap, and may not exceed
+7,351 cycles at ``LANES`` = 10 (see Budgets).
+
+A ring overrun occurs when the writer reaches the first word of block ``b + 2`` before the
+core has finished reading block ``b``. The core then sets the sticky ``overrun`` status
+and interrupt source, abandons that block (no write-back, no dump, no measurement for its
+remaining rounds) and resumes at the newest complete block. The block count still
+advances by one for every block written, so sample indices stay exact.
+
+If the ring word count does not change for 256 core cycles, the sample-clock watchdog
+raises the ``sample_lost`` status, and sets its interrupt source on the rising edge. The
+status clears on the next word. Processing waits for samples.
+
+Channel state
+=============
+
+The state RAM holds eight 64-bit words per channel at address ``8 c + w``. Each word has
+exactly one writer besides the host.
+
+===== ========== =========== ============================================================
+Word  Name       Writer      Contents
+===== ========== =========== ============================================================
+0     rate       loop engine ``[63:32]`` carrier rate (signed, cycles per sample x 2^32),
+                             ``[31:0]`` code rate (unsigned, half chips per sample x 2^32)
+1     phase      lane        ``[63:32]`` carrier phase, ``[31:0]`` code phase fraction
+2     code       lane        ``[11:0]`` half-chip count, ``[22:12]`` generator 1,
+                             ``[33:23]`` generator 2, ``[36:34]`` early, prompt, late chips,
+                             ``[52:37]`` epoch count, ``[63:53]`` zero
+3     config     host only   ``[1:0]`` band (0 GPS, 1 BeiDou, 2 GLONASS, 3 acts as 0),
+                             ``[12:2]`` generator 2 initial state, ``[31:16]`` start block
+                             (low 16 bits of the block number), others zero
+4     acc_a      lane        ``[19:0]`` EI, ``[39:20]`` EQ, ``[59:40]`` PI
+5     acc_b      lane        ``[19:0]`` PQ, ``[39:20]`` LI, ``[59:40]`` LQ
+6, 7  spare      host only   not read by the logic
+===== ========== =========== ============================================================
+
+The swap loads words 0 to 5 into a lane and stores words 1, 2, 4 and 5. The host may
+write any word of a disabled channel. For an enabled channel, a host write to words 0 or 3
+takes effect from the channel's next round; a host write to a lane-owned word is lost to
+the next write-back, and the interface document says so.
+
+Enable, start block and missed start
+------------------------------------
+
+Each channel has an ``active`` flop and an ``armed`` flop, both reset to 0.
+
+- The host arms a channel with a channel command. At the channel's next swap-in, the core
+  compares the start block in word 3 with the low 16 bits of the block number ``b``: if
+  they are equal the channel becomes active for this round and ``armed`` clears; if
+  ``(b - start) mod 2^16`` lies in 1 to 32,767 the start has passed, ``armed`` clears and
+  the channel's ``missed`` flag and interrupt source are set; otherwise it stays armed.
+- A disable command clears ``active`` and ``armed`` at once.
+- At swap-in the lane records whether its channel is active. The swap-out writes back,
+  passes the dump on and stores a measurement only if the channel was active at swap-in
+  and has not been disabled since. A channel enabled, disabled or re-armed during its own
+  round therefore never overwrites what the host loaded.
+- The loop engine discards a queued dump whose channel is no longer active when the dump
+  is processed.
+
+Correlator lane
+===============
+
+A lane holds one channel's state for a round and processes one sample per cycle. The
+arithmetic below is per sample, in order; the pipeline may spread it over cycles, but the
+result is this.
+
+Mixer
+-----
+
+With ``k = carrier_phase[31:29]``::
+
+    cos = {2, 1, -1, -2, -2, -1, 1, 2}[k]
+    sin = {1, 2, 2, 1, -1, -2, -2, -1}[k]
+    mi  = I * cos + Q * sin          (range -12 to 12)
+    mq  = Q * cos - I * sin
+
+where ``I`` and ``Q`` are the values of the channel's band sample.
+
+Correlation
+-----------
+
+A chip bit ``x`` has the value ``x ? -1 : +1``. With ``{e, p, l}`` = code word bits
+``[36:34]``::
+
+    EI += mi * e    EQ += mq * e
+    PI += mi * p    PQ += mq * p
+    LI += mi * l    LQ += mq * l
+
+All six accumulators are 20-bit two's complement and wrap.
+
+Carrier and code NCOs
+---------------------
+
+After the correlation, ``carrier_phase += carrier_rate`` (mod 2^32) and
+``{carry, code_phase} = code_phase + code_rate`` (33-bit sum). A carry is a half-chip
+step::
+
+    chips      = {generator_chip, e, p}        (new e, p, l)
+    if half_chip_count is odd:   step both generators
+    half_chip_count += 1
+    if half_chip_count = 2 L:    half_chip_count = 0, load both generators with their
+                                 initial states, epoch_count += 1, code epoch
+
+``L`` is 1,023 for GPS, 2,046 for BeiDou and 511 for GLONASS. ``generator_chip`` is the
+code chip before the step. The epoch check follows the generator step, so a load wins.
+
+Code generators
+---------------
+
+Each generator is a Fibonacci register ``g[n-1:0]``. A step shifts ``g`` left by one and
+puts the feedback, the XOR of the tapped bits, into ``g[0]``. Tap ``t`` is bit ``g[t-1]``.
+Generator 1 uses bits ``[9:0]`` or ``[10:0]`` of its word field, and unused upper bits
+stay zero.
+
+=========== ===== ========================== ============= ================ ====================
+Band        n     Generator 1 taps, init     Generator 2   Generator 2 init Chip
+=========== ===== ========================== ============= ================ ====================
+GPS C/A     10    3, 10; all ones            2, 3, 6, 8,   word 3 ``[11:2]``  ``g1[9] ^ g2[9]``
+                                             9, 10
+BeiDou B1I  11    1, 7, 8, 9, 10, 11;        1, 2, 3, 4,   word 3 ``[12:2]``  ``g1[10] ^ g2[10]``
+                  ``11'h2AA``                5, 8, 9, 11
+GLONASS     9     5, 9; all ones             unused (0)    none             ``g1[6]``
+=========== ===== ========================== ============= ================ ====================
+
+The host selects a satellite by generator 2's initial state (for GPS the state that gives
+the PRN's code phase; GLONASS satellites share one code and differ in carrier rate).
+
+Epoch and dump
+--------------
+
+At a code epoch the lane copies its six accumulators, including the current sample, into
+its dump latch and clears them, so the next sample starts from zero. If a round holds more
+than one epoch, the latch keeps the last. At the swap the latch of an active channel goes
+to the dump queue as ``{channel, EI, EQ, PI, PQ, LI, LQ}``.
+
+Loop engine
+===========
+
+The loop engine takes dumps from a 16-entry queue in arrival order. Within one swap
+window the dumps arrive in lane order. For each dump of an active channel:
+
+#. Discriminators::
+
+       carrier_error = (PI < 0) ? -PQ : PQ
+       code_error    = (|EI| + |EQ|) - (|LI| + |LQ|)
+
+#. Filters, with ``F`` the channel's filter word (``[63:32]`` carrier integrator,
+   ``[31:0]`` code integrator) and the four 5-bit gain shifts from the registers. All
+   arithmetic is 32-bit two's complement and wraps; the errors are sign-extended first::
+
+       carrier_integrator += carrier_error << carrier_k2
+       carrier_rate        = carrier_integrator + (carrier_error << carrier_k1)
+       code_integrator    += code_error << code_k2
+       code_rate           = code_integrator + (code_error << code_k1)
+
+   When loop closure is enabled (control register), the engine writes the filter word
+   back and writes ``{carrier_rate, code_rate}`` to the channel's rate word. When it is
+   disabled, neither RAM is written.
+#. It pushes ``{channel[5:0], PI[19:7], PQ[19:7]}`` into the dump FIFO, in both cases.
+
+A dump produced in the swap after a channel's round of block ``b`` changes the rate that
+the channel uses from its round of block ``b + 1``. The engine finishes every queued dump
+within the round after the swap, so this holds at every lane count.
+
+The dump FIFO holds 512 entries. A push to a full FIFO is dropped, and sets the sticky
+``fifo_overflow`` status and interrupt source. A FIFO that is not empty raises the
+``fifo_data`` interrupt source (a level).
+
+Tick and measurements
+=====================
+
+The tick period ``P`` is programmed in whole milliseconds, 1 to 1,000 (0 stops ticks).
+The receiver time of block ``b`` is ``b * 64 / 1023`` ms, the time of its first sample.
+The core keeps it as an integer millisecond count ``rx_ms`` and a remainder ``rx_rem`` in
+1/1023 ms: per block, ``rx_rem += 64``, and on reaching 1,023 it drops by 1,023 and
+``rx_ms`` counts up. Its fraction in units of 2^-32 ms is ``rx_rem * 4198404``.
+
+The next tick is due at ``due`` ms, first ``P`` after reset (or after ``P`` is written
+from zero) and then ``P`` later each tick. Block ``b`` is a tick block if
+``rx_ms(b) >= due``. The tick sample is the first sample of the tick block.
+
+On the block before a tick block (block ``b - 1``), every swap-out of an active channel
+also stores the channel's measurement, which is its state after the last sample of block
+``b - 1`` and so its state at the tick sample. Every channel's measurement is latched at
+the same sample index. The measurement store holds two words per channel::
+
+    word 0: [63] valid, [62:61] band, [60:45] epoch count, [44] zero,
+            [43:32] half-chip count, [31:0] code phase fraction
+    word 1: [63:32] carrier rate, [31:0] code rate
+
+Both words sit at address ``2 c + w`` of the store.
+A channel that was not active has ``valid`` = 0.
+
+The tick's time stamp is the core time counter and the time-pulse phase, both latched on
+the block flag of the tick block. The last measurement is stored at most one block
+schedule after the tick sample reaches the pins, and the solver starts on the next cycle.
+
+Clock solver
+============
+
+The solver runs once per tick. Its inputs are the measurement store, the range table, the
+predicted bias ``bp`` (48 bits, 2^-32 ms) and the threshold ``H`` (32 bits, unsigned).
+
+Range table
+-----------
+
+The range table holds two epochs of two words per channel, at address
+``128 e + 2 c + w``::
+
+    word 0: [63:32] predicted code phase p (2^-32 ms), [31:0] predicted code rate (NCO units)
+    word 1: [15:0] weight w (unsigned), others zero
+
+Each epoch has a ready flag and a 16-bit tag. At a tick with block number ``b``, the
+solver uses epoch ``e`` if it is ready and its tag equals ``b[15:0]`` (epoch 0 first), and
+clears that ready flag. If neither matches, the solution is invalid with ``no_epoch`` set.
+
+Load pass
+---------
+
+For each channel ``c`` in ascending order, the channel is in the pass if its measurement
+is valid and ``w > 0``. For those::
+
+    x  = {half_chip_count[11:0], code_phase[31:12]}                     (32 bits)
+    m  = (x * K[band]) >> 22, mod 2^32                                   (2^-32 ms)
+    d  = signed32(m - p - bp[31:0])                                      (fold around bp)
+    q  = saturate32((signed32(code_rate - predicted_rate) * KR[band]) >>> 20)
+    n += 1,  W += w,  S += w * d,  D += w * q
+
+======== =========== ============ =====================================
+Band     K           KR           nominal code rate (half chips/sample)
+======== =========== ============ =====================================
+GPS      8,396,808   8,388,608    2^29
+BeiDou   4,198,404   4,194,304    2^30
+GLONASS  16,810,048  16,793,632   268,173,056
+======== =========== ============ =====================================
+
+``K`` is 2^34 / (2 L) rounded, so ``m`` is the code phase as a fraction of the 1 ms code
+period. ``KR`` is 2^20 times the sample rate over the half-chip rate, so ``q`` is the
+code-rate residual as a fraction of the nominal rate in units of 2^-32.
+
+Exclusion passes
+----------------
+
+If ``n`` = 0 or ``W`` = 0, the solution is invalid and nothing is divided. Otherwise::
+
+    b' = S / W,   drift = D / W        (signed, quotient truncated toward zero)
+
+Then a statistic pass visits the channels still in, in ascending order::
+
+    e  = d - b'
+    es = saturate20(e >>> 8)
+    t  = w * es * es
+    T += t;   worst = the first channel with the largest t
+
+If ``T > H * W`` and ``n >= 3`` and fewer than three channels are excluded, ``worst`` is
+excluded (``n -= 1``, ``W``, ``S`` and ``D`` lose its terms), ``b'`` and ``drift`` are
+recomputed, and another statistic pass follows. Otherwise the solver stops. The reported
+``T`` is that of the last statistic pass, so after a third exclusion one more pass runs.
+
+Result::
+
+    bias  = bp + b'                    (48 bits)
+    drift                              (32 bits, 2^-32 ms per ms)
+    valid = 1, n_used = n, the excluded channels in order of exclusion
+
+After a valid solution ``bp`` becomes ``bias + drift * P``, the bias predicted for the
+next tick; the host may overwrite it. Ties go to the lowest channel, a pass never drops
+below two channels, and a zero weight sum gives an invalid solution without a divide.
+
+``solve_cycles`` counts from the cycle after the last measurement is stored to the cycle
+in which the solution registers are updated.
+
+Time pulse
+==========
+
+The time pulse keeps GNSS time on ``core_clk``:
+
+- ``core_time``, a 48-bit count of core cycles from reset;
+- a phase made of ``frac`` (48 bits, 2^-48 ms), ``ms`` (0 to 999) and ``seconds``
+  (32 bits). Each cycle ``frac += step``; a carry counts ``ms`` up, and ``ms`` wrapping
+  from 999 to 0 counts ``seconds`` up;
+- ``step``, 32 bits, reset to 2,395,531,717 (2^48 / 117,500, rounded).
+
+``pps_out`` is high while ``ms`` < 100, once a valid solution has steered the phase since
+reset, and low before that. It comes from a flop next to its pad.
+
+On the block flag of every block the pulse unit latches ``core_time`` and the phase. For
+a tick block these are the tick stamp ``C`` and phase ``A``. After a valid solution,
+the GNSS time of the tick sample is::
+
+    G = rx_ms * 2^32 + rx_rem * 4198404 - bias          (2^-32 ms)
+
+and the unit steers:
+
+#. Phase: ``err = (G << 16) - A`` reduced to -500 ms <= err < 500 ms (units 2^-48 ms),
+   with ``A = ms * 2^48 + frac`` taken modulo 1,000 ms; the phase then moves by ``err``
+   in one cycle, counting ``ms`` and ``seconds`` as needed.
+#. Rate: if the previous tick also had a valid solution,
+   ``step = ((G - G_prev) << 16) / (C - C_prev)``, unsigned and truncated, kept only if
+   it fits 32 bits and both differences are positive.
+
+An invalid solution leaves the phase and step alone, so the pulse holds its last rate.
+The pulse follows GNSS time by the 2-to-3-cycle stamp delay plus the pad delay, which the
+board calibrates. With ``fe_clk`` off nominal by a few ppm, the pulse edge stays within
+50 ns of the GNSS second from the second valid solution on.
+
+APB and the core handshake
+==========================
+
+The APB slave answers addresses below ``0x010`` in its own domain, with no wait state.
+Every other address goes through the handshake:
+
+#. In the access phase the slave holds address, direction and write data, and raises
+   ``request``. ``apb_pready`` stays low.
+#. The core sees ``request`` through two flops, performs the access, registers the read
+   data and raises ``acknowledge``. It commits a write only if ``request`` is still high
+   when it raises ``acknowledge``.
+#. The slave sees ``acknowledge`` through two flops, ends the transfer with the read data,
+   and drops ``request``. It raises no new request until it sees ``acknowledge`` low.
+#. The core drops ``acknowledge`` when it sees ``request`` low. It abandons a request
+   whose line falls before its acknowledge rises.
+
+The acknowledge synchroniser in the APB domain is cleared by the core reset state, not by
+``apb_presetn``, so a reset of the APB side alone cannot turn a late acknowledge into the
+answer to a new request.
+
+FIFO pops
+---------
+
+Reading the FIFO's first data byte copies the head entry into a holding register, which
+serves the other three bytes. Completing the read of the last byte on the APB side flips
+the pop toggle, a flop in the APB domain that only the core reset clears. The core pops
+the head when it sees the toggle change. A read of the last byte cut off by
+``apb_presetn`` before it completed does not pop, and one that completed pops exactly
+once.
+
+Memory BIST
+===========
+
+One controller on ``core_clk`` tests the eight macros through their BIST ports, one after
+the other, with a March C- sequence (up: write 0; up: read 0, write 1; up: read 1, write
+0; down: read 0, write 1; down: read 1, write 0; down: read 0) on alternating-bit data
+and its complement. It reports busy, done, and a pass bit per macro. BIST destroys the
+macros' contents, and the host runs it with every channel disabled and ticks stopped.
+
+Scan
+====
+
+Every flop is on one of eight chains, shifting on ``core_clk`` at 25 MHz with
+``test_mode`` = 1 and ``scan_en`` = 1. Chain ``i`` enters at ``apb_pwdata[i]`` and leaves at
+``apb_prdata[i]``, which ``test_mode`` switches from the read data to the chain outputs.
+The clock gates' test enable is ``scan_en``.
+
+Budgets
+=======
+
+The sizes and margins below are derived from the plan's figures; the measured values are
+in the README and runs/.
+
+Block schedule
+--------------
+
+A block has six rounds of 1,024 cycles and at most 16 swap cycles a lane per round
+boundary (six loads and four stores, rounded up to the plan's 16), plus 8 cycles of
+pipeline::
+
+    6 x (1024 + 16 x LANES + 8) = 6,960 cycles at 8 lanes, 7,152 at 10
+
+against 7,351 cycles per block period (1,024 / 16.368 MHz x 117.5 MHz), so the ring keeps
+391 cycles of slack at 8 lanes and 199 at 10.
+
+Tick to solution
+----------------
+
+The last measurement is stored at most one block schedule after the tick sample reaches
+the pins: the block before the tick is complete when the tick sample arrives, plus the
+two-flop word-count crossing. The solver bound is serial, one load pass and at most four
+statistic passes of ``CHANNELS`` + pipeline cycles each, with two sequential 32-bit
+divides per pass::
+
+    load and 4 passes: 5 x (48 + 16) + 4 x 2 x 36 = 608 cycles at 48 channels
+    tick to readable:  7 (crossing) + 6,960 + 608 = 7,575 cycles
+
+against 2,350 and 9,987 cycles (85 us).
+
+Loop engine
+-----------
+
+Each dump needs a filter-word read (two cycles to the registered output), a few cycles of
+arithmetic, and writes that are queued behind the swap; the plan's limit is
+7,351 / CHANNELS = 153 cycles at 8 lanes and 122 at 10, and the engine needs under 20.
+
+1PPS
+----
+
+The path is the ``core_clk`` pad, the clock tree to the ``pps_out`` flop, the flop, and
+the 16 mA output pad into 10 pF: about 2 ns of input pad and tree, 0.5 ns of flop and
+5.5 ns of pad, so about 8 ns against 12 ns.
+
+Area, core and die
+------------------
+
+==================================== =============
+Item                                 Area
+==================================== =============
+Eight SRAM macros                    0.732 mm2
+Standard cells, about 32,000         0.6 to 0.85 mm2
+Core at 56% utilisation              2.4 to 2.8 mm2 (1.55 to 1.68 mm a side)
+Die, core + 690 um                   2.24 to 2.37 mm a side
+==================================== =============
+
+The longest pad edge (19 pads) needs 19 x 80 + 2 x 180 + 2 x 140 = 2,160 um, so the die
+is set by the core.
+
+Power and IR
+------------
+
+The straps are sized at 1.25 times the workload's peak power so that current density
+stays under 70% of 60% of the technology LEF's DC limit in every ring, strap and via.
+Static drop is held to 2% at 1.25 times peak power, which is 1.6% at the workload's own
+power, the limit that sign-off applies.
