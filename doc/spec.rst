@@ -202,7 +202,7 @@ With ``k = carrier_phase[31:29]``::
 
     cos = {2, 1, -1, -2, -2, -1, 1, 2}[k]
     sin = {1, 2, 2, 1, -1, -2, -2, -1}[k]
-    mi  = I * cos + Q * sin          (range -12 to 12)
+    mi  = I * cos + Q * sin          (range -9 to 9)
     mq  = Q * cos - I * sin
 
 where ``I`` and ``Q`` are the values of the channel's band sample.
@@ -253,7 +253,9 @@ BeiDou B1I  11    1, 7, 8, 9, 10, 11;        1, 2, 3, 4,   word 3 ``[12:2]``  ``
 GLONASS     9     5, 9; all ones             unused (0)    none             ``g1[6]``
 =========== ===== ========================== ============= ================ ====================
 
-The host selects a satellite by generator 2's initial state (for GPS the state that gives
+A step or an epoch load writes the whole 11-bit field, with zeros above bit ``n - 1``;
+GLONASS generator 2 therefore becomes 0 at its first step. The host selects a satellite by
+generator 2's initial state (for GPS the state that gives
 the PRN's code phase; GLONASS satellites share one code and differ in carrier rate).
 
 Epoch and dump
@@ -262,7 +264,8 @@ Epoch and dump
 At a code epoch the lane copies its six accumulators, including the current sample, into
 its dump latch and clears them, so the next sample starts from zero. If a round holds more
 than one epoch, the latch keeps the last. At the swap the latch of an active channel goes
-to the dump queue as ``{channel, EI, EQ, PI, PQ, LI, LQ}``.
+to the dump queue as the channel number and ``{LQ, LI, PQ, PI, EQ, EI}``, with ``EI`` in
+bits ``[19:0]``. An epoch in the same cycle as the clearing of the latch wins.
 
 Loop engine
 ===========
