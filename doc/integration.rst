@@ -19,6 +19,8 @@ Board and front end
 - The front end presents each sample at most 24 ns after the ``fe_clk`` rising edge and
   holds it 2 ns past the next edge. The constraints assume a driver of the strength of
   the kit's four-times buffer on every input.
+- ``core_rst_n`` must stay low for at least four ``apb_pclk`` cycles, so that the APB
+  side sees every core reset and ends a waiting transfer with ``apb_pslverr``.
 - Every output is timed into 10 pF. ``pps_out`` uses the 16 mA pad.
 - The 1PPS edge follows GNSS time by the pad-to-pad delay of the ``core_clk`` input to
   the ``pps_out`` output (under 12 ns at the slow corner) plus the two-to-three-cycle

@@ -94,8 +94,10 @@ Core domain
 -----------
 
 Every address from ``0x010`` to ``0x0FF`` goes through the handshake to the core.
-``apb_pready`` is low for about ten ``apb_pclk`` cycles per access, longer for a RAM
-command that waits behind a state swap (at most 180 core cycles). Unlisted addresses in
+An access takes three or four wait states (five for ``0x0A0``), longer for a RAM command
+that waits behind a state swap (about 44 wait states at most). Register writes, clears,
+snapshots and commands take effect when the core raises its acknowledge, and only if the
+request is still up then. Unlisted addresses in
 this range read 0.
 
 ========= ========================= ====== ==================================================
@@ -106,9 +108,10 @@ Address   Name                      Type   Contents
                                            (sticky), bit 2 FIFO overflow (sticky), bit 3 BIST
                                            busy, bit 4 BIST done, bit 5 last solution valid
 ``0x012`` ``EVENTS``                W1C    sticky interrupt sources (bit 1 reads the FIFO
-                                           level and ignores writes); a 1 clears a bit, and
-                                           clearing bit 1 or 2 of ``EVENTS`` also clears the
-                                           matching sticky ``STATUS`` bit
+                                           level and ignores writes); a 1 clears a bit.
+                                           Bit 2 shares its flop with ``STATUS`` bit 2 and
+                                           bit 3 with ``STATUS`` bit 1. A source that fires
+                                           in the cycle of its clearing write stays set
 ``0x014`` ``TICK_PERIOD``           RW     10 bits over two bytes: ms between ticks, 1 to
                                            1,000; 0 stops ticks (reset)
 ``0x018`` ``BLOCK_NUMBER``          RO     32 bits: the block being processed, or the next;
@@ -124,7 +127,8 @@ Address   Name                      Type   Contents
 ``0x028`` ``CHANNEL_ACTIVE``        RO     64 bits, bit ``c`` for channel ``c``
 ``0x030`` ``CHANNEL_ARMED``         RO     64 bits
 ``0x038`` ``CHANNEL_MISSED``        W1C    64 bits, sticky
-``0x040`` ``RAM_ADDRESS``           RW     10 bits over two bytes
+``0x040`` ``RAM_ADDRESS``           RW     10 bits over two bytes; each RAM takes the low
+                                           bits it needs
 ``0x042`` ``RAM_COMMAND``           WO     ``[1:0]`` RAM (0 state, 1 loop filter, 2 range
                                            table, 3 measurement store), bit 2: 1 write,
                                            0 read. The transfer ends once the access is done
@@ -152,13 +156,14 @@ Address   Name                      Type   Contents
                                            see FIFO reads
 ``0x0A4`` ``FIFO_COUNT``            RO     10 bits: entries in the FIFO
 ``0x0A8`` ``PULSE_SECONDS``         RO     32 bits; reading ``0x0A8`` snapshots
-``0x0AC`` ``PULSE_STEP``            RO     32 bits, 2^-48 ms per core cycle
+``0x0AC`` ``PULSE_STEP``            RO     32 bits, 2^-48 ms per core cycle, read live
 ``0x0B0`` ``BIST_CONTROL``          RW     write bit 0: start; read bit 0 busy, bit 1 done
 ``0x0B1`` ``BIST_PASS``             RO     a pass bit per macro: 0 to 2 the GPS, BeiDou and
                                            GLONASS rings, 3 state RAM, 4 loop filter, 5 dump
                                            FIFO, 6 range table, 7 measurement store
 ``0x0B4`` ``BLOCK_CYCLES_MAX``      RW     16 bits: the longest block schedule since reset
-                                           or since it was written (a write clears it)
+                                           or since it was written (a write to either byte
+                                           clears it)
 ``0x0B6`` ``BLOCK_CYCLES_LAST``     RO     16 bits: the last block schedule
 ========= ========================= ====== ==================================================
 
@@ -222,8 +227,10 @@ Access right after ``core_rst_n`` rises         ``apb_pslverr`` while ``CORE_STA
 ``apb_presetn`` low during a core access        the request falls; the core drops it, or has
                                                 completed it (a write may have been made);
                                                 the next access is served normally
-Access in the first cycle after ``apb_presetn`` accepted and served normally
-rises
+Access in the first cycle after ``apb_presetn`` accepted and served normally; if the
+rises                                           core is in reset too, it ends with
+                                                ``apb_pslverr`` after up to three cycles,
+                                                once the reset-state flag has crossed again
 FIFO last-byte read cut by ``apb_presetn``      no pop
 Core reset during FIFO traffic                  the FIFO empties; the pop toggle clears
 ``apb_presetn`` alone                           ``IRQ_ENABLE`` clears; the core keeps
