@@ -1,0 +1,1217 @@
+module clock_solver #(
+  parameter int LANES = 8
+) (
+  input  logic        clock,
+  input  logic        reset_n,
+  input  logic        scan_enable,
+
+  // MEASUREMENT WRITES
+  input  logic        measure_write,
+  input  logic [7:0]  measure_address,
+  input  logic [63:0] measure_data,
+
+  // TICK
+  input  logic        solve_start,
+  input  logic [31:0] tick_block,
+  input  logic [9:0]  tick_period,
+
+  // HOST SETTINGS
+  input  logic [31:0] threshold,
+  input  logic [5:0]  bias_predicted_write,
+  input  logic [7:0]  bias_predicted_byte,
+  output logic [47:0] bias_predicted,
+  input  logic [1:0]  epoch_set,
+  input  logic [1:0]  epoch_clear,
+  input  logic [15:0] epoch0_tag,
+  input  logic [15:0] epoch1_tag,
+  output logic [1:0]  epoch_ready,
+
+  // HOST RANGE TABLE PORT
+  input  logic        host_range_request,
+  input  logic        host_range_write,
+  input  logic [7:0]  host_range_address,
+  input  logic [63:0] host_range_write_data,
+  output logic [63:0] host_range_read_data,
+  output logic        host_range_done,
+
+  // HOST MEASUREMENT PORT
+  input  logic        host_measure_request,
+  input  logic [7:0]  host_measure_address,
+  output logic [63:0] host_measure_read_data,
+  output logic        host_measure_done,
+
+  // SOLUTION
+  output logic        solution_event,
+  output logic        solution_valid,
+  output logic        solution_no_epoch,
+  output logic [1:0]  solution_excluded_count,
+  output logic [5:0]  solution_used,
+  output logic [47:0] solution_bias,
+  output logic [31:0] solution_drift,
+  output logic [5:0]  solution_excluded [3],
+  output logic [59:0] solution_statistic,
+  output logic [31:0] solution_tick_block,
+  output logic [15:0] solution_cycles,
+
+  // RANGE TABLE BIST
+  input  logic        range_bist_enable,
+  input  logic        range_bist_chip_enable,
+  input  logic        range_bist_write_enable,
+  input  logic        range_bist_read_enable,
+  input  logic [7:0]  range_bist_address,
+  input  logic [63:0] range_bist_write_data,
+  output logic [63:0] range_read_data,
+
+  // MEASUREMENT STORE BIST
+  input  logic        measure_bist_enable,
+  input  logic        measure_bist_chip_enable,
+  input  logic        measure_bist_write_enable,
+  input  logic        measure_bist_read_enable,
+  input  logic [7:0]  measure_bist_address,
+  input  logic [63:0] measure_bist_write_data,
+  output logic [63:0] measure_read_data
+);
+
+  localparam int CHANNELS = 6 * LANES;
+  localparam int COUNT_WIDTH = $clog2(CHANNELS + 4);
+
+  // Code phase constant K and rate constant KR of a band, low or high 16 bits
+  function automatic logic [15:0] scale_constant(input logic rate, input logic high, input logic [1:0] band);
+    logic [31:0] value;
+    case ({rate, band})
+      3'b001: value = 32'd4198404;
+      3'b010: value = 32'd16810048;
+      3'b100, 3'b111: value = 32'd8388608;
+      3'b101: value = 32'd4194304;
+      3'b110: value = 32'd16793632;
+      default: value = 32'd8396808;
+    endcase
+    return high ? value[31:16] : value[15:0];
+  endfunction
+
+  // Product kinds carried in the multiplier tag
+  localparam logic [3:0] KIND_BIAS_SUM = 4'd0;
+  localparam logic [3:0] KIND_DRIFT_SUM = 4'd1;
+  localparam logic [3:0] KIND_WEIGHTED = 4'd2;
+  localparam logic [3:0] KIND_PARTIAL = 4'd3;
+  localparam logic [3:0] KIND_SQUARE = 4'd4;
+  localparam logic [3:0] KIND_PHASE = 4'd5;
+  localparam logic [3:0] KIND_RATE = 4'd6;
+  localparam logic [3:0] KIND_LIMIT = 4'd7;
+  localparam logic [3:0] KIND_PREDICTION = 4'd8;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    LOAD,
+    CHECK,
+    DIVIDE_BIAS,
+    STATISTIC,
+    LIMIT,
+    DECIDE,
+    EXCLUDE,
+    DIVIDE_DRIFT,
+    PREDICT,
+    PUBLISH
+  } solver_state_t;
+
+  // CONTROL CLOCK
+  solver_state_t state;
+  logic          solver_clock;
+
+  clock_gate u_solver_gate (
+    .clock       (clock),
+    .enable      (solve_start || state != IDLE),
+    .test_enable (scan_enable),
+    .gated_clock (solver_clock)
+  );
+
+  // EPOCH SELECTION
+  logic       epoch0_match;
+  logic       epoch1_match;
+  logic       epoch_found;
+  logic       start_solve;
+  logic [1:0] solver_epoch_clear;
+
+  assign epoch0_match = epoch_ready[0] && epoch0_tag == tick_block[15:0];
+  assign epoch1_match = epoch_ready[1] && epoch1_tag == tick_block[15:0];
+  assign epoch_found = epoch0_match || epoch1_match;
+  assign start_solve = solve_start && state == IDLE;
+  assign solver_epoch_clear[0] = start_solve && epoch0_match;
+  assign solver_epoch_clear[1] = start_solve && !epoch0_match && epoch1_match;
+
+  // The host's set or clear in the same cycle is applied after the solver's clear.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      epoch_ready <= 2'b00;
+    end else begin
+      epoch_ready <= ((epoch_ready & ~solver_epoch_clear) | epoch_set) & ~epoch_clear;
+    end
+  end
+
+  // DIVIDER SIGNALS
+  logic               divide_start;
+  logic               divide_done;
+  logic [31:0]        quotient;
+  logic               dividend_negative;
+  logic [53:0]        dividend_magnitude;
+
+  // PASS COUNTERS
+  // The load pass takes eight cycles a channel, and finishes the previous channel in the same eight.
+  logic [2:0]             slot;
+  logic [COUNT_WIDTH-1:0] issue_channel;
+  logic [COUNT_WIDTH-1:0] previous_channel;
+  logic                   issue_in_range;
+  logic                   previous_in_range;
+
+  assign previous_channel = issue_channel - 1'b1;
+
+  logic load_pass;
+  logic statistic_pass;
+  logic exclude_pass;
+  logic load_previous;
+  logic statistic_error;
+  logic channel_clear;
+  logic channel_advance;
+
+  // The channel counter carries registered range flags, which many decodes use.
+  assign channel_clear = start_solve || (state == DIVIDE_BIAS && divide_done);
+  assign channel_advance = (state == LOAD && slot == 3'd7) || (state == STATISTIC && slot == 3'd2);
+
+  always_ff @(posedge solver_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      issue_channel <= '0;
+      issue_in_range <= 1'b0;
+      previous_in_range <= 1'b0;
+    end else if (channel_clear) begin
+      issue_channel <= '0;
+      issue_in_range <= 1'b1;
+      previous_in_range <= 1'b0;
+    end else if (channel_advance) begin
+      issue_channel <= issue_channel + 1'b1;
+      issue_in_range <= issue_channel < COUNT_WIDTH'(CHANNELS - 1);
+      previous_in_range <= issue_in_range;
+    end
+  end
+
+  assign load_pass = state == LOAD;
+  assign statistic_pass = state == STATISTIC;
+  assign exclude_pass = state == EXCLUDE;
+  assign load_previous = load_pass && previous_in_range;
+  assign statistic_error = statistic_pass && slot == 3'd2;
+
+  // WORKING REGISTERS
+  logic                epoch;
+  logic                result_valid;
+  logic                result_no_epoch;
+  logic [15:0]         cycle_count;
+  logic [5:0]          used_count;
+  logic [1:0]          excluded_count;
+  logic [5:0]          excluded [3];
+  logic [47:0]         bias_snapshot;
+  logic signed [53:0]  bias_sum;
+  logic signed [53:0]  drift_sum;
+  logic [21:0]         weight_sum;
+  logic signed [31:0]  bias_offset;
+  logic signed [31:0]  drift;
+  logic [59:0]         statistic;
+  logic [55:0]         worst_value;
+  logic [5:0]          worst_channel;
+  logic [1:0]          band;
+  logic                measure_valid;
+  logic [31:0]         front_value;
+  logic signed [31:0]  residual;
+  logic signed [31:0]  rate_residual;
+  logic [15:0]         weight;
+  logic signed [19:0]  scaled_error;
+  logic signed [19:0]  scaled_error_held;
+  logic                error_ready;
+  logic signed [35:0]  square_base;
+  logic [5:0]          square_channel;
+  logic                square_low_due;
+  logic                square_high_due;
+  logic signed [55:0]  term;
+  logic [5:0]          term_channel;
+  logic                term_ready;
+  logic                compare_ready;
+
+  // MULTIPLIER SIGNALS
+  logic               product_valid;
+  logic [9:0]         product_tag;
+  logic [3:0]         product_kind;
+  logic signed [52:0] product;
+  logic               product_partial;
+  logic               product_high;
+
+  assign product_kind = product_tag[9:6];
+  assign product_partial = product_valid && product_kind == KIND_PARTIAL;
+  assign product_high = product_valid && (product_kind == KIND_SQUARE || product_kind == KIND_PHASE
+                                          || product_kind == KIND_RATE || product_kind == KIND_LIMIT);
+
+  assign divide_start = (state == DIVIDE_BIAS || state == DIVIDE_DRIFT) && slot == 3'd0;
+
+  // SOLVER RAM ACCESS
+  logic        solver_measure_enable;
+  logic        solver_measure_write;
+  logic [7:0]  solver_measure_address;
+  logic [63:0] solver_measure_data;
+  logic        solver_range_enable;
+  logic [7:0]  solver_range_address;
+
+  always_comb begin
+    solver_measure_enable = 1'b0;
+    solver_measure_write = 1'b0;
+    solver_measure_address = {1'b0, issue_channel[5:0], !slot[0]};
+    solver_measure_data = {16'd0, weight, residual};
+    solver_range_enable = 1'b0;
+    solver_range_address = {epoch, issue_channel[5:0], slot[0]};
+    case (state)
+      LOAD: begin
+        if (slot == 3'd0 || slot == 3'd1) begin
+          solver_measure_enable = issue_in_range;
+        end else if (slot == 3'd4 || slot == 3'd5) begin
+          solver_measure_enable = previous_in_range;
+          solver_measure_write = 1'b1;
+          solver_measure_address = {1'b1, previous_channel[5:0], slot[0]};
+          if (slot[0]) begin
+            solver_measure_data = {32'd0, rate_residual};
+          end
+        end
+        solver_range_enable = issue_in_range && (slot == 3'd0 || slot == 3'd7);
+      end
+      STATISTIC: begin
+        solver_measure_enable = slot == 3'd0 && issue_in_range;
+        solver_measure_address = {1'b1, issue_channel[5:0], 1'b0};
+      end
+      EXCLUDE: begin
+        solver_measure_enable = slot == 3'd0 || slot == 3'd1 || slot == 3'd4;
+        solver_measure_write = slot == 3'd4;
+        solver_measure_address = {1'b1, worst_channel, slot[0]};
+        solver_measure_data = {32'd0, residual};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // THREE-TERM DIFFERENCE
+  // One subtractor forms the phase residual, the code rate difference and the statistic error.
+  logic               residual_step;
+  logic signed [32:0] minuend;
+  logic signed [32:0] subtrahend;
+  logic signed [32:0] offset;
+  logic signed [32:0] difference;
+  logic signed [24:0] error_shifted;
+  logic signed [19:0] error_saturated;
+
+  assign residual_step = load_pass && slot == 3'd0;
+
+  always_comb begin
+    minuend = 33'(signed'(measure_read_data[31:0]));
+    subtrahend = 33'(signed'(range_read_data[31:0]));
+    offset = '0;
+    if (statistic_pass) begin
+      subtrahend = 33'(bias_offset);
+    end else if (residual_step) begin
+      minuend = 33'(signed'(front_value));
+      subtrahend = 33'(signed'(range_read_data[63:32]));
+      offset = 33'(signed'(bias_snapshot[31:0]));
+    end
+  end
+
+  assign difference = minuend - subtrahend - offset;
+  assign error_shifted = 25'(difference >>> 8);
+
+  always_comb begin
+    if (error_shifted > 25'sd524287) begin
+      error_saturated = 20'sd524287;
+    end else if (error_shifted < -25'sd524288) begin
+      error_saturated = -20'sd524288;
+    end else begin
+      error_saturated = 20'(error_shifted);
+    end
+  end
+
+  // ACCUMULATE UNIT
+  // One 61-bit adder makes every sum, negation and comparison of the solve.
+  typedef enum logic [3:0] {
+    ADD_NONE,
+    ADD_BIAS_SUM,
+    ADD_DRIFT_SUM,
+    ADD_HIGH,
+    ADD_PREDICTION,
+    ADD_WEIGHT,
+    ADD_NEGATE,
+    ADD_QUOTIENT,
+    ADD_STATISTIC,
+    ADD_COMPARE,
+    ADD_DECIDE,
+    ADD_BIAS
+  } add_operation_t;
+
+  add_operation_t     add_operation;
+  logic signed [60:0] alu_x;
+  logic signed [60:0] alu_y;
+  logic               alu_subtract;
+  logic signed [60:0] alu_result;
+  logic               alu_negative;
+  logic               weight_update;
+  logic               predict_bias;
+
+  assign weight_update = (load_previous && slot == 3'd4) || (exclude_pass && slot == 3'd3);
+  assign predict_bias = state == PREDICT && slot == 3'd0;
+
+  always_comb begin
+    add_operation = ADD_NONE;
+    if (product_valid && product_kind == KIND_BIAS_SUM) begin
+      add_operation = ADD_BIAS_SUM;
+    end else if (product_valid && product_kind == KIND_DRIFT_SUM) begin
+      add_operation = ADD_DRIFT_SUM;
+    end else if (product_high) begin
+      add_operation = ADD_HIGH;
+    end else if (product_valid && product_kind == KIND_PREDICTION) begin
+      add_operation = ADD_PREDICTION;
+    end else if (weight_update) begin
+      add_operation = ADD_WEIGHT;
+    end else if (divide_start) begin
+      add_operation = ADD_NEGATE;
+    end else if (divide_done) begin
+      add_operation = ADD_QUOTIENT;
+    end else if (term_ready) begin
+      add_operation = ADD_STATISTIC;
+    end else if (statistic_pass && compare_ready) begin
+      add_operation = ADD_COMPARE;
+    end else if (state == DECIDE) begin
+      add_operation = ADD_DECIDE;
+    end else if (predict_bias) begin
+      add_operation = ADD_BIAS;
+    end
+  end
+
+  // The operand buses are AND-OR selections, since the operation decode is one-hot.
+  always_comb begin
+    logic x_bias_sum;
+    logic x_drift_sum;
+    logic x_term;
+    logic x_weight_sum;
+    logic x_statistic;
+    logic x_worst;
+    logic x_snapshot;
+    logic y_product;
+    logic y_product_high;
+    logic y_weight;
+    logic y_bias_sum;
+    logic y_drift_sum;
+    logic y_quotient;
+    logic y_term;
+    logic y_statistic;
+    logic y_offset;
+    x_bias_sum = add_operation == ADD_BIAS_SUM || add_operation == ADD_PREDICTION;
+    x_drift_sum = add_operation == ADD_DRIFT_SUM;
+    x_term = add_operation == ADD_HIGH || add_operation == ADD_DECIDE;
+    x_weight_sum = add_operation == ADD_WEIGHT;
+    x_statistic = add_operation == ADD_STATISTIC;
+    x_worst = add_operation == ADD_COMPARE;
+    x_snapshot = add_operation == ADD_BIAS;
+    y_product = add_operation == ADD_BIAS_SUM || add_operation == ADD_DRIFT_SUM
+                || add_operation == ADD_PREDICTION;
+    y_product_high = add_operation == ADD_HIGH;
+    y_weight = add_operation == ADD_WEIGHT;
+    y_bias_sum = add_operation == ADD_NEGATE && state == DIVIDE_BIAS;
+    y_drift_sum = add_operation == ADD_NEGATE && state == DIVIDE_DRIFT;
+    y_quotient = add_operation == ADD_QUOTIENT;
+    y_term = add_operation == ADD_STATISTIC || add_operation == ADD_COMPARE;
+    y_statistic = add_operation == ADD_DECIDE;
+    y_offset = add_operation == ADD_BIAS && result_valid;
+    alu_x = ({61{x_bias_sum}} & 61'(bias_sum))
+            | ({61{x_drift_sum}} & 61'(drift_sum))
+            | ({61{x_term}} & 61'(term))
+            | ({61{x_weight_sum}} & 61'(weight_sum))
+            | ({61{x_statistic}} & 61'(statistic))
+            | ({61{x_worst}} & 61'(worst_value))
+            | ({61{x_snapshot}} & 61'(bias_snapshot));
+    alu_y = ({61{y_product}} & 61'(product))
+            | ({61{y_product_high}} & (61'(product) <<< 16))
+            | ({61{y_weight}} & 61'(weight))
+            | ({61{y_bias_sum}} & 61'(bias_sum))
+            | ({61{y_drift_sum}} & 61'(drift_sum))
+            | ({61{y_quotient}} & 61'(quotient))
+            | ({61{y_term}} & 61'(term))
+            | ({61{y_statistic}} & 61'(statistic))
+            | ({61{y_offset}} & 61'(bias_offset));
+    alu_subtract = add_operation == ADD_NEGATE || add_operation == ADD_COMPARE || add_operation == ADD_DECIDE
+                   || (add_operation == ADD_WEIGHT && exclude_pass)
+                   || (add_operation == ADD_QUOTIENT && dividend_negative);
+  end
+
+  assign alu_result = alu_x + (alu_subtract ? ~alu_y : alu_y) + 61'(alu_subtract);
+  assign alu_negative = alu_result[60];
+
+  // SCALED RESULTS
+  logic [31:0]        phase_ms;
+  logic signed [36:0] rate_scaled;
+  logic signed [31:0] rate_saturated;
+
+  assign phase_ms = alu_result[53:22];
+  assign rate_scaled = alu_result[56:20];
+
+  always_comb begin
+    if (rate_scaled > 37'sh0_7FFF_FFFF) begin
+      rate_saturated = 32'sh7FFF_FFFF;
+    end else if (rate_scaled < -37'sh0_8000_0000) begin
+      rate_saturated = -32'sh8000_0000;
+    end else begin
+      rate_saturated = 32'(rate_scaled);
+    end
+  end
+
+  // MULTIPLIER ISSUE
+  typedef enum logic [2:0] {
+    A_RESIDUAL,
+    A_RATE_RESIDUAL,
+    A_CODE_COUNT,
+    A_FRONT,
+    A_SCALED_ERROR,
+    A_SQUARE_BASE,
+    A_THRESHOLD,
+    A_DRIFT
+  } operand_a_t;
+
+  typedef enum logic [2:0] {
+    B_WEIGHT,
+    B_NEGATED_WEIGHT,
+    B_CONSTANT,
+    B_ERROR_LOW,
+    B_ERROR_HIGH,
+    B_WEIGHT_SUM,
+    B_PERIOD
+  } operand_b_t;
+
+  logic               issue;
+  logic [3:0]         issue_kind;
+  logic [5:0]         issue_channel_tag;
+  operand_a_t         a_select;
+  operand_b_t         b_select;
+  logic [15:0]        constant;
+  logic [31:0]        code_count;
+  logic signed [35:0] operand_a;
+  logic signed [16:0] operand_b;
+
+  assign code_count = {measure_read_data[43:32], measure_read_data[31:12]};
+
+  always_comb begin
+    issue = 1'b0;
+    issue_kind = KIND_BIAS_SUM;
+    issue_channel_tag = previous_channel[5:0];
+    a_select = A_RESIDUAL;
+    b_select = B_WEIGHT;
+    constant = '0;
+    case (state)
+      LOAD: begin
+        case (slot)
+          3'd2: begin
+            issue = previous_in_range;
+          end
+          3'd3: begin
+            issue = issue_in_range;
+            issue_kind = KIND_PARTIAL;
+            a_select = A_CODE_COUNT;
+            b_select = B_CONSTANT;
+            constant = scale_constant(1'b0, 1'b0, measure_read_data[62:61]);
+          end
+          3'd4: begin
+            issue = issue_in_range;
+            issue_kind = KIND_PHASE;
+            a_select = A_CODE_COUNT;
+            b_select = B_CONSTANT;
+            constant = scale_constant(1'b0, 1'b1, band);
+          end
+          3'd5: begin
+            issue = issue_in_range;
+            issue_kind = KIND_PARTIAL;
+            a_select = A_FRONT;
+            b_select = B_CONSTANT;
+            constant = scale_constant(1'b1, 1'b0, band);
+          end
+          3'd6: begin
+            issue = issue_in_range;
+            issue_kind = KIND_RATE;
+            a_select = A_FRONT;
+            b_select = B_CONSTANT;
+            constant = scale_constant(1'b1, 1'b1, band);
+          end
+          3'd7: begin
+            issue = previous_in_range;
+            issue_kind = KIND_DRIFT_SUM;
+            a_select = A_RATE_RESIDUAL;
+          end
+          default: begin
+          end
+        endcase
+      end
+      LIMIT: begin
+        issue = slot == 3'd0 || slot == 3'd1;
+        issue_kind = slot[0] ? KIND_LIMIT : KIND_PARTIAL;
+        a_select = A_THRESHOLD;
+        b_select = B_WEIGHT_SUM;
+      end
+      STATISTIC: begin
+        issue_channel_tag = square_channel;
+        a_select = A_SQUARE_BASE;
+        if (slot == 3'd0) begin
+          issue = error_ready;
+          issue_kind = KIND_WEIGHTED;
+          issue_channel_tag = previous_channel[5:0];
+          a_select = A_SCALED_ERROR;
+        end else if (slot == 3'd1) begin
+          issue = square_low_due;
+          issue_kind = KIND_PARTIAL;
+          b_select = B_ERROR_LOW;
+        end else begin
+          issue = square_high_due;
+          issue_kind = KIND_SQUARE;
+          b_select = B_ERROR_HIGH;
+        end
+      end
+      EXCLUDE: begin
+        // The excluded channel's terms are removed by adding products with a negated weight.
+        b_select = B_NEGATED_WEIGHT;
+        if (slot == 3'd3) begin
+          issue = 1'b1;
+        end else if (slot == 3'd4) begin
+          issue = 1'b1;
+          issue_kind = KIND_DRIFT_SUM;
+          a_select = A_RATE_RESIDUAL;
+        end
+      end
+      PREDICT: begin
+        issue = slot == 3'd0;
+        issue_kind = KIND_PREDICTION;
+        a_select = A_DRIFT;
+        b_select = B_PERIOD;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_comb begin
+    operand_a = ({36{a_select == A_RESIDUAL}} & 36'(residual))
+                | ({36{a_select == A_RATE_RESIDUAL}} & 36'(rate_residual))
+                | ({36{a_select == A_CODE_COUNT}} & 36'(code_count))
+                | ({36{a_select == A_FRONT}} & 36'(signed'(front_value)))
+                | ({36{a_select == A_SCALED_ERROR}} & 36'(scaled_error))
+                | ({36{a_select == A_SQUARE_BASE}} & square_base)
+                | ({36{a_select == A_THRESHOLD}} & 36'(threshold))
+                | ({36{a_select == A_DRIFT}} & 36'(drift));
+    operand_b = ({17{b_select == B_WEIGHT}} & 17'(weight))
+                | ({17{b_select == B_NEGATED_WEIGHT}} & (-17'(weight)))
+                | ({17{b_select == B_CONSTANT}} & 17'(constant))
+                | ({17{b_select == B_ERROR_LOW}} & 17'(scaled_error_held[15:0]))
+                | ({17{b_select == B_ERROR_HIGH}} & 17'($signed(scaled_error_held[19:16])))
+                | ({17{b_select == B_WEIGHT_SUM}} & (slot[0] ? 17'(weight_sum[21:16]) : 17'(weight_sum[15:0])))
+                | ({17{b_select == B_PERIOD}} & 17'(tick_period));
+  end
+
+  pipelined_multiplier #(
+    .A_WIDTH   (36),
+    .B_WIDTH   (17),
+    .TAG_WIDTH (10)
+  ) u_multiplier (
+    .clock         (solver_clock),
+    .reset_n       (reset_n),
+    .scan_enable   (scan_enable),
+    .issue         (issue),
+    .issue_tag     ({issue_kind, issue_channel_tag}),
+    .operand_a     (operand_a),
+    .operand_b     (operand_b),
+    .product_valid (product_valid),
+    .product_tag   (product_tag),
+    .product       (product)
+  );
+
+  // DIVIDER
+  assign dividend_magnitude = alu_negative ? 54'(alu_y) : 54'(alu_result);
+
+  always_ff @(posedge solver_clock) begin
+    if (divide_start) begin
+      dividend_negative <= !alu_negative;
+    end
+  end
+
+  serial_divider #(
+    .WIDTH (22)
+  ) u_divider (
+    .clock          (solver_clock),
+    .reset_n        (reset_n),
+    .scan_enable    (scan_enable),
+    .start          (divide_start),
+    .numerator_high (dividend_magnitude[53:32]),
+    .numerator_low  (dividend_magnitude[31:0]),
+    .divisor        (weight_sum),
+    .done           (divide_done),
+    .quotient       (quotient),
+    .remainder      ()
+  );
+
+  // LOAD STAGES
+  logic rate_step;
+  logic phase_product;
+  logic rate_product;
+  logic front_clock;
+  logic residual_clock;
+  logic rate_clock;
+
+  assign rate_step = load_pass && slot == 3'd2;
+  assign phase_product = product_valid && product_kind == KIND_PHASE;
+  assign rate_product = product_valid && product_kind == KIND_RATE;
+
+  // The front register holds the rate difference, then the code phase in milliseconds.
+  clock_gate u_front_gate (
+    .clock       (clock),
+    .enable      (rate_step || phase_product),
+    .test_enable (scan_enable),
+    .gated_clock (front_clock)
+  );
+
+  always_ff @(posedge front_clock) begin
+    front_value <= phase_product ? phase_ms : difference[31:0];
+  end
+
+  always_ff @(posedge solver_clock) begin
+    if (load_pass && slot == 3'd3) begin
+      band <= measure_read_data[62:61];
+      measure_valid <= measure_read_data[63];
+    end
+  end
+
+  clock_gate u_residual_gate (
+    .clock       (clock),
+    .enable      ((residual_step && previous_in_range) || (exclude_pass && slot == 3'd2)),
+    .test_enable (scan_enable),
+    .gated_clock (residual_clock)
+  );
+
+  always_ff @(posedge residual_clock) begin
+    residual <= exclude_pass ? signed'(measure_read_data[31:0]) : difference[31:0];
+  end
+
+  clock_gate u_rate_gate (
+    .clock       (clock),
+    .enable      (rate_product || (exclude_pass && slot == 3'd3)),
+    .test_enable (scan_enable),
+    .gated_clock (rate_clock)
+  );
+
+  always_ff @(posedge rate_clock) begin
+    rate_residual <= exclude_pass ? signed'(measure_read_data[31:0]) : rate_saturated;
+  end
+
+  always_ff @(posedge solver_clock) begin
+    if (load_previous && slot == 3'd1) begin
+      weight <= measure_valid ? range_read_data[15:0] : 16'd0;
+    end else if (statistic_error || (exclude_pass && slot == 3'd2)) begin
+      weight <= measure_read_data[47:32];
+    end
+  end
+
+  // STATISTIC STAGES
+  logic error_clock;
+  logic square_clock;
+  logic term_clock;
+
+  clock_gate u_error_gate (
+    .clock       (clock),
+    .enable      (statistic_error),
+    .test_enable (scan_enable),
+    .gated_clock (error_clock)
+  );
+
+  always_ff @(posedge error_clock) begin
+    scaled_error <= error_saturated;
+    scaled_error_held <= scaled_error;
+  end
+
+  clock_gate u_square_gate (
+    .clock       (clock),
+    .enable      (product_valid && product_kind == KIND_WEIGHTED),
+    .test_enable (scan_enable),
+    .gated_clock (square_clock)
+  );
+
+  always_ff @(posedge square_clock) begin
+    square_base <= product[35:0];
+    square_channel <= product_tag[5:0];
+  end
+
+  // A low partial product waits in the term register for the high one. After the statistic
+  // pass the register takes the threshold times the weight sum.
+  clock_gate u_term_gate (
+    .clock       (clock),
+    .enable      (product_partial || (product_valid && (product_kind == KIND_SQUARE || product_kind == KIND_LIMIT))),
+    .test_enable (scan_enable),
+    .gated_clock (term_clock)
+  );
+
+  always_ff @(posedge term_clock) begin
+    term <= product_partial ? 56'(product) : alu_result[55:0];
+    term_channel <= product_tag[5:0];
+  end
+
+  always_ff @(posedge solver_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      error_ready <= 1'b0;
+      square_low_due <= 1'b0;
+      square_high_due <= 1'b0;
+      term_ready <= 1'b0;
+      compare_ready <= 1'b0;
+    end else begin
+      if (statistic_error) begin
+        error_ready <= issue_in_range;
+      end else if (!statistic_pass) begin
+        error_ready <= 1'b0;
+      end
+      square_low_due <= product_valid && product_kind == KIND_WEIGHTED;
+      square_high_due <= square_low_due;
+      term_ready <= product_valid && product_kind == KIND_SQUARE;
+      compare_ready <= term_ready;
+    end
+  end
+
+  // SUMS
+  logic sum_clock;
+  logic drift_sum_clock;
+  logic weight_sum_clock;
+
+  clock_gate u_sum_gate (
+    .clock       (clock),
+    .enable      (start_solve || add_operation == ADD_BIAS_SUM || predict_bias),
+    .test_enable (scan_enable),
+    .gated_clock (sum_clock)
+  );
+
+  // After the last divide the two sums are free, and hold the bias and the next predicted bias.
+  always_ff @(posedge sum_clock) begin
+    bias_sum <= start_solve ? '0 : 54'(alu_result);
+  end
+
+  clock_gate u_drift_sum_gate (
+    .clock       (clock),
+    .enable      (start_solve || add_operation == ADD_DRIFT_SUM || add_operation == ADD_PREDICTION),
+    .test_enable (scan_enable),
+    .gated_clock (drift_sum_clock)
+  );
+
+  always_ff @(posedge drift_sum_clock) begin
+    drift_sum <= start_solve ? '0 : 54'(alu_result);
+  end
+
+  clock_gate u_weight_sum_gate (
+    .clock       (clock),
+    .enable      (start_solve || weight_update),
+    .test_enable (scan_enable),
+    .gated_clock (weight_sum_clock)
+  );
+
+  always_ff @(posedge weight_sum_clock) begin
+    weight_sum <= start_solve ? '0 : 22'(alu_result);
+  end
+
+  always_ff @(posedge solver_clock) begin
+    if (start_solve) begin
+      used_count <= '0;
+    end else if (load_previous && slot == 3'd4 && weight != '0) begin
+      used_count <= used_count + 1'b1;
+    end else if (exclude_pass && slot == 3'd3) begin
+      used_count <= used_count - 1'b1;
+    end
+  end
+
+  // QUOTIENTS
+  logic offset_clock;
+  logic drift_clock;
+
+  clock_gate u_offset_gate (
+    .clock       (clock),
+    .enable      (divide_done && state == DIVIDE_BIAS),
+    .test_enable (scan_enable),
+    .gated_clock (offset_clock)
+  );
+
+  always_ff @(posedge offset_clock) begin
+    bias_offset <= 32'(alu_result);
+  end
+
+  clock_gate u_drift_gate (
+    .clock       (clock),
+    .enable      (divide_done && state == DIVIDE_DRIFT),
+    .test_enable (scan_enable),
+    .gated_clock (drift_clock)
+  );
+
+  always_ff @(posedge drift_clock) begin
+    drift <= 32'(alu_result);
+  end
+
+  // STATISTIC AND WORST CHANNEL
+  logic statistic_clear;
+  logic statistic_clock;
+  logic worst_clock;
+
+  assign statistic_clear = start_solve || (divide_done && state == DIVIDE_BIAS);
+
+  clock_gate u_statistic_gate (
+    .clock       (clock),
+    .enable      (statistic_clear || term_ready),
+    .test_enable (scan_enable),
+    .gated_clock (statistic_clock)
+  );
+
+  always_ff @(posedge statistic_clock) begin
+    statistic <= statistic_clear ? '0 : 60'(alu_result);
+  end
+
+  clock_gate u_worst_gate (
+    .clock       (clock),
+    .enable      (statistic_clear || (add_operation == ADD_COMPARE && alu_negative)),
+    .test_enable (scan_enable),
+    .gated_clock (worst_clock)
+  );
+
+  always_ff @(posedge worst_clock) begin
+    worst_value <= statistic_clear ? '0 : 56'(term);
+    worst_channel <= statistic_clear ? '0 : term_channel;
+  end
+
+  // EXCLUSIONS
+  logic exclude_now;
+
+  assign exclude_now = alu_negative && used_count >= 6'd3 && excluded_count != 2'd3;
+
+  always_ff @(posedge solver_clock) begin
+    if (start_solve) begin
+      excluded_count <= '0;
+      excluded[0] <= 6'h3F;
+      excluded[1] <= 6'h3F;
+      excluded[2] <= 6'h3F;
+    end else if (exclude_pass && slot == 3'd0) begin
+      excluded[excluded_count] <= worst_channel;
+      excluded_count <= excluded_count + 1'b1;
+    end
+  end
+
+  // SEQUENCE
+  always_ff @(posedge solver_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      state <= IDLE;
+      slot <= '0;
+      epoch <= 1'b0;
+      result_valid <= 1'b0;
+      result_no_epoch <= 1'b0;
+      cycle_count <= '0;
+    end else begin
+      cycle_count <= cycle_count + 1'b1;
+      case (state)
+        IDLE: begin
+          if (start_solve) begin
+            cycle_count <= 16'd1;
+            epoch <= !epoch0_match;
+            result_valid <= 1'b0;
+            result_no_epoch <= !epoch_found;
+            slot <= '0;
+            if (epoch_found) begin
+              state <= LOAD;
+            end else begin
+              state <= PREDICT;
+            end
+          end
+        end
+        LOAD: begin
+          slot <= slot + 1'b1;
+          if (slot == 3'd2 && issue_channel == COUNT_WIDTH'(CHANNELS + 1)) begin
+            slot <= '0;
+            state <= CHECK;
+          end
+        end
+        CHECK: begin
+          if (used_count != '0) begin
+            result_valid <= 1'b1;
+            state <= DIVIDE_BIAS;
+          end else begin
+            state <= PREDICT;
+          end
+        end
+        DIVIDE_BIAS: begin
+          if (slot != 3'd2) begin
+            slot <= slot + 1'b1;
+          end
+          if (divide_done) begin
+            slot <= '0;
+            state <= STATISTIC;
+          end
+        end
+        STATISTIC: begin
+          slot <= slot == 3'd2 ? 3'd0 : slot + 1'b1;
+          if (slot == 3'd1 && issue_channel == COUNT_WIDTH'(CHANNELS + 3)) begin
+            slot <= '0;
+            state <= LIMIT;
+          end
+        end
+        LIMIT: begin
+          if (slot != 3'd2) begin
+            slot <= slot + 1'b1;
+          end
+          if (product_valid && product_kind == KIND_LIMIT) begin
+            slot <= '0;
+            state <= DECIDE;
+          end
+        end
+        DECIDE: begin
+          if (exclude_now) begin
+            state <= EXCLUDE;
+          end else begin
+            state <= DIVIDE_DRIFT;
+          end
+        end
+        EXCLUDE: begin
+          if (slot != 3'd7) begin
+            slot <= slot + 1'b1;
+          end
+          if (product_valid && product_kind == KIND_DRIFT_SUM) begin
+            slot <= '0;
+            state <= DIVIDE_BIAS;
+          end
+        end
+        DIVIDE_DRIFT: begin
+          if (slot != 3'd2) begin
+            slot <= slot + 1'b1;
+          end
+          if (divide_done) begin
+            slot <= '0;
+            state <= PREDICT;
+          end
+        end
+        PREDICT: begin
+          if (slot != 3'd2) begin
+            slot <= slot + 1'b1;
+          end
+          if (product_valid && product_kind == KIND_PREDICTION) begin
+            state <= PUBLISH;
+          end
+        end
+        PUBLISH: begin
+          slot <= '0;
+          state <= IDLE;
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  logic snapshot_clock;
+
+  clock_gate u_snapshot_gate (
+    .clock       (clock),
+    .enable      (start_solve),
+    .test_enable (scan_enable),
+    .gated_clock (snapshot_clock)
+  );
+
+  always_ff @(posedge snapshot_clock) begin
+    bias_snapshot <= bias_predicted;
+  end
+
+  // PUBLISHED SOLUTION
+  logic publish_clock;
+
+  clock_gate u_publish_gate (
+    .clock       (clock),
+    .enable      (state == PUBLISH),
+    .test_enable (scan_enable),
+    .gated_clock (publish_clock)
+  );
+
+  always_ff @(posedge publish_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      solution_valid <= 1'b0;
+      solution_no_epoch <= 1'b0;
+      solution_excluded_count <= '0;
+      solution_used <= '0;
+      solution_bias <= '0;
+      solution_drift <= '0;
+      solution_excluded[0] <= 6'h3F;
+      solution_excluded[1] <= 6'h3F;
+      solution_excluded[2] <= 6'h3F;
+      solution_statistic <= '0;
+      solution_tick_block <= '0;
+      solution_cycles <= '0;
+    end else begin
+      solution_valid <= result_valid;
+      solution_no_epoch <= result_no_epoch;
+      solution_excluded_count <= excluded_count;
+      solution_used <= used_count;
+      solution_bias <= 48'(bias_sum);
+      solution_drift <= result_valid ? drift : '0;
+      solution_excluded[0] <= excluded[0];
+      solution_excluded[1] <= excluded[1];
+      solution_excluded[2] <= excluded[2];
+      solution_statistic <= statistic;
+      solution_tick_block <= tick_block;
+      solution_cycles <= cycle_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      solution_event <= 1'b0;
+    end else begin
+      solution_event <= state == PUBLISH;
+    end
+  end
+
+  // PREDICTED BIAS
+  // The host's bytes in the same cycle are applied after the solver's update.
+  logic [47:0] bias_updated;
+
+  always_comb begin
+    bias_updated = (state == PUBLISH && result_valid) ? 48'(drift_sum) : bias_predicted;
+    for (int index = 0; index < 6; index++) begin
+      if (bias_predicted_write[index]) begin
+        bias_updated[8*index +: 8] = bias_predicted_byte;
+      end
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      bias_predicted <= '0;
+    end else begin
+      bias_predicted <= bias_updated;
+    end
+  end
+
+  // HOST RANGE TABLE ACCESS
+  // The load pass keeps words in the RAM output registers for several cycles, so host accesses wait for its end.
+  logic       range_request_seen;
+  logic       range_pending;
+  logic       range_grant;
+  logic       range_flight;
+
+  assign range_grant = range_pending && !load_pass;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      range_request_seen <= 1'b0;
+      range_pending <= 1'b0;
+      range_flight <= 1'b0;
+      host_range_done <= 1'b0;
+    end else begin
+      range_request_seen <= host_range_request;
+      if (host_range_request && !range_request_seen) begin
+        range_pending <= 1'b1;
+      end else if (range_grant) begin
+        range_pending <= 1'b0;
+      end
+      range_flight <= range_grant;
+      host_range_done <= range_flight;
+    end
+  end
+
+  assign host_range_read_data = range_read_data;
+
+  // HOST MEASUREMENT STORE ACCESS
+  logic       measure_request_seen;
+  logic       measure_pending;
+  logic       measure_grant;
+  logic       measure_flight;
+
+  assign measure_grant = measure_pending && !load_pass && !solver_measure_enable && !measure_write;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      measure_request_seen <= 1'b0;
+      measure_pending <= 1'b0;
+      measure_flight <= 1'b0;
+      host_measure_done <= 1'b0;
+    end else begin
+      measure_request_seen <= host_measure_request;
+      if (host_measure_request && !measure_request_seen) begin
+        measure_pending <= 1'b1;
+      end else if (measure_grant) begin
+        measure_pending <= 1'b0;
+      end
+      measure_flight <= measure_grant;
+      host_measure_done <= measure_flight;
+    end
+  end
+
+  assign host_measure_read_data = measure_read_data;
+
+  // RANGE TABLE
+  logic        range_enable;
+  logic        range_write_enable;
+  logic [7:0]  range_address;
+
+  assign range_enable = solver_range_enable || range_grant;
+  assign range_write_enable = range_grant && host_range_write;
+  assign range_address = solver_range_enable ? solver_range_address : host_range_address;
+
+  sram_table u_range_ram (
+    .clock             (clock),
+    .enable            (range_enable),
+    .write_enable      (range_write_enable),
+    .read_enable       (!range_write_enable),
+    .address           (range_address),
+    .write_data        (host_range_write_data),
+    .read_data         (range_read_data),
+    .bist_enable       (range_bist_enable),
+    .bist_clock        (clock),
+    .bist_chip_enable  (range_bist_chip_enable),
+    .bist_write_enable (range_bist_write_enable),
+    .bist_read_enable  (range_bist_read_enable),
+    .bist_address      (range_bist_address),
+    .bist_write_data   (range_bist_write_data)
+  );
+
+  // MEASUREMENT STORE
+  // Sequencer writes come first. They never meet a solve, which starts after the tick's last write.
+  logic        measure_enable;
+  logic        measure_write_enable;
+  logic [7:0]  measure_ram_address;
+  logic [63:0] measure_write_data;
+
+  assign measure_enable = measure_write || solver_measure_enable || measure_grant;
+  assign measure_write_enable = measure_write || (solver_measure_enable && solver_measure_write);
+
+  always_comb begin
+    if (measure_write) begin
+      measure_ram_address = measure_address;
+      measure_write_data = measure_data;
+    end else if (solver_measure_enable) begin
+      measure_ram_address = solver_measure_address;
+      measure_write_data = solver_measure_data;
+    end else begin
+      measure_ram_address = host_measure_address;
+      measure_write_data = measure_data;
+    end
+  end
+
+  sram_table u_measure_ram (
+    .clock             (clock),
+    .enable            (measure_enable),
+    .write_enable      (measure_write_enable),
+    .read_enable       (!measure_write_enable),
+    .address           (measure_ram_address),
+    .write_data        (measure_write_data),
+    .read_data         (measure_read_data),
+    .bist_enable       (measure_bist_enable),
+    .bist_clock        (clock),
+    .bist_chip_enable  (measure_bist_chip_enable),
+    .bist_write_enable (measure_bist_write_enable),
+    .bist_read_enable  (measure_bist_read_enable),
+    .bist_address      (measure_bist_address),
+    .bist_write_data   (measure_bist_write_data)
+  );
+
+endmodule

@@ -1,0 +1,416 @@
+// GNSS time and the 1PPS output on the core clock, steered by valid clock solutions.
+module time_pulse (
+  input  logic        clock,
+  input  logic        reset_n,
+  input  logic        scan_enable,
+
+  // TIME STAMPS
+  input  logic        block_flag_pulse,
+  input  logic        tick_latch,
+  input  logic [31:0] tick_rx_ms,
+  input  logic [9:0]  tick_rx_rem,
+
+  // SOLUTION
+  input  logic        solution_event,
+  input  logic        solution_valid,
+  input  logic [47:0] solution_bias,
+
+  // PULSE
+  output logic        pps_out,
+  output logic [31:0] pulse_seconds,
+  output logic [31:0] pulse_step
+);
+
+  localparam logic [31:0] NOMINAL_STEP = 32'd2395531717;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    GNSS_TIME,
+    FRACTION,
+    MILLISECONDS,
+    INCREMENT,
+    START_MODULO,
+    MODULO,
+    APPLY,
+    TIME_DIFFERENCE,
+    DIFFERENCE,
+    RATE_CHECK,
+    START_RATE,
+    RATE,
+    FINISH
+  } steer_state_t;
+
+  steer_state_t state;
+
+  // CORE TIME
+  logic [47:0] core_time;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      core_time <= '0;
+    end else begin
+      core_time <= core_time + 1'b1;
+    end
+  end
+
+  // PHASE ACCUMULATOR
+  // The millisecond count for each possible carry out of the fraction is formed beside the
+  // fraction adder, so that the carry only selects among them.
+  logic [47:0]        frac;
+  logic [9:0]         ms;
+  logic [49:0]        operand;
+  logic signed [10:0] error_ms;
+  logic               apply;
+  logic [49:0]        frac_sum;
+  logic [1:0]         carry;
+  logic signed [11:0] ms_base;
+  logic [9:0]         ms_candidate [3];
+  logic [1:0]         second_candidate [3];
+  logic               pps_candidate [3];
+  logic [31:0]        second_later;
+  logic [31:0]        second_earlier;
+  logic               locked;
+  logic               pps_register;
+
+  assign apply = state == APPLY;
+  assign frac_sum = 50'(frac) + (apply ? operand : 50'(pulse_step));
+  assign carry = frac_sum[49:48];
+  assign ms_base = $signed({2'b00, ms}) + (apply ? 12'(error_ms) : 12'sd0);
+
+  always_comb begin
+    for (int index = 0; index < 3; index++) begin
+      logic signed [11:0] candidate;
+      candidate = ms_base + 12'(index);
+      if (candidate < 12'sd0) begin
+        ms_candidate[index] = 10'(candidate + 12'sd1000);
+        second_candidate[index] = 2'b10;
+      end else if (candidate >= 12'sd1000) begin
+        ms_candidate[index] = 10'(candidate - 12'sd1000);
+        second_candidate[index] = 2'b01;
+      end else begin
+        ms_candidate[index] = 10'(candidate);
+        second_candidate[index] = 2'b00;
+      end
+      pps_candidate[index] = ms_candidate[index] < 10'd100;
+    end
+  end
+
+  assign second_later = pulse_seconds + 1'b1;
+  assign second_earlier = pulse_seconds - 1'b1;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      frac <= '0;
+      ms <= '0;
+      pulse_seconds <= '0;
+      locked <= 1'b0;
+      pps_register <= 1'b0;
+    end else begin
+      frac <= frac_sum[47:0];
+      ms <= ms_candidate[carry];
+      if (second_candidate[carry][0]) begin
+        pulse_seconds <= second_later;
+      end else if (second_candidate[carry][1]) begin
+        pulse_seconds <= second_earlier;
+      end
+      locked <= locked || apply;
+      pps_register <= (locked || apply) && pps_candidate[carry];
+    end
+  end
+
+  assign pps_out = pps_register;
+
+  // BLOCK AND TICK STAMPS
+  logic [47:0] block_time;
+  logic [9:0]  block_ms;
+  logic [47:0] block_frac;
+  logic [47:0] tick_time;
+  logic [9:0]  tick_ms;
+  logic [47:0] tick_frac;
+  logic        block_clock;
+  logic        tick_clock;
+
+  clock_gate u_block_gate (
+    .clock       (clock),
+    .enable      (block_flag_pulse),
+    .test_enable (scan_enable),
+    .gated_clock (block_clock)
+  );
+
+  always_ff @(posedge block_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      block_time <= '0;
+      block_ms <= '0;
+      block_frac <= '0;
+    end else begin
+      block_time <= core_time;
+      block_ms <= ms;
+      block_frac <= frac;
+    end
+  end
+
+  clock_gate u_tick_gate (
+    .clock       (clock),
+    .enable      (tick_latch),
+    .test_enable (scan_enable),
+    .gated_clock (tick_clock)
+  );
+
+  always_ff @(posedge tick_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      tick_time <= '0;
+      tick_ms <= '0;
+      tick_frac <= '0;
+    end else begin
+      tick_time <= block_time;
+      tick_ms <= block_ms;
+      tick_frac <= block_frac;
+    end
+  end
+
+  // STEERING ADDER
+  // One adder forms, in turn, the GNSS time of the tick sample, the phase error and the
+  // GNSS time difference. The receiver time's fraction 4198404 x rx_rem needs no adder,
+  // since 4198404 is 2^22 + 2^12 + 2^2 and rx_rem has ten bits.
+  logic signed [65:0] gnss_time;
+  logic signed [65:0] previous_gnss_time;
+  logic [47:0]        previous_time;
+  logic               previous_valid;
+  logic signed [66:0] work;
+  logic               borrow;
+  logic [15:0]        ms_offset;
+  logic signed [66:0] adder_x;
+  logic signed [66:0] adder_y;
+  logic               adder_subtract;
+  logic signed [66:0] adder_result;
+  logic               rate_fits;
+
+  // The millisecond offset adds 64 seconds, a multiple of 1,000 ms, so that the value to reduce stays positive.
+  assign ms_offset = 16'd64000 - 16'(tick_ms) - 16'(borrow);
+
+  always_comb begin
+    adder_x = '0;
+    adder_y = '0;
+    adder_subtract = 1'b1;
+    case (state)
+      GNSS_TIME: begin
+        adder_x = 67'({tick_rx_ms, tick_rx_rem, tick_rx_rem, tick_rx_rem, 2'b00});
+        adder_y = 67'(signed'(solution_bias));
+      end
+      FRACTION: begin
+        adder_x = 67'({gnss_time[31:0], 16'd0});
+        adder_y = 67'(tick_frac);
+      end
+      MILLISECONDS: begin
+        adder_x = 67'($signed(gnss_time[65:32]));
+        adder_y = 67'(ms_offset);
+        adder_subtract = 1'b0;
+      end
+      INCREMENT: begin
+        adder_x = 67'(operand[47:0]);
+        adder_y = 67'(pulse_step);
+        adder_subtract = 1'b0;
+      end
+      TIME_DIFFERENCE: begin
+        adder_x = 67'(tick_time);
+        adder_y = 67'(previous_time);
+      end
+      DIFFERENCE: begin
+        adder_x = 67'(gnss_time);
+        adder_y = 67'(previous_gnss_time);
+      end
+      RATE_CHECK: begin
+        adder_x = work >>> 16;
+        adder_y = 67'(operand[47:0]);
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign adder_result = adder_x + (adder_subtract ? ~adder_y : adder_y) + 67'(adder_subtract);
+
+  // The new step must fit 32 bits, which holds when the difference shifted down by 16 is below the cycle count.
+  assign rate_fits = adder_result[66] && !work[66] && work != '0 && !operand[47] && operand[47:0] != '0;
+
+  logic gnss_clock;
+  logic work_clock;
+  logic operand_clock;
+
+  clock_gate u_gnss_gate (
+    .clock       (clock),
+    .enable      (state == GNSS_TIME),
+    .test_enable (scan_enable),
+    .gated_clock (gnss_clock)
+  );
+
+  always_ff @(posedge gnss_clock) begin
+    gnss_time <= 66'(adder_result);
+  end
+
+  // The operand register holds the phase error's fraction, then that fraction plus the step
+  // for the steering cycle, then the core cycle count between the two ticks.
+  clock_gate u_operand_gate (
+    .clock       (clock),
+    .enable      (state == FRACTION || state == INCREMENT || state == TIME_DIFFERENCE),
+    .test_enable (scan_enable),
+    .gated_clock (operand_clock)
+  );
+
+  always_ff @(posedge operand_clock) begin
+    operand <= 50'(adder_result);
+  end
+
+  always_ff @(posedge clock) begin
+    if (state == FRACTION) begin
+      borrow <= adder_result[48];
+    end
+  end
+
+  clock_gate u_work_gate (
+    .clock       (clock),
+    .enable      (state == MILLISECONDS || state == DIFFERENCE),
+    .test_enable (scan_enable),
+    .gated_clock (work_clock)
+  );
+
+  always_ff @(posedge work_clock) begin
+    work <= adder_result;
+  end
+
+  // DIVIDER
+  logic        divide_start;
+  logic        divide_done;
+  logic [47:0] numerator_high;
+  logic [31:0] numerator_low;
+  logic [47:0] divisor;
+  logic [31:0] quotient;
+  logic [47:0] remainder;
+  logic        rate_divide;
+
+  assign rate_divide = state == START_RATE || state == RATE;
+  assign divide_start = state == START_MODULO || state == START_RATE;
+  assign numerator_high = rate_divide ? work[63:16] : 48'(work[32]);
+  assign numerator_low = rate_divide ? {work[15:0], 16'd0} : work[31:0];
+  assign divisor = rate_divide ? operand[47:0] : 48'd1000;
+
+  serial_divider #(
+    .WIDTH (48)
+  ) u_divider (
+    .clock          (clock),
+    .reset_n        (reset_n),
+    .scan_enable    (scan_enable),
+    .start          (divide_start),
+    .numerator_high (numerator_high),
+    .numerator_low  (numerator_low),
+    .divisor        (divisor),
+    .done           (divide_done),
+    .quotient       (quotient),
+    .remainder      (remainder)
+  );
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      error_ms <= '0;
+    end else if (state == MODULO && divide_done) begin
+      error_ms <= remainder >= 48'd500 ? 11'(remainder) - 11'sd1000 : 11'(remainder);
+    end
+  end
+
+  // STEERING SEQUENCE
+  logic previous_clock;
+
+  clock_gate u_previous_gate (
+    .clock       (clock),
+    .enable      (state == FINISH),
+    .test_enable (scan_enable),
+    .gated_clock (previous_clock)
+  );
+
+  always_ff @(posedge previous_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      previous_gnss_time <= '0;
+      previous_time <= '0;
+    end else begin
+      previous_gnss_time <= gnss_time;
+      previous_time <= tick_time;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      state <= IDLE;
+      previous_valid <= 1'b0;
+      pulse_step <= NOMINAL_STEP;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (solution_event) begin
+            if (solution_valid) begin
+              state <= GNSS_TIME;
+            end else begin
+              previous_valid <= 1'b0;
+            end
+          end
+        end
+        GNSS_TIME: begin
+          state <= FRACTION;
+        end
+        FRACTION: begin
+          state <= MILLISECONDS;
+        end
+        MILLISECONDS: begin
+          state <= INCREMENT;
+        end
+        INCREMENT: begin
+          state <= START_MODULO;
+        end
+        START_MODULO: begin
+          state <= MODULO;
+        end
+        MODULO: begin
+          if (divide_done) begin
+            state <= APPLY;
+          end
+        end
+        APPLY: begin
+          if (previous_valid) begin
+            state <= TIME_DIFFERENCE;
+          end else begin
+            state <= FINISH;
+          end
+        end
+        TIME_DIFFERENCE: begin
+          state <= DIFFERENCE;
+        end
+        DIFFERENCE: begin
+          state <= RATE_CHECK;
+        end
+        RATE_CHECK: begin
+          if (rate_fits) begin
+            state <= START_RATE;
+          end else begin
+            state <= FINISH;
+          end
+        end
+        START_RATE: begin
+          state <= RATE;
+        end
+        RATE: begin
+          if (divide_done) begin
+            pulse_step <= quotient;
+            state <= FINISH;
+          end
+        end
+        FINISH: begin
+          previous_valid <= 1'b1;
+          state <= IDLE;
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule
