@@ -398,7 +398,9 @@ Result::
     valid = 1, n_used = n, the excluded channels in order of exclusion
 
 After a valid solution ``bp`` becomes ``bias + drift * P``, the bias predicted for the
-next tick; the host may overwrite it. Ties go to the lowest channel, a pass never drops
+next tick; the host may overwrite it. An invalid solution reports ``bp`` as its bias, zero
+drift, statistic and count, no exclusions, and leaves ``bp`` alone. The solver takes
+``bp`` at the start of the solve and reads ``H`` as it goes. Ties go to the lowest channel, a pass never drops
 below two channels, and a zero weight sum gives an invalid solution without a divide.
 
 ``solve_cycles`` counts from the cycle after the last measurement is stored to the cycle
@@ -508,12 +510,12 @@ Tick to solution
 
 The last measurement is stored at most one block schedule after the tick sample reaches
 the pins: the block before the tick is complete when the tick sample arrives, plus the
-two-flop word-count crossing. The solver bound is serial, one load pass and at most four
-statistic passes of ``CHANNELS`` + pipeline cycles each, with two sequential 32-bit
-divides per pass::
+two-flop word-count crossing. The solver is serial by nature, since each pass needs the
+mean of the pass before. It spends 8 cycles a channel in the load pass and 3 in each
+statistic pass through one shared multiplier, with two 32-cycle divides after each pass::
 
-    load and 4 passes: 5 x (48 + 16) + 4 x 2 x 36 = 608 cycles at 48 channels
-    tick to readable:  7 (crossing) + 6,960 + 608 = 7,575 cycles
+    solver:            20 x CHANNELS + 280 = 1,240 cycles at 48 channels, 1,480 at 60
+    tick to readable:  7 (crossing) + 6,960 + 1,240 = 8,207 cycles at 8 lanes
 
 against 2,350 and 9,987 cycles (85 us).
 

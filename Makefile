@@ -1,0 +1,44 @@
+SIGNOFF_CONFIG := signoff/loches.toml
+JOBS ?= 4
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+KIT_VERILOG := $(FLOW_HOME)/platforms/ihp-sg13g2/verilog
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_MODELS := -v $(KIT_VERILOG)/sg13g2_stdcell.v \
+              -v $(KIT_VERILOG)/sg13g2_io.v \
+              -v $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              -v $(KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+              -y $(KIT_SRAM)
+
+CI_STEPS := lint bench fourstate
+
+.PHONY: ci lint bench fourstate
+
+# CHECKS
+ci:
+	@passed=0; \
+	failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "make $$step failed"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+lint:
+	verilator --lint-only -Wall --timescale 1ns/1ps -DFUNCTIONAL scripts/lint.vlt \
+	    --top-module loches $(RTL) $(KIT_MODELS)
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench -j $(JOBS)
+
+fourstate:
+	scripts/fourstate.sh design.json
+
+# FLOW
+-include flow/flow.mk

@@ -1,0 +1,137 @@
+include = "signoff/loches.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/1_synth.v"
+odb = "build/flow/results/final.odb"
+gds = "build/flow/results/final.gds"
+
+# PORTS
+# apb_presetn is released synchronously by the host, so it keeps the APB input budget.
+[[timing.port]]
+name = "apb_presetn"
+input_ns = [0.0, 16.0]
+modes = ["func"]
+
+# In shift mode the tester drives and strobes every pin against core_clk at 25 MHz.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 20.0]
+modes = ["shift"]
+
+# Board drivers and loads of the interface document
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10000
+
+# CORNERS
+# The kit's own corners, each with the pad library of the same core supply
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"      # sample rings
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"      # channel state
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"       # loop filters
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"      # dump FIFO
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"      # range table and measurement store
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan chains are stitched after synthesis; with test_mode low every read-data pin carries its functional value"
+
+# CROSSINGS
+# The register names follow the units' RTL as first written and are checked against the
+# first netlist.
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "core reset pin, released through the core and front-end reset synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_capture.*gray*"]
+reason = "ring word count in Gray code, two flops into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_capture.*block_flag*"]
+reason = "block flag toggle, two flops into core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_apb.request_address*", "u_core.u_apb.request_write*"]
+reason = "request address, direction and write data, held while the request is up"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_apb.request"]
+reason = "four-phase request, two flops into core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_registers.acknowledge_read_data*"]
+reason = "read data, registered in the core before the acknowledge rises"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_registers.acknowledge"]
+reason = "four-phase acknowledge, two flops into apb_pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_apb.pop_toggle"]
+reason = "FIFO pop toggle, two flops into core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_reset_core.sync_stage2"]
+to = ["u_core.u_reset_apb_core.*"]
+reason = "core reset state, released into apb_pclk through its own reset synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_reset_core.sync_stage2"]
+reason = "core reset state flag, two flops into apb_pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_registers.interrupt_sources*"]
+reason = "interrupt source levels, two flops into apb_pclk"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "test_mode"]
+reason = "test pins, set before the clocks start and held by case analysis in each mode"
