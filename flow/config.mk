@@ -1,0 +1,79 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = loches
+export DESIGN_NICKNAME = loches
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+
+# SOURCES
+DESIGN_JSON ?= $(PROJECT_DIR)/design.json
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# LIBRARIES
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+# MACROS AND PADS
+# The ring and FIFO macros are not in the platform folders, so their views come from the kit.
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PLATFORM_SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+KIT_SRAMS = RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+                         $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+                         $(foreach sram,$(PLATFORM_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) \
+                         $(foreach sram,$(KIT_SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+                        $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+                        $(foreach sram,$(PLATFORM_SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds) \
+                        $(foreach sram,$(KIT_SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+# CORNERS
+# Every SRAM's Liberty comes from the kit. The platform's copies give A_DOUT a max_capacitance of
+# "6.4e-14" pF, a unit slip for the kit's 0.064 pF, which stops repair_design.
+SRAMS = $(PLATFORM_SRAMS) $(KIT_SRAMS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                       $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+# Synthesis maps at the slow corner, where the targets hold.
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8510
+# ABC would use input pads as buffers.
+export DONT_USE_CELLS = sg13g2_IOPadIn sg13g2_IOPadOut4mA sg13g2_IOPadOut16mA sg13g2_IOPadOut30mA \
+                        sg13g2_IOPadTriOut4mA sg13g2_IOPadTriOut16mA sg13g2_IOPadTriOut30mA \
+                        sg13g2_IOPadInOut4mA sg13g2_IOPadInOut16mA sg13g2_IOPadInOut30mA sg13g2_IOPadAnalog
+
+# FLOORPLAN
+export REMOVE_ABC_BUFFERS = 1
+export CORE_UTILIZATION = 56
+export PAD_RING_DEPTH = 345
+export MIN_DIE_SIZE = 2160
+export MACRO_HALO = 10
+export RING_CHANNEL = 60
+export STACK_CHANNEL = 50
+export LANE_DENSITY = 0.58
+export SPINE_WIDTH = 40
+
+# POWER GRID
+export CORE_POWER_MW = 150
+
+# PLACEMENT
+export PLACE_DENSITY = 0.65
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# SCAN
+export SCAN_CHAINS = 8

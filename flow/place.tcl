@@ -1,0 +1,51 @@
+source flow/load.tcl
+load_design [result 4_pdn.odb]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# TIME PULSE REGISTER
+# The flip-flop that drives pps_out is fixed at the core's edge in front of its pad, because the
+# pad-to-pad delay of the pulse is bounded.
+set block [ord::get_db_block]
+set pulse_pad [$block findInst u_pad_pps_out]
+set pulse_register [[[[$pulse_pad findITerm c2p] getNet] getFirstOutput] getInst]
+if {![[$pulse_register getMaster] isSequential]} {
+  error "pps_out is not driven straight from a flip-flop"
+}
+set dbu [$block getDbUnitsPerMicron]
+set pad_box [$pulse_pad getBBox]
+set core [$block getCoreArea]
+set pulse_x [expr {floor((([$pad_box xMin] + [$pad_box xMax]) / 2.0 / $dbu - 10.0) / 0.48) * 0.48}]
+set pulse_y [expr {[$core yMin] / double($dbu)}]
+place_inst -name [$pulse_register getName] -location "$pulse_x $pulse_y" -status FIRM
+
+# GLOBAL PLACEMENT
+# The rebuffering inside timing-driven placement stops on the reset trees (RSZ-2008, wire step options
+# empty), so nets of more than 500 pins are held until repair_design buffers them below.
+set wide_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] > 500} {
+    lappend wide_nets [$net getName]
+  }
+}
+set_dont_touch [get_nets $wide_nets]
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+unset_dont_touch [get_nets $wide_nets]
+
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+
+# ELECTRICAL REPAIR
+# The mode's case analysis holds scan_en low, and repair skips a constant net. It is freed here so that
+# the scan enable gets its buffer tree for shift.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+
+global_connect
+
+write_db [result 5_place.odb]

@@ -1,0 +1,98 @@
+include flow/config.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_DIR ?= build/flow
+NUM_CORES ?= 4
+export NUM_CORES
+export FLOW_DIR
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+       WORK_HOME=$(abspath $(FLOW_DIR))/orfs NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(VERILOG_FILES)"
+ORFS_RESULTS = $(abspath $(FLOW_DIR))/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+ORFS_REPORTS = $(abspath $(FLOW_DIR))/orfs/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# CONTENT KEYS
+# Each stage is keyed by the content of its inputs and by the key of the stage before it,
+# so a stage reruns exactly when something it reads has changed.
+key = $(shell (echo $(2); cat /dev/null $(1)) | sha256sum | cut -c1-16)
+
+SYNTH_SETTINGS = $(SYNTH_HDL_FRONTEND) $(SYNTH_HIERARCHICAL) $(ABC_AREA) $(ABC_CLOCK_PERIOD_IN_PS) \
+                 $(DONT_USE_CELLS) $(LIB_FILES) $(ADDITIONAL_LEFS)
+SYNTH_KEY := $(call key,$(VERILOG_FILES),$(SYNTH_SETTINGS))
+FLOORPLAN_SETTINGS = $(REMOVE_ABC_BUFFERS) $(CORE_UTILIZATION) $(PAD_RING_DEPTH) $(MIN_DIE_SIZE) $(MACRO_HALO) \
+                     $(RING_CHANNEL) $(STACK_CHANNEL) $(LANE_DENSITY) $(SPINE_WIDTH)
+FLOORPLAN_KEY := $(call key,flow/load.tcl flow/floorplan.tcl $(wildcard constraints/*.sdc),$(SYNTH_KEY) $(FLOORPLAN_SETTINGS))
+SCAN_KEY := $(call key,flow/load.tcl flow/scan_replace.tcl,$(FLOORPLAN_KEY))
+PDN_KEY := $(call key,flow/load.tcl flow/pdn.tcl,$(SCAN_KEY) $(CORE_POWER_MW))
+PLACE_KEY := $(call key,flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl flow/image.tcl,$(PDN_KEY) \
+             $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SCAN_CHAINS))
+
+STAMPS = $(FLOW_DIR)/stamps
+RESULTS = $(FLOW_DIR)/results
+LOGS = $(FLOW_DIR)/logs
+REPORTS = $(FLOW_DIR)/reports
+stamp = $(STAMPS)/$(1)-$(2)
+
+define record
+	rm -f $(STAMPS)/$(1)-*
+	touch $(STAMPS)/$(1)-$(2)
+endef
+
+# SYNTHESIS
+.PHONY: synth
+synth: $(call stamp,synth,$(SYNTH_KEY))
+
+$(call stamp,synth,$(SYNTH_KEY)):
+	mkdir -p $(STAMPS)
+	rm -rf $(FLOW_DIR)/orfs
+	$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v
+	mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+	cp $(ORFS_REPORTS)/synth_stat.txt $(REPORTS)/synth_stat.txt
+	$(call record,synth,$(SYNTH_KEY))
+
+# OWN STAGES
+# Each reads the database of the stage before and writes its own.
+run = mkdir -p $(LOGS) $(REPORTS) && /usr/bin/time -f "$(1): %e s, %M kB" $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
+
+.PHONY: floorplan place
+floorplan: $(call stamp,floorplan,$(FLOORPLAN_KEY))
+
+$(call stamp,floorplan,$(FLOORPLAN_KEY)): $(call stamp,synth,$(SYNTH_KEY))
+	$(call run,floorplan)
+	$(call record,floorplan,$(FLOORPLAN_KEY))
+
+$(call stamp,scan_replace,$(SCAN_KEY)): $(call stamp,floorplan,$(FLOORPLAN_KEY))
+	$(call run,scan_replace)
+	$(call record,scan_replace,$(SCAN_KEY))
+
+$(call stamp,pdn,$(PDN_KEY)): $(call stamp,scan_replace,$(SCAN_KEY))
+	$(call run,pdn)
+	$(call record,pdn,$(PDN_KEY))
+
+place: $(call stamp,place,$(PLACE_KEY))
+
+$(call stamp,place,$(PLACE_KEY)): $(call stamp,pdn,$(PDN_KEY))
+	$(call run,place)
+	$(call run,report_place)
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/image.tcl > $(LOGS)/image.log 2>&1
+	$(call record,place,$(PLACE_KEY))
+
+# CHECKS
+# ci-flow fails on an unconstrained endpoint (report_place), a constraint that matches nothing,
+# an illegal macro placement or an unconnected supply (pdn, place and check-floorplan).
+.PHONY: check-floorplan ci-flow early
+check-floorplan:
+	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+CHECK_ODB ?= $(RESULTS)/5_place.odb
+
+ci-flow: place
+	! grep -H "WARNING STA-[0-9]*\].* not found" $(LOGS)/*.log
+	$(MAKE) -f flow/stages.mk check-floorplan
+
+early: place
+	signoff run signoff/loches.toml --early $(RESULTS)/5_place.odb
