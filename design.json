@@ -14,23 +14,60 @@
     "rtl/carrier_mixer.sv",
     "rtl/code_generator.sv",
     "rtl/correlator_lane.sv",
+    "rtl/sample_capture.sv",
+    "rtl/sample_broadcast.sv",
+    "rtl/tick_schedule.sv",
+    "rtl/block_sequencer.sv",
+    "rtl/dump_queue.sv",
+    "rtl/dump_fifo.sv",
+    "rtl/loop_filter.sv",
+    "rtl/loop_engine.sv",
+    "rtl/pipelined_multiplier.sv",
+    "rtl/serial_divider.sv",
+    "rtl/clock_solver.sv",
+    "rtl/time_pulse.sv",
+    "rtl/apb_slave.sv",
+    "rtl/core_registers.sv",
+    "rtl/bist_controller.sv",
     "rtl/loches_core.sv",
     "rtl/loches.sv"
   ],
   "inc": [],
   "defines": null,
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.51, "target_ns": 8.51},
-    {"port": "fe_clk", "period_ns": 61.09, "target_ns": 61.09},
-    {"port": "apb_pclk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "fe_clk",
+      "period_ns": 61.09,
+      "target_ns": 61.09
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "apb_presetn", "active": "low", "sync": false}
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "loches_tb",
-    "files": ["tb/loches_tb.sv"],
+    "files": [
+      "tb/loches_tb.sv"
+    ],
     "inc": [],
     "data": null,
     "seconds": null,
@@ -46,7 +83,15 @@
     "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -174,7 +174,7 @@ FIFO reads
 Reading ``0x0A0`` copies the head entry into a holding register that serves ``0x0A0`` to
 ``0x0A3``. The read of ``0x0A3`` pops the entry when it completes on the APB side. With an
 empty FIFO ``0x0A0`` reads 0 and the later pop does nothing. Reading ``0x0A1`` to
-``0x0A3`` without ``0x0A0`` returns the holding register as it is.
+``0x0A3`` without ``0x0A0`` returns the holding register as it is, and pops nothing.
 
 RAM commands
 ------------

@@ -344,6 +344,12 @@ The range table holds two epochs of two words per channel, at address
     word 0: [63:32] predicted code phase p (2^-32 ms), [31:0] predicted code rate (NCO units)
     word 1: [15:0] weight w (unsigned), others zero
 
+The predicted code phase ``p`` is the code phase that the host expects at the tick sample
+if the receiver time of that sample were GNSS time: the transmit time of the satellite's
+code, taken at the receiver time, modulo 1 ms. A receiver time that runs ahead of GNSS
+time then shows as a negative residual, so the solved ``bias`` is GNSS time minus
+receiver time at the tick sample, signed.
+
 Each epoch has a ready flag and a 16-bit tag. At a tick with block number ``b``, the
 solver uses epoch ``e`` if it is ready and its tag equals ``b[15:0]`` (epoch 0 first), and
 clears that ready flag. If neither matches, the solution is invalid with ``no_epoch`` set.
@@ -424,7 +430,7 @@ On the block flag of every block the pulse unit latches ``core_time`` and the ph
 a tick block these are the tick stamp ``C`` and phase ``A``. After a valid solution,
 the GNSS time of the tick sample is::
 
-    G = rx_ms * 2^32 + rx_rem * 4198404 - bias          (2^-32 ms)
+    G = rx_ms * 2^32 + rx_rem * 4198404 + bias          (2^-32 ms)
 
 and the unit steers:
 
@@ -466,7 +472,8 @@ FIFO pops
 Reading the FIFO's first data byte copies the head entry into a holding register, which
 serves the other three bytes. Completing the read of the last byte on the APB side flips
 the pop toggle, a flop in the APB domain that only the core reset clears. The core pops
-the head when it sees the toggle change. A read of the last byte cut off by
+the head when it sees the toggle change, once for each fetch: a pop with no fetch since
+the last one, or after a fetch from an empty FIFO, does nothing. A read of the last byte cut off by
 ``apb_presetn`` before it completed does not pop, and one that completed pops exactly
 once.
 

@@ -196,6 +196,7 @@ module time_pulse (
       GNSS_TIME: begin
         adder_x = 67'({tick_rx_ms, tick_rx_rem, tick_rx_rem, tick_rx_rem, 2'b00});
         adder_y = 67'(signed'(solution_bias));
+        adder_subtract = 1'b0;
       end
       FRACTION: begin
         adder_x = 67'({gnss_time[31:0], 16'd0});
