@@ -113,7 +113,7 @@ module block_sequencer #(
   logic                 window_store;
   logic                 window_load;
   logic [LANE_BITS-1:0] window_lane;
-  logic [3:0]           window_step;                   // 0 to 3 store words 1, 2, 4, 5; 4 to 9 load words 0 to 5
+  logic [3:0]           window_step;                   // stores at 0 to 3, loads at 4 to 9
   logic [5:0]           store_channel;
   logic [5:0]           load_channel;
   logic                 slot_live;
@@ -402,7 +402,8 @@ module block_sequencer #(
     if (return_rate) begin
       measure_high <= state_read_data[63:32];
     end else begin
-      measure_high <= issue_write ? {1'b1, lane_band[issue_lane], issue_data[52:37], 1'b0, issue_data[11:0]} : 32'd0;
+      measure_high <= issue_write ? {1'b1, lane_band[issue_lane], issue_data[52:37], 1'b0, issue_data[11:0]}
+                                  : 32'd0;
     end
   end
 
@@ -484,7 +485,7 @@ module block_sequencer #(
       missed_valid <= 1'b0;
       missed_channel <= 6'd0;
     end else begin
-      missed_valid <= start_check && channel_armed[return_channel] && start_passed && !command_on_checked;
+      missed_valid <= start_check && armed_flags[return_channel] && start_passed && !command_on_checked;
       missed_channel <= return_channel;
     end
   end
@@ -492,17 +493,13 @@ module block_sequencer #(
   assign missed_set = missed_valid ? 64'd1 << missed_channel : 64'd0;
 
   // BROADCAST
-  logic round_stop;
-
-  assign round_stop = overrun_now;
-
   sample_broadcast #(
     .LANES (LANES)
   ) u_broadcast (
     .clock             (clock),
     .reset_n           (reset_n),
     .round_start       (round_start),
-    .round_stop        (round_stop),
+    .round_stop        (overrun_now),
     .block_half        (block_number[0]),
     .reading           (broadcast_reading),
     .busy              (broadcast_busy),
@@ -603,9 +600,9 @@ module block_sequencer #(
             end
           end
 
-          // The last lane's state reaches it one cycle before the first sample can.
+          // The first sample reaches the lanes one cycle after the last lane's last word.
           WINDOW_DRAIN: begin
-                  if (round_start) begin
+            if (round_start) begin
               state <= ROUND;
             end else if (block_finish) begin
               state <= WAIT_BLOCK;
@@ -646,16 +643,13 @@ module block_sequencer #(
             end
           end
 
-          RESYNC: begin
+          // RESYNC, and the unused state code
+          default: begin
             if (resync_count != 2'd0) begin
               resync_count <= resync_count - 2'd1;
             end else begin
               state <= WAIT_BLOCK;
             end
-          end
-
-          default: begin
-            state <= WAIT_BLOCK;
           end
         endcase
       end
@@ -672,7 +666,7 @@ module block_sequencer #(
       block_cycles_valid <= block_finish;
       if (state == WAIT_BLOCK) begin
         block_cycle_count <= 16'd1;
-      end else if (block_cycle_count != 16'hFFFF) begin
+      end else begin
         block_cycle_count <= block_cycle_count + 16'd1;
       end
       if (block_finish) begin

@@ -23,7 +23,7 @@ module sample_broadcast #(
 );
 
   // READ SIDE
-  // Sample i is counted in cycle i; its word is read when i[1:0] is 0.
+  // Sample i is counted in cycle i, and its word is read when i[1:0] is 0.
   logic [9:0] read_count;
   logic [9:0] next_read_count;
 

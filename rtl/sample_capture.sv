@@ -75,9 +75,12 @@ module sample_capture (
 
   assign ring_write = input_valid && input_count[1:0] == 2'd3;
   assign ring_write_address = input_count[10:2];
-  assign gps_word = {input_samples[11:8], packed_samples[2][11:8], packed_samples[1][11:8], packed_samples[0][11:8]};
-  assign bds_word = {input_samples[7:4], packed_samples[2][7:4], packed_samples[1][7:4], packed_samples[0][7:4]};
-  assign glo_word = {input_samples[3:0], packed_samples[2][3:0], packed_samples[1][3:0], packed_samples[0][3:0]};
+  assign gps_word = {input_samples[11:8], packed_samples[2][11:8],
+                     packed_samples[1][11:8], packed_samples[0][11:8]};
+  assign bds_word = {input_samples[7:4], packed_samples[2][7:4],
+                     packed_samples[1][7:4], packed_samples[0][7:4]};
+  assign glo_word = {input_samples[3:0], packed_samples[2][3:0],
+                     packed_samples[1][3:0], packed_samples[0][3:0]};
 
   // WORD COUNT
   // The Gray register changes on the same edge as the ring write, one bit at a time.
