@@ -45,7 +45,7 @@ epoch of the range table, its tag (the tick block's low 16 bits, from
 ``BIAS_PREDICTED`` to within 0.5 ms of the true bias. The servo reads the solution 85 us
 after the tick, starting with ``SOLUTION_STATUS``, which snapshots the rest.
 
-The dump FIFO holds 512 prompt dumps, about 10 ms at 48 channels. The host drains it
+The dump FIFO holds 512 prompt dumps, about 14 ms at 36 channels. The host drains it
 on the ``fifo_data`` interrupt.
 
 Test

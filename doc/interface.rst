@@ -66,7 +66,7 @@ Address   Name             Type  Contents
 ========= ================ ===== ======================================================
 ``0x000`` ``ID``           RO    ``0x4C``
 ``0x001`` ``VERSION``      RO    ``0x01``
-``0x002`` ``LANES``        RO    lane count (8)
+``0x002`` ``LANES``        RO    lane count (6)
 ``0x003`` ``CORE_STATE``   RO    bit 0: the core is in reset, as seen in the APB domain
 ``0x004`` ``IRQ_STATUS``   RO    interrupt sources, as seen in the APB domain (below)
 ``0x005`` ``IRQ_ENABLE``   RW    a 1 lets the source of the same bit raise ``irq``;
@@ -96,7 +96,7 @@ Core domain
 Every address from ``0x010`` to ``0x0FF`` goes through the handshake to the core.
 An access takes three or four wait states (five for ``0x0A0``), longer for a RAM command
 that waits behind a state swap (about 44 wait states) or, for the range table and the
-measurement store, behind the solver's load pass (about 400 core cycles at 48 channels). Register writes, clears,
+measurement store, behind the solver's load pass (about 300 core cycles at 36 channels). Register writes, clears,
 snapshots and commands take effect when the core raises its acknowledge, and only if the
 request is still up then. Unlisted addresses in
 this range read 0.
@@ -124,7 +124,7 @@ Address   Name                      Type   Contents
 ``0x022`` ``CODE_K1``               RW     5 bits
 ``0x023`` ``CODE_K2``               RW     5 bits
 ``0x024`` ``CHANNEL_COMMAND``       WO     ``[5:0]`` channel, ``[7:6]``: 1 arm, 2 disable;
-                                           other values and channels above 47 do nothing
+                                           other values and channels from 36 up do nothing
 ``0x028`` ``CHANNEL_ACTIVE``        RO     64 bits, bit ``c`` for channel ``c``
 ``0x030`` ``CHANNEL_ARMED``         RO     64 bits
 ``0x038`` ``CHANNEL_MISSED``        W1C    64 bits, sticky

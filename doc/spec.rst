@@ -2,9 +2,9 @@
 Loches-GTR specification
 =====================================
 
-Loches-GTR is a 48-channel multi-GNSS timing baseband. It takes three 2-bit I/Q sample
-streams (GPS/QZSS L1, BeiDou B1I and GLONASS L1OF) from an RF front end on one forwarded
-clock, tracks up to 48 satellites in eight correlator lanes, and solves the receiver clock
+Loches-GTR is a multi-GNSS timing baseband, planned at 48 channels and built at 36. It
+takes three 2-bit I/Q sample streams (GPS/QZSS L1, BeiDou B1I and GLONASS L1OF) from an RF
+front end on one forwarded clock, tracks up to 36 satellites in six correlator lanes, and solves the receiver clock
 at every tick: a weighted clock bias and drift, a test statistic, and up to three excluded
 satellites. A station host reads the solution over APB3, and the chip drives a 1PPS pulse
 and an interrupt. The target is IHP SG13G2 at 117.5 MHz in the slow corner (1.08 V, 125 C).
@@ -43,14 +43,30 @@ Parameters
 ============== ============ ==================================================
 Name           Value        Meaning
 ============== ============ ==================================================
-``LANES``      8 (6 to 10)  correlator lanes
+``LANES``      6 (6 to 10)  correlator lanes
 ``CHANNELS``   6 x LANES    channels; channel ``c`` runs on lane ``c mod LANES``
                             in round ``c div LANES``
 Block          1,024        samples per block, and cycles per round
 Ring           512 words    2,048 samples (two blocks) per band
 ============== ============ ==================================================
 
-We settled ``LANES`` = 8 from the first synthesis count (see Budgets).
+The plan sets ``LANES`` within 6 to 10 so that the cell count comes nearest to 32,000.
+The first synthesis of the full RTL at eight lanes counted 60,051 cells, of which the
+lanes took 3,206 each; six lanes give about 53,600, the nearest, so ``LANES`` is 6 and
+the chip has 36 channels. Every unit keeps ``LANES`` as a parameter, and the testbench
+reads it from the ``LANES`` register.
+
+======================== ======= ======================== =======
+Unit (eight lanes)       Cells   Unit                     Cells
+======================== ======= ======================== =======
+Correlator lanes (8)     25,647  Core registers           3,913
+Clock solver             10,575  Block sequencer          6,732
+Loop engine              6,742   Time pulse               4,057
+BIST controller          856     Capture and broadcast    659
+======================== ======= ======================== =======
+
+The table counts the flow's synthesis (ABC in area mode, before buffer removal),
+including clock gates.
 
 Clocks, resets and modes
 ========================
@@ -138,6 +154,13 @@ and interrupt source, abandons that block (no write-back, no dump, no measuremen
 remaining rounds) and resumes at the newest complete block. The block count still
 advances by one for every block written, so sample indices stay exact.
 
+The overrun is detected from the word count up to the last ring read of round 5.
+Accesses already issued complete and no new one is issued; finished rounds stay written
+back, and the lanes' dump latches are cleared. Processing resumes at the block before the
+newest complete one, and the receiver time advances once for every skipped block. If the
+block before a tick is abandoned, that tick is lost: there is no solve, and the due time
+moves on by ``P``.
+
 If the ring word count does not change for 256 core cycles, the sample-clock watchdog
 raises the ``sample_lost`` status, and sets its interrupt source on the rising edge. The
 status clears on the next word. Processing waits for samples.
@@ -180,7 +203,9 @@ Each channel has an ``active`` flop and an ``armed`` flop, both reset to 0.
   they are equal the channel becomes active for this round and ``armed`` clears; if
   ``(b - start) mod 2^16`` lies in 1 to 32,767 the start has passed, ``armed`` clears and
   the channel's ``missed`` flag and interrupt source are set; otherwise it stays armed.
-- A disable command clears ``active`` and ``armed`` at once.
+- A disable command clears ``active`` and ``armed`` at once. Arming an active channel
+  clears ``active`` until its start block. A command in the same cycle as the channel's
+  start check wins, and raises no missed flag.
 - At swap-in the lane records whether its channel is active. The swap-out writes back,
   passes the dump on and stores a measurement only if the channel was active at swap-in
   and has not been disabled since. A channel enabled, disabled or re-armed during its own
@@ -309,8 +334,10 @@ The core keeps it as an integer millisecond count ``rx_ms`` and a remainder ``rx
 1/1023 ms: per block, ``rx_rem += 64``, and on reaching 1,023 it drops by 1,023 and
 ``rx_ms`` counts up. Its fraction in units of 2^-32 ms is ``rx_rem * 4198404``.
 
-The next tick is due at ``due`` ms, first ``P`` after reset (or after ``P`` is written
-from zero) and then ``P`` later each tick. Block ``b`` is a tick block if
+The next tick is due at ``due`` ms. When ``P`` is written from zero (the first write
+after reset included), ``due`` becomes the receiver time of the current block plus ``P``;
+after each tick it moves on by ``P``, and a change between non-zero values takes effect
+at that update. Comparisons are made modulo 2^32 ms. Block ``b`` is a tick block if
 ``rx_ms(b) >= due``. The tick sample is the first sample of the tick block.
 
 On the block before a tick block (block ``b - 1``), every swap-out of an active channel
@@ -323,7 +350,9 @@ the same sample index. The measurement store holds two words per channel::
     word 1: [63:32] carrier rate, [31:0] code rate
 
 Both words sit at address ``2 c + w`` of the store.
-A channel that was not active has ``valid`` = 0.
+Word 1 is written at swap-in from the rate word loaded into the lane, so it holds the
+rate that the lane used in that round. Word 0 is written at swap-out, and is all zeros for
+a channel that was not active through its round. Band 3 is reported as 0.
 
 The tick's time stamp is the core time counter and the time-pulse phase, both latched on
 the block flag of the tick block. The last measurement is stored at most one block
@@ -507,10 +536,10 @@ A block has six rounds of 1,024 cycles and at most 16 swap cycles a lane per rou
 boundary (six loads and four stores, rounded up to the plan's 16), plus 8 cycles of
 pipeline::
 
-    6 x (1024 + 16 x LANES + 8) = 6,960 cycles at 8 lanes, 7,152 at 10
+    6 x (1024 + 16 x LANES + 8) = 6,768 cycles at 6 lanes, 6,960 at 8, 7,152 at 10
 
 against 7,351 cycles per block period (1,024 / 16.368 MHz x 117.5 MHz), so the ring keeps
-391 cycles of slack at 8 lanes and 199 at 10.
+583 cycles of slack at 6 lanes and 199 at 10.
 
 Tick to solution
 ----------------
@@ -521,8 +550,8 @@ two-flop word-count crossing. The solver is serial by nature, since each pass ne
 mean of the pass before. It spends 8 cycles a channel in the load pass and 3 in each
 statistic pass through one shared multiplier, with two 32-cycle divides after each pass::
 
-    solver:            20 x CHANNELS + 280 = 1,240 cycles at 48 channels, 1,480 at 60
-    tick to readable:  7 (crossing) + 6,960 + 1,240 = 8,207 cycles at 8 lanes
+    solver:            20 x CHANNELS + 280 = 1,000 cycles at 36 channels, 1,480 at 60
+    tick to readable:  7 (crossing) + 6,768 + 1,000 = 7,775 cycles at 6 lanes
 
 against 2,350 and 9,987 cycles (85 us).
 
@@ -531,7 +560,7 @@ Loop engine
 
 Each dump needs a filter-word read (two cycles to the registered output), a few cycles of
 arithmetic, and writes that are queued behind the swap; the plan's limit is
-7,351 / CHANNELS = 153 cycles at 8 lanes and 122 at 10, and the engine needs under 20.
+7,351 / CHANNELS = 204 cycles at 6 lanes and 122 at 10, and the engine needs about 6.
 
 1PPS
 ----
