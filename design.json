@@ -66,12 +66,24 @@
   "bench": {
     "top": "loches_tb",
     "files": [
+      "model/loches_model.sv",
+      "tb/loches_scene.sv",
+      "tb/loches_host.sv",
       "tb/loches_tb.sv"
     ],
     "inc": [],
     "data": null,
     "seconds": null,
-    "plusargs": null
+    "plusargs": [
+      "+test=workload",
+      "+test=solver",
+      "+test=fe_ppm",
+      "+test=retune",
+      "+test=epochs",
+      "+test=start_block",
+      "+test=resets",
+      "+test=bist_overrun"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/loches_model.sv",

@@ -157,7 +157,8 @@ module block_sequencer #(
 
   // ISSUE STAGE
   // One swap access a cycle: the token names the lane, the word and the channel. The lanes
-  // answer store_word combinationally, so the RAM input register takes the lane data directly.
+  // see the word a cycle ahead and register their answer, so the RAM input register takes
+  // the lane data directly in the token's cycle.
   logic                 issue_valid;
   logic                 issue_store;
   logic                 issue_first;                   // first store of a lane: take its dump
@@ -166,6 +167,9 @@ module block_sequencer #(
   logic [LANE_BITS-1:0] issue_lane;
   logic [5:0]           issue_channel;
   logic [63:0]          issue_data;
+  logic [2:0]           issue_word;
+
+  assign store_word = step_word;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -176,7 +180,7 @@ module block_sequencer #(
       issue_final <= 1'b0;
       issue_lane <= '0;
       issue_channel <= 6'd0;
-      store_word <= 3'd0;
+      issue_word <= 3'd0;
     end else begin
       issue_valid <= state == WINDOW;
       issue_store <= window_step < 4'd4;
@@ -185,7 +189,7 @@ module block_sequencer #(
       issue_final <= !window_load && window_lane == LAST_LANE;
       issue_lane <= window_lane;
       issue_channel <= window_step < 4'd4 ? store_channel : load_channel;
-      store_word <= step_word;
+      issue_word <= step_word;
     end
   end
 
@@ -252,7 +256,7 @@ module block_sequencer #(
 
   always_ff @(posedge access_clock) begin
     if (issue_valid) begin
-      ram_address <= {issue_channel, store_word};
+      ram_address <= {issue_channel, issue_word};
       ram_write_data <= issue_data;
       access_lane <= issue_lane;
     end else if (host_grant) begin
@@ -373,8 +377,8 @@ module block_sequencer #(
   logic [31:0] measure_low;
   logic [31:0] measure_high;
 
-  assign measure_phase = issue_valid && issue_store && store_word == 3'd1;
-  assign measure_code = issue_valid && issue_store && store_word == 3'd2;
+  assign measure_phase = issue_valid && issue_store && issue_word == 3'd1;
+  assign measure_code = issue_valid && issue_store && issue_word == 3'd2;
 
   clock_gate u_measure_low_gate (
     .clock       (clock),

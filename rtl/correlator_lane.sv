@@ -344,16 +344,36 @@ module correlator_lane #(
   end
 
   // STATE STORE
+  // The store word arrives a cycle ahead of its access, so the word leaves the lane from a
+  // register: the swap bus then starts at a flop rather than behind this multiplexer.
+  logic [63:0] store_select;
+  logic        store_clock;
+
   always_comb begin
     case (store_word)
-      3'd0: store_data = {carrier_rate, code_rate};
-      3'd1: store_data = {carrier_phase, code_phase};
-      3'd2: store_data = {11'd0, epoch_count, chips, generator_2, generator_1, half_chip_count};
-      3'd3: store_data = {51'd0, generator_2_initial, band};
-      3'd4: store_data = {4'd0, accumulator[2:0]};
-      3'd5: store_data = {4'd0, accumulator[5:3]};
-      default: store_data = 64'd0;
+      3'd0: store_select = {carrier_rate, code_rate};
+      3'd1: store_select = {carrier_phase, code_phase};
+      3'd2: store_select = {11'd0, epoch_count, chips, generator_2, generator_1, half_chip_count};
+      3'd3: store_select = {51'd0, generator_2_initial, band};
+      3'd4: store_select = {4'd0, accumulator[2:0]};
+      3'd5: store_select = {4'd0, accumulator[5:3]};
+      default: store_select = 64'd0;
     endcase
+  end
+
+  clock_gate u_store_gate (
+    .clock       (clock),
+    .enable      (idle),
+    .test_enable (scan_enable),
+    .gated_clock (store_clock)
+  );
+
+  always_ff @(posedge store_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      store_data <= 64'd0;
+    end else begin
+      store_data <= store_select;
+    end
   end
 
 endmodule

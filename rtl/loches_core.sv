@@ -1,6 +1,6 @@
 // Loches-GTR core: capture, lanes, loop engine, solver, time pulse and host interface.
 module loches_core #(
-    parameter int LANES = 8
+    parameter int LANES = 6
 ) (
     input  logic       fe_clk,
     input  logic [1:0] fe_gps_i,
