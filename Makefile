@@ -11,9 +11,9 @@ KIT_MODELS := -v $(KIT_VERILOG)/sg13g2_stdcell.v \
               -v $(KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
               -y $(KIT_SRAM)
 
-CI_STEPS := lint bench fourstate
+CI_STEPS := lint bench fourstate ci-flow early scan-sim
 
-.PHONY: ci lint bench fourstate
+.PHONY: ci lint bench fourstate scan-sim targets
 
 # CHECKS
 ci:
@@ -39,6 +39,17 @@ bench:
 
 fourstate:
 	scripts/fourstate.sh design.json
+
+# PLACED DATABASE
+scan-sim: place
+	JOBS=$(JOBS) scripts/scan_shift.sh $(FLOW_DIR)/results/5_place.odb $(FLOW_DIR)/reports/scan_chains.txt
+
+# Skew and insertion delay, and with them the 1PPS delay, are measured only once the clock tree
+# exists, so this fails on the placed database.
+TARGETS_ODB ?= $(FLOW_DIR)/results/5_place.odb
+
+targets: place
+	JOBS=$(JOBS) TARGETS_SPEF=$(TARGETS_SPEF) scripts/check_targets.sh $(TARGETS_ODB)
 
 # FLOW
 -include flow/flow.mk

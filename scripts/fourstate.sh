@@ -38,8 +38,11 @@ iverilog -g2012 -DFUNCTIONAL -s fourstate_tb -o "$out/fourstate.vvp" \
   -y "$sram" -Y .v \
   2> "$out/compile.log" && compiled=yes || compiled=no
 
-# The kit's cell models draw one "sorry" line for each conditional edge path, which Icarus does not time.
-grep -v "sg13g2_stdcell.v:[0-9]*: sorry: ifnone" "$out/compile.log" || true
+# The kit's cell models draw one "sorry" line for each conditional edge path, which Icarus does not
+# time, and the register file one for each constant bit select in a combinational process, which
+# only widens the process's sensitivity.
+grep -v -e "sg13g2_stdcell.v:[0-9]*: sorry: ifnone" -e "sorry: constant selects in always_\* processes" \
+  "$out/compile.log" || true
 [[ $compiled == yes ]]
 
 vvp -n "$out/fourstate.vvp" | tee "$out/fourstate.log"

@@ -87,6 +87,51 @@ module fourstate_tb;
         end
     end
 
+    // APB READS
+    // Each read checks that pready and prdata are known in every cycle of the access phase.
+    localparam int ACCESS_LIMIT = 64;
+
+    int access_failures = 0;
+
+    task automatic apb_read(input logic [9:0] address, input logic [7:0] expected, input string name);
+        int       waits;
+        bit       known;
+        logic [7:0] data;
+        @(posedge apb_pclk);
+        apb_psel <= 1'b1;
+        apb_paddr <= address;
+        apb_pwrite <= 1'b0;
+        @(posedge apb_pclk);
+        apb_penable <= 1'b1;
+
+        waits = 0;
+        known = 1'b1;
+        do begin
+            @(posedge apb_pclk);
+            if ($isunknown(apb_pready) || $isunknown(apb_prdata) || $isunknown(apb_pslverr)) begin
+                known = 1'b0;
+            end
+            waits++;
+        end while (apb_pready !== 1'b1 && waits < ACCESS_LIMIT);
+        data = apb_prdata;
+
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+
+        if (!known) begin
+            $display("%t: read of %s (0x%03h): unknown pready, pslverr or prdata during the access",
+                     $realtime, name, address);
+            access_failures++;
+        end
+        if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0 || data !== expected) begin
+            $display("%t: read of %s (0x%03h) after %0d cycles: pready=%b pslverr=%b prdata=%b, expected 0x%02h",
+                     $realtime, name, address, waits, apb_pready, apb_pslverr, data, expected);
+            access_failures++;
+        end else begin
+            $display("%t: read of %s (0x%03h) returned 0x%02h after %0d cycles", $realtime, name, address, data, waits);
+        end
+    endtask
+
     // SEQUENCE
     initial begin
         $timeformat(-9, 2, " ns", 0);
@@ -99,11 +144,18 @@ module fourstate_tb;
         @(negedge apb_pclk);
         checking = 1'b1;
 
+        // The core's reset state takes a few APB cycles to reach this domain, so the core
+        // register is read after CORE_STATE shows the core running.
+        apb_read(10'h000, 8'h4C, "ID");
+        repeat (8) @(posedge apb_pclk);
+        apb_read(10'h003, 8'h00, "CORE_STATE");
+        apb_read(10'h014, 8'h00, "TICK_PERIOD");
+
         #(CHECK_TIME);
-        if (unknown_count == 0) begin
+        if (unknown_count == 0 && access_failures == 0) begin
             $display("FOURSTATE PASS");
         end else begin
-            $display("FOURSTATE FAIL: %0d samples with an unknown output", unknown_count);
+            $display("FOURSTATE FAIL: %0d samples with an unknown output, %0d failed reads", unknown_count, access_failures);
             $fatal(1);
         end
         $finish(0);
