@@ -61,6 +61,8 @@ module loches_tb;
   logic [9:0] apb_paddr = '0;
   logic [7:0] apb_pwdata = '0;
   logic [11:0] sample = '0;
+  logic       scan_en = 1'b0;
+  logic       test_mode = 1'b0;
   wire        apb_pready;
   wire        apb_pslverr;
   wire [7:0]  apb_prdata;
@@ -89,8 +91,8 @@ module loches_tb;
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .pps_out     (pps_out),
-    .scan_en     (1'b0),
-    .test_mode   (1'b0)
+    .scan_en     (scan_en),
+    .test_mode   (test_mode)
   );
 
   // MODEL AND SIGNAL
@@ -367,10 +369,14 @@ module loches_tb;
     end
   endtask
 
-  // GLONASS-band channel with an epoch in every block, each channel at its own sample
+  // GLONASS-band channel with an epoch in every block. Channels of round 0 reach it on the
+  // last sample of their round and those of round 1 on the second sample of theirs, so each
+  // lane dumps twice within a swap; the other channels have their own samples.
   function automatic channel_t fast_state(int c, bit [15:0] start_block);
+    int half_chips = (c < lanes) ? 0 : (c < 2 * lanes) ? 1021 : (13 * c) % 1022;
+
     return code_state(config_word(GLONASS, 11'd0, start_block), 32'h0400_0000 + 32'(c) * 32'h0531_0F0B,
-                      FAST_CODE, (13 * c) % 1022, 32'd0, 32'(c) << 27);
+                      FAST_CODE, half_chips, 32'd0, 32'(c) << 27);
   endfunction
 
   // RESET AND BRING-UP
@@ -654,7 +660,8 @@ module loches_tb;
     write_register(EVENTS, 8'h01 << SOLUTION);
   endtask
 
-  // Range table epoch for a tick: predicted code phase and rate, and weight, per channel
+  // Range table epoch for a tick: predicted code phase and rate of the first count channels,
+  // and the weights of every channel, since the table starts with unknown contents
   task automatic write_epoch(int epoch, longint block, int count, bit [31:0] phase [MAX_CHANNELS],
                              bit [31:0] rate [MAX_CHANNELS], bit [15:0] weight [MAX_CHANNELS],
                              bit with_weights);
@@ -666,7 +673,7 @@ module loches_tb;
       end
     end
     if (with_weights) begin
-      for (int c = 0; c < count; c++) begin
+      for (int c = 0; c < channels; c++) begin
         plan.ram_write(RANGE_TABLE, 128 * epoch + 2 * c + 1, {48'd0, weight[c]});
         model.range_table[128 * epoch + 2 * c + 1] = {48'd0, weight[c]};
       end
@@ -730,11 +737,14 @@ module loches_tb;
   endtask
 
   // SCENES
+  // The band turns with the round as well as the lane, so every lane serves all three bands.
   function automatic void all_in_view_scene(int entries, bit [31:0] seed);
+    int count [3] = '{0, 0, 0};
+
     world = new(128, seed, 1.0);
     for (int c = 0; c < channels; c++) begin
-      int band = c % 3;
-      int index = c / 3;
+      int band = (c + c / lanes) % 3;
+      int index = count[band];
       int doppler = (world.random_below(2000) - 1000) * 1000;
 
       case (band)
@@ -745,6 +755,7 @@ module loches_tb;
         default: void'(world.add_satellite(GLONASS, 11'd0, CARRIER_IF + 32'(index - 7) * GLONASS_SPACING
                                      + 32'(doppler), GLONASS_CODE + 32'(doppler / 3134), 32));
       endcase
+      count[band] = count[band] + 1;
     end
     world.generate_samples(entries);
     model.sample_memory = world.samples;
@@ -779,9 +790,11 @@ module loches_tb;
 
   // WORKLOAD
   // Every channel tracks its own satellite on the three bands with loop closure, the host
-  // drains the FIFO, and every 1 ms tick solves with one faulty satellite on each band.
+  // drains the FIFO, and every 1 ms tick solves with three faulty satellites and one channel of
+  // zero weight.
   localparam int FAULTY [3] = '{9, 22, 29};
   localparam real FAULT_US [3] = '{9.0, -7.0, 5.0};
+  localparam int ZERO_WEIGHT = 4;                           // tracked, but never in the sums
 
   // Receiver time of a block's first sample in ms, as the host knows it
   function automatic real receiver_ms_real(longint block);
@@ -870,8 +883,12 @@ module loches_tb;
     // Epochs of the first two ticks with the channels running; the host predicts the nominal
     // code rate of each band.
     for (int c = 0; c < channels; c++) begin
-      weight[c] = 16'(100 + 13 * c);
-      rate[c] = (c % 3 == 0) ? GPS_CODE : (c % 3 == 1) ? BEIDOU_CODE : GLONASS_CODE;
+      weight[c] = (c == ZERO_WEIGHT) ? 16'd0 : 16'(100 + 13 * c);
+      case (band_of(world.satellite[c].config_word))
+        BEIDOU:  rate[c] = BEIDOU_CODE;
+        GLONASS: rate[c] = GLONASS_CODE;
+        default: rate[c] = GPS_CODE;
+      endcase
     end
     for (int k = 1; k <= 2; k++) begin
       longint block = tick_block_number(first_tick, 1, k);
@@ -900,6 +917,10 @@ module loches_tb;
                 && got.excluded[23:16] != 8'(FAULTY[f])) begin
               fail($sformatf("solution %0d did not exclude the faulty channel %0d", next_solution, FAULTY[f]));
             end
+          end
+          if (got.used != 8'(channels - 4)) begin
+            fail($sformatf("solution %0d used %0d channels; all but the zero weight and three faulty ones were expected",
+                           next_solution, got.used));
           end
           note($sformatf("solution %0d: bias %0.1f ns from GNSS time less receiver time", next_solution,
                          error_ns));
@@ -977,17 +998,48 @@ module loches_tb;
     write_epoch(epoch, block, 4, phase, rate, weight, 1'b1);
   endtask
 
+  // The pulse step stays at its reset value until two consecutive ticks have valid solutions,
+  // and then follows the model for the stamp difference, which is known to a few cycles.
+  localparam bit [31:0] NOMINAL_STEP = 32'd2395531717;
+
+  task automatic check_pulse_step(string when, bit nominal, longint gnss, longint gnss_previous,
+                                  longint tick, longint tick_previous);
+    bit [63:0] value;
+    longint cycles = longint'((block_capture_time(tick) - block_capture_time(tick_previous)) / core_period + 0.5);
+    bit found = 1'b0;
+
+    read_bytes(PULSE_STEP, 4, value);
+    if (nominal) begin
+      expect_value($sformatf("PULSE_STEP %s", when), value[31:0], NOMINAL_STEP);
+      return;
+    end
+    for (longint d = -3; d <= 3; d++) begin
+      if (pulse_step(gnss, gnss_previous, cycles + d, 0) == longint'(value[31:0])) begin
+        found = 1'b1;
+      end
+    end
+    note($sformatf("PULSE_STEP %0d %s (%0.3f ns a cycle)", value[31:0], when,
+                   real'(value[31:0]) / 281474976710656.0 * 1.0e6));
+    if (!found) begin
+      fail($sformatf("PULSE_STEP %0d %s is no step of the model for %0d +- 3 cycles between stamps (%0d for %0d)",
+                     value[31:0], when, cycles, pulse_step(gnss, gnss_previous, cycles, 0), cycles));
+    end
+  endtask
+
+  // Three cases on ticks 0, 2 and 3; tick 1 has no epoch, so the valid solution after it
+  // leaves the pulse step alone and the next one sets it.
   task automatic test_solver();
     longint first_tick;
     longint now;
+    longint tick [4];
     solution_t got;
     solution_t previous;
     int residual [3][4] = '{'{1000000, -2000000, 0, 0}, '{0, 256000, -128000, 0}, '{1024000, -1024000, 0, 0}};
     int weights [3][4] = '{'{100, 300, 0, 0}, '{100, 200, 300, 0}, '{1000, 1000, 1000, 1000}};
     string cases [3] = '{"two channels", "three channels, one exclusion", "four channels, exact tie"};
 
-    deadline = 4.5e6;
-    gps_scene(16368 * 4, 64, 32'h0BAD_5EED, 1.0);
+    deadline = 5.5e6;
+    gps_scene(16368 * 5, 64, 32'h0BAD_5EED, 1.0);
     bring_up();
     write_bytes(THRESHOLD, 64'd1000, 4);
     model.threshold = 32'd1000;
@@ -995,6 +1047,9 @@ module loches_tb;
     model.predicted_bias = 48'h8765_4321_0FED;
     write_register(IRQ_ENABLE, 8'h01 << SOLUTION);
     start_ticks_now(1, first_tick);
+    for (int k = 0; k < 4; k++) begin
+      tick[k] = tick_block_number(first_tick, 1, k);
+    end
     calibration_begin(1);
     calibration_end();
     read_block_number(now);
@@ -1003,15 +1058,19 @@ module loches_tb;
       arm_channel(c);
     end
 
-    for (int k = 0; k < 3; k++) begin
-      solver_case_epoch(k % 2, tick_block_number(first_tick, 1, k), weights[k], residual[k]);
-      model_horizon = tick_block_number(first_tick, 1, k + 1);
+    for (int k = 0; k < 4; k++) begin
+      int n = (k == 0) ? 0 : k - 1;
+      int earlier = (k == 0) ? 0 : k - 1;
+
+      if (k != 1) begin
+        solver_case_epoch(n % 2, tick[k], weights[n], residual[n]);
+      end
+      model_horizon = (k < 3) ? tick[k + 1] : tick[k] + 1;
 
       // The last tick: re-read the one before slowly across its update
-      if (k == 2) begin
+      if (k == 3) begin
         bit [15:0] cycles;
-        realtime update = block_capture_time(tick_block_number(first_tick, 1, 2))
-                          + (solution_irq_time[$] - block_capture_time(tick_block_number(first_tick, 1, 1)));
+        realtime update = block_capture_time(tick[3]) + (solution_irq_time[$] - block_capture_time(tick[2]));
         realtime first_read;
         realtime last_read;
 
@@ -1019,7 +1078,7 @@ module loches_tb;
         first_read = $realtime;
         read_solution(got, cycles);
         last_read = $realtime;
-        compare_solution(got, previous, "solution 1 read across the update of solution 2");
+        compare_solution(got, previous, "solution 2 read across the update of solution 3");
         if (!irq || irq_rise_time[$] < first_read + 300.0 || irq_rise_time[$] > last_read - 500.0) begin
           fail($sformatf("the read from %t to %t did not span the update (irq rose at %t)", first_read,
                          last_read, irq_rise_time[$]));
@@ -1031,8 +1090,18 @@ module loches_tb;
 
       wait (irq);
       take_solution(k, got);
+      if (k == 1) begin
+        if (got.valid || !got.no_epoch) begin
+          fail("the tick without an epoch did not give an invalid solution with no_epoch");
+        end
+        check_pulse_step("after an invalid solution", 1'b1, 0, 0, 0, 0);
+      end else begin
+        note($sformatf("case %s passed the model comparison", cases[n]));
+        check_pulse_step($sformatf("after case %s", cases[n]), k < 3,
+                         gnss_time(tick[k], got.bias), gnss_time(tick[earlier], previous.bias), tick[k],
+                         tick[earlier]);
+      end
       previous = got;
-      note($sformatf("case %s passed the model comparison", cases[k]));
     end
   endtask
 
@@ -1139,23 +1208,9 @@ module loches_tb;
         end
       end
 
-      // The rate from two ticks; the stamp difference is known to a few cycles.
+      // The rate from two ticks
       if (k == first_valid + 1) begin
-        longint cycles = longint'((block_capture_time(tick[k]) - block_capture_time(tick[k - 1])) / core_period + 0.5);
-        bit found = 1'b0;
-
-        read_bytes(PULSE_STEP, 4, value);
-        for (longint d = -3; d <= 3; d++) begin
-          if (pulse_step(gnss[k], gnss[k - 1], cycles + d, 0) == longint'(value[31:0])) begin
-            found = 1'b1;
-          end
-        end
-        note($sformatf("PULSE_STEP %0d (%0.3f ns a cycle)", value[31:0],
-                       real'(value[31:0]) / 281474976710656.0 * 1.0e6));
-        if (!found) begin
-          fail($sformatf("PULSE_STEP %0d is no step of the model for %0d +- 3 cycles between stamps (%0d for %0d)",
-                         value[31:0], cycles, pulse_step(gnss[k], gnss[k - 1], cycles, 0), cycles));
-        end
+        check_pulse_step("after two valid solutions", 1'b0, gnss[k], gnss[k - 1], tick[k], tick[k - 1]);
       end
     end
 
@@ -1179,7 +1234,7 @@ module loches_tb;
   endtask
 
   // RETUNE
-  // The host rewrites the rate word of channel 1 while it is resident in lane 1 (round 0). A
+  // The host rewrites the rate word of a channel of lane 1 in round 2 while it is resident. A
   // write that the core commits during the round applies from the next round; one that lands
   // just before the swap-in applies to this round. The bench cannot place its write more
   // exactly than the handshake allows, so it accepts those two outcomes and no other.
@@ -1208,6 +1263,7 @@ module loches_tb;
     bit [31:0] entry;
     bit [63:0] value;
     longint applied;
+    int retuned = 2 * lanes + 1;
 
     deadline = 2.0e6;
     gps_scene(16368 * 3, 64, 32'h00C0_FFEE, 1.0);
@@ -1227,28 +1283,28 @@ module loches_tb;
 
     read_block_number(now);
     start = now + 3;
-    states[1] = fast_state(1, 16'(start));
-    model.load(1, states[1], 64'd0, start);
-    load_channels(1, 1, 1, states, filters, 1'b0, 6'b111111);
+    states[retuned] = fast_state(retuned, 16'(start));
+    model.load(retuned, states[retuned], 64'd0, start);
+    load_channels(retuned, 1, 1, states, filters, 1'b0, 6'b111111);
     load_tracking(2, 1, 1, start, 1'b0);
-    arm_channel(1);
+    arm_channel(retuned);
     arm_channel(2);
     wait_block(start + 2);
     measure_schedule();
     drain_through(start + 1);
 
-    // The write lands in the middle of round 0 of the target block.
+    // The write lands in the middle of the channel's round in the target block.
     read_block_number(now);
     target = now + 2;
-    set_ram_address(8 * 1);
+    set_ram_address(8 * retuned);
     set_ram_data(new_rate);
-    wait_round(target, 1 / lanes, 0.5, 120.0);
+    wait_round(target, retuned / lanes, 0.5, 120.0);
     write_register(RAM_COMMAND, {5'd0, 1'b1, 2'(STATE_RAM)});
-    note($sformatf("rate word of channel 1 written in round 0 of block %0d", target));
+    note($sformatf("rate word of channel %0d written in its round of block %0d", retuned, target));
 
     // Both outcomes for the two blocks from the target on
     model.run_to(target);
-    resident = model.channel[1];
+    resident = model.channel[retuned];
     early_path = resident;
     late_path = resident;
     early_path.carrier_rate = new_rate[63:32];
@@ -1257,9 +1313,9 @@ module loches_tb;
       dump_t dump;
 
       dump = model.run_round(early_path, (target + i) * BLOCK);
-      early_dumps[i] = fifo_entry(1, dump.accumulators);
+      early_dumps[i] = fifo_entry(retuned, dump.accumulators);
       dump = model.run_round(late_path, (target + i) * BLOCK);
-      late_dumps[i] = fifo_entry(1, dump.accumulators);
+      late_dumps[i] = fifo_entry(retuned, dump.accumulators);
       if (i == 0) begin
         late_path.carrier_rate = new_rate[63:32];
         late_path.code_rate = new_rate[31:0];
@@ -1267,14 +1323,14 @@ module loches_tb;
     end
 
     // The host drains the dumps of blocks before the target against the model, then reads on
-    // until it has channel 1's dumps of the two blocks.
+    // until it has the channel's dumps of the two blocks.
     drain_through(target);
     while (seen_count < 2 && $realtime < deadline - 0.5e6) begin
       read_fifo_count(available);
       if (available > 0) begin
         read_fifo_entry(entry);
         read_entries.push_back(entry);
-        if (entry[31:26] == 6'd1) begin
+        if (entry[31:26] == 6'(retuned)) begin
           seen[seen_count] = entry;
           seen_count = seen_count + 1;
         end
@@ -1290,12 +1346,12 @@ module loches_tb;
       note("the new rate applied from the channel's next round");
     end else begin
       applied = target + 1;
-      fail($sformatf("channel 1 dumps 0x%08h 0x%08h fit neither outcome (this round 0x%08h 0x%08h, next 0x%08h 0x%08h)",
+      fail($sformatf("retuned channel dumps 0x%08h 0x%08h fit neither outcome (this round 0x%08h 0x%08h, next 0x%08h 0x%08h)",
                      seen[0], seen[1], early_dumps[0], early_dumps[1], late_dumps[0], late_dumps[1]));
     end
 
     // The model follows from the chosen block; the dumps of both channels stay in step.
-    model.host_writes.push_back('{channel: 1, word: 0, value: new_rate, block: applied});
+    model.host_writes.push_back('{channel: retuned, word: 0, value: new_rate, block: applied});
     model.run_to(target + 2);
     while (model.fifo_block.size() > 0 && model.fifo_block[0] < target + 2) begin
       if (read_entries.size() > 0) begin
@@ -1306,8 +1362,8 @@ module loches_tb;
       end
     end
     drain_through(target + 4);
-    ram_read(STATE_RAM, 8 * 1, value);
-    expect_value("rate word of channel 1 after the retune", value, new_rate);
+    ram_read(STATE_RAM, 8 * retuned, value);
+    expect_value("rate word of the retuned channel", value, new_rate);
     wait (irq);
     take_solution(0, got);
     if (got.valid || got.no_epoch) begin
@@ -1506,7 +1562,7 @@ module loches_tb;
     bring_up();
     write_register(IRQ_ENABLE, 8'h01 << MISSED);
 
-    // The run's one tick has channel 3 running and every weight zero.
+    // The run's one tick has channel 2 running and every weight zero.
     start_ticks_now(1, first_tick);
     for (int c = 0; c < channels; c++) begin
       phase[c] = 32'd0;
@@ -1517,25 +1573,26 @@ module loches_tb;
     calibration_begin(2);
     calibration_end();
 
-    // Future start block: channel 3 starts exactly there.
+    // Future start block: channel 2 starts exactly there. Its epoch falls on the last sample of
+    // its round, so the code words stored hold the generators just reloaded.
     read_block_number(now);
     start = now + 4;
-    states[3] = fast_state(3, 16'(start));
-    model.load(3, states[3], 64'd0, start);
-    load_channels(3, 1, 1, states, filters, 1'b0, 6'b111111);
-    arm_channel(3);
+    states[2] = fast_state(2, 16'(start));
+    model.load(2, states[2], 64'd0, start);
+    load_channels(2, 1, 1, states, filters, 1'b0, 6'b111111);
+    arm_channel(2);
     read_block_number(now);
     if (now < start - 1) begin
-      check_channel_bits(CHANNEL_ARMED, 3, 1'b1, "CHANNEL_ARMED before the start block");
-      check_channel_bits(CHANNEL_ACTIVE, 3, 1'b0, "CHANNEL_ACTIVE before the start block");
+      check_channel_bits(CHANNEL_ARMED, 2, 1'b1, "CHANNEL_ARMED before the start block");
+      check_channel_bits(CHANNEL_ACTIVE, 2, 1'b0, "CHANNEL_ACTIVE before the start block");
     end else begin
       fail("set-up reached the start block before the channel could be checked as armed");
     end
     wait_block(start + 2);
-    check_channel_bits(CHANNEL_ARMED, 3, 1'b0, "CHANNEL_ARMED after the start block");
-    check_channel_bits(CHANNEL_ACTIVE, 3, 1'b1, "CHANNEL_ACTIVE after the start block");
+    check_channel_bits(CHANNEL_ARMED, 2, 1'b0, "CHANNEL_ARMED after the start block");
+    check_channel_bits(CHANNEL_ACTIVE, 2, 1'b1, "CHANNEL_ACTIVE after the start block");
     drain_through(start + 1);
-    note($sformatf("channel 3 started at block %0d as the model did (%0d dumps matched)", start, dumps_read));
+    note($sformatf("channel 2 started at block %0d as the model did (%0d dumps matched)", start, dumps_read));
 
     // Passed start block: missed flag and interrupt
     read_block_number(now);
@@ -1575,18 +1632,18 @@ module loches_tb;
     drain_through(now);
     read_block_number(now);
     target = now + 2;
-    wait_round(target, 3 / lanes, 0.5, 100.0);
-    disable_channel(3);
-    model.active_until[3] = target;
-    note($sformatf("channel 3 disabled in its round of block %0d", target));
+    wait_round(target, 2 / lanes, 0.5, 100.0);
+    disable_channel(2);
+    model.active_until[2] = target;
+    note($sformatf("channel 2 disabled in its round of block %0d", target));
     wait_block(target + 2);
-    check_channel_bits(CHANNEL_ACTIVE, 3, 1'b0, "CHANNEL_ACTIVE after the disable");
+    check_channel_bits(CHANNEL_ACTIVE, 2, 1'b0, "CHANNEL_ACTIVE after the disable");
     drain_through(target + 1);
     for (int w = 1; w < 6; w++) begin
       if (w != 3) begin
-        ram_read(STATE_RAM, 8 * 3 + w, value);
-        expect_value($sformatf("word %0d of channel 3, disabled in its round", w), value,
-                     state_word(model.channel[3], w));
+        ram_read(STATE_RAM, 8 * 2 + w, value);
+        expect_value($sformatf("word %0d of channel 2, disabled in its round", w), value,
+                     state_word(model.channel[2], w));
       end
     end
     poll_solution(0, got);
@@ -1607,6 +1664,34 @@ module loches_tb;
     wait_block(target + 4);
     drain_through(target + 3);
     check_channel_bits(CHANNEL_ACTIVE, 6, 1'b1, "CHANNEL_ACTIVE of channel 6");
+  endtask
+
+  // NEXT TICK BLOCK ACROSS BLOCK STEPS
+  // With the tick 1,000 ms away the next tick block stays put while the blocks step. One read
+  // a block is aimed at the two core cycles after the step, while the schedule's stages still
+  // hold terms of the block before. apb_pclk moves about 4 ns a block against the blocks, so
+  // twelve blocks sweep the read across a whole APB cycle.
+  task automatic sweep_next_tick();
+    bit [63:0] value;
+    bit [7:0] data;
+    longint now;
+    real cycles;
+
+    write_bytes(TICK_PERIOD, 64'd1000, 2);
+    read_bytes(BLOCK_CYCLES_LAST, 2, value);
+    cycles = real'(value[15:0]);
+    read_bytes(NEXT_TICK_BLOCK, 4, value);
+    read_block_number(now);
+    for (longint b = now + 1; b <= now + 12; b++) begin
+      realtime step = edge_time(model.sample_origin + BLOCK * (b + 1)) + fe_period
+                      + (cycles + 3.4) * core_period;
+
+      // The setup phase is sampled within 20 ns of 1.2 core cycles before the step.
+      wait_until(step - 1.2 * core_period - 20.0 - apb_period);
+      read_register(NEXT_TICK_BLOCK, data);
+      expect_value($sformatf("NEXT_TICK_BLOCK byte 0 read about the end of block %0d", b), data, value[7:0]);
+    end
+    write_bytes(TICK_PERIOD, 64'd0, 2);
   endtask
 
   // RESETS
@@ -1720,6 +1805,12 @@ module loches_tb;
       fail("write to unmapped 0x3FF ended with apb_pslverr");
     end
 
+    // Reads of a read-write register leave it alone.
+    write_register(RAM_ADDRESS + 10'h1, 8'h02);
+    check_register(RAM_ADDRESS + 10'h1, 8'h02, "RAM_ADDRESS byte 1");
+    check_register(RAM_ADDRESS + 10'h1, 8'h02, "RAM_ADDRESS byte 1 read again");
+    plan.forget();
+
     calibration_begin(2);
     calibration_end();
     write_register(THRESHOLD, 8'hA5);
@@ -1777,6 +1868,7 @@ module loches_tb;
     read_block_number(now);
     drain_through(now);
     note($sformatf("%0d dumps matched through the APB resets", dumps_read));
+    sweep_next_tick();
 
     // Core reset while a RAM read waits, aimed at the swap after round 0
     write_register(IRQ_ENABLE, 8'h01 << BIST_DONE);
@@ -1971,9 +2063,12 @@ module loches_tb;
     end
   endtask
 
-  // MEMORY BIST AND RING OVERRUN
+  // MEMORY BIST, RING OVERRUN AND SHIFT MODE
+  localparam int SHIFT_CYCLES = 6000;                      // several times the flops of one chain
   task automatic test_bist_overrun();
     bit [7:0] data;
+    longint target;
+    realtime ready;
     bit busy_seen = 1'b0;
     realtime begun;
     real nominal_period = core_period;
@@ -2006,6 +2101,15 @@ module loches_tb;
       fail("BIST_CONTROL never showed busy");
     end
     check_register(BIST_PASS, 8'hFF, "BIST_PASS");
+
+    // The last March element only reads, so every word keeps the alternating-bit data that
+    // the element before it wrote.
+    for (int ram = STATE_RAM; ram <= MEASUREMENT_STORE; ram++) begin
+      bit [63:0] word;
+
+      ram_read(ram, 0, word);
+      expect_value($sformatf("word 0 of RAM %0d after BIST", ram), word, 64'h5555_5555_5555_5555);
+    end
     read_register(STATUS, data);
     if (!data[4] || data[3]) begin
       fail($sformatf("STATUS 0x%02h after BIST: expected done set and busy clear", data));
@@ -2022,6 +2126,9 @@ module loches_tb;
 
     // Ring overrun: core_clk runs at 10.5 ns for a while, so a block schedule outlasts a block
     // period. Channels run in rounds 0 and 5 to keep the whole schedule busy.
+    read_block_number(now);
+    calibration_begin(now + 2);
+    calibration_end();
     write_register(IRQ_ENABLE, 8'h01 << OVERRUN);
     read_block_number(now);
     states[0] = fast_state(0, 16'(now + 2));
@@ -2034,6 +2141,27 @@ module loches_tb;
     if (data[1]) begin
       fail("STATUS shows an overrun at the nominal core clock");
     end
+
+    // The ring holds two blocks, so block b is intact until the first word of block b + 2 is
+    // written. With core_clk slow, fe_clk stops two edges after the last word of block b + 1
+    // while the core still reads block b, and starts again once the core has finished it.
+    read_block_number(now);
+    target = now + 2;
+    ready = edge_time(model.sample_origin + BLOCK * (target + 1)) + fe_period + 3.0 * core_period;
+    wait_until(ready - 3000.0);
+    core_period = 10.5;
+    wait_until(edge_time(model.sample_origin + BLOCK * (target + 2) + 3) + 1.0);
+    fe_stopped = 1'b1;
+    wait_until(ready + 75000.0);
+    core_period = nominal_period;
+    fe_stopped = 1'b0;
+    wait_apb(50);
+    read_register(STATUS, data);
+    if (data[1]) begin
+      fail($sformatf("STATUS shows an overrun with the writer stopped at the first word of block %0d", target + 2));
+    end
+    write_register(EVENTS, 8'h01 << SAMPLE_LOST);
+
     core_period = 10.5;
     wait_until($realtime + 200000.0);
     core_period = nominal_period;
@@ -2062,6 +2190,19 @@ module loches_tb;
     if (irq) begin
       fail("irq stays high after the overrun source was cleared");
     end
+
+    // Shift mode hands the read-data pins to the scan chains. With the functional read data
+    // at 0xFF, zeros are shifted in at 25 MHz for longer than any chain, and every pin must
+    // then read 0. The run ends here, since shifting leaves no usable state.
+    write_register(THRESHOLD, 8'hFF);
+    read_register(THRESHOLD, data);
+    expect_value("apb_prdata after a read of 0xFF", apb_prdata, 8'hFF);
+    apb_pwdata = 8'h00;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    core_period = 40.0;
+    repeat (SHIFT_CYCLES) @(posedge core_clk);
+    expect_value("apb_prdata in shift mode after zeros were shifted through the chains", apb_prdata, 8'h00);
   endtask
 
   // MODEL KNOWN ANSWERS
