@@ -77,3 +77,17 @@ export MAX_ROUTING_LAYER = Metal5
 
 # SCAN
 export SCAN_CHAINS = 8
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the leaf clusters. Trunk buffers every 100 um keep the slew of the
+# long root wires within the clock-pin limit. Left to itself the builder takes the largest buffer
+# everywhere, which added 0.14 mm2, so the tree buffers are named.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUF = sg13g2_buf_8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.03
+
+# GLOBAL ROUTE
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15

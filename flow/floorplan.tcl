@@ -175,9 +175,10 @@ set state_right [expr {$state_x + $state_width}]
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # LANE REGIONS
-# Eight fences in four rows of two, around a vertical spine above the state RAM for the swap bus
-# and a horizontal spine for the sample bus. A fence is sized for the largest lane, and the rows fill
-# the height between the state RAM's pin channel and the solver below the north-west stack.
+# One fence a lane, in rows of two on either side of a vertical spine above the state RAM for the
+# swap bus, with a horizontal spine for the sample bus between two rows. A fence is sized for the
+# largest lane, and the rows fill the height between the state RAM's pin channel and the solver
+# below the north-west stack.
 set lane_area [dict create]
 set lane_cells [dict create]
 foreach inst [$block getInsts] {
@@ -191,6 +192,7 @@ if {[dict size $lane_area] == 0} {
 }
 set lane_area [dict map {lane areas} $lane_area {tcl::mathop::+ {*}$areas}]
 set lanes [lsort -integer [dict keys $lane_area]]
+set lane_rows [expr {([llength $lanes] + 1) / 2}]
 set largest_lane [tcl::mathfunc::max {*}[dict values $lane_area]]
 set fence_area [expr {$largest_lane / $::env(LANE_DENSITY)}]
 
@@ -205,8 +207,19 @@ set solver_depth [expr {$solver_area / $::env(LANE_DENSITY) / ($stack_right - $s
 set spine $::env(SPINE_WIDTH)
 set zone_bottom [expr {$state_top + $ring_channel}]
 set zone_top [expr {$stack_bottom - $stack_channel - $solver_depth}]
-set fence_height [snap [expr {($zone_top - $zone_bottom - $spine) / 4}] $row_height]
+set fence_height [snap [expr {($zone_top - $zone_bottom - $spine) / $lane_rows}] $row_height]
 set fence_width [snap [expr {$fence_area / $fence_height}] $site_width]
+
+# The sample spine takes the row boundary nearest the middle ring, where the sample bus enters.
+set ring_middle [expr {($core_y0 + $core_y1) / 2}]
+set sample_row 1
+for {set row 2} {$row < $lane_rows} {incr row} {
+  if {abs($zone_bottom + $row * $fence_height - $ring_middle) \
+      < abs($zone_bottom + $sample_row * $fence_height - $ring_middle)} {
+    set sample_row $row
+  }
+}
+
 # The vertical spine runs up from the middle of the state RAM, or as near to it as the ring channel allows.
 set spine_x [expr {max($state_x + $state_width / 2, $ring_right + $ring_channel + $fence_width + $spine / 2)}]
 set west_edge [expr {$spine_x - $spine / 2 - $fence_width}]
@@ -219,7 +232,7 @@ foreach lane $lanes {
   set column [expr {$lane % 2}]
   set row [expr {$lane / 2}]
   set x0 [expr {$column == 0 ? $west_edge : $spine_x + $spine / 2}]
-  set y0 [expr {$zone_bottom + $row * $fence_height + ($row >= 2 ? $spine : 0)}]
+  set y0 [expr {$zone_bottom + $row * $fence_height + ($row >= $sample_row ? $spine : 0)}]
   set x0 [snap $x0 $site_width]
   set y0 [snap $y0 $row_height]
   set region [odb::dbRegion_create $block lane_$lane]

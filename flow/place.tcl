@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/repair.tcl
 load_design [result 4_pdn.odb]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -42,7 +43,15 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 
+# SETUP REPAIR
+# Hold is left to the stages after the clock tree, where the clock arrivals are known.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -verbose
+
+remove_buffer_chains
+
 # LEGALIZATION
+join_lane_fences
 detailed_placement
 check_placement -verbose
 

@@ -27,8 +27,13 @@ FLOORPLAN_SETTINGS = $(REMOVE_ABC_BUFFERS) $(CORE_UTILIZATION) $(PAD_RING_DEPTH)
 FLOORPLAN_KEY := $(call key,flow/load.tcl flow/floorplan.tcl $(wildcard constraints/*.sdc),$(SYNTH_KEY) $(FLOORPLAN_SETTINGS))
 SCAN_KEY := $(call key,flow/load.tcl flow/scan_replace.tcl,$(FLOORPLAN_KEY))
 PDN_KEY := $(call key,flow/load.tcl flow/pdn.tcl,$(SCAN_KEY) $(CORE_POWER_MW))
-PLACE_KEY := $(call key,flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl flow/image.tcl,$(PDN_KEY) \
-             $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SCAN_CHAINS))
+PLACE_KEY := $(call key,flow/load.tcl flow/repair.tcl flow/report.tcl flow/place.tcl flow/scan_stitch.tcl \
+             flow/report_place.tcl flow/image.tcl,$(PDN_KEY) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+             $(SCAN_CHAINS))
+CTS_KEY := $(call key,flow/load.tcl flow/repair.tcl flow/report.tcl flow/cts.tcl,$(PLACE_KEY) $(CTS_CLUSTER_SIZE) \
+           $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(HOLD_SLACK_MARGIN))
+GROUTE_KEY := $(call key,flow/load.tcl flow/report.tcl flow/groute.tcl flow/image_groute.tcl,$(CTS_KEY) \
+              $(ROUTING_LAYER_ADJUSTMENTS))
 
 STAMPS = $(FLOW_DIR)/stamps
 RESULTS = $(FLOW_DIR)/results
@@ -58,7 +63,7 @@ $(call stamp,synth,$(SYNTH_KEY)):
 # Each reads the database of the stage before and writes its own.
 run = mkdir -p $(LOGS) $(REPORTS) && /usr/bin/time -f "$(1): %e s, %M kB" $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
 
-.PHONY: floorplan place
+.PHONY: floorplan place cts groute
 floorplan: $(call stamp,floorplan,$(FLOORPLAN_KEY))
 
 $(call stamp,floorplan,$(FLOORPLAN_KEY)): $(call stamp,synth,$(SYNTH_KEY))
@@ -80,6 +85,24 @@ $(call stamp,place,$(PLACE_KEY)): $(call stamp,pdn,$(PDN_KEY))
 	$(call run,report_place)
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/image.tcl > $(LOGS)/image.log 2>&1
 	$(call record,place,$(PLACE_KEY))
+
+cts: $(call stamp,cts,$(CTS_KEY))
+
+$(call stamp,cts,$(CTS_KEY)): $(call stamp,place,$(PLACE_KEY))
+	$(call run,cts)
+	$(call record,cts,$(CTS_KEY))
+
+# The router's final congestion table gives the overflow, which is added to the stage summary. A script
+# error leaves the picture's GUI session open, hence the time limit.
+groute: $(call stamp,groute,$(GROUTE_KEY))
+
+$(call stamp,groute,$(GROUTE_KEY)): $(call stamp,cts,$(CTS_KEY))
+	$(call run,groute)
+	awk '/Final congestion report/ {final = 1} final && /^Total/ {print "overflow " $$NF}' $(LOGS)/groute.log \
+	    >> $(REPORTS)/groute_summary.txt
+	QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -gui flow/image_groute.tcl \
+	    > $(LOGS)/image_groute.log 2>&1
+	$(call record,groute,$(GROUTE_KEY))
 
 # CHECKS
 # ci-flow fails on an unconstrained endpoint (report_place), a constraint that matches nothing,

@@ -1,0 +1,27 @@
+source flow/load.tcl
+source flow/report.tcl
+
+set ::clock_tree_built 1
+load_design [result 6_cts.odb]
+set_propagated_clock [all_clocks]
+
+# ROUTING RESOURCES
+# Metal2 and Metal3 are held back most, because the standard cells' pins and the SRAM channels crowd
+# them and detailed routing slows down there.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL ROUTE
+# The detailed router's pin access step refuses the pad ring's ports, which have a pin on each pad
+# side (DRT-0302), so the global router works from the cells' own pin shapes.
+global_route -congestion_iterations 100 -congestion_report_file [report groute_congestion.rpt] \
+  -allow_congestion -verbose
+
+write_db [result 7_groute.odb]
+write_guides [result 7_groute.guide]
+
+estimate_parasitics -global_routing
+report_stage groute
