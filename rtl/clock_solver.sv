@@ -73,7 +73,7 @@ module clock_solver #(
 );
 
   localparam int CHANNELS = 6 * LANES;
-  localparam int COUNT_WIDTH = $clog2(CHANNELS + 4);
+  localparam int COUNT_WIDTH = $clog2(CHANNELS + 5);
 
   // Code phase constant K and rate constant KR of a band, low or high 16 bits
   function automatic logic [15:0] scale_constant(input logic rate, input logic high, input logic [1:0] band);
@@ -229,10 +229,12 @@ module clock_solver #(
   logic [5:0]          square_channel;
   logic                square_low_due;
   logic                square_high_due;
+  logic signed [52:0]  low_product;
   logic signed [55:0]  term;
   logic [5:0]          term_channel;
-  logic                term_ready;
-  logic                compare_ready;
+  logic                statistic_due;
+  logic                compare_wait;
+  logic                compare_due;
 
   // MULTIPLIER SIGNALS
   logic               product_valid;
@@ -240,12 +242,9 @@ module clock_solver #(
   logic [3:0]         product_kind;
   logic signed [52:0] product;
   logic               product_partial;
-  logic               product_high;
 
   assign product_kind = product_tag[9:6];
   assign product_partial = product_valid && product_kind == KIND_PARTIAL;
-  assign product_high = product_valid && (product_kind == KIND_SQUARE || product_kind == KIND_PHASE
-                                          || product_kind == KIND_RATE || product_kind == KIND_LIMIT);
 
   assign divide_start = (state == DIVIDE_BIAS || state == DIVIDE_DRIFT) && slot == 3'd0;
 
@@ -263,7 +262,7 @@ module clock_solver #(
     solver_measure_address = {1'b0, issue_channel[5:0], !slot[0]};
     solver_measure_data = {16'd0, weight, residual};
     solver_range_enable = 1'b0;
-    solver_range_address = {epoch, issue_channel[5:0], slot[0]};
+    solver_range_address = {epoch, issue_channel[5:0], slot == 3'd6};
     case (state)
       LOAD: begin
         if (slot == 3'd0 || slot == 3'd1) begin
@@ -276,7 +275,9 @@ module clock_solver #(
             solver_measure_data = {32'd0, rate_residual};
           end
         end
-        solver_range_enable = issue_in_range && (slot == 3'd0 || slot == 3'd7);
+        // Word 0 is read again after the weight word, so that the phase is on the RAM output
+        // when the residual is formed in slot 1.
+        solver_range_enable = issue_in_range && (slot == 3'd0 || slot == 3'd6 || slot == 3'd7);
       end
       STATISTIC: begin
         solver_measure_enable = slot == 3'd0 && issue_in_range;
@@ -303,7 +304,14 @@ module clock_solver #(
   logic signed [24:0] error_shifted;
   logic signed [19:0] error_saturated;
 
-  assign residual_step = load_pass && slot == 3'd0;
+  // Slot 1 always follows slot 0 in the load pass, so the step flag is registered.
+  always_ff @(posedge solver_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      residual_step <= 1'b0;
+    end else begin
+      residual_step <= load_pass && slot == 3'd0;
+    end
+  end
 
   always_comb begin
     minuend = 33'(signed'(measure_read_data[31:0]));
@@ -332,26 +340,37 @@ module clock_solver #(
   end
 
   // ACCUMULATE UNIT
-  // One 61-bit adder makes every sum, negation and comparison of the solve.
+  // One 61-bit adder makes every sum, negation and comparison of the solve. The operation is
+  // chosen and its operands are registered one cycle before the add, so every result is
+  // written one cycle after its trigger, and the schedule leaves that cycle free.
   typedef enum logic [3:0] {
     ADD_NONE,
     ADD_BIAS_SUM,
     ADD_DRIFT_SUM,
-    ADD_HIGH,
+    ADD_PHASE,
+    ADD_RATE,
+    ADD_SQUARE,
+    ADD_LIMIT,
     ADD_PREDICTION,
     ADD_WEIGHT,
     ADD_NEGATE,
-    ADD_QUOTIENT,
+    ADD_OFFSET,
+    ADD_DRIFT,
     ADD_STATISTIC,
     ADD_COMPARE,
     ADD_DECIDE,
     ADD_BIAS
   } add_operation_t;
 
-  add_operation_t     add_operation;
+  add_operation_t     add_operation;    // chosen this cycle
+  add_operation_t     alu_operation;    // in the adder this cycle
+  logic signed [60:0] operand_x;
+  logic signed [60:0] operand_y;
+  logic               operand_carry;
   logic signed [60:0] alu_x;
   logic signed [60:0] alu_y;
-  logic               alu_subtract;
+  logic               alu_carry;
+  logic [5:0]         alu_channel;
   logic signed [60:0] alu_result;
   logic               alu_negative;
   logic               weight_update;
@@ -366,84 +385,119 @@ module clock_solver #(
       add_operation = ADD_BIAS_SUM;
     end else if (product_valid && product_kind == KIND_DRIFT_SUM) begin
       add_operation = ADD_DRIFT_SUM;
-    end else if (product_high) begin
-      add_operation = ADD_HIGH;
+    end else if (product_valid && product_kind == KIND_PHASE) begin
+      add_operation = ADD_PHASE;
+    end else if (product_valid && product_kind == KIND_RATE) begin
+      add_operation = ADD_RATE;
+    end else if (product_valid && product_kind == KIND_SQUARE) begin
+      add_operation = ADD_SQUARE;
+    end else if (product_valid && product_kind == KIND_LIMIT) begin
+      add_operation = ADD_LIMIT;
     end else if (product_valid && product_kind == KIND_PREDICTION) begin
       add_operation = ADD_PREDICTION;
     end else if (weight_update) begin
       add_operation = ADD_WEIGHT;
     end else if (divide_start) begin
       add_operation = ADD_NEGATE;
+    end else if (divide_done && state == DIVIDE_BIAS) begin
+      add_operation = ADD_OFFSET;
     end else if (divide_done) begin
-      add_operation = ADD_QUOTIENT;
-    end else if (term_ready) begin
+      add_operation = ADD_DRIFT;
+    end else if (statistic_due) begin
       add_operation = ADD_STATISTIC;
-    end else if (statistic_pass && compare_ready) begin
+    end else if (compare_due) begin
       add_operation = ADD_COMPARE;
-    end else if (state == DECIDE) begin
+    end else if (state == DECIDE && slot == 3'd0) begin
       add_operation = ADD_DECIDE;
     end else if (predict_bias) begin
       add_operation = ADD_BIAS;
     end
   end
 
-  // The operand buses are AND-OR selections, since the operation decode is one-hot.
+  // OPERANDS
   always_comb begin
-    logic x_bias_sum;
-    logic x_drift_sum;
-    logic x_term;
-    logic x_weight_sum;
-    logic x_statistic;
-    logic x_worst;
-    logic x_snapshot;
-    logic y_product;
-    logic y_product_high;
-    logic y_weight;
-    logic y_bias_sum;
-    logic y_drift_sum;
-    logic y_quotient;
-    logic y_term;
-    logic y_statistic;
-    logic y_offset;
-    x_bias_sum = add_operation == ADD_BIAS_SUM || add_operation == ADD_PREDICTION;
-    x_drift_sum = add_operation == ADD_DRIFT_SUM;
-    x_term = add_operation == ADD_HIGH || add_operation == ADD_DECIDE;
-    x_weight_sum = add_operation == ADD_WEIGHT;
-    x_statistic = add_operation == ADD_STATISTIC;
-    x_worst = add_operation == ADD_COMPARE;
-    x_snapshot = add_operation == ADD_BIAS;
-    y_product = add_operation == ADD_BIAS_SUM || add_operation == ADD_DRIFT_SUM
-                || add_operation == ADD_PREDICTION;
-    y_product_high = add_operation == ADD_HIGH;
-    y_weight = add_operation == ADD_WEIGHT;
-    y_bias_sum = add_operation == ADD_NEGATE && state == DIVIDE_BIAS;
-    y_drift_sum = add_operation == ADD_NEGATE && state == DIVIDE_DRIFT;
-    y_quotient = add_operation == ADD_QUOTIENT;
-    y_term = add_operation == ADD_STATISTIC || add_operation == ADD_COMPARE;
-    y_statistic = add_operation == ADD_DECIDE;
-    y_offset = add_operation == ADD_BIAS && result_valid;
-    alu_x = ({61{x_bias_sum}} & 61'(bias_sum))
-            | ({61{x_drift_sum}} & 61'(drift_sum))
-            | ({61{x_term}} & 61'(term))
-            | ({61{x_weight_sum}} & 61'(weight_sum))
-            | ({61{x_statistic}} & 61'(statistic))
-            | ({61{x_worst}} & 61'(worst_value))
-            | ({61{x_snapshot}} & 61'(bias_snapshot));
-    alu_y = ({61{y_product}} & 61'(product))
-            | ({61{y_product_high}} & (61'(product) <<< 16))
-            | ({61{y_weight}} & 61'(weight))
-            | ({61{y_bias_sum}} & 61'(bias_sum))
-            | ({61{y_drift_sum}} & 61'(drift_sum))
-            | ({61{y_quotient}} & 61'(quotient))
-            | ({61{y_term}} & 61'(term))
-            | ({61{y_statistic}} & 61'(statistic))
-            | ({61{y_offset}} & 61'(bias_offset));
-    alu_subtract = add_operation == ADD_NEGATE || add_operation == ADD_COMPARE || add_operation == ADD_DECIDE
-                   || (add_operation == ADD_WEIGHT && exclude_pass)
-                   || (add_operation == ADD_QUOTIENT && dividend_negative);
+    operand_x = '0;
+    operand_y = '0;
+    operand_carry = 1'b0;
+    case (add_operation)
+      ADD_BIAS_SUM: begin
+        operand_x = 61'(bias_sum);
+        operand_y = 61'(product);
+      end
+      ADD_DRIFT_SUM: begin
+        operand_x = 61'(drift_sum);
+        operand_y = 61'(product);
+      end
+      ADD_PHASE, ADD_RATE, ADD_SQUARE, ADD_LIMIT: begin
+        operand_x = 61'(low_product);
+        operand_y = 61'(product) <<< 16;
+      end
+      ADD_PREDICTION: begin
+        operand_x = 61'(bias_sum);
+        operand_y = 61'(product);
+      end
+      ADD_WEIGHT: begin
+        operand_x = 61'(weight_sum);
+        operand_y = exclude_pass ? ~61'(weight) : 61'(weight);
+        operand_carry = exclude_pass;
+      end
+      ADD_NEGATE: begin
+        operand_y = state == DIVIDE_BIAS ? ~61'(bias_sum) : ~61'(drift_sum);
+        operand_carry = 1'b1;
+      end
+      ADD_OFFSET, ADD_DRIFT: begin
+        operand_y = dividend_negative ? ~61'(quotient) : 61'(quotient);
+        operand_carry = dividend_negative;
+      end
+      ADD_STATISTIC: begin
+        operand_x = 61'(statistic);
+        operand_y = 61'(term);
+      end
+      // The term minus the worst minus one keeps its sign bit clear only for a larger term.
+      ADD_COMPARE: begin
+        operand_x = 61'(term);
+        operand_y = ~61'(worst_value);
+      end
+      ADD_DECIDE: begin
+        operand_x = 61'(term);
+        operand_y = ~61'(statistic);
+        operand_carry = 1'b1;
+      end
+      ADD_BIAS: begin
+        operand_x = 61'(bias_snapshot);
+        operand_y = result_valid ? 61'(bias_offset) : '0;
+      end
+      default: begin
+      end
+    endcase
   end
 
-  assign alu_result = alu_x + (alu_subtract ? ~alu_y : alu_y) + 61'(alu_subtract);
+  logic alu_clock;
+
+  clock_gate u_alu_gate (
+    .clock       (clock),
+    .enable      (add_operation != ADD_NONE),
+    .test_enable (scan_enable),
+    .gated_clock (alu_clock)
+  );
+
+  always_ff @(posedge alu_clock) begin
+    alu_x <= operand_x;
+    alu_y <= operand_y;
+    alu_carry <= operand_carry;
+    alu_channel <= add_operation == ADD_COMPARE ? term_channel : product_tag[5:0];
+  end
+
+  // The operation register returns to none in the publish cycle, before the control clock stops.
+  always_ff @(posedge solver_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      alu_operation <= ADD_NONE;
+    end else begin
+      alu_operation <= add_operation;
+    end
+  end
+
+  assign alu_result = alu_x + alu_y + 61'(alu_carry);
   assign alu_negative = alu_result[60];
 
   // SCALED RESULTS
@@ -584,7 +638,7 @@ module clock_solver #(
         end
       end
       PREDICT: begin
-        issue = slot == 3'd0;
+        issue = slot == 3'd1;
         issue_kind = KIND_PREDICTION;
         a_select = A_DRIFT;
         b_select = B_PERIOD;
@@ -630,10 +684,14 @@ module clock_solver #(
   );
 
   // DIVIDER
-  assign dividend_magnitude = alu_negative ? 54'(alu_y) : 54'(alu_result);
+  // The divider starts in the cycle of the negation, from the magnitude of the sum.
+  logic divide_load;
+
+  assign divide_load = alu_operation == ADD_NEGATE;
+  assign dividend_magnitude = alu_negative ? 54'(~alu_y) : 54'(alu_result);
 
   always_ff @(posedge solver_clock) begin
-    if (divide_start) begin
+    if (divide_load) begin
       dividend_negative <= !alu_negative;
     end
   end
@@ -644,7 +702,7 @@ module clock_solver #(
     .clock          (solver_clock),
     .reset_n        (reset_n),
     .scan_enable    (scan_enable),
-    .start          (divide_start),
+    .start          (divide_load),
     .numerator_high (dividend_magnitude[53:32]),
     .numerator_low  (dividend_magnitude[31:0]),
     .divisor        (weight_sum),
@@ -655,26 +713,26 @@ module clock_solver #(
 
   // LOAD STAGES
   logic rate_step;
-  logic phase_product;
-  logic rate_product;
+  logic phase_sum;
+  logic rate_sum;
   logic front_clock;
   logic residual_clock;
   logic rate_clock;
 
   assign rate_step = load_pass && slot == 3'd2;
-  assign phase_product = product_valid && product_kind == KIND_PHASE;
-  assign rate_product = product_valid && product_kind == KIND_RATE;
+  assign phase_sum = alu_operation == ADD_PHASE;
+  assign rate_sum = alu_operation == ADD_RATE;
 
   // The front register holds the rate difference, then the code phase in milliseconds.
   clock_gate u_front_gate (
     .clock       (clock),
-    .enable      (rate_step || phase_product),
+    .enable      (rate_step || phase_sum),
     .test_enable (scan_enable),
     .gated_clock (front_clock)
   );
 
   always_ff @(posedge front_clock) begin
-    front_value <= phase_product ? phase_ms : difference[31:0];
+    front_value <= phase_sum ? phase_ms : difference[31:0];
   end
 
   always_ff @(posedge solver_clock) begin
@@ -697,7 +755,7 @@ module clock_solver #(
 
   clock_gate u_rate_gate (
     .clock       (clock),
-    .enable      (rate_product || (exclude_pass && slot == 3'd3)),
+    .enable      (rate_sum || (exclude_pass && slot == 3'd3)),
     .test_enable (scan_enable),
     .gated_clock (rate_clock)
   );
@@ -707,7 +765,7 @@ module clock_solver #(
   end
 
   always_ff @(posedge solver_clock) begin
-    if (load_previous && slot == 3'd1) begin
+    if (load_previous && slot == 3'd0) begin
       weight <= measure_valid ? range_read_data[15:0] : 16'd0;
     end else if (statistic_error || (exclude_pass && slot == 3'd2)) begin
       weight <= measure_read_data[47:32];
@@ -743,18 +801,32 @@ module clock_solver #(
     square_channel <= product_tag[5:0];
   end
 
-  // A low partial product waits in the term register for the high one. After the statistic
-  // pass the register takes the threshold times the weight sum.
+  // A low partial product waits for the high one, which the adder shifts and adds.
+  logic low_clock;
+
+  clock_gate u_low_gate (
+    .clock       (clock),
+    .enable      (product_partial),
+    .test_enable (scan_enable),
+    .gated_clock (low_clock)
+  );
+
+  always_ff @(posedge low_clock) begin
+    low_product <= product;
+  end
+
+  // The term register holds a channel's term, and after the statistic pass the threshold
+  // times the weight sum.
   clock_gate u_term_gate (
     .clock       (clock),
-    .enable      (product_partial || (product_valid && (product_kind == KIND_SQUARE || product_kind == KIND_LIMIT))),
+    .enable      (alu_operation == ADD_SQUARE || alu_operation == ADD_LIMIT),
     .test_enable (scan_enable),
     .gated_clock (term_clock)
   );
 
   always_ff @(posedge term_clock) begin
-    term <= product_partial ? 56'(product) : alu_result[55:0];
-    term_channel <= product_tag[5:0];
+    term <= alu_result[55:0];
+    term_channel <= alu_channel;
   end
 
   always_ff @(posedge solver_clock or negedge reset_n) begin
@@ -762,8 +834,9 @@ module clock_solver #(
       error_ready <= 1'b0;
       square_low_due <= 1'b0;
       square_high_due <= 1'b0;
-      term_ready <= 1'b0;
-      compare_ready <= 1'b0;
+      statistic_due <= 1'b0;
+      compare_wait <= 1'b0;
+      compare_due <= 1'b0;
     end else begin
       if (statistic_error) begin
         error_ready <= issue_in_range;
@@ -772,8 +845,9 @@ module clock_solver #(
       end
       square_low_due <= product_valid && product_kind == KIND_WEIGHTED;
       square_high_due <= square_low_due;
-      term_ready <= product_valid && product_kind == KIND_SQUARE;
-      compare_ready <= term_ready;
+      statistic_due <= alu_operation == ADD_SQUARE;
+      compare_wait <= statistic_due;
+      compare_due <= compare_wait;
     end
   end
 
@@ -784,7 +858,7 @@ module clock_solver #(
 
   clock_gate u_sum_gate (
     .clock       (clock),
-    .enable      (start_solve || add_operation == ADD_BIAS_SUM || predict_bias),
+    .enable      (start_solve || alu_operation == ADD_BIAS_SUM || alu_operation == ADD_BIAS),
     .test_enable (scan_enable),
     .gated_clock (sum_clock)
   );
@@ -796,7 +870,7 @@ module clock_solver #(
 
   clock_gate u_drift_sum_gate (
     .clock       (clock),
-    .enable      (start_solve || add_operation == ADD_DRIFT_SUM || add_operation == ADD_PREDICTION),
+    .enable      (start_solve || alu_operation == ADD_DRIFT_SUM || alu_operation == ADD_PREDICTION),
     .test_enable (scan_enable),
     .gated_clock (drift_sum_clock)
   );
@@ -807,7 +881,7 @@ module clock_solver #(
 
   clock_gate u_weight_sum_gate (
     .clock       (clock),
-    .enable      (start_solve || weight_update),
+    .enable      (start_solve || alu_operation == ADD_WEIGHT),
     .test_enable (scan_enable),
     .gated_clock (weight_sum_clock)
   );
@@ -832,7 +906,7 @@ module clock_solver #(
 
   clock_gate u_offset_gate (
     .clock       (clock),
-    .enable      (divide_done && state == DIVIDE_BIAS),
+    .enable      (alu_operation == ADD_OFFSET),
     .test_enable (scan_enable),
     .gated_clock (offset_clock)
   );
@@ -843,7 +917,7 @@ module clock_solver #(
 
   clock_gate u_drift_gate (
     .clock       (clock),
-    .enable      (divide_done && state == DIVIDE_DRIFT),
+    .enable      (alu_operation == ADD_DRIFT),
     .test_enable (scan_enable),
     .gated_clock (drift_clock)
   );
@@ -861,7 +935,7 @@ module clock_solver #(
 
   clock_gate u_statistic_gate (
     .clock       (clock),
-    .enable      (statistic_clear || term_ready),
+    .enable      (statistic_clear || alu_operation == ADD_STATISTIC),
     .test_enable (scan_enable),
     .gated_clock (statistic_clock)
   );
@@ -872,14 +946,14 @@ module clock_solver #(
 
   clock_gate u_worst_gate (
     .clock       (clock),
-    .enable      (statistic_clear || (add_operation == ADD_COMPARE && alu_negative)),
+    .enable      (statistic_clear || (alu_operation == ADD_COMPARE && !alu_negative)),
     .test_enable (scan_enable),
     .gated_clock (worst_clock)
   );
 
   always_ff @(posedge worst_clock) begin
-    worst_value <= statistic_clear ? '0 : 56'(term);
-    worst_channel <= statistic_clear ? '0 : term_channel;
+    worst_value <= statistic_clear ? '0 : 56'(alu_x);
+    worst_channel <= statistic_clear ? '0 : alu_channel;
   end
 
   // EXCLUSIONS
@@ -951,7 +1025,7 @@ module clock_solver #(
         end
         STATISTIC: begin
           slot <= slot == 3'd2 ? 3'd0 : slot + 1'b1;
-          if (slot == 3'd1 && issue_channel == COUNT_WIDTH'(CHANNELS + 3)) begin
+          if (slot == 3'd1 && issue_channel == COUNT_WIDTH'(CHANNELS + 4)) begin
             slot <= '0;
             state <= LIMIT;
           end
@@ -960,16 +1034,20 @@ module clock_solver #(
           if (slot != 3'd2) begin
             slot <= slot + 1'b1;
           end
-          if (product_valid && product_kind == KIND_LIMIT) begin
+          if (alu_operation == ADD_LIMIT) begin
             slot <= '0;
             state <= DECIDE;
           end
         end
         DECIDE: begin
-          if (exclude_now) begin
-            state <= EXCLUDE;
-          end else begin
-            state <= DIVIDE_DRIFT;
+          slot <= 3'd1;
+          if (alu_operation == ADD_DECIDE) begin
+            slot <= '0;
+            if (exclude_now) begin
+              state <= EXCLUDE;
+            end else begin
+              state <= DIVIDE_DRIFT;
+            end
           end
         end
         EXCLUDE: begin
@@ -994,7 +1072,7 @@ module clock_solver #(
           if (slot != 3'd2) begin
             slot <= slot + 1'b1;
           end
-          if (product_valid && product_kind == KIND_PREDICTION) begin
+          if (alu_operation == ADD_PREDICTION) begin
             state <= PUBLISH;
           end
         end

@@ -43,21 +43,33 @@ module time_pulse (
   steer_state_t state;
 
   // CORE TIME
+  // The count runs in two halves. The high half steps when the low half wraps, from a flag
+  // registered one cycle before the wrap.
   logic [47:0] core_time;
+  logic        low_wraps;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       core_time <= '0;
+      low_wraps <= 1'b0;
     end else begin
-      core_time <= core_time + 1'b1;
+      core_time[23:0] <= core_time[23:0] + 1'b1;
+      if (low_wraps) begin
+        core_time[47:24] <= core_time[47:24] + 1'b1;
+      end
+      low_wraps <= core_time[23:0] == 24'hFF_FFFE;
     end
   end
 
   // PHASE ACCUMULATOR
   // The millisecond count for each possible carry out of the fraction is formed beside the
-  // fraction adder, so that the carry only selects among them.
+  // fraction adder, so that the carry only selects among them. The seconds can only count
+  // down when the base count is negative, so the next seconds value is chosen from the base
+  // count, and the carry only enables it.
   logic [47:0]        frac;
   logic [9:0]         ms;
+  logic [33:0]        operand_low;
+  logic [15:0]        operand_high;
   logic [49:0]        operand;
   logic signed [10:0] error_ms;
   logic               apply;
@@ -65,10 +77,9 @@ module time_pulse (
   logic [1:0]         carry;
   logic signed [11:0] ms_base;
   logic [9:0]         ms_candidate [3];
-  logic [1:0]         second_candidate [3];
+  logic               wrap_candidate [3];
   logic               pps_candidate [3];
-  logic [31:0]        second_later;
-  logic [31:0]        second_earlier;
+  logic [31:0]        second_next;
   logic               locked;
   logic               pps_register;
 
@@ -83,20 +94,19 @@ module time_pulse (
       candidate = ms_base + 12'(index);
       if (candidate < 12'sd0) begin
         ms_candidate[index] = 10'(candidate + 12'sd1000);
-        second_candidate[index] = 2'b10;
+        wrap_candidate[index] = 1'b1;
       end else if (candidate >= 12'sd1000) begin
         ms_candidate[index] = 10'(candidate - 12'sd1000);
-        second_candidate[index] = 2'b01;
+        wrap_candidate[index] = 1'b1;
       end else begin
         ms_candidate[index] = 10'(candidate);
-        second_candidate[index] = 2'b00;
+        wrap_candidate[index] = 1'b0;
       end
       pps_candidate[index] = ms_candidate[index] < 10'd100;
     end
   end
 
-  assign second_later = pulse_seconds + 1'b1;
-  assign second_earlier = pulse_seconds - 1'b1;
+  assign second_next = ms_base < 12'sd0 ? pulse_seconds - 1'b1 : pulse_seconds + 1'b1;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -108,10 +118,8 @@ module time_pulse (
     end else begin
       frac <= frac_sum[47:0];
       ms <= ms_candidate[carry];
-      if (second_candidate[carry][0]) begin
-        pulse_seconds <= second_later;
-      end else if (second_candidate[carry][1]) begin
-        pulse_seconds <= second_earlier;
+      if (wrap_candidate[carry]) begin
+        pulse_seconds <= second_next;
       end
       locked <= locked || apply;
       pps_register <= (locked || apply) && pps_candidate[carry];
@@ -171,18 +179,30 @@ module time_pulse (
   // STEERING ADDER
   // One adder forms, in turn, the GNSS time of the tick sample, the phase error and the
   // GNSS time difference. The receiver time's fraction 4198404 x rx_rem needs no adder,
-  // since 4198404 is 2^22 + 2^12 + 2^2 and rx_rem has ten bits.
+  // since 4198404 is 2^22 + 2^12 + 2^2 and rx_rem has ten bits. The adder is 34 bits wide,
+  // and each step takes two cycles, the low half and then the high half with the carry.
+  logic [33:0]        gnss_low;
+  logic [31:0]        gnss_high;
   logic signed [65:0] gnss_time;
   logic signed [65:0] previous_gnss_time;
   logic [47:0]        previous_time;
   logic               previous_valid;
+  logic [33:0]        work_low;
+  logic [32:0]        work_high;
   logic signed [66:0] work;
   logic               borrow;
   logic [15:0]        ms_offset;
   logic signed [66:0] adder_x;
   logic signed [66:0] adder_y;
   logic               adder_subtract;
-  logic signed [66:0] adder_result;
+  logic [66:0]        addend;
+  logic               adder_step;
+  logic               high_half;
+  logic               low_carry;
+  logic [33:0]        half_x;
+  logic [33:0]        half_y;
+  logic               half_carry;
+  logic [34:0]        half_sum;
   logic               rate_fits;
 
   // The millisecond offset adds 64 seconds, a multiple of 1,000 ms, so that the value to reduce stays positive.
@@ -229,55 +249,126 @@ module time_pulse (
     endcase
   end
 
-  assign adder_result = adder_x + (adder_subtract ? ~adder_y : adder_y) + 67'(adder_subtract);
+  assign addend = adder_subtract ? ~adder_y : adder_y;
+  assign half_x = high_half ? 34'(adder_x[66:34]) : adder_x[33:0];
+  assign half_y = high_half ? 34'(addend[66:34]) : addend[33:0];
+  assign half_carry = high_half ? low_carry : adder_subtract;
+  assign half_sum = 35'(half_x) + 35'(half_y) + 35'(half_carry);
 
-  // The new step must fit 32 bits, which holds when the difference shifted down by 16 is below the cycle count.
-  assign rate_fits = adder_result[66] && !work[66] && work != '0 && !operand[47] && operand[47:0] != '0;
+  assign adder_step = state == GNSS_TIME || state == FRACTION || state == MILLISECONDS || state == INCREMENT
+                      || state == TIME_DIFFERENCE || state == DIFFERENCE || state == RATE_CHECK;
 
-  logic gnss_clock;
-  logic work_clock;
-  logic operand_clock;
-
-  clock_gate u_gnss_gate (
-    .clock       (clock),
-    .enable      (state == GNSS_TIME),
-    .test_enable (scan_enable),
-    .gated_clock (gnss_clock)
-  );
-
-  always_ff @(posedge gnss_clock) begin
-    gnss_time <= 66'(adder_result);
-  end
-
-  // The operand register holds the phase error's fraction, then that fraction plus the step
-  // for the steering cycle, then the core cycle count between the two ticks.
-  clock_gate u_operand_gate (
-    .clock       (clock),
-    .enable      (state == FRACTION || state == INCREMENT || state == TIME_DIFFERENCE),
-    .test_enable (scan_enable),
-    .gated_clock (operand_clock)
-  );
-
-  always_ff @(posedge operand_clock) begin
-    operand <= 50'(adder_result);
-  end
-
-  always_ff @(posedge clock) begin
-    if (state == FRACTION) begin
-      borrow <= adder_result[48];
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      high_half <= 1'b0;
+    end else begin
+      high_half <= adder_step && !high_half;
     end
   end
 
-  clock_gate u_work_gate (
+  always_ff @(posedge clock) begin
+    if (adder_step && !high_half) begin
+      low_carry <= half_sum[34];
+    end
+  end
+
+  // The new step must fit 32 bits, which holds when the difference shifted down by 16 is below the cycle count.
+  assign rate_fits = half_sum[32] && !work[66] && work != '0 && !operand[47] && operand[47:0] != '0;
+
+  // Each result register takes its low half in the first cycle of a step and its high half in the second.
+  logic gnss_step;
+  logic operand_step;
+  logic work_step;
+  logic gnss_low_clock;
+  logic gnss_high_clock;
+  logic operand_low_clock;
+  logic operand_high_clock;
+  logic work_low_clock;
+  logic work_high_clock;
+
+  assign gnss_step = state == GNSS_TIME;
+  assign operand_step = state == FRACTION || state == INCREMENT || state == TIME_DIFFERENCE;
+  assign work_step = state == MILLISECONDS || state == DIFFERENCE;
+
+  clock_gate u_gnss_low_gate (
     .clock       (clock),
-    .enable      (state == MILLISECONDS || state == DIFFERENCE),
+    .enable      (gnss_step && !high_half),
     .test_enable (scan_enable),
-    .gated_clock (work_clock)
+    .gated_clock (gnss_low_clock)
   );
 
-  always_ff @(posedge work_clock) begin
-    work <= adder_result;
+  clock_gate u_gnss_high_gate (
+    .clock       (clock),
+    .enable      (gnss_step && high_half),
+    .test_enable (scan_enable),
+    .gated_clock (gnss_high_clock)
+  );
+
+  always_ff @(posedge gnss_low_clock) begin
+    gnss_low <= half_sum[33:0];
   end
+
+  always_ff @(posedge gnss_high_clock) begin
+    gnss_high <= half_sum[31:0];
+  end
+
+  assign gnss_time = {gnss_high, gnss_low};
+
+  // The operand register holds the phase error's fraction, then that fraction plus the step
+  // for the steering cycle, then the core cycle count between the two ticks.
+  clock_gate u_operand_low_gate (
+    .clock       (clock),
+    .enable      (operand_step && !high_half),
+    .test_enable (scan_enable),
+    .gated_clock (operand_low_clock)
+  );
+
+  clock_gate u_operand_high_gate (
+    .clock       (clock),
+    .enable      (operand_step && high_half),
+    .test_enable (scan_enable),
+    .gated_clock (operand_high_clock)
+  );
+
+  always_ff @(posedge operand_low_clock) begin
+    operand_low <= half_sum[33:0];
+  end
+
+  always_ff @(posedge operand_high_clock) begin
+    operand_high <= half_sum[15:0];
+  end
+
+  assign operand = {operand_high, operand_low};
+
+  always_ff @(posedge clock) begin
+    if (state == FRACTION && high_half) begin
+      borrow <= half_sum[14];
+    end
+  end
+
+  clock_gate u_work_low_gate (
+    .clock       (clock),
+    .enable      (work_step && !high_half),
+    .test_enable (scan_enable),
+    .gated_clock (work_low_clock)
+  );
+
+  clock_gate u_work_high_gate (
+    .clock       (clock),
+    .enable      (work_step && high_half),
+    .test_enable (scan_enable),
+    .gated_clock (work_high_clock)
+  );
+
+  always_ff @(posedge work_low_clock) begin
+    work_low <= half_sum[33:0];
+  end
+
+  always_ff @(posedge work_high_clock) begin
+    work_high <= half_sum[32:0];
+  end
+
+  assign work = {work_high, work_low};
 
   // DIVIDER
   logic        divide_start;
@@ -289,7 +380,16 @@ module time_pulse (
   logic [47:0] remainder;
   logic        rate_divide;
 
-  assign rate_divide = state == START_RATE || state == RATE;
+  // The divisor select is a register, since it leads the divider's subtraction.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      rate_divide <= 1'b0;
+    end else if (state == RATE_CHECK && high_half) begin
+      rate_divide <= rate_fits;
+    end else if (divide_done) begin
+      rate_divide <= 1'b0;
+    end
+  end
   assign divide_start = state == START_MODULO || state == START_RATE;
   assign numerator_high = rate_divide ? work[63:16] : 48'(work[32]);
   assign numerator_low = rate_divide ? {work[15:0], 16'd0} : work[31:0];
@@ -355,16 +455,24 @@ module time_pulse (
           end
         end
         GNSS_TIME: begin
-          state <= FRACTION;
+          if (high_half) begin
+            state <= FRACTION;
+          end
         end
         FRACTION: begin
-          state <= MILLISECONDS;
+          if (high_half) begin
+            state <= MILLISECONDS;
+          end
         end
         MILLISECONDS: begin
-          state <= INCREMENT;
+          if (high_half) begin
+            state <= INCREMENT;
+          end
         end
         INCREMENT: begin
-          state <= START_MODULO;
+          if (high_half) begin
+            state <= START_MODULO;
+          end
         end
         START_MODULO: begin
           state <= MODULO;
@@ -382,16 +490,22 @@ module time_pulse (
           end
         end
         TIME_DIFFERENCE: begin
-          state <= DIFFERENCE;
+          if (high_half) begin
+            state <= DIFFERENCE;
+          end
         end
         DIFFERENCE: begin
-          state <= RATE_CHECK;
+          if (high_half) begin
+            state <= RATE_CHECK;
+          end
         end
         RATE_CHECK: begin
-          if (rate_fits) begin
-            state <= START_RATE;
-          end else begin
-            state <= FINISH;
+          if (high_half) begin
+            if (rate_fits) begin
+              state <= START_RATE;
+            end else begin
+              state <= FINISH;
+            end
           end
         end
         START_RATE: begin
