@@ -30,7 +30,7 @@ R5        serious  Bias at sample indices drifted against   The block flag stamp
                    the core-clock pulse by 1.8 ms an hour   pulse phase; steering is referred to it
 R6        moderate Two dumps of one lane 137 cycles apart   16-entry dump queue filled at the swap        ``epochs``, ``workload`` (dump
                    outran the loop engine                                                                count)
-R7        moderate A solution update in the middle of a     Reading the first byte snapshots the          ``span``
+R7        moderate A solution update in the middle of a     Reading the first byte snapshots the          ``solver`` (a read spanning an update)
                    ten-byte read mixed two ticks            solution
 R8        moderate The north edge needed 2,320 um of die    North I/O pair moved south (N 19, S 13)      floorplan check in CI
 R9        moderate Eleven south pads did not fit east of    Clock, reset, 1PPS and one core pair east of  floorplan check in CI; 1PPS

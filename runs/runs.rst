@@ -9,6 +9,26 @@ is at the slow corner (setup) and the fast corner (hold), in ns.
 Run   Stage reached          Clocks           WNS     TNS      Hold   Overflow DRC   Cell area / util
 ===== ====================== ================ ======= ======== ====== ======== ===== ================
 R01   global placement       ideal, no repair -1.39   -52.4    -0.28  --       --    58.0%
+R02   global placement       ideal, no repair -1.06   -79.7    -0.28  --       --    57.9%
+R04   global placement       ideal, repaired  -0.34   -4.95    -0.28  --       --    994,500 um2 / 57.9%
+R05   clock tree             propagated       -0.74   -70.1    -0.004 --       --    1,110,730 um2 / 61.8%
+R05b  clock tree             propagated       -0.53   -5.59    -0.120 --       --    1,082,769 um2 / 60.8%
+R05c  clock tree             propagated       -0.47   -5.49    -0.092 --       --    1,088,549 um2 / 61.0%
+R07   global placement       ideal, repaired  -0.33   -0.34    -0.29  --       --    1,001,442 um2 / 57.6%
+R06   global route (stopped) propagated       --      --       --     not      --    --
+                                                                      converged
 ===== ====================== ================ ======= ======== ====== ======== ===== ================
 
 - R01: `first placement of the full RTL, 8 lanes <r01_first_placement.rst>`_
+- R02 to R04: `six lanes, and the swap bus out of the lanes <r02_six_lanes.rst>`_
+- R05, R06: `clock tree, and global route <r05_clock_tree_and_global_route.rst>`_
+- R07: the retimed solver and time pulse (commit 9459789) placed from a clean checkout by
+  ``make ci``: two endpoints fail, both on the sequencer's lane multiplexer into
+  ``ram_write_data`` (-0.33 and -0.01 ns); the solver and pulse paths are gone from the
+  list.
+
+.. image:: images/r07_place_retimed.png
+
+R01 to R04 come from commit 2166b99's flow on the RTL before the solver and time-pulse
+retiming; R05 to R06 from the clock-tree and global-route scripts of the same commit and
+the experiments beside it.

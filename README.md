@@ -6,50 +6,64 @@ tracks up to 36 satellites in six correlator lanes, and solves the receiver cloc
 every tick: a weighted bias and drift, a test statistic and up to three excluded
 satellites. A station host reads the solution over APB3; the chip drives a 1PPS pulse
 and an interrupt. The target is IHP SG13G2 at 117.5 MHz with a pad ring, eight SRAM
-macros, seal ring and fill.
+macros, seal ring and fill. The plan called for 48 channels; its own rule set the lane
+count to six once the first synthesis counted the cells (see the specification).
 
-![placement](runs/images/r01_place_8lanes.png)
+![placement](runs/images/r07_place_retimed.png)
 
-*Global placement of the first full run (R01, eight lanes): rings on the west, the solver
-RAMs north-west, the dump FIFO north-east, the state RAM south, lane fences in the centre.*
+*Global placement, run R07: rings on the west, the solver RAMs north-west, the dump FIFO
+north-east, the state RAM south, six lane fences in the centre.*
 
-**Status: not signed off.** The RTL, testbench, constraints and the flow through global
-placement are in place; clock tree, routing, GDS and the full sign-off run are open.
+**Status: not signed off.** RTL, testbench, constraints and the flow through global
+placement are done, and placed timing is within 5% of the period. Clock tree repair,
+routing, GDS and the full sign-off run are open.
 
 ## Targets and results
 
+Figures come from commit 9459789 (RTL, bench) and the runs named; run records are in
+[runs/](runs/runs.rst).
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 8.51 ns | placed WNS -1.39 ns (ideal clocks, before repair) | R01 |
-| Block schedule | 7,351 cycles | 6,674 (8 lanes) | bench `workload` |
-| Solver, three exclusions | 2,350 cycles | 1,240 (48 channels) | bench `workload` |
-| Tick sample to solution | 9,987 cycles | 7,938 (8 lanes) | bench `workload` |
-| Utilisation | 56% | 58.0% after placement | R01 |
-| 1PPS pad to pad, slow corner | 12 ns | not measured yet | |
+| Core clock, slow corner, placed | 8.51 ns (within 5% at placement) | WNS -0.33 ns, TNS -0.34 ns, ideal clocks | R07 |
+| Core clock, slow corner, after the tree | 8.51 ns | WNS -0.47 ns (RTL before the retiming) | R05c |
+| Block schedule | 7,351 cycles | 6,554 | bench `workload` |
+| Solver, three exclusions | 2,350 cycles | 1,027 (36 channels) | bench `workload` |
+| Tick sample to solution | 9,987 cycles | 7,604 | bench `workload` |
+| Utilisation (core sized at) | 56% | 56% at floorplan, 57.6% placed, 61% after the tree | R07, R05c |
+| Pads per edge | W17 S13 E19 N19 | W17 S13 E19 N19 | `make targets` on R07 |
+| 1PPS pad to pad, slow corner | 12 ns | 8.08 ns (after the tree, placement parasitics) | `make targets` on R05 |
+| Scan chains | 8 | 8 of 1,076 to 1,077 flops, shift simulation passes | `make scan-sim` on R07 |
 | Static IR drop at 1.25 x peak | 2% | not run | |
 | Supply current density | 70% of derated | not run | |
-| Clock trunks at 2x width and spacing | all trunks | not built | |
+| Clock trunks at 2x width and spacing | all trunks | rule set by the tree step; not routed | R06 |
 | DRC, LVS, antenna | clean | not run | |
-
-The figures come from commit `HEAD` of this README's commit and from the run records in
-[runs/](runs/runs.rst).
 
 ## What is closed and what is open
 
 Closed:
 - Specification, interface, integration notes and review table in [doc/](doc/).
-- Full RTL of every unit (one module per file) in [rtl/](rtl/), lint-clean in Verilator.
+- Full RTL of every unit (one module per file) in [rtl/](rtl/), lint-clean.
 - Self-checking top-level testbench with a bit-accurate reference model
-  ([tb/](tb/), [model/](model/)).
-- Constraints for the `func` and `shift` modes ([constraints/](constraints/)) and the flow
-  through global placement ([flow/](flow/)).
+  ([tb/](tb/), [model/](model/)): eight runs pass in `signoff run --only bench`.
+- Constraints for the `func` and `shift` modes ([constraints/](constraints/)), and the
+  flow through global placement ([flow/](flow/)) with the floorplan check.
+- Own checks: four-state run, scan shift through every chain, target script; each was
+  seen to fail on a bad input (an undriven reset, a bypassed scan flop, a moved pad).
 
-Open (also listed in [signoff/pending](signoff/pending)):
-- Placed timing is not yet within 5% of the period at the slow corner.
-- Clock trees, routing, fill, seal ring, GDS and the hand-off views.
-- The sign-off run beyond `lock`, `design`, `bench` and the early constraint checks.
+Open (rows in [signoff/pending](signoff/pending) where the sign-off run reports them):
+- The mutant check's baseline fails on the RTL as Yosys reads it (the workload's
+  calibration reads channel 0's carrier phase as zero), so no mutant score exists yet.
+- The clock-tree stage loses hold after repair (repair must follow legalisation), and
+  global routing did not converge with the double-width rule on all 1,903 clock nets
+  (R06). The pad ring's ports are refused by the router's pin access.
+- Routing, fill, seal ring, GDS, hand-off views, power, IR and current-density checks,
+  and the full sign-off run.
 - The 1PPS output bound cannot be written as a sign-off port entry (a `tool:` row); the
-  project's target script measures it instead.
+  target script measures it instead.
+- The receiver-time millisecond count wraps at 2^32 ms (49.7 days), which is not a
+  multiple of 1,000 ms, so the time pulse would step by 296 ms at the wrap. Found by
+  reasoning; not yet fixed or tested.
 
 ## Running it
 
@@ -57,14 +71,15 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs lint, the testbench through `signoff run --only lock,design,bench`, the
-four-state simulation, the flow through global placement with its floorplan check, and
-`signoff run --early` on the placed database.
+It runs lint, the testbench and mutant check through `signoff run --only
+lock,design,bench,mutants`, the four-state simulation, the flow through global placement
+with its floorplan check, `signoff run --early` on the placed database, and the scan
+shift simulation. It ends with a line `N passed, N failed`.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make early`,
-`make check-floorplan`, `make fourstate`, `make lint`, `make bench`.
-
-`build/` holds every generated file. It may be a link to a cache folder.
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`,
+`make early`, `make check-floorplan`, `make targets`, `make scan-sim`, `make fourstate`,
+`make lint`, `make bench`. Each flow stage saves a database under `build/flow/results`
+and reruns only when the content of its inputs changes.
 
 ## Tools
 
