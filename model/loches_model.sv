@@ -843,6 +843,10 @@ package loches_model;
     endfunction
 
     function void run_to(longint block);
+      if (block > next_block + MAX_BLOCKS) begin
+        $display("BENCH FAIL model: block %0d is out of reach from block %0d", block, next_block);
+        return;
+      end
       while (next_block < block) begin
         step_block();
       end

@@ -390,7 +390,13 @@ module core_registers #(
         end else if (state == RAM_WAIT && commit && !ram_write) begin
             ram_data <= ram_read_data;
         end else if (commit_write && address[7:3] == RAM_DATA[7:3]) begin
-            ram_data[8 * address[2:0] +: 8] <= write_data;
+            // Constant byte selects: a variable part-select is written out by Yosys with a
+            // negative offset, which Verilator's mutant and gate runs read as offset 0.
+            for (int index = 0; index < 8; index++) begin
+                if (address[2:0] == 3'(index)) begin
+                    ram_data[8 * index +: 8] <= write_data;
+                end
+            end
         end
     end
 

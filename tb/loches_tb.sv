@@ -53,8 +53,12 @@ module loches_tb;
   end
 
   // PINS
-  logic       core_rst_n = 1'b0;
-  logic       apb_presetn = 1'b0;
+  // Both resets start high and fall at the start of a run. A flop behind a clock gate takes
+  // its reset only on the falling edge of its reset, and the synchronised resets start in an
+  // unknown state, so core_rst_n is released for a few cycles of every clock and asserted
+  // again before the run begins.
+  logic       core_rst_n = 1'b1;
+  logic       apb_presetn = 1'b1;
   logic       apb_psel = 1'b0;
   logic       apb_penable = 1'b0;
   logic       apb_pwrite = 1'b0;
@@ -392,6 +396,10 @@ module loches_tb;
     apb_presetn = 1'b0;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+    wait_apb(3);
+    core_rst_n = 1'b1;
+    #(300.0);
+    core_rst_n = 1'b0;
     wait_apb(3);
     #1;
     apb_presetn = 1'b1;
