@@ -8,50 +8,50 @@ second reading of the plan later added the cases C1 to C5. Each fault below was 
 with a failing case, the plan was fixed, and the fix is covered by the named testbench run
 (``+test=NAME``) or flow step.
 
-========= ======== ======================================== ============================================ ==============================
-Case      Severity Failing case                             Fix                                          Covered by
-========= ======== ======================================== ============================================ ==============================
-R1        serious  A tick on sample 0 of a block was        The tick falls on a block boundary, and each  ``workload`` (tick-to-solution
-                   measured in the rounds of that block, so measurement is the state swapped out at the  figure, ticks at several block
-                   the last one came 13,300 cycles late and  end of its round on the block before          phases, every measurement
-                   five ticks in eight missed the 85 us read                                             against the model)
-R2        serious  An APB reset during a waiting read let a ``apb_presetn`` used directly, reset-state     ``resets``
-                   late acknowledge answer a new request;   flags both ways, the core drops a request
-                   a core reset hung a waiting transfer     that falls early, a waiting transfer ends
-                                                            with ``apb_pslverr``
-R3        serious  A swap wrote back rate words that the    One writer per state word and a channel       ``retune``, four-state run
-                   host or loop engine had just changed;    enable flop reset to 0
-                   random state dumped from every channel
-                   after power-up
-R4        serious  Zero weights divided by zero, ties were  Channel count per pass, exclusion only with   ``solver``
-                   arbitrary, and three exclusions could    three or more in the pass, lowest channel
-                   leave one satellite                      wins a tie, no divide on a zero weight sum
-R5        serious  Bias at sample indices drifted against   The block flag stamps the core time and the  ``fe_ppm``
-                   the core-clock pulse by 1.8 ms an hour   pulse phase; steering is referred to it
-R6        moderate Two dumps of one lane 137 cycles apart   16-entry dump queue filled at the swap        ``epochs``, ``workload`` (dump
-                   outran the loop engine                                                                count)
-R7        moderate A solution update in the middle of a     Reading the first byte snapshots the          ``solver`` (a read spanning an update)
-                   ten-byte read mixed two ticks            solution
-R8        moderate The north edge needed 2,320 um of die    North I/O pair moved south (N 19, S 13)      floorplan check in CI
-R9        moderate Eleven south pads did not fit east of    Clock, reset, 1PPS and one core pair east of  floorplan check in CI; 1PPS
-                   the state RAM                            the RAM, the rest west                        pad-to-pad figure
-C1        serious  A channel enabled during its own round   Write-back, dump and measurement only for a  ``start_block``
-                   was overwritten by the lane's stale       channel active at swap-in and not disabled
-                   state at swap-out                        since; queued dumps of a disabled channel
-                                                            are discarded
-C2        serious  The host could not choose the block on   A start block in the config word; arming      ``start_block``
-                   which a loaded code phase applies        takes effect at that block's swap-in or sets
-                                                            a missed flag
-C3        serious  Residuals folded to +/-0.5 ms split the  Fold around the predicted bias (host's first  ``solver``, ``workload``
-                   satellites when the bias neared 0.5 ms   value, then bias plus drift times the tick
-                                                            period); the bias stays continuous
-C4        moderate A FIFO pop could not tell a completed    A pop toggle in the APB domain, flipped on a  ``resets``
-                   read from one cut by APB reset           completed last-byte read and cleared only by
-                                                            the core reset
-C5        moderate Capture-cycle hold across domains was    The ``shift`` constraints fix only            ``shift`` mode timing at sign-off
-                   never timed in test mode                 ``test_mode`` and keep the functional
-                                                            crossing exceptions out
-========= ======== ======================================== ============================================ ==============================
+==== ======== ========================================= ============================================ =================================
+Case Severity Failing case                              Fix                                          Covered by
+==== ======== ========================================= ============================================ =================================
+R1   serious  A tick on sample 0 of a block was         The tick falls on a block boundary, and each ``workload`` (tick-to-solution
+              measured in the rounds of that block, so  measurement is the state swapped out at the  figure, ticks at several block
+              the last one came 13,300 cycles late and  end of its round on the block before         phases, every measurement
+              five ticks in eight missed the 85 us read                                              against the model)
+R2   serious  An APB reset during a waiting read let a  ``apb_presetn`` used directly, reset-state   ``resets``
+              late acknowledge answer a new request;    flags both ways, the core drops a request
+              a core reset hung a waiting transfer      that falls early, a waiting transfer ends
+                                                        with ``apb_pslverr``
+R3   serious  A swap wrote back rate words that the     One writer per state word and a channel      ``retune``, four-state run
+              host or loop engine had just changed;     enable flop reset to 0
+              random state dumped from every channel
+              after power-up
+R4   serious  Zero weights divided by zero, ties were   Channel count per pass, exclusion only with  ``solver``
+              arbitrary, and three exclusions could     three or more in the pass, lowest channel
+              leave one satellite                       wins a tie, no divide on a zero weight sum
+R5   serious  Bias at sample indices drifted against    The block flag stamps the core time and the  ``fe_ppm``
+              the core-clock pulse by 1.8 ms an hour    pulse phase; steering is referred to it
+R6   moderate Two dumps of one lane 137 cycles apart    16-entry dump queue filled at the swap       ``epochs``, ``workload`` (dump
+              outran the loop engine                                                                 count)
+R7   moderate A solution update in the middle of a      Reading the first byte snapshots the         ``solver`` (spanning read)
+              ten-byte read mixed two ticks             solution
+R8   moderate The north edge needed 2,320 um of die     North I/O pair moved south (N 19, S 13)      floorplan check in CI
+R9   moderate Eleven south pads did not fit east of     Clock, reset, 1PPS and one core pair east of floorplan check in CI; 1PPS
+              the state RAM                             the RAM, the rest west                       pad-to-pad figure
+C1   serious  A channel enabled during its own round    Write-back, dump and measurement only for a  ``start_block``
+              was overwritten by the lane's stale       channel active at swap-in and not disabled
+              state at swap-out                         since; queued dumps of a disabled channel
+                                                        are discarded
+C2   serious  The host could not choose the block on    A start block in the config word; arming     ``start_block``
+              which a loaded code phase applies         takes effect at that block's swap-in or sets
+                                                        a missed flag
+C3   serious  Residuals folded to +/-0.5 ms split the   Fold around the predicted bias (host's first ``solver``, ``workload``
+              satellites when the bias neared 0.5 ms    value, then bias plus drift times the tick
+                                                        period); the bias stays continuous
+C4   moderate A FIFO pop could not tell a completed     A pop toggle in the APB domain, flipped on a ``resets``
+              read from one cut by APB reset            completed last-byte read and cleared only by
+                                                        the core reset
+C5   moderate Capture-cycle hold across domains was     The ``shift`` constraints fix only           ``shift`` mode timing at sign-off
+              never timed in test mode                  ``test_mode`` and keep the functional
+                                                        crossing exceptions out
+==== ======== ========================================= ============================================ =================================
 
 Checked and found to close: block schedule and ring slack (6,960 and 7,152 cycles against
 7,351), SRAM area (0.732 mm2), SRAM clock-to-output with a register at each macro output,

@@ -40,15 +40,15 @@ The data flow is a loop over blocks of 1,024 samples.
 Parameters
 ----------
 
-============== ============ ==================================================
-Name           Value        Meaning
-============== ============ ==================================================
-``LANES``      6 (6 to 10)  correlator lanes
-``CHANNELS``   6 x LANES    channels; channel ``c`` runs on lane ``c mod LANES``
-                            in round ``c div LANES``
-Block          1,024        samples per block, and cycles per round
-Ring           512 words    2,048 samples (two blocks) per band
-============== ============ ==================================================
+============ =========== ====================================================
+Name         Value       Meaning
+============ =========== ====================================================
+``LANES``    6 (6 to 10) correlator lanes
+``CHANNELS`` 6 x LANES   channels; channel ``c`` runs on lane ``c mod LANES``
+                         in round ``c div LANES``
+Block        1,024       samples per block, and cycles per round
+Ring         512 words   2,048 samples (two blocks) per band
+============ =========== ====================================================
 
 The plan sets ``LANES`` within 6 to 10 so that the cell count comes nearest to 32,000.
 The first synthesis of the full RTL at eight lanes counted 60,051 cells, of which the
@@ -56,14 +56,14 @@ lanes took 3,206 each; six lanes give about 53,600, the nearest, so ``LANES`` is
 the chip has 36 channels. Every unit keeps ``LANES`` as a parameter, and the testbench
 reads it from the ``LANES`` register.
 
-======================== ======= ======================== =======
-Unit (eight lanes)       Cells   Unit                     Cells
-======================== ======= ======================== =======
-Correlator lanes (8)     25,647  Core registers           3,913
-Clock solver             10,575  Block sequencer          6,732
-Loop engine              6,742   Time pulse               4,057
-BIST controller          856     Capture and broadcast    659
-======================== ======= ======================== =======
+==================== ====== ===================== =====
+Unit (eight lanes)   Cells  Unit                  Cells
+==================== ====== ===================== =====
+Correlator lanes (8) 25,647 Core registers        3,913
+Clock solver         10,575 Block sequencer       6,732
+Loop engine          6,742  Time pulse            4,057
+BIST controller      856    Capture and broadcast 659
+==================== ====== ===================== =====
 
 The table counts the flow's synthesis (ABC in area mode, before buffer removal),
 including clock gates.
@@ -71,13 +71,13 @@ including clock gates.
 Clocks, resets and modes
 ========================
 
-=============== ============== ==================================================
-Clock           Period         Domain contents
-=============== ============== ==================================================
-``core_clk``    8.51 ns        everything but the two domains below
-``fe_clk``      61.09 ns       input registers, packing, ring write ports
-``apb_pclk``    40 ns          APB slave, interrupt register
-=============== ============== ==================================================
+============ ======== ==========================================
+Clock        Period   Domain contents
+============ ======== ==========================================
+``core_clk`` 8.51 ns  everything but the two domains below
+``fe_clk``   61.09 ns input registers, packing, ring write ports
+``apb_pclk`` 40 ns    APB slave, interrupt register
+============ ======== ==========================================
 
 The three clocks are asynchronous to each other. In ``shift`` mode (``test_mode`` = 1) a
 clock mux replaces ``fe_clk`` and ``apb_pclk`` by ``core_clk`` inside the core, so every
@@ -100,20 +100,20 @@ Resets
 
 The crossings are the only paths between domains:
 
-========================= ======================= =====================================
-Crossing                  From -> to              Scheme
-========================= ======================= =====================================
-Ring write word count     fe -> core              Gray code, two flops
-Block flag                fe -> core              toggle, two flops
-Request                   APB -> core             four-phase, two flops
-Acknowledge               core -> APB             four-phase, two flops
-Request address and data  APB -> core             held while the request is up
-Read data                 core -> APB             registered in the core before the acknowledge
-Pop toggle                APB -> core             toggle, two flops
-Core reset-state flag     core -> APB             two flops
-Interrupt sources         core -> APB             levels, two flops
-Front-end reset           core reset -> fe        reset synchroniser
-========================= ======================= =====================================
+======================== ================ =============================================
+Crossing                 From -> to       Scheme
+======================== ================ =============================================
+Ring write word count    fe -> core       Gray code, two flops
+Block flag               fe -> core       toggle, two flops
+Request                  APB -> core      four-phase, two flops
+Acknowledge              core -> APB      four-phase, two flops
+Request address and data APB -> core      held while the request is up
+Read data                core -> APB      registered in the core before the acknowledge
+Pop toggle               APB -> core      toggle, two flops
+Core reset-state flag    core -> APB      two flops
+Interrupt sources        core -> APB      levels, two flops
+Front-end reset          core reset -> fe reset synchroniser
+======================== ================ =============================================
 
 Samples and capture
 ===================
@@ -171,22 +171,22 @@ Channel state
 The state RAM holds eight 64-bit words per channel at address ``8 c + w``. Each word has
 exactly one writer besides the host.
 
-===== ========== =========== ============================================================
-Word  Name       Writer      Contents
-===== ========== =========== ============================================================
-0     rate       loop engine ``[63:32]`` carrier rate (signed, cycles per sample x 2^32),
-                             ``[31:0]`` code rate (unsigned, half chips per sample x 2^32)
-1     phase      lane        ``[63:32]`` carrier phase, ``[31:0]`` code phase fraction
-2     code       lane        ``[11:0]`` half-chip count, ``[22:12]`` generator 1,
-                             ``[33:23]`` generator 2, ``[36:34]`` early, prompt, late chips,
-                             ``[52:37]`` epoch count, ``[63:53]`` zero
-3     config     host only   ``[1:0]`` band (0 GPS, 1 BeiDou, 2 GLONASS, 3 acts as 0),
-                             ``[12:2]`` generator 2 initial state, ``[31:16]`` start block
-                             (low 16 bits of the block number), others zero
-4     acc_a      lane        ``[19:0]`` EI, ``[39:20]`` EQ, ``[59:40]`` PI
-5     acc_b      lane        ``[19:0]`` PQ, ``[39:20]`` LI, ``[59:40]`` LQ
-6, 7  spare      host only   not read by the logic
-===== ========== =========== ============================================================
+==== ====== =========== ===============================================================
+Word Name   Writer      Contents
+==== ====== =========== ===============================================================
+0    rate   loop engine ``[63:32]`` carrier rate (signed, cycles per sample x 2^32),
+                        ``[31:0]`` code rate (unsigned, half chips per sample x 2^32)
+1    phase  lane        ``[63:32]`` carrier phase, ``[31:0]`` code phase fraction
+2    code   lane        ``[11:0]`` half-chip count, ``[22:12]`` generator 1,
+                        ``[33:23]`` generator 2, ``[36:34]`` early, prompt, late chips,
+                        ``[52:37]`` epoch count, ``[63:53]`` zero
+3    config host only   ``[1:0]`` band (0 GPS, 1 BeiDou, 2 GLONASS, 3 acts as 0),
+                        ``[12:2]`` generator 2 initial state, ``[31:16]`` start block
+                        (low 16 bits of the block number), others zero
+4    acc_a  lane        ``[19:0]`` EI, ``[39:20]`` EQ, ``[59:40]`` PI
+5    acc_b  lane        ``[19:0]`` PQ, ``[39:20]`` LI, ``[59:40]`` LQ
+6, 7 spare  host only   not read by the logic
+==== ====== =========== ===============================================================
 
 The swap loads words 0 to 5 into a lane and stores words 1, 2, 4 and 5. The host may
 write any word of a disabled channel. For an enabled channel, a host write to words 0 or 3
@@ -268,15 +268,15 @@ puts the feedback, the XOR of the tapped bits, into ``g[0]``. Tap ``t`` is bit `
 Generator 1 uses bits ``[9:0]`` or ``[10:0]`` of its word field, and unused upper bits
 stay zero.
 
-=========== ===== ========================== ============= ================ ====================
-Band        n     Generator 1 taps, init     Generator 2   Generator 2 init Chip
-=========== ===== ========================== ============= ================ ====================
-GPS C/A     10    3, 10; all ones            2, 3, 6, 8,   word 3 ``[11:2]``  ``g1[9] ^ g2[9]``
-                                             9, 10
-BeiDou B1I  11    1, 7, 8, 9, 10, 11;        1, 2, 3, 4,   word 3 ``[12:2]``  ``g1[10] ^ g2[10]``
-                  ``11'h2AA``                5, 8, 9, 11
-GLONASS     9     5, 9; all ones             unused (0)    none             ``g1[6]``
-=========== ===== ========================== ============= ================ ====================
+========== == ====================== =========== ================= ===================
+Band       n  Generator 1 taps, init Generator 2 Generator 2 init  Chip
+========== == ====================== =========== ================= ===================
+GPS C/A    10 3, 10; all ones        2, 3, 6, 8, word 3 ``[11:2]`` ``g1[9] ^ g2[9]``
+                                     9, 10
+BeiDou B1I 11 1, 7, 8, 9, 10, 11;    1, 2, 3, 4, word 3 ``[12:2]`` ``g1[10] ^ g2[10]``
+              ``11'h2AA``            5, 8, 9, 11
+GLONASS    9  5, 9; all ones         unused (0)  none              ``g1[6]``
+========== == ====================== =========== ================= ===================
 
 A step or an epoch load writes the whole 11-bit field, with zeros above bit ``n - 1``;
 GLONASS generator 2 therefore becomes 0 at its first step. The host selects a satellite by
@@ -395,13 +395,13 @@ is valid and ``w > 0``. For those::
     q  = saturate32((signed32(code_rate - predicted_rate) * KR[band]) >>> 20)
     n += 1,  W += w,  S += w * d,  D += w * q
 
-======== =========== ============ =====================================
-Band     K           KR           nominal code rate (half chips/sample)
-======== =========== ============ =====================================
-GPS      8,396,808   8,388,608    2^29
-BeiDou   4,198,404   4,194,304    2^30
-GLONASS  16,810,048  16,793,632   268,173,056
-======== =========== ============ =====================================
+======= ========== ========== =====================================
+Band    K          KR         nominal code rate (half chips/sample)
+======= ========== ========== =====================================
+GPS     8,396,808  8,388,608  2^29
+BeiDou  4,198,404  4,194,304  2^30
+GLONASS 16,810,048 16,793,632 268,173,056
+======= ========== ========== =====================================
 
 ``K`` is 2^34 / (2 L) rounded, so ``m`` is the code phase as a fraction of the 1 ms code
 period. ``KR`` is 2^20 times the sample rate over the half-chip rate, so ``q`` is the
@@ -572,14 +572,14 @@ the 16 mA output pad into 10 pF: about 2 ns of input pad and tree, 0.5 ns of flo
 Area, core and die
 ------------------
 
-==================================== =============
-Item                                 Area
-==================================== =============
-Eight SRAM macros                    0.732 mm2
-Standard cells, about 32,000         0.6 to 0.85 mm2
-Core at 56% utilisation              2.4 to 2.8 mm2 (1.55 to 1.68 mm a side)
-Die, core + 690 um                   2.24 to 2.37 mm a side
-==================================== =============
+============================ =======================================
+Item                         Area
+============================ =======================================
+Eight SRAM macros            0.732 mm2
+Standard cells, about 32,000 0.6 to 0.85 mm2
+Core at 56% utilisation      2.4 to 2.8 mm2 (1.55 to 1.68 mm a side)
+Die, core + 690 um           2.24 to 2.37 mm a side
+============================ =======================================
 
 The longest pad edge (19 pads) needs 19 x 80 + 2 x 180 + 2 x 140 = 2,160 um, so the die
 is set by the core.

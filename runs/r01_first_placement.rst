@@ -9,16 +9,16 @@ had run. It decided the lane count and gave the first list of long paths.
 Figures
 =======
 
-============================ ================================
-Item                         Value
-============================ ================================
-Cells after synthesis        60,051 (flow's synthesis, with clock gates)
-Flip-flops                   9,349 (8 chains of 1,151 to 1,152)
-Core / die                   1,773.1 x 1,772.8 um / 2,464 um
-Utilisation after placement  58.0%
-Setup WNS / TNS (slow)       -1.39 ns / -52.4 ns
-Hold WNS (fast)              -0.28 ns
-============================ ================================
+=========================== ===========================================
+Item                        Value
+=========================== ===========================================
+Cells after synthesis       60,051 (flow's synthesis, with clock gates)
+Flip-flops                  9,349 (8 chains of 1,151 to 1,152)
+Core / die                  1,773.1 x 1,772.8 um / 2,464 um
+Utilisation after placement 58.0%
+Setup WNS / TNS (slow)      -1.39 ns / -52.4 ns
+Hold WNS (fast)             -0.28 ns
+=========================== ===========================================
 
 From ``place_setup.txt``::
 

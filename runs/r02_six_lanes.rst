@@ -5,14 +5,14 @@ R02 to R04: six lanes, and the swap bus out of the lanes
 R02 placed the six-lane RTL on a 1,727.5 um core. R04 placed it again after the lanes
 registered their store word and setup repair ran at placement. Clocks are ideal.
 
-============================ ================ ================
-Item                         R02              R04
-============================ ================ ================
-Setup WNS / TNS (slow)       -1.06 / -79.7    -0.34 / -4.95
-Hold WNS (fast, no repair)   -0.28            -0.28
-Cell area                    --               994,500 um2
-Utilisation                  57.9%            57.9%
-============================ ================ ================
+========================== ============= =============
+Item                       R02           R04
+========================== ============= =============
+Setup WNS / TNS (slow)     -1.06 / -79.7 -0.34 / -4.95
+Hold WNS (fast, no repair) -0.28         -0.28
+Cell area                  --            994,500 um2
+Utilisation                57.9%         57.9%
+========================== ============= =============
 
 R02's worst groups, from the placed paths::
 

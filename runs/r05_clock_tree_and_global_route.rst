@@ -6,15 +6,15 @@ R05 built the clock trees on R04's placement, read the SDC again with the tree, 
 repaired setup and hold at both corners. R06 tried global routing on it and did not
 converge; no overflow, slack or picture came out of it.
 
-============================ ================= ================== ===================
-Item                         R05 (builder)     R05b (buf_8 root,  R05c (balanced,
-                                               latency balance)   later script)
-============================ ================= ================== ===================
-Setup WNS / TNS (slow)       -0.74 / -70.1     -0.53 / -5.59      -0.47 / -5.49
-Hold WNS (fast / slow)       -0.004 / +0.035   -0.120 / -0.259    -0.092 / -0.147
-Cell area                    1,110,730 um2     1,082,769 um2      1,088,549 um2
-Utilisation                  61.8%             60.8%              61.0%
-============================ ================= ================== ===================
+====================== =============== ================= ===============
+Item                   R05 (builder)   R05b (buf_8 root, R05c (balanced,
+                                       latency balance)  later script)
+====================== =============== ================= ===============
+Setup WNS / TNS (slow) -0.74 / -70.1   -0.53 / -5.59     -0.47 / -5.49
+Hold WNS (fast / slow) -0.004 / +0.035 -0.120 / -0.259   -0.092 / -0.147
+Cell area              1,110,730 um2   1,082,769 um2     1,088,549 um2
+Utilisation            61.8%           60.8%             61.0%
+====================== =============== ================= ===============
 
 Causes and fixes
 ================

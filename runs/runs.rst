@@ -5,19 +5,19 @@ Runs
 Each row is one flow run that decided something; its record is beside this file. Slack
 is at the slow corner (setup) and the fast corner (hold), in ns.
 
-===== ====================== ================ ======= ======== ====== ======== ===== ================
-Run   Stage reached          Clocks           WNS     TNS      Hold   Overflow DRC   Cell area / util
-===== ====================== ================ ======= ======== ====== ======== ===== ================
-R01   global placement       ideal, no repair -1.39   -52.4    -0.28  --       --    58.0%
-R02   global placement       ideal, no repair -1.06   -79.7    -0.28  --       --    57.9%
-R04   global placement       ideal, repaired  -0.34   -4.95    -0.28  --       --    994,500 um2 / 57.9%
-R05   clock tree             propagated       -0.74   -70.1    -0.004 --       --    1,110,730 um2 / 61.8%
-R05b  clock tree             propagated       -0.53   -5.59    -0.120 --       --    1,082,769 um2 / 60.8%
-R05c  clock tree             propagated       -0.47   -5.49    -0.092 --       --    1,088,549 um2 / 61.0%
-R07   global placement       ideal, repaired  -0.33   -0.34    -0.29  --       --    1,001,442 um2 / 57.6%
-R06   global route (stopped) propagated       --      --       --     not      --    --
-                                                                      converged
-===== ====================== ================ ======= ======== ====== ======== ===== ================
+==== ====================== ================ ===== ===== ====== ========= === =====================
+Run  Stage reached          Clocks           WNS   TNS   Hold   Overflow  DRC Cell area / util
+==== ====================== ================ ===== ===== ====== ========= === =====================
+R01  global placement       ideal, no repair -1.39 -52.4 -0.28  --        --  58.0%
+R02  global placement       ideal, no repair -1.06 -79.7 -0.28  --        --  57.9%
+R04  global placement       ideal, repaired  -0.34 -4.95 -0.28  --        --  994,500 um2 / 57.9%
+R05  clock tree             propagated       -0.74 -70.1 -0.004 --        --  1,110,730 um2 / 61.8%
+R05b clock tree             propagated       -0.53 -5.59 -0.120 --        --  1,082,769 um2 / 60.8%
+R05c clock tree             propagated       -0.47 -5.49 -0.092 --        --  1,088,549 um2 / 61.0%
+R07  global placement       ideal, repaired  -0.33 -0.34 -0.29  --        --  1,001,442 um2 / 57.6%
+R06  global route (stopped) propagated       --    --    --     not       --  --
+                                                                converged
+==== ====================== ================ ===== ===== ====== ========= === =====================
 
 - R01: `first placement of the full RTL, 8 lanes <r01_first_placement.rst>`_
 - R02 to R04: `six lanes, and the swap bus out of the lanes <r02_six_lanes.rst>`_
