@@ -33,6 +33,7 @@ Figures come from commit 9459789 (RTL, bench) and the runs named; run records ar
 | Utilisation (core sized at) | 56% | 56% at floorplan, 57.6% placed, 61% after the tree | R07, R05c |
 | Pads per edge | W17 S13 E19 N19 | W17 S13 E19 N19 | `make targets` on R07 |
 | 1PPS pad to pad, slow corner | 12 ns | 8.08 ns (after the tree, placement parasitics) | `make targets` on R05 |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | `signoff --only mutants`, commit of this README |
 | Scan chains | 8 | 8 of 1,076 to 1,077 flops, shift simulation passes | `make scan-sim` on R07 |
 | Static IR drop at 1.25 x peak | 2% | not run | |
 | Supply current density | 70% of derated | not run | |
@@ -51,9 +52,10 @@ Closed:
 - Own checks: four-state run, scan shift through every chain, target script; each was
   seen to fail on a bad input (an undriven reset, a bypassed scan flop, a moved pad).
 
+- Mutant check: 27 of 30 caught over all modules and 17 of 20 in control logic (limits
+  26 and 14). The survivors are listed below.
+
 Open (rows in [signoff/pending](signoff/pending) where the sign-off run reports them):
-- The mutant check's baseline fails on the RTL as Yosys reads it (the workload's
-  calibration reads channel 0's carrier phase as zero), so no mutant score exists yet.
 - The clock-tree stage loses hold after repair (repair must follow legalisation), and
   global routing did not converge with the double-width rule on all 1,903 clock nets
   (R06). The pad ring's ports are refused by the router's pin access.
@@ -64,6 +66,19 @@ Open (rows in [signoff/pending](signoff/pending) where the sign-off run reports 
 - The receiver-time millisecond count wraps at 2^32 ms (49.7 days), which is not a
   multiple of 1,000 ms, so the time pulse would step by 296 ms at the wrap. Found by
   reasoning; not yet fixed or tested.
+
+## Surviving mutants
+
+Each is listed, with what would catch it:
+- `scan_en` pad stuck at 0 and the front-end reset bypass in test mode stuck off: they
+  act only with scan chains, which the RTL does not have; the scan shift simulation on
+  the placed netlist exercises both.
+- BeiDou ring BIST write enable stuck at 1: a read then writes back the value just read,
+  so nothing observable changes.
+- Lane 1's dump clock-gate enable, the FIFO RAM's BIST-enable flop without reset, and one
+  bit of the FIFO fetch wait counter: none changes an output in a normal run (the epoch
+  flag already implies a valid product, the flop affects only clock power, and the wait
+  still covers the refill).
 
 ## Running it
 
