@@ -23,7 +23,7 @@ Board and front end
   side sees every core reset and ends a waiting transfer with ``apb_pslverr``.
 - Every output is timed into 10 pF. ``pps_out`` uses the 16 mA pad.
 - The 1PPS edge follows GNSS time by the pad-to-pad delay of the ``core_clk`` input to
-  the ``pps_out`` output (under 12 ns at the slow corner) plus the two-to-three-cycle
+  the ``pps_out`` output (under 12 ns at the slow corner) plus the one-to-two-cycle
   stamp delay. The board calibrates the sum once.
 
 Host software

@@ -471,8 +471,9 @@ and the unit steers:
    it fits 32 bits and both differences are positive.
 
 An invalid solution leaves the phase and step alone, so the pulse holds its last rate.
-The pulse follows GNSS time by the 2-to-3-cycle stamp delay plus the pad delay, which the
-board calibrates. With ``fe_clk`` off nominal by a few ppm, the pulse edge stays within
+The latched phase is the value of the cycle before the stamp, so the pulse follows GNSS
+time by 1 to 2 core cycles (the testbench measured 11 to 13 ns) plus the pad delay, which
+the board calibrates. With ``fe_clk`` off nominal by a few ppm, the pulse edge stays within
 50 ns of the GNSS second from the second valid solution on.
 
 APB and the core handshake
@@ -511,8 +512,9 @@ Memory BIST
 
 One controller on ``core_clk`` tests the eight macros through their BIST ports, one after
 the other, with a March C- sequence (up: write 0; up: read 0, write 1; up: read 1, write
-0; down: read 0, write 1; down: read 1, write 0; down: read 0) on alternating-bit data
-and its complement. It reports busy, done, and a pass bit per macro. BIST destroys the
+0; down: read 0, write 1; down: read 1, write 0; down: read 0). A 0 is written as
+``0x55`` bytes and a 1 as ``0xAA`` bytes, so every word holds ``0x55`` bytes afterwards.
+It reports busy, done, and a pass bit per macro. BIST destroys the
 macros' contents, and the host runs it with every channel disabled and ticks stopped.
 
 Scan
