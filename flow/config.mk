@@ -63,15 +63,18 @@ export PAD_RING_DEPTH = 345
 export MIN_DIE_SIZE = 2160
 export MACRO_HALO = 10
 export RING_CHANNEL = 60
-export STACK_CHANNEL = 50
-export LANE_DENSITY = 0.58
+# Gap between memories that share a core edge
+export STACK_CHANNEL = 60
+# The lane fences leave room for the buffers that placement adds inside them. At 0.58 they were
+# filled to 63%, above the placement density, and one lane's cells came out spread over its fence.
+export LANE_DENSITY = 0.52
 export SPINE_WIDTH = 40
 
 # POWER GRID
 export CORE_POWER_MW = 150
 
 # PLACEMENT
-export PLACE_DENSITY = 0.65
+export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 

@@ -6,10 +6,28 @@ load_design [result 5_place.odb]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 
+# FENCES
+# From here on the lane fences hold their lanes' cells but no longer keep other cells out. The tree,
+# hold and repair cells that land inside a fence would otherwise be pushed out by legalization, and
+# they took one lane's cells with them (49 um on average over 3,400 cells in run R16).
+foreach region [$block getRegions] {
+  $region setRegionType INCLUSIVE
+}
+
 # CLOCK TREES
 # The kit's fanout limit of 8 holds on the tree too, so leaf clusters take at most eight sinks. The
 # builder's own rule on the root nets is left off, because the trunks get theirs below.
 repair_clock_inverters
+
+# The builder moves clock gates towards their registers, by up to 790 um here, and one that lands in a
+# lane fence takes that lane's cells with it in legalization. The gates stay where placement put them.
+set clock_gates [lmap inst [$block getInsts] {
+  expr {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+foreach inst $clock_gates {
+  $inst setPlacementStatus FIRM
+}
+
 clock_tree_synthesis -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
@@ -19,6 +37,10 @@ clock_tree_synthesis -sink_clustering_enable \
   -balance_levels \
   -repair_clock_nets \
   -apply_ndr none
+
+foreach inst $clock_gates {
+  $inst setPlacementStatus PLACED
+}
 
 # CLOCK NETS
 proc is_tree_cell {inst} {
@@ -221,16 +243,19 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# TIMING REPAIR
-# Both corners are loaded, so setup is repaired at the slow corner and hold at both.
+# SETUP REPAIR
 estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
-
+repair_timing -setup -repair_tns 100 -max_iterations 400 -verbose
 remove_buffer_chains
+join_lane_fences
+detailed_placement
 
-# LEGALIZATION
+# HOLD REPAIR
+# Hold is repaired on the legal placement, at both corners, so that no later move undoes it.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 join_lane_fences
 detailed_placement
 check_placement -verbose

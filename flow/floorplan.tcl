@@ -107,10 +107,16 @@ proc macro_height {inst} {
 }
 
 # Locations fall on the site grid, rounded towards the core's lower left, and are kept exactly.
+# The location is the lower left corner of the turned outline. place_macro is not used, because it
+# checks a turned macro's outline as if it were upright.
 proc place {inst x y orientation} {
-  set x [expr {floor($x / 0.48 + 1e-6) * 0.48}]
-  set y [expr {floor($y / 0.42 + 1e-6) * 0.42}]
-  place_macro -macro_name [$inst getName] -location "$x $y" -orientation $orientation -exact
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {round(floor($x / 0.48 + 1e-6) * 0.48 * $dbu)}]
+  set y [expr {round(floor($y / 0.42 + 1e-6) * 0.42 * $dbu)}]
+  $inst setOrient $orientation
+  $inst setLocation 0 0
+  set box [$inst getBBox]
+  $inst setLocation [expr {$x - [$box xMin]}] [expr {$y - [$box yMin]}]
   $inst setPlacementStatus FIRM
 }
 
@@ -140,24 +146,34 @@ foreach ring [list $ring_glo $ring_bds $ring_gps] {
 }
 set ring_right [expr {$ring_x + $ring_width}]
 
-# Solver memories stacked in the north-west, pins down, the measurement store lowest.
-set stack_x [expr {$ring_right + $ring_channel}]
-set stack_y $core_y1
-foreach ram [list $filter_ram $range_ram $measure_ram] {
-  set stack_y [expr {$stack_y - [macro_height $ram]}]
-  place $ram $stack_x $stack_y R0
-  set stack_y [expr {$stack_y - $stack_channel}]
+# The memories keep to the core's edges with their pins towards the middle, because a macro blocks
+# Metal1 to Metal4 and so every vertical wire that meets one must go round it. (Stacked in the
+# north-west with the pins of each facing the back of the next, global routing overflowed over the
+# stack, the more so the wider the channels between them.)
+# North edge: the loop-filter RAM in the corner above the rings and the range table beside it, pins
+# down.
+set north_y [expr {$core_y1 - [macro_height $filter_ram]}]
+if {$north_y < $ring_y - $ring_channel + $halo} {
+  error "The loop-filter RAM meets the ring column"
 }
-set stack_bottom [expr {$stack_y + $stack_channel}]
-set stack_right [expr {$stack_x + [macro_width $measure_ram]}]
+place $filter_ram $core_x0 $north_y R0
+set range_x [expr {$core_x0 + [macro_width $filter_ram] + $stack_channel}]
+set range_right [expr {$range_x + [macro_width $range_ram]}]
+if {$range_right > $core_x1} {
+  error "The range table does not fit beside the loop-filter RAM: the core is too narrow"
+}
+place $range_ram $range_x [expr {$core_y1 - [macro_height $range_ram]}] R0
+set north_bottom [expr {$core_y1 - [macro_height $range_ram]}]
 
-# Dump FIFO in the north-east, pins down.
-set fifo_x [expr {$core_x1 - [macro_width $fifo_ram]}]
-set fifo_y [expr {$core_y1 - [macro_height $fifo_ram]}]
-if {$fifo_x < $stack_right + $stack_channel} {
-  error "Dump FIFO overlaps the solver stack: the core is too narrow"
-}
-place $fifo_ram $fifo_x $fifo_y R0
+# East edge: the dump FIFO under the range table's corner and the measurement store below it, both
+# turned so that their pins face west, the FIFO towards the APB block and the store towards the
+# solver.
+set east_x [expr {$core_x1 - [macro_height $fifo_ram]}]
+set fifo_y [expr {$north_bottom - $stack_channel - [macro_width $fifo_ram]}]
+place $fifo_ram $east_x $fifo_y R270
+set measure_x [expr {$core_x1 - [macro_height $measure_ram]}]
+set measure_y [expr {$fifo_y - $stack_channel - [macro_width $measure_ram]}]
+place $measure_ram $measure_x $measure_y R270
 
 # State RAM in the south centre, mirrored so that its pins face up into the lanes. Five south pads
 # must fit east of it, so it moves west where the centre leaves them too little room.
@@ -178,7 +194,7 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # One fence a lane, in rows of two on either side of a vertical spine above the state RAM for the
 # swap bus, with a horizontal spine for the sample bus between two rows. A fence is sized for the
 # largest lane, and the rows fill the height between the state RAM's pin channel and the solver
-# below the north-west stack.
+# below the range table.
 set lane_area [dict create]
 set lane_cells [dict create]
 foreach inst [$block getInsts] {
@@ -202,11 +218,11 @@ foreach inst [$block getInsts] {
     set solver_area [expr {$solver_area + [placed_area $inst]}]
   }
 }
-set solver_depth [expr {$solver_area / $::env(LANE_DENSITY) / ($stack_right - $stack_x)}]
+set solver_depth [expr {$solver_area / $::env(LANE_DENSITY) / [macro_width $range_ram]}]
 
 set spine $::env(SPINE_WIDTH)
 set zone_bottom [expr {$state_top + $ring_channel}]
-set zone_top [expr {$stack_bottom - $stack_channel - $solver_depth}]
+set zone_top [expr {$north_bottom - $ring_channel - $solver_depth}]
 set fence_height [snap [expr {($zone_top - $zone_bottom - $spine) / $lane_rows}] $row_height]
 set fence_width [snap [expr {$fence_area / $fence_height}] $site_width]
 
@@ -224,7 +240,7 @@ for {set row 2} {$row < $lane_rows} {incr row} {
 set spine_x [expr {max($state_x + $state_width / 2, $ring_right + $ring_channel + $fence_width + $spine / 2)}]
 set west_edge [expr {$spine_x - $spine / 2 - $fence_width}]
 set east_edge [expr {$spine_x + $spine / 2 + $fence_width}]
-if {$west_edge < $ring_right + $ring_channel - 0.01 || $east_edge > $core_x1} {
+if {$west_edge < $ring_right + $ring_channel - 0.01 || $east_edge > $measure_x - $ring_channel} {
   error [format "Lane fences of %.0f x %.0f um do not fit beside the spines" $fence_width $fence_height]
 }
 

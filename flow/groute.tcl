@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/report.tcl
+source flow/repair.tcl
 
 set ::clock_tree_built 1
 load_design [result 6_cts.odb]
@@ -19,6 +20,33 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 # side (DRT-0302), so the global router works from the cells' own pin shapes.
 global_route -congestion_iterations 100 -congestion_report_file [report groute_congestion.rpt] \
   -allow_congestion -verbose
+
+# REPAIR WITH ROUTED PARASITICS
+# Long nets read slower with routed wires than with placement's estimate (a solver output that drives
+# the time pulse had a 1.9 ns slew), so the design is repaired again, setup first and hold on the
+# legal placement after it, each followed by an incremental route of what moved.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+join_lane_fences
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_iterations 400 -verbose
+remove_buffer_chains
+global_route -start_incremental
+join_lane_fences
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+global_route -start_incremental
+join_lane_fences
+detailed_placement
+global_route -end_incremental -congestion_report_file [report groute_congestion.rpt]
+check_placement -verbose
 
 write_db [result 7_groute.odb]
 write_guides [result 7_groute.guide]

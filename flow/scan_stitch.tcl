@@ -71,11 +71,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set up [lsort -integer -increasing -index 2 [lrange $strip $half end]]
   set order [lmap flop [concat $down $up] {lindex $flop 0}]
 
-  # A chain that ended on a synchronizer's first stage would give that stage a second load.
+  # A chain that ended on a synchronizer's first stage would give that stage a second load, so the
+  # last flip-flop of another kind moves to the end. Two first stages can end a strip together.
   set last [expr {[llength $order] - 1}]
   while {[string match *sync_stage1* [[lindex $order $last] getName]]} {
-    set order [lreplace $order $last-1 $last [lindex $order $last] [lindex $order $last-1]]
+    incr last -1
   }
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
   set previous [pad_net u_pad_apb_pwdata_$chain p2c]
   foreach inst $order {

@@ -32,7 +32,7 @@ PLACE_KEY := $(call key,flow/load.tcl flow/repair.tcl flow/report.tcl flow/place
              $(SCAN_CHAINS))
 CTS_KEY := $(call key,flow/load.tcl flow/repair.tcl flow/report.tcl flow/cts.tcl,$(PLACE_KEY) $(CTS_CLUSTER_SIZE) \
            $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(HOLD_SLACK_MARGIN))
-GROUTE_KEY := $(call key,flow/load.tcl flow/report.tcl flow/groute.tcl flow/image_groute.tcl,$(CTS_KEY) \
+GROUTE_KEY := $(call key,flow/load.tcl flow/report.tcl flow/repair.tcl flow/groute.tcl flow/image_groute.tcl,$(CTS_KEY) \
               $(ROUTING_LAYER_ADJUSTMENTS))
 
 STAMPS = $(FLOW_DIR)/stamps
@@ -92,14 +92,16 @@ $(call stamp,cts,$(CTS_KEY)): $(call stamp,place,$(PLACE_KEY))
 	$(call run,cts)
 	$(call record,cts,$(CTS_KEY))
 
-# The router's final congestion table gives the overflow, which is added to the stage summary. A script
-# error leaves the picture's GUI session open, hence the time limit.
+# The router's congestion table gives the overflow of the full route, and each incremental route that
+# ends congested says so (GRT-0115); both go into the stage summary. A script error leaves the
+# picture's GUI session open, hence the time limit.
 groute: $(call stamp,groute,$(GROUTE_KEY))
 
 $(call stamp,groute,$(GROUTE_KEY)): $(call stamp,cts,$(CTS_KEY))
 	$(call run,groute)
-	awk '/Final congestion report/ {final = 1} final && /^Total/ {print "overflow " $$NF}' $(LOGS)/groute.log \
-	    >> $(REPORTS)/groute_summary.txt
+	awk '/Final congestion report/ {final = 1} final && /^Total/ {overflow = $$NF} /GRT-0115/ {congested++} \
+	    END {print "overflow " overflow; print "incremental routes ending congested " congested + 0}' \
+	    $(LOGS)/groute.log >> $(REPORTS)/groute_summary.txt
 	QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -gui flow/image_groute.tcl \
 	    > $(LOGS)/image_groute.log 2>&1
 	$(call record,groute,$(GROUTE_KEY))
