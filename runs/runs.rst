@@ -17,6 +17,10 @@ R05c clock tree             propagated       -0.47 -5.49 -0.092 --        --  1,
 R07  global placement       ideal, repaired  -0.33 -0.34 -0.29  --        --  1,001,442 um2 / 57.6%
 R06  global route (stopped) propagated       --    --    --     not       --  --
                                                                 converged
+R08  clock tree             propagated       +0.12 0.00  +0.029 --        --  1,094,646 um2 / 60.7%
+R12  global route probe     propagated       --    --    --     318       --  --
+R18  clock tree             propagated       -0.09 -0.49 +0.030 --        --  1,104,997 um2 / 61.1%
+R20  global route           propagated       -0.11 -0.55 +0.011 0         --  1,108,856 um2 / 61.2%
 ==== ====================== ================ ===== ===== ====== ========= === =====================
 
 - R01: `first placement of the full RTL, 8 lanes <r01_first_placement.rst>`_
@@ -28,6 +32,9 @@ R06  global route (stopped) propagated       --    --    --     not       --  --
   list.
 
 .. image:: images/r07_place_retimed.png
+
+- R08 to R20: `memories on the core edges, global route clean <r08_memories_on_edges.rst>`_,
+  from the flow of commit 31d773d.
 
 R01 to R04 come from commit 2166b99's flow on the RTL before the solver and time-pulse
 retiming; R05 to R06 from the clock-tree and global-route scripts of the same commit and

@@ -9,35 +9,38 @@ and an interrupt. The target is IHP SG13G2 at 117.5 MHz with a pad ring, eight S
 macros, seal ring and fill. The plan called for 48 channels; its own rule set the lane
 count to six once the first synthesis counted the cells (see the specification).
 
-![placement](runs/images/r07_place_retimed.png)
+![global route](runs/images/r20_groute.png)
 
-*Global placement, run R07: rings on the west, the solver RAMs north-west, the dump FIFO
-north-east, the state RAM south, six lane fences in the centre.*
+*Global route, run R20: every memory on a core edge with its pins facing inward (rings
+west, loop filter and range table north, dump FIFO and measurement store east, state RAM
+south), six lane fences in the centre.*
 
 **Status: not signed off.** RTL, testbench, constraints and the flow through global
-placement are done, and placed timing is within 5% of the period. Clock tree repair,
-routing, GDS and the full sign-off run are open.
+routing are done: global routing ends with no overflow, setup 0.11 ns short at the slow
+corner and hold met. Detailed routing, GDS and the full sign-off run are open.
 
 ## Targets and results
 
-Figures come from commit 9459789 (RTL, bench) and the runs named; run records are in
+Figures come from commit 9459789 (RTL, bench), commit 31d773d (flow) and the runs named; run records are in
 [runs/](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, placed | 8.51 ns (within 5% at placement) | WNS -0.33 ns, TNS -0.34 ns, ideal clocks | R07 |
-| Core clock, slow corner, after the tree | 8.51 ns | WNS -0.47 ns (RTL before the retiming) | R05c |
+| Core clock, slow corner, placed | 8.51 ns (within 5% at placement) | WNS +0.08 ns, ideal clocks | R18 |
+| Core clock, slow corner, global route | 8.51 ns | WNS -0.11 ns, TNS -0.55 ns, routed-estimate parasitics | R20 |
+| Hold, fast and slow corners, global route | 0 | +0.011 ns fast, +0.037 ns slow | R20 |
+| Global-route overflow | 0 | 0 | R20 |
 | Block schedule | 7,351 cycles | 6,554 | bench `workload` |
 | Solver, three exclusions | 2,350 cycles | 1,027 (36 channels) | bench `workload` |
 | Tick sample to solution | 9,987 cycles | 7,604 | bench `workload` |
-| Utilisation (core sized at) | 56% | 56% at floorplan, 57.6% placed, 61% after the tree | R07, R05c |
+| Utilisation (core sized at) | 56% | 56% at floorplan, 57.7% placed, 61.2% at global route | R18, R20 |
 | Pads per edge | W17 S13 E19 N19 | W17 S13 E19 N19 | `make targets` on R07 |
-| 1PPS pad to pad, slow corner | 12 ns | 8.08 ns (after the tree, placement parasitics) | `make targets` on R05 |
+| 1PPS pad to pad, slow corner | 12 ns | 9.67 ns (global route) | R20 |
 | Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | `signoff --only mutants`, commit of this README |
-| Scan chains | 8 | 8 of 1,076 to 1,077 flops, shift simulation passes | `make scan-sim` on R07 |
+| Scan chains | 8 | 8 of 1,076 to 1,077 flops, shift simulation passes | `make scan-sim` on R07 and on CI's placement |
 | Static IR drop at 1.25 x peak | 2% | not run | |
 | Supply current density | 70% of derated | not run | |
-| Clock trunks at 2x width and spacing | all trunks | rule set by the tree step; not routed | R06 |
+| Clock trunks at 2x width and spacing | all trunks | rule on 2,211 trunk nets, not yet detail-routed or checked | R20 |
 | DRC, LVS, antenna | clean | not run | |
 
 ## What is closed and what is open
@@ -48,7 +51,7 @@ Closed:
 - Self-checking top-level testbench with a bit-accurate reference model
   ([tb/](tb/), [model/](model/)): eight runs pass in `signoff run --only bench`.
 - Constraints for the `func` and `shift` modes ([constraints/](constraints/)), and the
-  flow through global placement ([flow/](flow/)) with the floorplan check.
+  flow through clock tree and global route ([flow/](flow/)) with the floorplan check.
 - Own checks: four-state run, scan shift through every chain, target script; each was
   seen to fail on a bad input (an undriven reset, a bypassed scan flop, a moved pad).
 
@@ -56,9 +59,9 @@ Closed:
   26 and 14). The survivors are listed below.
 
 Open (rows in [signoff/pending](signoff/pending) where the sign-off run reports them):
-- The clock-tree stage loses hold after repair (repair must follow legalisation), and
-  global routing did not converge with the double-width rule on all 1,903 clock nets
-  (R06). The pad ring's ports are refused by the router's pin access.
+- Detailed routing: the router's pin access refuses the pad-ring ports, which have a
+  pin on every side of the pad (DRT-0302). Setup at global route is 0.11 ns short on
+  three endpoints (R20). Hold in `shift` mode is not repaired by the flow.
 - Routing, fill, seal ring, GDS, hand-off views, power, IR and current-density checks,
   and the full sign-off run.
 - The 1PPS output bound cannot be written as a sign-off port entry (a `tool:` row); the
