@@ -35,7 +35,7 @@ lint:
 	    --top-module loches $(RTL) $(KIT_MODELS)
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-bench -j $(JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-bench -j $(JOBS)
 
 fourstate:
 	scripts/fourstate.sh design.json

@@ -82,7 +82,8 @@
       "+test=epochs",
       "+test=start_block",
       "+test=resets",
-      "+test=bist_overrun"
+      "+test=bist_overrun",
+      "+test=late_disable"
     ]
   },
   "spec": "doc/spec.rst",

@@ -259,7 +259,7 @@ package loches_model;
 
   // MEASUREMENTS
   function automatic bit [63:0] measurement_word0(channel_t ch, bit valid);
-    return {valid, ch.config_word[1:0], ch.epochs, 1'b0, ch.half_chips, ch.code_phase};
+    return {valid, band_of(ch.config_word), ch.epochs, 1'b0, ch.half_chips, ch.code_phase};
   endfunction
 
   function automatic bit [63:0] measurement_word1(channel_t ch);
@@ -588,6 +588,7 @@ package loches_model;
     bit [63:0] filter_word [MAX_CHANNELS];
     longint    active_from [MAX_CHANNELS];
     longint    active_until [MAX_CHANNELS];
+    longint    discard_block [MAX_CHANNELS];   // block whose dump the loop engine discards
     bit        loop_closure;
     bit [4:0]  gain_carrier_k1;
     bit [4:0]  gain_carrier_k2;
@@ -598,6 +599,7 @@ package loches_model;
     bit [31:0] fifo_expected [$];
     int        fifo_block [$];
     longint    dump_count;
+    longint    discarded_count;
 
     host_write_t host_writes [$];
 
@@ -646,6 +648,7 @@ package loches_model;
         filter_word[c] = 64'd0;
         active_from[c] = -1;
         active_until[c] = -1;
+        discard_block[c] = -1;
       end
       loop_closure = 1'b0;
       gain_carrier_k1 = 5'd0;
@@ -656,6 +659,7 @@ package loches_model;
       fifo_expected.delete();
       fifo_block.delete();
       dump_count = 0;
+      discarded_count = 0;
       host_writes.delete();
       tick_period = 0;
       tick_due = 0;
@@ -774,7 +778,9 @@ package loches_model;
         end
       end
       for (int c = 0; c < channels; c++) begin
-        if (dumps[c].valid) begin
+        if (dumps[c].valid && block == discard_block[c]) begin
+          discarded_count = discarded_count + 1;
+        end else if (dumps[c].valid) begin
           bit [63:0] filter = filter_word[c];
           bit [63:0] rate = loop_filter(dumps[c].accumulators, gain_carrier_k1, gain_carrier_k2,
                                         gain_code_k1, gain_code_k2, filter);
@@ -798,6 +804,7 @@ package loches_model;
       filter_word[c] = filter;
       active_from[c] = start_block;
       active_until[c] = -1;
+      discard_block[c] = -1;
     endfunction
 
     // Next dump that the FIFO should give, running the blocks up to a horizon as needed

@@ -135,3 +135,21 @@ reason = "interrupt source levels, two flops into apb_pclk"
 scheme = "static"
 from = ["scan_en", "test_mode"]
 reason = "test pins, set before the clocks start and held by case analysis in each mode"
+
+# COVERAGE
+# The unused-code arms of the handshake, solver and steering state registers stay counted as
+# uncovered: their text, "default: begin", also matches arms that the benches reach.
+[[coverage.exclude]]
+module = "correlator_lane"
+text = ["default: store_select"]
+reason = "the block sequencer issues store words 0 to 5 only"
+
+[[coverage.exclude]]
+module = "bist_controller"
+text = ["read_pending[READ_LATENCY-1] && mismatch"]
+reason = "a compare mismatch needs a faulty macro, and the kit's macro models keep every word written"
+
+[[coverage.exclude]]
+module = "dump_fifo"
+text = ["pop && fetch_pending"]
+reason = "a pop while a fetch waits for the refill would need two completed last-byte reads within the two-cycle refill, and the APB side runs one transfer at a time, each through the handshake"

@@ -991,7 +991,8 @@ module loches_tb;
   // two to four channels; the others ride on the first tick of other runs: a missing epoch in
   // the workload, no valid channel in the retune run, all weights zero in the start-block run
   // and one channel in the epochs run.
-  task automatic solver_case_epoch(int epoch, longint block, int weights [4], int residual [4]);
+  task automatic solver_case_epoch(int epoch, longint block, int weights [4], int residual [4],
+                                   bit [31:0] rate_error = 32'd0);
     bit [31:0] phase [MAX_CHANNELS];
     bit [31:0] rate [MAX_CHANNELS];
     bit [15:0] weight [MAX_CHANNELS];
@@ -999,7 +1000,7 @@ module loches_tb;
     model.run_to(block);
     for (int c = 0; c < channels; c++) begin
       weight[c] = (c < 4) ? 16'(weights[c % 4]) : 16'd0;
-      rate[c] = model.channel[c].code_rate - 32'd1000;
+      rate[c] = model.channel[c].code_rate - 32'd1000 + ((c == 0) ? rate_error : 32'd0);
       phase[c] = code_fraction(measurement_word0(model.channel[c], 1'b1)) - 32'(residual[c % 4])
                  - model.predicted_bias[31:0];
     end
@@ -1035,19 +1036,24 @@ module loches_tb;
   endtask
 
   // Three cases on ticks 0, 2 and 3; tick 1 has no epoch, so the valid solution after it
-  // leaves the pulse step alone and the next one sets it.
+  // leaves the pulse step alone and the next one sets it. In the tie case the predicted rate
+  // of channel 0 is far too high, so its rate residual saturates. Tick 4 repeats the first
+  // case with the predicted bias moved back by 2 ms, so GNSS time runs backwards between two
+  // valid solutions and the pulse keeps its step.
   task automatic test_solver();
     longint first_tick;
     longint now;
-    longint tick [4];
+    longint tick [5];
     solution_t got;
     solution_t previous;
+    bit [63:0] value;
+    bit [63:0] step;
     int residual [3][4] = '{'{1000000, -2000000, 0, 0}, '{0, 256000, -128000, 0}, '{1024000, -1024000, 0, 0}};
     int weights [3][4] = '{'{100, 300, 0, 0}, '{100, 200, 300, 0}, '{1000, 1000, 1000, 1000}};
     string cases [3] = '{"two channels", "three channels, one exclusion", "four channels, exact tie"};
 
-    deadline = 5.5e6;
-    gps_scene(16368 * 5, 64, 32'h0BAD_5EED, 1.0);
+    deadline = 6.5e6;
+    gps_scene(16368 * 6, 64, 32'h0BAD_5EED, 1.0);
     bring_up();
     write_bytes(THRESHOLD, 64'd1000, 4);
     model.threshold = 32'd1000;
@@ -1055,13 +1061,17 @@ module loches_tb;
     model.predicted_bias = 48'h8765_4321_0FED;
     write_register(IRQ_ENABLE, 8'h01 << SOLUTION);
     start_ticks_now(1, first_tick);
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 5; k++) begin
       tick[k] = tick_block_number(first_tick, 1, k);
     end
     calibration_begin(1);
     calibration_end();
     read_block_number(now);
     load_tracking(0, 4, 1, now + 3, 1'b0);
+
+    // Channel 1 has band code 3, which runs as GPS and is reported as band 0.
+    model.channel[1].config_word[1:0] = 2'd3;
+    ram_write(STATE_RAM, 8 * 1 + 3, model.channel[1].config_word);
     for (int c = 0; c < 4; c++) begin
       arm_channel(c);
     end
@@ -1071,7 +1081,7 @@ module loches_tb;
       int earlier = (k == 0) ? 0 : k - 1;
 
       if (k != 1) begin
-        solver_case_epoch(n % 2, tick[k], weights[n], residual[n]);
+        solver_case_epoch(n % 2, tick[k], weights[n], residual[n], (n == 2) ? 32'h4000_0000 : 32'd0);
       end
       model_horizon = (k < 3) ? tick[k + 1] : tick[k] + 1;
 
@@ -1109,8 +1119,27 @@ module loches_tb;
                          gnss_time(tick[k], got.bias), gnss_time(tick[earlier], previous.bias), tick[k],
                          tick[earlier]);
       end
+      if (k == 2) begin
+        ram_read(MEASUREMENT_STORE, 2, value);
+        expect_value("measurement word 0 of channel 1 (band code 3)", value,
+                     model.tick_measurements[2 * channels * k + 2]);
+      end
       previous = got;
     end
+
+    // Tick 4 with the predicted bias 2 ms back
+    read_bytes(PULSE_STEP, 4, step);
+    model.predicted_bias = model.predicted_bias - 48'(64'd2 << 32);
+    write_bytes(BIAS_PREDICTED, {16'd0, model.predicted_bias}, 6);
+    solver_case_epoch(1, tick[4], weights[0], residual[0]);
+    model_horizon = tick[4] + 1;
+    wait (irq);
+    take_solution(4, got);
+    if (pulse_step(gnss_time(tick[4], got.bias), gnss_time(tick[3], previous.bias), 7351, 0) >= 0) begin
+      fail("solution 4 does not put the GNSS time of its tick before that of tick 3");
+    end
+    read_bytes(PULSE_STEP, 4, value);
+    expect_value("PULSE_STEP after a valid solution whose GNSS time runs backwards", value[31:0], step[31:0]);
   endtask
 
   // FRONT END A FEW PPM OFF
@@ -1398,6 +1427,7 @@ module loches_tb;
     int block;
     longint fifo_start;
     int count;
+    real nominal_period = core_period;
 
     deadline = 3.5e6;
     gps_scene(16368 * 4, 48, 32'hE90C_4511, 1.0);
@@ -1496,6 +1526,14 @@ module loches_tb;
       if (!model.next_expected(wanted, block, model_horizon)) begin
         fail("the model ran out of dumps while the FIFO was full");
         break;
+      end
+
+      // With core_clk at 12.5 MHz the pop of one entry reaches the core a cycle before the
+      // fetch of the next, which then waits for the head's refill.
+      if (i == 15) begin
+        core_period = 80.0;
+      end else if (i == 18) begin
+        core_period = nominal_period;
       end
       if (i < 8 || i >= 504 || i % 4 == 0) begin
         read_fifo_entry(entry);
@@ -1824,6 +1862,7 @@ module loches_tb;
     write_register(THRESHOLD, 8'hA5);
     write_register(CARRIER_K1, 8'h0C);
     write_register(CARRIER_K2, 8'h03);
+    write_register(CODE_K2, 8'h11);
     write_register(IRQ_ENABLE, 8'h01 << BIST_DONE);
     load_fast_channels(8, start);
     wait_block(start + 2);
@@ -1845,6 +1884,7 @@ module loches_tb;
     end
     check_register(IRQ_ENABLE, 8'h00, "IRQ_ENABLE after apb_presetn");
     check_register(THRESHOLD, 8'hA5, "THRESHOLD after apb_presetn");
+    check_register(CODE_K2, 8'h11, "CODE_K2 after apb_presetn");
     check_register(CHANNEL_ACTIVE, 8'hFF, "CHANNEL_ACTIVE after apb_presetn");
 
     // The last-byte read of a FIFO entry cut by apb_presetn does not pop.
@@ -1871,6 +1911,86 @@ module loches_tb;
     expect_value("FIFO byte 2 after a cut last-byte read", data, held[2]);
     read_register(FIFO_DATA + 10'h3, data);
     check_entry({data, held[2], held[1], held[0]});
+
+    // apb_presetn cuts a first-byte read while the core waits for the head entry. The fetch
+    // has filled the holding register, which serves the first access after the release, and
+    // the entry stays at the head.
+    for (int i = 0; i < 200; i++) begin
+      read_fifo_count(cycles);
+      if (cycles > 0) begin
+        break;
+      end
+      wait_apb(20);
+    end
+    apb_cut(1'b0, FIFO_DATA, 8'h00, 0);
+    apb_release_with(1'b0, FIFO_DATA + 10'h1, 8'h00, data, error);
+    read_fifo_entry(entry);
+    check_entry(entry);
+    if (error || data != entry[15:8]) begin
+      fail($sformatf("FIFO byte 1 after a cut first-byte read: 0x%02h with apb_pslverr %0d, entry 0x%08h",
+                     data, error, entry));
+    end
+
+    // apb_presetn falls a few ns after the request rises, so the core sees the request for one
+    // cycle at most and never makes the write. The offset steps through a core cycle.
+    read_register(CARRIER_K2, held[0]);
+    for (int i = 0; i < 6; i++) begin
+      @(posedge apb_pclk);
+      #1;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b1;
+      apb_paddr = CARRIER_K2;
+      apb_pwdata = 8'h15;
+      @(posedge apb_pclk);
+      #(1.0 + 1.4 * real'(i));
+      apb_presetn = 1'b0;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      wait_apb(3);
+      apb_release_with(1'b0, CARRIER_K2, 8'h00, data, error);
+      if (error || data != held[0]) begin
+        fail($sformatf("CARRIER_K2 0x%02h with apb_pslverr %0d after a write cut %0.1f ns into its access phase",
+                       data, error, 1.0 + 1.4 * real'(i)));
+      end
+    end
+
+    // apb_presetn cuts a state RAM read that waits behind the swap after round 0. The late
+    // end of that read must not answer the first access after the release, and RAM_DATA
+    // either keeps the host's value or has the word.
+    measure_schedule();
+    set_ram_address(8 * 2 + 3);
+    set_ram_data(64'h0123_4567_89AB_CDEF);
+    read_block_number(now);
+    wait_until(round_time(now + 2, 0, 1.0) - 60.0);
+    apb_cut(1'b1, RAM_COMMAND, {5'd0, 1'b0, 2'(STATE_RAM)}, 3);
+    apb_release_with(1'b0, CARRIER_K1, 8'h00, data, error);
+    if (error || data != 8'h0C) begin
+      fail($sformatf("first access after a RAM read cut by apb_presetn: CARRIER_K1 read 0x%02h with apb_pslverr %0d, expected 0x0C",
+                     data, error));
+    end
+    plan.forget();
+    read_bytes(RAM_DATA, 8, value);
+    if (value == model.channel[2].config_word) begin
+      note("the RAM read cut by apb_presetn had completed");
+    end else if (value != 64'h0123_4567_89AB_CDEF) begin
+      fail($sformatf("RAM_DATA 0x%016h after a RAM read cut by apb_presetn", value));
+    end
+
+    // A write to BLOCK_CYCLES_MAX clears it, and the next block schedule sets it again.
+    write_register(BLOCK_CYCLES_MAX + 10'h1, 8'h00);
+    read_bytes(BLOCK_CYCLES_MAX, 2, value);
+    if (value[15:0] != 16'd0) begin
+      note($sformatf("BLOCK_CYCLES_MAX %0d right after its clearing write", value[15:0]));
+    end
+    read_block_number(now);
+    wait_block(now + 2);
+    read_bytes(BLOCK_CYCLES_MAX, 2, value);
+    read_bytes(BLOCK_CYCLES_LAST, 2, wanted);
+    if (value[15:0] == 16'd0 || value[15:0] < wanted[15:0]) begin
+      fail($sformatf("BLOCK_CYCLES_MAX %0d two blocks after its clearing write, last schedule %0d",
+                     value[15:0], wanted[15:0]));
+    end
 
     // The core kept tracking through both APB resets: no dump lost.
     read_block_number(now);
@@ -1983,6 +2103,7 @@ module loches_tb;
     check_register(THRESHOLD, 8'h00, "THRESHOLD after the core reset");
     check_register(TICK_PERIOD, 8'h00, "TICK_PERIOD after the core reset");
     check_register(CARRIER_K2, 8'h00, "CARRIER_K2 after the core reset");
+    check_register(CODE_K2, 8'h00, "CODE_K2 after the core reset");
     check_register(SOLUTION_STATUS, 8'h00, "SOLUTION_STATUS after the core reset");
     for (int i = 0; i < 8; i++) begin
       check_register(CHANNEL_ACTIVE + 10'(i), 8'h00, "CHANNEL_ACTIVE after the core reset");
@@ -2069,6 +2190,78 @@ module loches_tb;
         expect_value("FIFO_COUNT after one pop", value[9:0], i - 1);
       end
     end
+  endtask
+
+  // DISABLE AFTER THE SWAP-OUT
+  // With loop closure on, each rate write of the loop engine waits for the end of the swap,
+  // so the dumps of the later lanes wait in the queue until then. The channel on lane 1 of
+  // round 3 is disabled after the swap has passed its dump on and before the engine takes
+  // it: the round stays written back, and the dump gives no loop update and no FIFO entry.
+  // The four gains differ, so that each reaches its own filter term.
+  task automatic test_late_disable();
+    longint start;
+    longint now;
+    longint target;
+    channel_t states [MAX_CHANNELS];
+    bit [63:0] filters [MAX_CHANNELS];
+    bit [63:0] value;
+    int first = 3 * lanes;
+    int late = 3 * lanes + 1;
+
+    deadline = 1.5e6;
+    gps_scene(16368 * 2, 16, 32'h1A7E_D15A, 1.0);
+    bring_up();
+    calibration_begin(2);
+    calibration_end();
+    write_register(CONTROL, 8'h01);
+    model.loop_closure = 1'b1;
+    write_register(CARRIER_K1, 8'd1);
+    write_register(CARRIER_K2, 8'd2);
+    write_register(CODE_K1, 8'd3);
+    write_register(CODE_K2, 8'd4);
+    model.gain_carrier_k1 = 5'd1;
+    model.gain_carrier_k2 = 5'd2;
+    model.gain_code_k1 = 5'd3;
+    model.gain_code_k2 = 5'd4;
+
+    read_block_number(now);
+    start = now + 3;
+    for (int c = first; c < first + lanes; c++) begin
+      states[c] = fast_state(c, 16'(start));
+      filters[c] = {states[c].carrier_rate, states[c].code_rate};
+      model.load(c, states[c], filters[c], start);
+    end
+    load_channels(first, lanes, 1, states, filters, 1'b1, 6'b111111);
+    for (int c = first; c < first + lanes; c++) begin
+      arm_channel(c);
+    end
+    wait_block(start + 1);
+    measure_schedule();
+    drain_through(start + 1);
+
+    read_block_number(now);
+    target = now + 2;
+    wait_round(target, 3, 1.0 + 54.0 / 1024.0, 100.0);
+    disable_channel(late);
+    model.active_until[late] = target + 1;
+    model.discard_block[late] = target;
+    note($sformatf("channel %0d disabled in the swap after its round of block %0d", late, target));
+    wait_block(target + 2);
+    drain_through(target + 2);
+    if (model.discarded_count != 1) begin
+      fail($sformatf("the model has no dump of channel %0d in block %0d to discard", late, target));
+    end
+    check_channel_bits(CHANNEL_ACTIVE, late, 1'b0, "CHANNEL_ACTIVE after the disable");
+    for (int w = 0; w < 6; w++) begin
+      if (w != 3) begin
+        ram_read(STATE_RAM, 8 * late + w, value);
+        expect_value($sformatf("word %0d of channel %0d, disabled after its swap-out", w, late), value,
+                     state_word(model.channel[late], w));
+      end
+    end
+    ram_read(FILTER_RAM, late, value);
+    expect_value($sformatf("filter word of channel %0d, disabled after its swap-out", late), value,
+                 model.filter_word[late]);
   endtask
 
   // MEMORY BIST, RING OVERRUN AND SHIFT MODE
@@ -2288,6 +2481,7 @@ module loches_tb;
       "start_block":  test_start_block();
       "resets":       test_resets();
       "bist_overrun": test_bist_overrun();
+      "late_disable": test_late_disable();
       default:        fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
