@@ -71,7 +71,9 @@ export LANE_DENSITY = 0.52
 export SPINE_WIDTH = 40
 
 # POWER GRID
-export CORE_POWER_MW = 150
+# The workload draws about 28 mW at the slow corner with global-route parasitics. The grid is sized
+# for 40 mW to leave 40% for the routed wires, and pdn.tcl adds the factor of 1.25.
+export CORE_POWER_MW = 40
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
@@ -94,3 +96,7 @@ export HOLD_SLACK_MARGIN = 0.03
 
 # GLOBAL ROUTE
 export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+
+# DETAILED ROUTE
+# Plain fillers only. The kit's decap cells break Metal1 spacing beside some cells.
+export ROUTE_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
