@@ -45,7 +45,10 @@ outputs are valid 20 ns after it. Every output drives 10 pF.
 
 In ``shift`` mode (``test_mode`` = 1, ``scan_en`` = 1) every flop shifts on
 ``core_clk`` at 25 MHz along eight chains, in at ``apb_pwdata[i]`` and out at
-``apb_prdata[i]``.
+``apb_prdata[i]``. Both resets stay released while the chains shift. The tester changes
+its inputs between 10 ns and 16 ns after a ``core_clk`` rising edge at the pins and
+strobes the outputs 20 ns after it. The 10 ns hold-off covers the core clock's insertion
+delay, so a scan input never races the edge that shifts it.
 
 Register map
 ============

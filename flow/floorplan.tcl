@@ -327,8 +327,9 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 }
 connect_by_abutment
 
+# Each port's pin lands on its bond pad. A second pin on the pad cell's own pad pin would stop the
+# detailed router, which takes one pin a port (DRT-0302).
 place_bondpad -bond bondpad_70x70 u_pad_* -offset {5.0 -70.0}
-place_io_terminals */pad
 remove_io_rows
 
 # Tie cells come out of their repair placed near the origin, so they are released for global placement.

@@ -34,6 +34,9 @@ CTS_KEY := $(call key,flow/load.tcl flow/repair.tcl flow/report.tcl flow/cts.tcl
            $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(HOLD_SLACK_MARGIN))
 GROUTE_KEY := $(call key,flow/load.tcl flow/report.tcl flow/repair.tcl flow/groute.tcl flow/image_groute.tcl,$(CTS_KEY) \
               $(ROUTING_LAYER_ADJUSTMENTS))
+DROUTE_KEY := $(call key,flow/load.tcl flow/report.tcl flow/repair.tcl flow/droute.tcl flow/image_droute.tcl,$(GROUTE_KEY) \
+              $(ROUTE_FILL_CELLS))
+ECO_KEY := $(call key,flow/load.tcl flow/eco.tcl constraints/shift.sdc constraints/common.sdc,$(DROUTE_KEY))
 
 STAMPS = $(FLOW_DIR)/stamps
 RESULTS = $(FLOW_DIR)/results
@@ -63,7 +66,7 @@ $(call stamp,synth,$(SYNTH_KEY)):
 # Each reads the database of the stage before and writes its own.
 run = mkdir -p $(LOGS) $(REPORTS) && /usr/bin/time -f "$(1): %e s, %M kB" $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
 
-.PHONY: floorplan place cts groute
+.PHONY: floorplan place cts groute droute eco
 floorplan: $(call stamp,floorplan,$(FLOORPLAN_KEY))
 
 $(call stamp,floorplan,$(FLOORPLAN_KEY)): $(call stamp,synth,$(SYNTH_KEY))
@@ -105,6 +108,28 @@ $(call stamp,groute,$(GROUTE_KEY)): $(call stamp,cts,$(CTS_KEY))
 	QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -gui flow/image_groute.tcl \
 	    > $(LOGS)/image_groute.log 2>&1
 	$(call record,groute,$(GROUTE_KEY))
+
+# The router's own count of violations after its last iteration goes into the stage summary.
+droute: $(call stamp,droute,$(DROUTE_KEY))
+
+$(call stamp,droute,$(DROUTE_KEY)): $(call stamp,groute,$(GROUTE_KEY))
+	$(call run,droute)
+	awk '/Number of violations/ {violations = $$NF} END {print "router violations " violations}' \
+	    $(LOGS)/droute.log >> $(REPORTS)/droute_summary.txt
+	QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -gui flow/image_droute.tcl \
+	    > $(LOGS)/image_droute.log 2>&1
+	$(call record,droute,$(DROUTE_KEY))
+
+# The routed parasitics come from a session of their own, and the repair reads them.
+eco: $(call stamp,eco,$(ECO_KEY))
+
+$(call stamp,eco,$(ECO_KEY)): $(call stamp,droute,$(DROUTE_KEY))
+	mkdir -p $(LOGS) $(REPORTS)
+	ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_extract.log 2>&1
+	$(call run,eco)
+	awk '/Number of violations/ {violations = $$NF} /Scan inputs failing hold/ {print} \
+	    END {print "router violations " violations}' $(LOGS)/eco.log > $(REPORTS)/eco_summary.txt
+	$(call record,eco,$(ECO_KEY))
 
 # CHECKS
 # ci-flow fails on an unconstrained endpoint (report_place), a constraint that matches nothing,

@@ -13,10 +13,11 @@ name = "apb_presetn"
 input_ns = [0.0, 16.0]
 modes = ["func"]
 
-# In shift mode the tester drives and strobes every pin against core_clk at 25 MHz.
+# In shift mode the tester drives and strobes every pin against core_clk at 25 MHz. It changes
+# its inputs between 10 and 16 ns after the edge (interface document, pins).
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 16.0]
+input_ns = [10.0, 16.0]
 output_ns = [0.0, 20.0]
 modes = ["shift"]
 
@@ -25,6 +26,14 @@ modes = ["shift"]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10000
+
+# OUTPUT PADS
+# The output pads' Liberty limits (0.7 to 2.6 pF) lie below the 10 pF board load of the interface
+# document, while their delay tables reach 30 pF. Their bond-pad pins are held to the tables' range.
+[[timing.macro_pin]]
+name = ["u_pad_apb_prdata_*/pad", "u_pad_apb_pready/pad", "u_pad_apb_pslverr/pad", "u_pad_irq/pad",
+        "u_pad_pps_out/pad"]
+reason = "board load of 10 pF on the output pads, inside the range of their delay tables"
 
 # CORNERS
 # The kit's own corners, each with the pad library of the same core supply
@@ -72,8 +81,6 @@ stage = "layout"
 reason = "scan chains are stitched after synthesis; with test_mode low every read-data pin carries its functional value"
 
 # CROSSINGS
-# The register names follow the units' RTL as first written and are checked against the
-# first netlist.
 
 [[crossing]]
 scheme = "reset"
@@ -82,17 +89,17 @@ reason = "core reset pin, released through the core and front-end reset synchron
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_capture.*gray*"]
-reason = "ring word count in Gray code, two flops into core_clk"
+from = ["u_core.u_capture.word_count_gray", "u_core.u_capture.word_count[9]"]
+reason = "ring word count in Gray code, two flops into core_clk (synthesis merges its top bit with the equal top bit of the binary count)"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_capture.*block_flag*"]
+from = ["u_core.u_capture.block_flag_toggle"]
 reason = "block flag toggle, two flops into core_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_apb.request_address*", "u_core.u_apb.request_write*"]
+from = ["u_core.u_apb.request_address", "u_core.u_apb.request_write", "u_core.u_apb.request_write_data"]
 reason = "request address, direction and write data, held while the request is up"
 
 [[crossing]]
@@ -102,7 +109,7 @@ reason = "four-phase request, two flops into core_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_registers.acknowledge_read_data*"]
+from = ["u_core.u_registers.acknowledge_read_data"]
 reason = "read data, registered in the core before the acknowledge rises"
 
 [[crossing]]
@@ -118,7 +125,7 @@ reason = "FIFO pop toggle, two flops into core_clk"
 [[crossing]]
 scheme = "reset"
 from = ["u_core.u_reset_core.sync_stage2"]
-to = ["u_core.u_reset_apb_core.*"]
+to = ["u_core.u_reset_apb_core.sync_stage1", "u_core.u_reset_apb_core.sync_stage2"]
 reason = "core reset state, released into apb_pclk through its own reset synchroniser"
 
 [[crossing]]
@@ -128,7 +135,7 @@ reason = "core reset state flag, two flops into apb_pclk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_registers.interrupt_sources*"]
+from = ["u_core.u_registers.events", "u_core.u_registers.fifo_not_empty"]
 reason = "interrupt source levels, two flops into apb_pclk"
 
 [[crossing]]
