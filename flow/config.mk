@@ -71,8 +71,8 @@ export LANE_DENSITY = 0.52
 export SPINE_WIDTH = 40
 
 # POWER GRID
-# The workload draws about 28 mW at the slow corner with global-route parasitics. The grid is sized
-# for 40 mW to leave 40% for the routed wires, and pdn.tcl adds the factor of 1.25.
+# signoff's power check read 30.8 mW for the workload at the slow corner on a trial route. The grid is
+# sized for 40 mW, 30% above it, and pdn.tcl adds the factor of 1.25.
 export CORE_POWER_MW = 40
 
 # PLACEMENT
