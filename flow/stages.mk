@@ -146,3 +146,5 @@ ci-flow: place
 
 early: place
 	signoff run signoff/loches.toml --early $(RESULTS)/5_place.odb
+
+include flow/final.mk

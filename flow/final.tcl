@@ -1,0 +1,55 @@
+source flow/load.tcl
+
+set ::clock_tree_built 1
+
+# TIMING VIEWS
+# make runs this part once a corner, with CORNERS naming that corner alone: with several corners in one
+# session, the fast Liberty view takes the slow corner's clock-to-output and hides hold at the next level.
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corner $::env(VIEW_CORNER)
+  load_design [result final.odb]
+  set_propagated_clock [all_clocks]
+
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  write_spef [result final_$corner.spef]
+  read_spef [result final_$corner.spef]
+
+  write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
+    [result final_$corner.lib]
+
+  set summary [open [report final_${corner}_summary.txt] w]
+  puts $summary [format "setup WNS %s %.3f ns" $corner [sta::worst_slack -max]]
+  puts $summary [format "hold WNS %s %.3f ns" $corner [sta::worst_slack -min]]
+  close $summary
+  report_checks -path_delay max -group_path_count 5 -format end > [report final_${corner}_setup.txt]
+  report_checks -path_delay min -group_path_count 5 -format end > [report final_${corner}_hold.txt]
+  exit
+}
+
+load_design [result 9_eco.odb]
+set_propagated_clock [all_clocks]
+
+# DATABASE AND DEF
+# Both are written before any extraction, because extract_parasitics drops the router's patches.
+global_connect
+write_db [result final.odb]
+write_def [result final.def]
+
+# NETLISTS
+# The plain netlist leaves out cells with no logic (fill, pad fillers, bond pads, diodes). The netlist
+# with supply pins keeps every instance, for layout-versus-schematic.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {COVER PAD_SPACER CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only [result final.v]
+write_verilog -include_pwr_gnd [result final_pg.v]
+
+# ABSTRACT AND CONSTRAINTS
+write_abstract_lef -bloat_occupied_layers [result final.lef]
+write_sdc -no_timestamp [result final.sdc]
