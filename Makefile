@@ -13,7 +13,7 @@ KIT_MODELS := -v $(KIT_VERILOG)/sg13g2_stdcell.v \
 
 CI_STEPS := lint bench fourstate ci-flow early scan-sim
 
-.PHONY: ci lint bench fourstate scan-sim targets
+.PHONY: ci lint bench fourstate scan-sim targets signoff
 
 # CHECKS
 ci:
@@ -50,6 +50,50 @@ TARGETS_ODB ?= $(FLOW_DIR)/results/5_place.odb
 
 targets: place
 	JOBS=$(JOBS) TARGETS_SPEF=$(TARGETS_SPEF) scripts/check_targets.sh $(TARGETS_ODB)
+
+# SIGN-OFF
+# Every step runs, whatever the one before gave, so that one pass reports every check. signoff's own
+# verdict is OPEN, with exit status 0, while each of its failures stands in signoff/pending.
+FINAL = $(FLOW_DIR)/results/final.odb
+SIGNOFF_OUT := build/signoff/loches
+SIGNOFF_STEPS := signoff-run scan-sim-final fourstate density trunk-width targets-final
+FLOW_JOBS ?= 8
+
+signoff:
+	$(MAKE) --no-print-directory gds NUM_CORES=$(FLOW_JOBS)
+	@passed=0; \
+	failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	        echo "signoff step $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "signoff step $$step failed"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: signoff-run scan-sim-final density trunk-width targets-final
+
+signoff-run:
+	mkdir -p build
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(JOBS) > build/signoff.log 2>&1; \
+	    status=$$?; cat build/signoff.log; exit $$status
+
+scan-sim-final:
+	SCAN_OUT=build/scan-final JOBS=$(JOBS) scripts/scan_shift.sh $(FINAL) $(FLOW_DIR)/reports/scan_chains.txt
+
+density:
+	python3 scripts/check_density.py $(SIGNOFF_OUT)
+
+trunk-width:
+	scripts/check_trunk_width.sh $(FINAL)
+
+targets-final:
+	TARGETS_OUT=build/targets-final JOBS=$(JOBS) TARGETS_SPEF=$(FLOW_DIR)/results/final_slow.spef \
+	    scripts/check_targets.sh $(FINAL)
 
 # FLOW
 -include flow/flow.mk

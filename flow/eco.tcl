@@ -61,9 +61,41 @@ while {[llength $pins] > 0 && $round < 3} {
 detailed_placement
 check_placement -verbose
 
+# TRUNK RULE
+# The tree step gave the double rule only to clock nets without sinks, so a net that drives both
+# registers and a tree cell, such as the leaf net that also feeds the fe_clk multiplexer in test
+# mode, kept the default rule. A net that feeds a buffer, gate or multiplexer clock input whose output
+# carries the rule is a trunk too, and is routed again with it.
+set touched [dict create]
+set rule [$block findNonDefaultRule clock_trunk]
+set added 1
+while {$added} {
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne $rule} {
+      continue
+    }
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} {
+        continue
+      }
+      foreach input [[$term getInst] getITerms] {
+        set upstream [$input getNet]
+        if {![$input isInputSignal] || $upstream eq "NULL" || [$upstream getNonDefaultRule] eq $rule
+            || [[$input getMTerm] getName] ni {A A0 A1 CLK}} {
+          continue
+        }
+        $upstream setNonDefaultRule $rule
+        dict set touched [$upstream getName] $upstream
+        puts "Trunk rule added to [$upstream getName]"
+        set added 1
+      }
+    }
+  }
+}
+
 # ROUTING
 # Every net of a new or moved cell loses its wires and is routed again.
-set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} {

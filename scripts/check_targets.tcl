@@ -16,9 +16,28 @@ foreach inst [$block getInsts] {
 
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
+
+# PARASITICS
+# A given SPEF is read as it is. A routed database without one is extracted with the kit's rules, and
+# anything less routed gets the placement estimate. The kit's rules hold a single nominal model, so
+# the extracted figures carry no RC corner.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 if {[info exists ::env(TARGETS_SPEF)] && $::env(TARGETS_SPEF) ne ""} {
   read_spef $::env(TARGETS_SPEF)
   set parasitics "SPEF $::env(TARGETS_SPEF)"
+} elseif {$routed} {
+  set spef $::env(TARGETS_OUT)/[file rootname [file tail $::env(TARGETS_ODB)]].spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  set parasitics "extraction with the kit's rules, written to $spef"
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimate"
@@ -36,6 +55,39 @@ proc verdict {status target text} {
 
 proc um {value} {
   return [expr {double($value) / $::dbu}]
+}
+
+# ANNOTATION
+# Every driver with a load must have parasitics from the SPEF or the extraction. Nets that reach a
+# port are left out, since the board's load and drive stand in for them.
+if {$parasitics ne "placement estimate"} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set missing {}
+  foreach line [split $text "\n"] {
+    if {![string match " *" $line]} {
+      continue
+    }
+    set name [string trim $line]
+    if {[llength [get_ports -quiet $name]]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net in {"" NULL} || [llength [get_ports -quiet -of_objects $net]]} {
+      continue
+    }
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      lappend missing $name
+    }
+  }
+  if {![regexp {Found (\d+) unannotated drivers} $text]} {
+    verdict FAIL "parasitics" "no annotation report"
+  } elseif {[llength $missing]} {
+    verdict FAIL "parasitics" "[llength $missing] loaded drivers without parasitics, first [lindex $missing 0]"
+  } else {
+    verdict PASS "parasitics" "every loaded driver annotated, port nets aside"
+  }
 }
 
 # DIE AND CORE

@@ -1,4 +1,4 @@
-# A placed database with the irq pad moved from the north edge to the middle of the east edge.
+# A database with the irq pad moved from the north edge to the middle of the east edge.
 read_db $::env(CHECK_SOURCE)
 set block [ord::get_db_block]
 
