@@ -125,10 +125,12 @@ eco: $(call stamp,eco,$(ECO_KEY))
 
 $(call stamp,eco,$(ECO_KEY)): $(call stamp,droute,$(DROUTE_KEY))
 	mkdir -p $(LOGS) $(REPORTS)
-	ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_extract.log 2>&1
-	$(call run,eco)
-	awk '/Number of violations/ {violations = $$NF} /Scan inputs failing hold/ {print} \
-	    END {print "router violations " violations}' $(LOGS)/eco.log > $(REPORTS)/eco_summary.txt
+	ECO_STEP=extract $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_extract.log 2>&1
+	ECO_STEP=shift $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_shift.log 2>&1
+	export ECO_STEP=repair; $(call run,eco)
+	awk '/Scan inputs failing hold/ {print}' $(LOGS)/eco_shift.log > $(REPORTS)/eco_summary.txt
+	awk '/Number of violations/ {violations = $$NF} /Scan delay cells|Trunk rule added|Nets routed again/ {print} \
+	    END {print "router violations " violations}' $(LOGS)/eco.log >> $(REPORTS)/eco_summary.txt
 	$(call record,eco,$(ECO_KEY))
 
 # CHECKS
