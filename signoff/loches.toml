@@ -1,5 +1,7 @@
 include = "signoff/loches.limits.toml"
 design = "design.json"
+# A flat chip of about 60,000 cells with eight memories: every tool gets three times its time-out.
+patience = 3
 
 [files]
 synth = "build/flow/results/1_synth.v"
