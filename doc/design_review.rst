@@ -35,7 +35,7 @@ R7   moderate A solution update in the middle of a      Reading the first byte s
 R8   moderate The north edge needed 2,320 um of die     North I/O pair moved south (N 19, S 13)      floorplan check in CI
 R9   moderate Eleven south pads did not fit east of     Clock, reset, 1PPS and one core pair east of floorplan check in CI; 1PPS
               the state RAM                             the RAM, the rest west                       pad-to-pad figure
-C1   serious  A channel enabled during its own round    Write-back, dump and measurement only for a  ``start_block``
+C1   serious  A channel enabled during its own round    Write-back, dump and measurement only for a  ``start_block``, ``late_disable``
               was overwritten by the lane's stale       channel active at swap-in and not disabled
               state at swap-out                         since; queued dumps of a disabled channel
                                                         are discarded
@@ -48,9 +48,9 @@ C3   serious  Residuals folded to +/-0.5 ms split the   Fold around the predicte
 C4   moderate A FIFO pop could not tell a completed     A pop toggle in the APB domain, flipped on a ``resets``
               read from one cut by APB reset            completed last-byte read and cleared only by
                                                         the core reset
-C5   moderate Capture-cycle hold across domains was     The ``shift`` constraints fix only           ``shift`` mode timing at sign-off
-              never timed in test mode                  ``test_mode`` and keep the functional
-                                                        crossing exceptions out
+C5   moderate Capture-cycle hold across domains was     Open. The ``shift`` constraints now hold     not covered: capture cycles are
+              never timed in test mode                  ``scan_en`` at 1, as the plan's mode table   not timed in any mode
+                                                        states, so only shift paths are timed
 ==== ======== ========================================= ============================================ =================================
 
 Checked and found to close: block schedule and ring slack (6,960 and 7,152 cycles against
