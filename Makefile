@@ -86,7 +86,7 @@ scan-sim-final:
 	SCAN_OUT=build/scan-final JOBS=$(JOBS) scripts/scan_shift.sh $(FINAL) $(FLOW_DIR)/reports/scan_chains.txt
 
 density:
-	python3 scripts/check_density.py $(SIGNOFF_OUT)
+	scripts/check_density.sh $(SIGNOFF_OUT)
 
 trunk-width:
 	scripts/check_trunk_width.sh $(FINAL)
