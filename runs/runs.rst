@@ -5,23 +5,28 @@ Runs
 Each row is one flow run that decided something; its record is beside this file. Slack
 is at the slow corner (setup) and the fast corner (hold), in ns.
 
-==== ====================== ================ ===== ===== ====== ========= === =====================
-Run  Stage reached          Clocks           WNS   TNS   Hold   Overflow  DRC Cell area / util
-==== ====================== ================ ===== ===== ====== ========= === =====================
-R01  global placement       ideal, no repair -1.39 -52.4 -0.28  --        --  58.0%
-R02  global placement       ideal, no repair -1.06 -79.7 -0.28  --        --  57.9%
-R04  global placement       ideal, repaired  -0.34 -4.95 -0.28  --        --  994,500 um2 / 57.9%
-R05  clock tree             propagated       -0.74 -70.1 -0.004 --        --  1,110,730 um2 / 61.8%
-R05b clock tree             propagated       -0.53 -5.59 -0.120 --        --  1,082,769 um2 / 60.8%
-R05c clock tree             propagated       -0.47 -5.49 -0.092 --        --  1,088,549 um2 / 61.0%
-R07  global placement       ideal, repaired  -0.33 -0.34 -0.29  --        --  1,001,442 um2 / 57.6%
-R06  global route (stopped) propagated       --    --    --     not       --  --
+==== ====================== ================ ===== ===== ====== ========= ===== =====================
+Run  Stage reached          Clocks           WNS   TNS   Hold   Overflow  DRC   Cell area / util
+==== ====================== ================ ===== ===== ====== ========= ===== =====================
+R01  global placement       ideal, no repair -1.39 -52.4 -0.28  --        --    58.0%
+R02  global placement       ideal, no repair -1.06 -79.7 -0.28  --        --    57.9%
+R04  global placement       ideal, repaired  -0.34 -4.95 -0.28  --        --    994,500 um2 / 57.9%
+R05  clock tree             propagated       -0.74 -70.1 -0.004 --        --    1,110,730 um2 / 61.8%
+R05b clock tree             propagated       -0.53 -5.59 -0.120 --        --    1,082,769 um2 / 60.8%
+R05c clock tree             propagated       -0.47 -5.49 -0.092 --        --    1,088,549 um2 / 61.0%
+R07  global placement       ideal, repaired  -0.33 -0.34 -0.29  --        --    1,001,442 um2 / 57.6%
+R06  global route (stopped) propagated       --    --    --     not       --    --
                                                                 converged
-R08  clock tree             propagated       +0.12 0.00  +0.029 --        --  1,094,646 um2 / 60.7%
-R12  global route probe     propagated       --    --    --     318       --  --
-R18  clock tree             propagated       -0.09 -0.49 +0.030 --        --  1,104,997 um2 / 61.1%
-R20  global route           propagated       -0.11 -0.55 +0.011 0         --  1,108,856 um2 / 61.2%
-==== ====================== ================ ===== ===== ====== ========= === =====================
+R08  clock tree             propagated       +0.12 0.00  +0.029 --        --    1,094,646 um2 / 60.7%
+R12  global route probe     propagated       --    --    --     318       --    --
+R18  clock tree             propagated       -0.09 -0.49 +0.030 --        --    1,104,997 um2 / 61.1%
+R20  global route           propagated       -0.11 -0.55 +0.011 0         --    1,108,856 um2 / 61.2%
+R21  detailed route         propagated       --    --    --     0         --    --
+     (trial, stopped)
+R22  ECO and views (trial)  extracted        -1.01 -22.8 -0.247 0         1,208 1,122,107 um2 / 61.6%
+R23  sign-off, clean        extracted        -1.11 -26.4 -0.234 0         1,229 1,122,446 um2 / 61.6%
+     checkout
+==== ====================== ================ ===== ===== ====== ========= ===== =====================
 
 - R01: `first placement of the full RTL, 8 lanes <r01_first_placement.rst>`_
 - R02 to R04: `six lanes, and the swap bus out of the lanes <r02_six_lanes.rst>`_
@@ -35,6 +40,16 @@ R20  global route           propagated       -0.11 -0.55 +0.011 0         --  1,
 
 - R08 to R20: `memories on the core edges, global route clean <r08_memories_on_edges.rst>`_,
   from the flow of commit 31d773d.
+
+- R21 and R22: `detailed routing and the first ECO <r21_detailed_route.rst>`_, from the
+  R20 global route.
+- R23: `the first full run to sign-off <r23_full_run.rst>`_, ``make signoff`` in a clean
+  checkout.
+
+.. image:: images/r23_droute.png
+
+R22 and R23 take setup (slow corner), hold (fast corner) and DRC (the kit deck's markers)
+from signoff; the others come from the flow's own reports.
 
 R01 to R04 come from commit 2166b99's flow on the RTL before the solver and time-pulse
 retiming; R05 to R06 from the clock-tree and global-route scripts of the same commit and

@@ -9,39 +9,67 @@ and an interrupt. The target is IHP SG13G2 at 117.5 MHz with a pad ring, eight S
 macros, seal ring and fill. The plan called for 48 channels; its own rule set the lane
 count to six once the first synthesis counted the cells (see the specification).
 
-![global route](runs/images/r20_groute.png)
+![routed chip](runs/images/r23_droute.png)
 
-*Global route, run R20: every memory on a core edge with its pins facing inward (rings
-west, loop filter and range table north, dump FIFO and measurement store east, state RAM
-south), six lane fences in the centre.*
+*Detailed route, run R23 from a clean checkout: every memory on a core edge with its pins
+facing inward (rings west, loop filter and range table north, dump FIFO and measurement
+store east, state RAM south), six lane fences in the centre, 61 pads and the bond pads
+around them. The clock nets alone are in [runs/images/r23_droute_clock.png](runs/images/r23_droute_clock.png).*
 
-**Status: not signed off.** RTL, testbench, constraints and the flow through global
-routing are done: global routing ends with no overflow, setup 0.11 ns short at the slow
-corner and hold met. Detailed routing, GDS and the full sign-off run are open.
+**Status: not signed off.** The first full run from a clean checkout (R23) built
+the routed, filled GDS with seal ring and ran every sign-off check: 19 checks pass
+(among them function, equivalence, crossings, power grid, power and IR drop), and
+routing, antenna, DRC, LVS, parasitics, slack, clocks, electrical and record fail. The
+routed database before the ECO stage is clean in signoff's routing check apart from the
+port layer; the ECO's incremental route opened 654 clock trunks, which most of the
+failures trace back to.
 
 ## Targets and results
 
-Figures come from commit 9459789 (RTL, bench), commit 31d773d (flow) and the runs named; run records are in
-[runs/](runs/runs.rst).
+Figures come from run R23: `make signoff` in a clean checkout of commit 86461bf (the flow
+through detailed routing ran first with `make eco` at commit 9683172, whose stage inputs are
+the same, and the ECO, views, GDS and sign-off at 86461bf). RTL and bench figures come from
+commit ba1745b. Run records are in [runs/](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, placed | 8.51 ns (within 5% at placement) | WNS +0.08 ns, ideal clocks | R18 |
-| Core clock, slow corner, global route | 8.51 ns | WNS -0.11 ns, TNS -0.55 ns, routed-estimate parasitics | R20 |
-| Hold, fast and slow corners, global route | 0 | +0.011 ns fast, +0.037 ns slow | R20 |
-| Global-route overflow | 0 | 0 | R20 |
+| Core clock setup, slow corner | 8.51 ns | WNS -1.11 ns, 59 endpoints, TNS -26.4 ns (sign-off) | R23 |
+| Hold, every corner and mode | 0 | -0.23 ns fast, -0.48 ns slow (sign-off) | R23 |
+| Setup before the ECO, global route | 8.51 ns | WNS -0.11 ns, hold +0.011 ns fast | R23 (same as R20) |
+| Detailed-route markers before the ECO | 0 | 0 (router), and signoff's routing check clean apart from the port layer | R23 |
+| Workload power, slow corner | -- | 30.3 mW | R23 |
+| Static IR drop at the workload's power | 1.6% | 0.31% (3.4 mV) | R23 |
+| Supply current density at 1.25 x power | 0.42 of the LEF limit | worst 0.56 of the bar (Metal1 rails) | R23, `make density` |
+| Clock trunks at 2x width and spacing | every trunk | 2,169 of 2,172 clean, 3 left without wires by the ECO | R23 |
+| 1PPS pad to pad, slow corner | 12 ns | 8.82 ns (extracted) | R23 |
 | Block schedule | 7,351 cycles | 6,554 | bench `workload` |
 | Solver, three exclusions | 2,350 cycles | 1,027 (36 channels) | bench `workload` |
-| Tick sample to solution | 9,987 cycles | 7,604 | bench `workload` |
-| Utilisation (core sized at) | 56% | 56% at floorplan, 57.7% placed, 61.2% at global route | R18, R20 |
-| Pads per edge | W17 S13 E19 N19 | W17 S13 E19 N19 | `make targets` on R07 |
-| 1PPS pad to pad, slow corner | 12 ns | 9.67 ns (global route) | R20 |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | `signoff --only mutants`, commit of this README |
-| Scan chains | 8 | 8 of 1,076 to 1,077 flops, shift simulation passes | `make scan-sim` on R07 and on CI's placement |
-| Static IR drop at 1.25 x peak | 2% | not run | |
-| Supply current density | 70% of derated | not run | |
-| Clock trunks at 2x width and spacing | all trunks | rule on 2,211 trunk nets, not yet detail-routed or checked | R20 |
-| DRC, LVS, antenna | clean | not run | |
+| Tick sample to solution | 9,987 cycles | 7,605 | bench `workload` |
+| Die, core | -- | 2,426 x 2,426 um die, 1,734.2 x 1,735.0 um core | R23 |
+| Utilisation | 56% +/- 3 | 61.6% (cells 1,122,446 um2 and memories over the core) | R23 |
+| Pads per edge | W17 S13 E19 N19 | W17 S13 E19 N19 | R23 |
+| Scan chains | 8 | 8 of 1,101 to 1,102 flops; the shift simulation passes on the final netlist | R23 |
+| Coverage | 90% lines and branches | 99.5% and 99.6% | `make bench` |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | `make bench` |
+| DRC, LVS, antenna | clean | 1,229 DRC markers, 654 opens and 1 short, 1 antenna net | R23 |
+
+## Sign-off
+
+`signoff run signoff/loches.toml` (signoff 1.6d) on R23 ends `SIGNOFF FAIL` with
+19 checks passed. Every failing item stands in [signoff/pending](signoff/pending) with its
+figure and cause, so the count of open items is on record; it is not signed off.
+
+| Result | Checks |
+|---|---|
+| PASS | design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, power, ir, corners, constrained, exceptions, goals |
+| FAIL | routing, antenna, drc, lvs, parasitics, slack, clocks, electrical, record |
+| OPEN (pending row starting `tool:`) | sdc: the 1PPS output bound |
+| not applicable | frozen, rebuilt, levels, faults; lock in the release checkout, which has no lock folder beside it (the working copy's runs compare it and pass) |
+
+The own checks in the same run: scan shift and four-state passed; trunk width failed (3
+trunks without wires after the ECO); targets failed on utilisation and on 1,723 drivers
+without parasitics (the open trunks); the supply-density step named a missing file and
+did not run, and `make density` on the same sign-off folder then passed.
 
 ## What is closed and what is open
 
@@ -49,26 +77,75 @@ Closed:
 - Specification, interface, integration notes and review table in [doc/](doc/).
 - Full RTL of every unit (one module per file) in [rtl/](rtl/), lint-clean.
 - Self-checking top-level testbench with a bit-accurate reference model
-  ([tb/](tb/), [model/](model/)): eight runs pass in `signoff run --only bench`.
-- Constraints for the `func` and `shift` modes ([constraints/](constraints/)), and the
-  flow through clock tree and global route ([flow/](flow/)) with the floorplan check.
-- Own checks: four-state run, scan shift through every chain, target script; each was
-  seen to fail on a bad input (an undriven reset, a bypassed scan flop, a moved pad).
-
+  ([tb/](tb/), [model/](model/)): nine runs pass in `signoff run --only bench`, with line
+  and branch coverage of 99.5% and 99.6% (`signoff --only coverage`, in CI).
 - Mutant check: 27 of 30 caught over all modules and 17 of 20 in control logic (limits
   26 and 14). The survivors are listed below.
+- Constraints for the `func` and `shift` modes ([constraints/](constraints/)), and the
+  flow from synthesis to a filled GDS with seal ring ([flow/](flow/)): floorplan with pad
+  ring and lane fences, power grid joined to the supply pads, scan insertion and
+  stitching, clock trees with a double-width rule on the trunks, global and detailed
+  routing, an ECO stage on the routed parasitics, the views and the GDS.
+- Own checks, each seen to fail on a bad input (table below).
+- Power grid joined to every core supply pad; signoff's grid and IR checks pass (R23).
 
-Open (rows in [signoff/pending](signoff/pending) where the sign-off run reports them):
-- Detailed routing: the router's pin access refuses the pad-ring ports, which have a
-  pin on every side of the pad (DRT-0302). Setup at global route is 0.11 ns short on
-  three endpoints (R20). Hold in `shift` mode is not repaired by the flow.
-- Routing, fill, seal ring, GDS, hand-off views, power, IR and current-density checks,
-  and the full sign-off run.
-- The 1PPS output bound cannot be written as a sign-off port entry (a `tool:` row); the
-  target script measures it instead.
+Open (each failing sign-off item stands in [signoff/pending](signoff/pending) with its
+figure; R23's record says more):
+- Routing after the ECO. The ECO's incremental detailed route left 650-odd clock nets
+  with the double-width rule in two pieces, and put minimum-area and spacing markers on
+  the same nets. The routed database before the ECO passes signoff's routing check apart
+  from the port layer: no open, no rule marker, no short. The routing, lvs, parasitics and
+  drc checks fail from this. The ECO must keep the trunks out of its reroute, or the
+  changes must go in before the one detailed route.
+- Timing. The ECO repaired on the parasitics extracted before its own changes, so setup
+  on the sequencer's `ram_write_data` (the lane multiplexer) and hold at the measurement
+  store's data inputs, whose clock comes late behind the tree's balancing cells, came out
+  worse than before it. Recovery from the core reset synchroniser to lane 5 misses too.
+- Electrical: the `test_mode` pad output drives its static net with no buffer tree (2 ns
+  slew), the dump FIFO RAM's outputs see up to 89 fF against the macro's 64 fF, and two
+  lane 3 clock buffers drive 16 loads against the fanout limit of 8. Two clock pins
+  exceed 150 ps at the typical corner.
+- Fill leaves Metal2 to Metal5 under the kit's density in some 800 um windows of the
+  routed core, and Metal2 under its global minimum of 35%.
+- The ports sit on the bond pads, on TopMetal2, above the routing's top layer (Metal5).
+- One clock leaf net breaks the antenna ratio after the ECO.
+- No recorded baseline of the figures yet (the record check); a run with `--record`
+  sets it.
+- The 1PPS output bound cannot be written as a sign-off port entry (a `tool:` row, tried
+  again with signoff 1.6d); the target script measures it instead.
+- Utilisation is 61.6% against 56% +/- 3 (repair and the tree added the difference).
+- Capture cycles in test mode are not timed: the shift constraints hold `scan_en` at 1,
+  as the plan's mode table says (review case C5 stays open).
+- The tree step gives the trunk rule only to clock nets without sinks; the ECO adds it to
+  the one net that also feeds a tree cell.
 - The receiver-time millisecond count wraps at 2^32 ms (49.7 days), which is not a
   multiple of 1,000 ms, so the time pulse would step by 296 ms at the wrap. Found by
   reasoning; not yet fixed or tested.
+
+## RTL freeze
+
+The RTL is frozen at commit e55e504, the last commit that changed `rtl/`. The routed runs
+(R21 to R23) called for no RTL change: their misses were closed in the flow. A later RTL
+change needs a reason from a report, a review or a failing test, named in its commit.
+
+## Own checks
+
+These cover what `signoff` does not measure. `make signoff` runs all of them after the
+sign-off run; `make ci` runs the four-state run, the floorplan check and the scan shift on the
+placed database.
+
+| Check | Script | Holds | Seen to fail on |
+|---|---|---|---|
+| Four-state run | `scripts/fourstate.sh` | no unknown control output after reset (Icarus) | an undriven reset |
+| Scan shift | `scripts/scan_shift.sh` | a pattern shifts through all 8 chains of the netlist | a bypassed scan flop (`tests/cases/scan_shift_broken_chain.tcl`) |
+| Floorplan | `scripts/check_floorplan.tcl` | pad sides and counts, memory placement, supplies | a turned ring (`tests/cases/check_floorplan_turned_ring.tcl`) |
+| Targets | `scripts/check_targets.sh` | 1PPS pad to pad at the slow corner, utilisation, pads per edge, port-register skew and insertion delay, parasitics on every driven net | a moved pad (`tests/cases/check_targets_moved_pad.tcl`); a net dropped from the SPEF |
+| Supply density | `scripts/check_density.sh` | every ring, strap and via under 70% of 60% of the technology LEF's DC limit at 1.25 times the workload's power, from signoff's current files | one via at twenty times its current (`tests/cases/check_density_hot_via.tcl`) |
+| Trunk width | `scripts/check_trunk_width.sh` | every clock net from pad to the last branch above the leaves carries the double rule, and every routed segment is at twice minimum width | the rule removed from one trunk, or one trunk's wire narrowed (`tests/cases/check_trunk_width_*.tcl`) |
+| GDS stream | `flow/stream.py` | every cell has a layout and every via is kept | a cell without a layout (`tests/cases/stream_cell_without_layout.tcl`) |
+
+The trunk-width check lets a narrow segment stand only where the router tapers a trunk
+into a pin, within 5 um of the pin, and prints how many it let through.
 
 ## Surviving mutants
 
@@ -89,15 +166,28 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs lint, the testbench and mutant check through `signoff run --only
-lock,design,bench,mutants`, the four-state simulation, the flow through global placement
-with its floorplan check, `signoff run --early` on the placed database, and the scan
-shift simulation. It ends with a line `N passed, N failed`.
+It runs lint, the testbench, coverage and mutant checks through `signoff run --only
+lock,design,bench,mutants,coverage`, the four-state simulation, the flow through global
+placement with its floorplan check, `signoff run --early` on the placed database, and the
+scan shift simulation. It ends with a line `N passed, N failed`.
+
+The full run is:
+
+    make signoff
+
+It builds every stage from synthesis to the filled GDS (about three hours on eight
+threads, half of it detailed routing), runs `signoff run signoff/loches.toml` with every
+check, then the own checks on the final database, and ends with `N passed, N failed`.
+signoff's verdict is OPEN while each of its failures stands in
+[signoff/pending](signoff/pending).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`,
-`make early`, `make check-floorplan`, `make targets`, `make scan-sim`, `make fourstate`,
-`make lint`, `make bench`. Each flow stage saves a database under `build/flow/results`
-and reruns only when the content of its inputs changes.
+`make droute`, `make eco`, `make final`, `make gds`, `make early`, `make check-floorplan`,
+`make targets`, `make scan-sim`, `make fourstate`, `make lint`, `make bench`. Each flow
+stage saves a database under `build/flow/results` and reruns only when the content of its
+inputs changes. The hand-off views are `build/flow/results/final.gds`, `final.lef`,
+`final_{slow,typ,fast}.lib`, `final.v`, `final_pg.v`, `final_{slow,typ,fast}.spef` and
+`final.sdc`.
 
 ## Tools
 
