@@ -55,16 +55,17 @@ commit ba1745b. Run records are in [runs/](runs/runs.rst).
 
 ## Sign-off
 
-`signoff run signoff/loches.toml` (signoff 1.6d) on R23 ends `SIGNOFF FAIL` with
-19 checks passed. Every failing item stands in [signoff/pending](signoff/pending) with its
-figure and cause, so the count of open items is on record; it is not signed off.
+`signoff run signoff/loches.toml` (signoff 1.6d) on R23 ended `SIGNOFF FAIL` with
+19 checks passed. It read the pending list of its commit, which held only the 1PPS row.
+Every item that it failed is now listed in [signoff/pending](signoff/pending) with its
+figure and cause.
 
 | Result | Checks |
 |---|---|
 | PASS | design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, power, ir, corners, constrained, exceptions, goals |
 | FAIL | routing, antenna, drc, lvs, parasitics, slack, clocks, electrical, record |
 | OPEN (pending row starting `tool:`) | sdc: the 1PPS output bound |
-| not applicable | frozen, rebuilt, levels, faults; lock in the release checkout, which has no lock folder beside it (the working copy's runs compare it and pass) |
+| not applicable | frozen, rebuilt, levels, faults; lock in the release checkout, which has no lock folder beside it (R22, run in the development checkout, compared it: PASS) |
 
 The own checks in the same run: scan shift and four-state passed; trunk width failed (3
 trunks without wires after the ECO); targets failed on utilisation and on 1,723 drivers
@@ -91,7 +92,7 @@ Closed:
 
 Open (each failing sign-off item stands in [signoff/pending](signoff/pending) with its
 figure; R23's record says more):
-- Routing after the ECO. The ECO's incremental detailed route left 650-odd clock nets
+- Routing after the ECO. The ECO's incremental detailed route left 654 clock nets
   with the double-width rule in two pieces, and put minimum-area and spacing markers on
   the same nets. The routed database before the ECO passes signoff's routing check apart
   from the port layer: no open, no rule marker, no short. The routing, lvs, parasitics and
@@ -103,8 +104,8 @@ figure; R23's record says more):
   worse than before it. Recovery from the core reset synchroniser to lane 5 misses too.
 - Electrical: the `test_mode` pad output drives its static net with no buffer tree (2 ns
   slew), the dump FIFO RAM's outputs see up to 89 fF against the macro's 64 fF, and two
-  lane 3 clock buffers drive 16 loads against the fanout limit of 8. Two clock pins
-  exceed 150 ps at the typical corner.
+  lane 3 clock buffers drive 16 loads against the fanout limit of 8. Three clock pins
+  reach 187 ps at the typical corner, against 150 ps.
 - Fill leaves Metal2 to Metal5 under the kit's density in some 800 um windows of the
   routed core, and Metal2 under its global minimum of 35%.
 - The ports sit on the bond pads, on TopMetal2, above the routing's top layer (Metal5).
@@ -125,8 +126,11 @@ figure; R23's record says more):
 ## RTL freeze
 
 The RTL is frozen at commit e55e504, the last commit that changed `rtl/`. The routed runs
-(R21 to R23) called for no RTL change: their misses were closed in the flow. A later RTL
-change needs a reason from a report, a review or a failing test, named in its commit.
+(R21 to R23) called for no RTL change: each miss they found has a cause in the flow (the
+ECO, fill, port pins, buffering). A later RTL change needs a reason from a report, a
+review or a failing test, named in its commit. Two candidates are known: the sequencer's
+lane multiplexer into `ram_write_data`, the worst setup path since R07, if the flow
+cannot close it, and the receiver-time wrap listed above.
 
 ## Own checks
 
