@@ -48,9 +48,11 @@ C3   serious  Residuals folded to +/-0.5 ms split the   Fold around the predicte
 C4   moderate A FIFO pop could not tell a completed     A pop toggle in the APB domain, flipped on a ``resets``
               read from one cut by APB reset            completed last-byte read and cleared only by
                                                         the core reset
-C5   moderate Capture-cycle hold across domains was     Open. The ``shift`` constraints now hold     not covered: capture cycles are
-              never timed in test mode                  ``scan_en`` at 1, as the plan's mode table   not timed in any mode
-                                                        states, so only shift paths are timed
+C5   moderate Capture-cycle hold across domains was     The ``shift`` mode leaves ``scan_en``        open until a run's slack closes it:
+              never timed in test mode                  free, so capture cycles are timed with       ``shift`` setup and hold at the slow
+                                                        the shift cycles at 40 ns on ``core_clk``,   and fast corners, from the next full
+                                                        crossing paths as ordinary paths, hold       run
+                                                        included
 ==== ======== ========================================= ============================================ =================================
 
 Checked and found to close: block schedule and ring slack (6,960 and 7,152 cycles against

@@ -34,7 +34,7 @@ Port                              Dir Clock    Pad side Function
 ``core_rst_n``                    in  async    south    core reset, low active
 ``pps_out``                       out core_clk south    1PPS, high for the first 100 ms of each
                                                         GNSS second (16 mA pad)
-``scan_en``                       in  static   south    scan shift enable
+``scan_en``                       in  core_clk south    scan shift enable; 0 in functional use
 ``test_mode``                     in  static   south    0 in functional use
 ================================= === ======== ======== =======================================
 
@@ -43,12 +43,35 @@ present a sample 24 ns after an ``fe_clk`` rising edge at the latest and hold it
 after the next. APB inputs arrive at most 16 ns after a ``apb_pclk`` rising edge, and APB
 outputs are valid 20 ns after it. Every output drives 10 pF.
 
-In ``shift`` mode (``test_mode`` = 1, ``scan_en`` = 1) every flop shifts on
-``core_clk`` at 25 MHz along eight chains, in at ``apb_pwdata[i]`` and out at
-``apb_prdata[i]``. Both resets stay released while the chains shift. The tester changes
-its inputs between 10 ns and 16 ns after a ``core_clk`` rising edge at the pins and
-strobes the outputs 20 ns after it. The 10 ns hold-off covers the core clock's insertion
-delay, so a scan input never races the edge that shifts it.
+Scan test
+---------
+
+With ``test_mode`` = 1 every register of the chip is clocked by ``core_clk``: the clock
+muxes pass ``core_clk`` in place of ``fe_clk`` and ``apb_pclk``, and the reset
+synchronisers pass the reset pins straight through. The tester runs ``core_clk`` at
+25 MHz (40 ns). While ``scan_en`` is high every flop shifts along one of eight chains,
+in at ``apb_pwdata[i]`` and out at ``apb_prdata[i]``. Between loads the tester drops
+``scan_en`` for one or more capture cycles, in which every register takes its functional
+input, paths between the functional clock domains included. ``test_mode`` stays high
+throughout.
+
+Both resets stay released through shift and capture. With the synchronisers bypassed, a
+low reset pin would clear the registers at once and lose the chains' contents.
+
+The test program drives and strobes every pin against the ``core_clk`` rising edge at
+the pins, ``scan_en`` included. The constraints of the ``shift`` mode time the chip to
+these figures:
+
+========================= ======= =========================================================
+Tester event              Time    Reason
+========================= ======= =========================================================
+Inputs change, earliest   10 ns   well beyond the core clock's insertion delay (3.8 ns at the
+                                  slow corner in R23), so no input races the edge that shifts it
+Inputs change, latest     16 ns   leaves the other 24 ns of the period to the input paths
+                                  into the chain heads and to the ``scan_en`` fanout
+Outputs strobed           20 ns   after the chain tails' clock-to-output and the output
+                                  pad's delay into 10 pF
+========================= ======= =========================================================
 
 Register map
 ============

@@ -79,9 +79,17 @@ Clock        Period   Domain contents
 ``apb_pclk`` 40 ns    APB slave, interrupt register
 ============ ======== ==========================================
 
-The three clocks are asynchronous to each other. In ``shift`` mode (``test_mode`` = 1) a
-clock mux replaces ``fe_clk`` and ``apb_pclk`` by ``core_clk`` inside the core, so every
-chain shifts on one clock, and the reset synchronisers pass their raw reset through.
+The three clocks are asynchronous to each other. The chip has two timing modes:
+
+- ``func``: ``test_mode`` and ``scan_en`` are held at 0, and the three clocks run at the
+  periods above.
+- ``shift``: ``test_mode`` is held at 1 and ``scan_en`` is left free, so shift cycles
+  (``scan_en`` = 1) and capture cycles (``scan_en`` = 0) are both timed, on ``core_clk`` at
+  40 ns. A clock mux replaces ``fe_clk`` and ``apb_pclk`` by ``core_clk`` inside the core,
+  and the reset synchronisers pass their raw reset through. Every register is then on
+  ``core_clk``, so the crossing bounds below belong to ``func`` alone, and a crossing path is
+  timed in ``shift`` as an ordinary path, hold included. The tester holds both resets
+  released.
 
 Resets
 ------
@@ -523,7 +531,13 @@ Scan
 Every flop is on one of eight chains, shifting on ``core_clk`` at 25 MHz with
 ``test_mode`` = 1 and ``scan_en`` = 1. Chain ``i`` enters at ``apb_pwdata[i]`` and leaves at
 ``apb_prdata[i]``, which ``test_mode`` switches from the read data to the chain outputs.
-The clock gates' test enable is ``scan_en``.
+The clock gates' test enable is ``scan_en``, so every gate is open while the chains shift.
+
+A capture cycle has ``scan_en`` = 0 with ``test_mode`` still 1. Every register then loads
+its functional input on ``core_clk``, the clock gates follow their functional enables,
+and the paths between the functional clock domains are ordinary single-cycle paths. The
+``shift`` mode times both kinds of cycle at 40 ns, against the tester timing of
+"Loches-GTR interface", section "Scan test".
 
 Budgets
 =======

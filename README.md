@@ -115,8 +115,9 @@ figure; R23's record says more):
 - The 1PPS output bound cannot be written as a sign-off port entry (a `tool:` row, tried
   again with signoff 1.6d); the target script measures it instead.
 - Utilisation is 61.6% against 56% +/- 3 (repair and the tree added the difference).
-- Capture cycles in test mode are not timed: the shift constraints hold `scan_en` at 1,
-  as the plan's mode table says (review case C5 stays open).
+- Capture cycles in test mode were not timed in R23, whose shift constraints held
+  `scan_en` at 1. The shift mode now leaves `scan_en` free and times capture with shift;
+  review case C5 stays open until a full run gives its slack.
 - The tree step gives the trunk rule only to clock nets without sinks; the ECO adds it to
   the one net that also feeds a tree cell.
 - The receiver-time millisecond count wraps at 2^32 ms (49.7 days), which is not a
