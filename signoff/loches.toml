@@ -15,8 +15,9 @@ name = "apb_presetn"
 input_ns = [0.0, 16.0]
 modes = ["func"]
 
-# In shift mode the tester drives and strobes every pin against core_clk at 25 MHz. It changes
-# its inputs between 10 and 16 ns after the edge (interface document, pins).
+# In shift mode the tester drives and strobes every pin against core_clk at 25 MHz, scan_en
+# included, through shift and capture cycles. It changes its inputs between 10 and 16 ns after
+# the edge and strobes the outputs at 20 ns ("Loches-GTR interface", section "Scan test").
 [[timing.port]]
 name = "*"
 input_ns = [10.0, 16.0]
@@ -84,9 +85,12 @@ reason = "scan chains are stitched after synthesis; with test_mode low every rea
 
 # CROSSINGS
 
+# The resets' crossings exist in func alone. In shift the tester holds both reset pins released
+# and every register is on core_clk, so that mode has no crossing to list.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
+modes = ["func"]
 reason = "core reset pin, released through the core and front-end reset synchronisers"
 
 [[crossing]]
@@ -128,6 +132,7 @@ reason = "FIFO pop toggle, two flops into core_clk"
 scheme = "reset"
 from = ["u_core.u_reset_core.sync_stage2"]
 to = ["u_core.u_reset_apb_core.sync_stage1", "u_core.u_reset_apb_core.sync_stage2"]
+modes = ["func"]
 reason = "core reset state, released into apb_pclk through its own reset synchroniser"
 
 [[crossing]]
@@ -143,7 +148,7 @@ reason = "interrupt source levels, two flops into apb_pclk"
 [[crossing]]
 scheme = "static"
 from = ["scan_en", "test_mode"]
-reason = "test pins, set before the clocks start and held by case analysis in each mode"
+reason = "test pins. test_mode is set before the clocks start and held in each mode, and scan_en is held low in func and driven by the tester against core_clk in shift"
 
 # COVERAGE
 # The unused-code arms of the handshake, solver and steering state registers stay counted as
