@@ -1,5 +1,5 @@
 set folder $::env(DENSITY_FOLDER)
-set scale 1.25
+set scale $::env(DENSITY_SCALE)
 set derating [expr {0.7 * 0.6}]
 set failures 0
 
@@ -80,7 +80,7 @@ proc collect {net} {
       if {![$box isVia]} {
         set index [llength $::wire_boxes]
         set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        lappend ::wire_boxes [list [[$box getTechLayer] getName] {*}$corners]
+        lappend ::wire_boxes [list [[$box getTechLayer] getName] {*}$corners [$box getWireShapeType]]
         foreach key [tiles {*}$corners] {
           lappend ::wires([[$box getTechLayer] getName],$key) $index
         }
@@ -103,14 +103,14 @@ proc collect {net} {
           continue
         }
         set index [llength $::wire_boxes]
-        lappend ::wire_boxes [list [$layer getName] {*}$corners]
+        lappend ::wire_boxes [list [$layer getName] {*}$corners VIA]
         foreach key [tiles {*}$corners] {
           lappend ::wires([$layer getName],$key) $index
         }
       }
       set index [llength $::via_boxes]
       set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      lappend ::via_boxes [list $cut_layer $cuts [$via getName] {*}$corners]
+      lappend ::via_boxes [list $cut_layer $cuts [$via getName] {*}$corners [$box getWireShapeType]]
       foreach key [tiles {*}$corners] {
         lappend ::vias($cut_layer,$key) $index
       }
@@ -118,15 +118,17 @@ proc collect {net} {
   }
 }
 
-# The narrowest wire of the layer that holds the whole segment, as its width across the current
+# The narrowest wire of the layer that holds the whole segment, as its width across the current, and
+# that wire's shape type
 proc wire_width {layer x0 y0 x1 y1} {
   set key $layer,[expr {($x0 + $x1) / 2 / $::tile}],[expr {($y0 + $y1) / 2 / $::tile}]
   if {![info exists ::wires($key)]} {
     return ""
   }
   set width ""
+  set shape ""
   foreach index $::wires($key) {
-    lassign [lindex $::wire_boxes $index] - bx0 by0 bx1 by1
+    lassign [lindex $::wire_boxes $index] - bx0 by0 bx1 by1 box_shape
     if {min($x0, $x1) < $bx0 || max($x0, $x1) > $bx1 || min($y0, $y1) < $by0 || max($y0, $y1) > $by1} {
       continue
     }
@@ -139,9 +141,10 @@ proc wire_width {layer x0 y0 x1 y1} {
     }
     if {$width eq "" || $across < $width} {
       set width $across
+      set shape $box_shape
     }
   }
-  return $width
+  return [list $width $shape]
 }
 
 # The solver lumps the cuts near one of its nodes into one resistor, so the row is laid on the via
@@ -154,7 +157,7 @@ proc via_cuts {cut_layer x y} {
       continue
     }
     foreach index $::vias($cut_layer,$key) {
-      lassign [lindex $::via_boxes $index] - cuts name bx0 by0 bx1 by1
+      lassign [lindex $::via_boxes $index] - cuts name bx0 by0 bx1 by1 shape
       set dx [expr {max($bx0 - $x, 0, $x - $bx1)}]
       set dy [expr {max($by0 - $y, 0, $y - $by1)}]
       set distance [expr {hypot($dx, $dy)}]
@@ -163,11 +166,11 @@ proc via_cuts {cut_layer x y} {
       }
       if {$best eq "" || $distance < [lindex $best 0] - 1
           || (abs($distance - [lindex $best 0]) <= 1 && $cuts < [lindex $best 1])} {
-        set best [list $distance $cuts $name]
+        set best [list $distance $cuts $name $shape]
       }
     }
   }
-  return [lrange $best 1 2]
+  return [lrange $best 1 3]
 }
 
 proc cut_between {lower upper} {
@@ -187,9 +190,26 @@ proc cut_between {lower upper} {
   return [$cut getName]
 }
 
+# CLASSES
+# Rings, straps and rails by layer, and vias by cut layer, as the grid script draws them
+proc wire_class {layer shape} {
+  set names {FOLLOWPIN rails STRIPE straps RING ring DRCFILL "via landings" VIA "via metal"}
+  if {[dict exists $names $shape]} {
+    return "$layer [dict get $names $shape]"
+  }
+  return "$layer [string tolower $shape]"
+}
+
+proc via_class {cut_layer shape} {
+  if {$shape eq "RING"} {
+    return "$cut_layer ring vias"
+  }
+  return "$cut_layer vias"
+}
+
 # CURRENTS
-# Each row of the solver's file is one resistor, in amperes at sign-off's power. The limit holds at
-# 1.25 times that power.
+# Each row of the solver's file is one resistor, in amperes at the power of sign-off's instance table.
+# The scale takes it to 1.25 times the peak power.
 set required {{Node0 Layer} {Node0 X location} {Node0 Y location} {Node1 Layer} {Node1 X location}
   {Node1 Y location} Current}
 foreach net_name {VDD VSS} {
@@ -255,7 +275,7 @@ foreach net_name {VDD VSS} {
     }
 
     if {$layer0 eq $layer1} {
-      set width [wire_width $layer0 $x0 $y0 $x1 $y1]
+      lassign [wire_width $layer0 $x0 $y0 $x1 $y1] width shape
       if {$width eq ""} {
         # A segment on no grid wire lies on the own pin of a cell, a macro or a pad.
         incr off_grid
@@ -265,14 +285,15 @@ foreach net_name {VDD VSS} {
       set density [expr {$milliamperes / $microns}]
       set bar [expr {$derating * [dict get $limits $layer0]}]
       lappend items [list [expr {$density / $bar}] $layer0 wire $place $milliamperes \
-        [format "%.2f um" $microns] [format "%.3f mA/um" $density] [format "%.3f" $bar]]
+        [format "%.2f um" $microns] [format "%.3f mA/um" $density] [format "%.3f" $bar] \
+        [wire_class $layer0 $shape]]
     } else {
       set cut_layer [cut_between $layer0 $layer1]
       if {$cut_layer eq "" || ![dict exists $limits $cut_layer]} {
         fail "$csv_file:$line_number: no cut layer with a current limit between $layer0 and $layer1"
         continue
       }
-      lassign [via_cuts $cut_layer [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] cuts via_name
+      lassign [via_cuts $cut_layer [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] cuts via_name shape
       if {$cuts eq ""} {
         fail "$csv_file:$line_number: no $cut_layer via of $net_name under $place"
         continue
@@ -280,7 +301,7 @@ foreach net_name {VDD VSS} {
       set density [expr {$milliamperes / $cuts}]
       set bar [expr {$derating * [dict get $limits $cut_layer]}]
       lappend items [list [expr {$density / $bar}] $cut_layer "via $via_name" $place $milliamperes \
-        "$cuts cuts" [format "%.3f mA/cut" $density] [format "%.3f" $bar]]
+        "$cuts cuts" [format "%.3f mA/cut" $density] [format "%.3f" $bar] [via_class $cut_layer $shape]]
     }
   }
   close $stream
@@ -292,29 +313,40 @@ foreach net_name {VDD VSS} {
     continue
   }
 
-  # WORST ITEMS
+  # WORST ITEM OF EACH CLASS
   set items [lsort -real -decreasing -index 0 $items]
-  puts [format "%s: %d rows, %d judged, %d on the pins of cells, macros and pads (not judged), at %.2f times sign-off's power" \
+  puts [format "%s: %d rows, %d judged, %d on the pins of cells, macros and pads (not judged), currents times %.4f" \
     $net_name $rows [llength $items] $off_grid $scale]
-  puts [format "  %-9s %-34s %-38s %10s %11s %15s %8s %6s" layer item place mA size density bar ratio]
-  foreach item [lrange $items 0 9] {
-    lassign $item ratio layer kind place milliamperes size density bar
-    puts [format "  %-9s %-34s %-38s %10.4f %11s %15s %8s %6.3f" $layer $kind $place $milliamperes $size $density \
-      $bar $ratio]
-  }
   set worst {}
+  set counts {}
   foreach item $items {
-    if {![dict exists $worst [lindex $item 1]]} {
-      dict set worst [lindex $item 1] [lindex $item 0]
+    set class [lindex $item 8]
+    if {![dict exists $worst $class]} {
+      dict set worst $class $item
+      dict set counts $class 0
     }
+    dict incr counts $class
   }
-  puts "  worst ratio by layer: [join [lmap {layer ratio} $worst {format "%s %.3f" $layer $ratio}] {, }]"
+  puts [format "  %-26s %7s %-32s %-38s %10s %11s %15s %8s %6s" class items "worst item" place mA size density bar ratio]
+  dict for {class item} $worst {
+    lassign $item ratio layer kind place milliamperes size density bar
+    puts [format "  %-26s %7d %-32s %-38s %10.4f %11s %15s %8s %6.3f" $class [dict get $counts $class] $kind $place \
+      $milliamperes $size $density $bar $ratio]
+  }
+  puts ""
+  set over 0
   foreach item $items {
     if {[lindex $item 0] <= 1.0} {
       break
     }
+    if {[incr over] > 10} {
+      continue
+    }
     lassign $item ratio layer kind place milliamperes size density bar
     fail "$net_name $layer $kind at $place carries $density, over the bar of $bar (ratio [format %.3f $ratio])"
+  }
+  if {$over > 10} {
+    fail "$net_name: [expr {$over - 10}] more items over the bar"
   }
 }
 
