@@ -56,7 +56,8 @@ targets: place
 # verdict is OPEN, with exit status 0, while each of its failures stands in signoff/pending.
 FINAL = $(FLOW_DIR)/results/final.odb
 SIGNOFF_OUT := build/signoff/loches
-SIGNOFF_STEPS := signoff-run scan-sim-final fourstate density trunk-width targets-final
+SIGNOFF_STEPS := signoff-run scan-sim-final fourstate em-report ir-report bist-final trunk-width targets-final \
+                 pps-corners
 FLOW_JOBS ?= 8
 
 signoff:
@@ -75,7 +76,7 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: signoff-run scan-sim-final density trunk-width targets-final
+.PHONY: signoff-run scan-sim-final em-report density ir-report bist-final trunk-width targets-final pps-corners pad-list
 
 signoff-run:
 	mkdir -p build
@@ -85,8 +86,18 @@ signoff-run:
 scan-sim-final:
 	SCAN_OUT=build/scan-final JOBS=$(JOBS) scripts/scan_shift.sh $(FINAL) $(FLOW_DIR)/reports/scan_chains.txt
 
-density:
-	scripts/check_density.sh $(SIGNOFF_OUT)
+# EM and IR at 1.25 times the peak power, which is the power check's figure for the sustained workload
+em-report density:
+	DENSITY_OUT=build/em-report scripts/check_density.sh $(SIGNOFF_OUT)
+
+ir-report:
+	IR_OUT=build/ir-report scripts/ir_report.sh $(FINAL) $(SIGNOFF_OUT)
+
+# Memory BIST through the pins of the final netlist. BIST_FAULT names a fault to plant in a macro.
+BIST_OUT ?= build/bist-final
+
+bist-final:
+	BIST_OUT=$(BIST_OUT) JOBS=$(JOBS) scripts/bist_final.sh $(FLOW_DIR)/results/final.v
 
 trunk-width:
 	scripts/check_trunk_width.sh $(FINAL)
@@ -94,6 +105,14 @@ trunk-width:
 targets-final:
 	TARGETS_OUT=build/targets-final JOBS=$(JOBS) TARGETS_SPEF=$(FLOW_DIR)/results/final_slow.spef \
 	    scripts/check_targets.sh $(FINAL)
+
+# The board calibrates the 1PPS delay, so it is reported at every corner.
+pps-corners:
+	PPS_OUT=build/pps-corners JOBS=$(JOBS) scripts/pps_corners.sh $(FLOW_DIR)/results
+
+pad-list:
+	mkdir -p build/pad-list
+	PADS_ODB=$(FINAL) PADS_OUT=build/pad-list/pads.rst openroad -no_init -no_splash -exit scripts/pad_list.tcl
 
 # FLOW
 -include flow/flow.mk
