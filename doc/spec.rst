@@ -571,6 +571,27 @@ The path is the ``core_clk`` pad, the clock tree to the ``pps_out`` flop, the fl
 the 16 mA output pad into 10 pF: about 2 ns of input pad and tree, 0.5 ns of flop and
 5.5 ns of pad, so about 8 ns against 12 ns.
 
+Memory BIST
+-----------
+
+Each read and each write of the March takes one core cycle, and the ten operations per
+word give 10 N cycles for a macro of N words. The controller goes on to the next macro in
+the cycle after the last operation, so the macros follow one another without a gap:
+
+===================================== ===== ===========
+Macro (``BIST_PASS`` bit)             Words Cycles
+===================================== ===== ===========
+GPS, BeiDou, GLONASS rings (0 to 2)   512   5,120 each
+State RAM (3)                         512   5,120
+Loop filter (4)                       64    640
+Dump FIFO (5)                         512   5,120
+Range table, measurement store (6, 7) 256   2,560 each
+All eight                                   31,360
+===================================== ===== ===========
+
+Done follows the last read after its two cycles of read latency and a short drain, so the
+whole test takes a few cycles more than 31,360, which is 267 us at 117.5 MHz.
+
 Area, core and die
 ------------------
 
