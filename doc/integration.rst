@@ -3,8 +3,176 @@ Loches-GTR integration notes
 ==============================
 
 Loches-GTR is delivered as one flat chip with its pad ring, seal ring and fill. These
-notes cover what the board, the front end and the host software must do for the timing
-and the solution to hold.
+notes cover what the board, the front end, the tester and the host software must do for
+the timing and the solution to hold. Figures come from R23, the last full run from a
+clean checkout (``make signoff``), and from the hand-off reports that ``make signoff``
+runs on its final database (``make em-report``, ``make ir-report``, ``make bist-final``
+and ``make pps-corners``). R23 is not signed off, and its open items are in the README.
+
+Pads
+====
+
+The die is 2,426 um square with 68 pads: 52 signal pads, five core supply pairs and three
+I/O supply pairs. Each pad cell has a 70 um bond pad outside it, between the pad row and
+the seal ring. Centres are in um from the die's lower left corner. The table is written by
+``make pad-list`` from R23's final database.
+
+===== ================= ======================= ====================== ====== ======
+Edge  Pin               Cell                    Instance               x (um) y (um)
+===== ================= ======================= ====================== ====== ======
+west  ``fe_glo_q[1]``   ``sg13g2_IOPadIn``      ``u_pad_fe_glo_q_1``   105.0  373.0
+west  ``fe_glo_q[0]``   ``sg13g2_IOPadIn``      ``u_pad_fe_glo_q_0``   105.0  478.0
+west  ``fe_glo_i[1]``   ``sg13g2_IOPadIn``      ``u_pad_fe_glo_i_1``   105.0  583.0
+west  ``fe_glo_i[0]``   ``sg13g2_IOPadIn``      ``u_pad_fe_glo_i_0``   105.0  688.0
+west  ``IOVDD``         ``sg13g2_IOPadIOVdd``   ``u_pad_iovdd_west``   105.0  793.0
+west  ``VDD``           ``sg13g2_IOPadVdd``     ``u_pad_vdd_west``     105.0  898.0
+west  ``fe_bds_q[1]``   ``sg13g2_IOPadIn``      ``u_pad_fe_bds_q_1``   105.0  1003.0
+west  ``fe_bds_q[0]``   ``sg13g2_IOPadIn``      ``u_pad_fe_bds_q_0``   105.0  1108.0
+west  ``fe_clk``        ``sg13g2_IOPadIn``      ``u_pad_fe_clk``       105.0  1213.0
+west  ``fe_bds_i[1]``   ``sg13g2_IOPadIn``      ``u_pad_fe_bds_i_1``   105.0  1318.0
+west  ``fe_bds_i[0]``   ``sg13g2_IOPadIn``      ``u_pad_fe_bds_i_0``   105.0  1423.0
+west  ``VSS``           ``sg13g2_IOPadVss``     ``u_pad_vss_west``     105.0  1528.0
+west  ``IOVSS``         ``sg13g2_IOPadIOVss``   ``u_pad_iovss_west``   105.0  1633.0
+west  ``fe_gps_q[1]``   ``sg13g2_IOPadIn``      ``u_pad_fe_gps_q_1``   105.0  1738.0
+west  ``fe_gps_q[0]``   ``sg13g2_IOPadIn``      ``u_pad_fe_gps_q_0``   105.0  1843.0
+west  ``fe_gps_i[1]``   ``sg13g2_IOPadIn``      ``u_pad_fe_gps_i_1``   105.0  1948.0
+west  ``fe_gps_i[0]``   ``sg13g2_IOPadIn``      ``u_pad_fe_gps_i_0``   105.0  2053.0
+south ``scan_en``       ``sg13g2_IOPadIn``      ``u_pad_scan_en``      401.0  105.0
+south ``test_mode``     ``sg13g2_IOPadIn``      ``u_pad_test_mode``    563.0  105.0
+south ``VDD``           ``sg13g2_IOPadVdd``     ``u_pad_vdd_south0``   725.0  105.0
+south ``VSS``           ``sg13g2_IOPadVss``     ``u_pad_vss_south0``   887.0  105.0
+south ``IOVDD``         ``sg13g2_IOPadIOVdd``   ``u_pad_iovdd_south0`` 1049.0 105.0
+south ``IOVSS``         ``sg13g2_IOPadIOVss``   ``u_pad_iovss_south0`` 1211.0 105.0
+south ``IOVDD``         ``sg13g2_IOPadIOVdd``   ``u_pad_iovdd_south1`` 1373.0 105.0
+south ``IOVSS``         ``sg13g2_IOPadIOVss``   ``u_pad_iovss_south1`` 1535.0 105.0
+south ``VDD``           ``sg13g2_IOPadVdd``     ``u_pad_vdd_south1``   1665.0 105.0
+south ``VSS``           ``sg13g2_IOPadVss``     ``u_pad_vss_south1``   1763.0 105.0
+south ``core_rst_n``    ``sg13g2_IOPadIn``      ``u_pad_core_rst_n``   1861.0 105.0
+south ``core_clk``      ``sg13g2_IOPadIn``      ``u_pad_core_clk``     1959.0 105.0
+south ``pps_out``       ``sg13g2_IOPadOut16mA`` ``u_pad_pps_out``      2057.0 105.0
+east  ``apb_paddr[9]``  ``sg13g2_IOPadIn``      ``u_pad_apb_paddr_9``  2321.0 367.0
+east  ``apb_paddr[8]``  ``sg13g2_IOPadIn``      ``u_pad_apb_paddr_8``  2321.0 461.0
+east  ``apb_paddr[7]``  ``sg13g2_IOPadIn``      ``u_pad_apb_paddr_7``  2321.0 555.0
+east  ``apb_paddr[6]``  ``sg13g2_IOPadIn``      ``u_pad_apb_paddr_6``  2321.0 649.0
+east  ``apb_paddr[5]``  ``sg13g2_IOPadIn``      ``u_pad_apb_paddr_5``  2321.0 743.0
+east  ``apb_paddr[4]``  ``sg13g2_IOPadIn``      ``u_pad_apb_paddr_4``  2321.0 837.0
+east  ``apb_paddr[3]``  ``sg13g2_IOPadIn``      ``u_pad_apb_paddr_3``  2321.0 931.0
+east  ``apb_paddr[2]``  ``sg13g2_IOPadIn``      ``u_pad_apb_paddr_2``  2321.0 1025.0
+east  ``apb_paddr[1]``  ``sg13g2_IOPadIn``      ``u_pad_apb_paddr_1``  2321.0 1119.0
+east  ``apb_paddr[0]``  ``sg13g2_IOPadIn``      ``u_pad_apb_paddr_0``  2321.0 1213.0
+east  ``VDD``           ``sg13g2_IOPadVdd``     ``u_pad_vdd_east``     2321.0 1307.0
+east  ``VSS``           ``sg13g2_IOPadVss``     ``u_pad_vss_east``     2321.0 1401.0
+east  ``apb_presetn``   ``sg13g2_IOPadIn``      ``u_pad_apb_presetn``  2321.0 1495.0
+east  ``apb_pclk``      ``sg13g2_IOPadIn``      ``u_pad_apb_pclk``     2321.0 1589.0
+east  ``apb_psel``      ``sg13g2_IOPadIn``      ``u_pad_apb_psel``     2321.0 1683.0
+east  ``apb_penable``   ``sg13g2_IOPadIn``      ``u_pad_apb_penable``  2321.0 1777.0
+east  ``apb_pwrite``    ``sg13g2_IOPadIn``      ``u_pad_apb_pwrite``   2321.0 1871.0
+east  ``apb_pready``    ``sg13g2_IOPadOut4mA``  ``u_pad_apb_pready``   2321.0 1965.0
+east  ``apb_pslverr``   ``sg13g2_IOPadOut4mA``  ``u_pad_apb_pslverr``  2321.0 2059.0
+north ``apb_pwdata[0]`` ``sg13g2_IOPadIn``      ``u_pad_apb_pwdata_0`` 367.0  2321.0
+north ``apb_pwdata[1]`` ``sg13g2_IOPadIn``      ``u_pad_apb_pwdata_1`` 461.0  2321.0
+north ``apb_pwdata[2]`` ``sg13g2_IOPadIn``      ``u_pad_apb_pwdata_2`` 555.0  2321.0
+north ``apb_pwdata[3]`` ``sg13g2_IOPadIn``      ``u_pad_apb_pwdata_3`` 649.0  2321.0
+north ``apb_pwdata[4]`` ``sg13g2_IOPadIn``      ``u_pad_apb_pwdata_4`` 743.0  2321.0
+north ``apb_pwdata[5]`` ``sg13g2_IOPadIn``      ``u_pad_apb_pwdata_5`` 837.0  2321.0
+north ``apb_pwdata[6]`` ``sg13g2_IOPadIn``      ``u_pad_apb_pwdata_6`` 931.0  2321.0
+north ``apb_pwdata[7]`` ``sg13g2_IOPadIn``      ``u_pad_apb_pwdata_7`` 1025.0 2321.0
+north ``VDD``           ``sg13g2_IOPadVdd``     ``u_pad_vdd_north``    1119.0 2321.0
+north ``VSS``           ``sg13g2_IOPadVss``     ``u_pad_vss_north``    1213.0 2321.0
+north ``apb_prdata[0]`` ``sg13g2_IOPadOut4mA``  ``u_pad_apb_prdata_0`` 1307.0 2321.0
+north ``apb_prdata[1]`` ``sg13g2_IOPadOut4mA``  ``u_pad_apb_prdata_1`` 1401.0 2321.0
+north ``apb_prdata[2]`` ``sg13g2_IOPadOut4mA``  ``u_pad_apb_prdata_2`` 1495.0 2321.0
+north ``apb_prdata[3]`` ``sg13g2_IOPadOut4mA``  ``u_pad_apb_prdata_3`` 1589.0 2321.0
+north ``apb_prdata[4]`` ``sg13g2_IOPadOut4mA``  ``u_pad_apb_prdata_4`` 1683.0 2321.0
+north ``apb_prdata[5]`` ``sg13g2_IOPadOut4mA``  ``u_pad_apb_prdata_5`` 1777.0 2321.0
+north ``apb_prdata[6]`` ``sg13g2_IOPadOut4mA``  ``u_pad_apb_prdata_6`` 1871.0 2321.0
+north ``apb_prdata[7]`` ``sg13g2_IOPadOut4mA``  ``u_pad_apb_prdata_7`` 1965.0 2321.0
+north ``irq``           ``sg13g2_IOPadOut4mA``  ``u_pad_irq``          2059.0 2321.0
+===== ================= ======================= ====================== ====== ======
+
+Supplies
+========
+
+The core supply (``VDD``, ``VSS``) is 1.2 V nominal and 1.08 V at the slow corner, where
+power and drop are judged. The pad ring has its own I/O supply (``IOVDD``, ``IOVSS``) of
+3.3 V nominal. Each core pad pair feeds the core ring on TopMetal1 and TopMetal2 from its
+own edge, with two pairs on the south edge.
+
+The peak power is the testbench's sustained workload (every channel tracking, the solver
+taking three exclusions each tick, and the host draining the dump FIFO). signoff's power
+check on R23 reads 30.34 mW for it (run ``test=workload``, mode ``func``, slow corner, on
+the extracted final netlist). The pad cells' own 0.43 mW is part of that and is left out of
+the core grid's analysis. Note that the ECO of R23 left 654 clock nets open, and their
+wires are missing from the extracted parasitics, so the clock's wire power is
+understated by that part.
+
+At 1.25 times the peak (37.39 mW in the core, 34.6 mA a rail) the grid draws these
+currents through the core supply pads (``make ir-report``, R23):
+
+============ ============ ========= ============ ============ =========
+``VDD`` pad  Instance     mA        ``VSS`` pad  Instance     mA
+============ ============ ========= ============ ============ =========
+west         vdd_west     4.69      west         vss_west     5.13
+south, 0     vdd_south0   6.75      south, 0     vss_south0   8.11
+south, 1     vdd_south1   7.61      south, 1     vss_south1   7.00
+east         vdd_east     6.10      east         vss_east     6.26
+north        vdd_north    9.47      north        vss_north    8.12
+all                       34.62     all                       34.62
+============ ============ ========= ============ ============ =========
+
+The I/O supply carries the output pads' switching into the board's loads, which depends on
+the host's traffic and the board, so no figure is given for it.
+
+Static IR drop
+--------------
+
+The final database is analysed with OpenROAD's ``analyze_power_grid`` on each rail, fed
+at the supply pads' pin shapes (TopMetal2 for ``VDD``, TopMetal1 for ``VSS``), with the
+technology LEF's resistances and each instance's power from signoff's power check scaled
+to 1.25 times the peak. Bond wires and the package are not included. The limit is 2% at
+1.25 times the peak, and signoff holds 1.6% at the workload's own power.
+
+==== ================== ===================================== ============== ==========================
+Rail Drop at 1.25 x     Worst logic cell                      Nearest feed   signoff at the workload
+==== ================== ===================================== ============== ==========================
+VDD  0.361% (3.89 mV)   ``clock_balance20573`` (1419, 1183)   ``vdd_east``   0.288% (3.11 mV)
+VSS  0.392% (4.23 mV)   ``clock_balance20554`` (1372, 1149)   ``vss_east``   0.314% (3.39 mV)
+==== ================== ===================================== ============== ==========================
+
+Both worst cells sit right of the core's centre, about 720 um from the east supply
+pads.
+
+Current density
+---------------
+
+Every ring, strap and via of both rails is judged at 1.25 times the peak against 70% of
+60% of the technology LEF's ``DCCURRENTDENSITY AVERAGE``, from the currents of signoff's
+own grid analysis (``make em-report``). The worst item of each class on R23, worst first:
+
+========================= ===================== ============ ========= =====
+Class                     Worst item at (um)    Density      Bar       Ratio
+========================= ===================== ============ ========= =====
+VSS Metal1 rails          (2079.3, 1444.0)      0.233 mA/um  0.420     0.555
+VSS TopVia2 vias          (1181.1, 2087.3)      1.425 mA/cut 4.200     0.339
+VDD Metal1 rails          (1841.2, 1621.6)      0.119 mA/um  0.420     0.284
+VDD TopVia2 vias          (2092.8, 1296.3)      1.057 mA/cut 4.200     0.252
+VSS TopMetal1 ring        (339.6, 1563.3)       1.027 mA/um  6.300     0.163
+VDD TopMetal1 ring        (331.6, 922.4)        0.938 mA/um  6.300     0.149
+VDD TopMetal2 ring        (1075.1, 2096.3)      0.891 mA/um  6.720     0.133
+VDD TopVia1 vias          (1077.9, 2073.1)      0.072 mA/cut 0.588     0.122
+VSS Metal5 straps         (1191.3, 2068.9)      0.099 mA/um  0.840     0.118
+VSS TopVia1 vias          (888.8, 352.8)        0.068 mA/cut 0.588     0.115
+VSS TopMetal2 ring        (1253.1, 2088.3)      0.762 mA/um  6.720     0.113
+VDD Metal5 straps         (1600.1, 362.8)       0.083 mA/um  0.840     0.099
+VSS TopMetal1 straps      (888.9, 342.3)        0.442 mA/um  6.300     0.070
+VDD TopMetal1 straps      (1077.9, 2073.1)      0.418 mA/um  6.300     0.066
+VDD TopMetal2 straps      (2060.7, 1306.4)      0.408 mA/um  6.720     0.061
+VSS TopMetal2 straps      (2022.9, 1419.8)      0.370 mA/um  6.720     0.055
+VSS Via1 to Via4 stacks   (1342.5, 1149.1)      0.008 mA/cut 0.168     0.045
+VDD Via1 to Via4 stacks   (1380.3, 1183.1)      0.007 mA/cut 0.168     0.040
+========================= ===================== ============ ========= =====
+
+The full table, with the via landings and ring vias, is in ``build/em-report``.
 
 Board and front end
 ===================
@@ -16,15 +184,66 @@ Board and front end
 - ``fe_clk`` is the front end's forwarded sample clock at 16.368 MHz. It need not share a
   reference with ``core_clk``. Its offset from nominal appears in the solved bias and drift
   and is removed from the pulse by the tick's core-clock stamp.
-- The front end presents each sample at most 24 ns after the ``fe_clk`` rising edge and
-  holds it 2 ns past the next edge. The constraints assume a driver of the strength of
-  the kit's four-times buffer on every input.
-- ``core_rst_n`` must stay low for at least four ``apb_pclk`` cycles, so that the APB
-  side sees every core reset and ends a waiting transfer with ``apb_pslverr``.
-- Every output is timed into 10 pF. ``pps_out`` uses the 16 mA pad.
-- The 1PPS edge follows GNSS time by the pad-to-pad delay of the ``core_clk`` input to
-  the ``pps_out`` output (under 12 ns at the slow corner) plus the one-to-two-cycle
-  stamp delay. The board calibrates the sum once.
+- Every output pad is timed into 10 pF. ``pps_out`` uses the 16 mA pad, the others the
+  4 mA pad.
+
+The constraints assume this board:
+
+================================ ====================================================
+Pins                             Assumed
+================================ ====================================================
+every input                      driven with the strength of the kit's
+                                 ``sg13g2_buf_4``
+every output                     10 pF
+``fe_*`` samples                 valid 24 ns after the ``fe_clk`` rising edge at the
+                                 latest, held 2 ns past the next rising edge
+APB inputs                       valid 16 ns after the ``apb_pclk`` rising edge
+APB outputs and ``irq``          valid 20 ns after the ``apb_pclk`` rising edge
+``apb_presetn``                  released 0 to 16 ns after an ``apb_pclk`` rising edge
+``core_rst_n``                   asynchronous
+``scan_en``, ``test_mode``       static in functional use (both 0)
+================================ ====================================================
+
+Resets
+======
+
+Each domain has its own reset, and either can be asserted alone.
+
+- ``core_rst_n`` resets the core and, through a synchroniser on ``fe_clk``, the
+  front-end domain. It asserts asynchronously. Its release passes two flops on
+  ``core_clk`` and two on ``fe_clk``, so both clocks must run while it rises. It must
+  stay low for at least four ``apb_pclk`` cycles, so that the APB side sees every core
+  reset and ends a waiting transfer with ``apb_pslverr``.
+- ``apb_presetn`` resets the APB slave, ``IRQ_ENABLE`` and the request side of the
+  handshake. The host releases it synchronously to ``apb_pclk``, and the slave accepts a
+  setup phase in the cycle after release. The core keeps tracking through it.
+- After ``core_rst_n`` rises, the host reads ``CORE_STATE`` until bit 0 is 0 before it
+  touches a core register. An access to a core register before then ends with
+  ``apb_pslverr`` and a write is dropped.
+
+At power-up we hold both resets low until the supplies and all three clocks are stable,
+release ``apb_presetn``, then ``core_rst_n``, and poll ``CORE_STATE``. In test mode the
+synchronisers are bypassed, and the tester holds both resets released while it shifts.
+
+1PPS calibration
+================
+
+The 1PPS edge follows GNSS time by the pad-to-pad delay from the ``core_clk`` input to the
+``pps_out`` output plus the one-to-two-cycle stamp delay. The board calibrates the sum
+once. Only the slow corner has a limit (12 ns). ``make pps-corners`` measures every corner
+on R23's final database with that corner's Liberty and SPEF, the 10 pF load and the 5%
+derate:
+
+====== =============== ================ =========
+Corner Late (derated)  Early (derated)  Limit
+====== =============== ================ =========
+slow   8.82 ns         7.61 ns          12 ns
+typ    5.47 ns         4.54 ns          --
+fast   3.78 ns         3.05 ns          --
+====== =============== ================ =========
+
+The kit's extraction rules hold one nominal model, so the three SPEFs carry the same
+wires, and the corners differ by their cells and pads.
 
 Host software
 =============
@@ -51,6 +270,51 @@ on the ``fifo_data`` interrupt.
 Test
 ====
 
-Memory BIST runs from ``BIST_CONTROL`` with all channels disabled and ticks stopped, and
-destroys the contents of the RAMs. Scan uses ``test_mode`` = 1, ``scan_en`` as the shift
-enable, ``core_clk`` at 25 MHz, and eight chains from ``apb_pwdata`` to ``apb_prdata``.
+Scan
+----
+
+Scan uses ``test_mode`` = 1 and ``scan_en`` = 1 to shift, with ``core_clk`` at 25 MHz
+and both resets released. The eight chains run from ``apb_pwdata[i]`` to
+``apb_prdata[i]`` and hold 1,101 or 1,102 flops each on R23, so a load or unload takes
+1,102 shift cycles (44.1 us). The tester changes its inputs between 10 ns and 16 ns
+after a ``core_clk`` rising edge at the pins and strobes the outputs 20 ns after it. The
+scan shift simulation passes on R23's final netlist. Capture cycles (``scan_en`` = 0 in
+test mode) are not timed by the constraints yet, so a tester must not rely on them at
+speed.
+
+Memory BIST
+-----------
+
+BIST runs in functional mode (``test_mode`` = 0, ``scan_en`` = 0) with ``core_clk`` at
+117.5 MHz, both resets released, every channel disabled and ticks stopped (the state
+after reset). It destroys the contents of the RAMs.
+
+#. Write ``0x01`` to ``BIST_CONTROL`` (``0x0B0``).
+#. Read ``BIST_CONTROL`` until bit 1 (done) is set and bit 0 (busy) is clear, or wait for
+   the ``bist_done`` interrupt.
+#. Read ``BIST_PASS`` (``0x0B1``): ``0xFF`` passes every macro, and a 0 bit names a
+   failed one (bit order as in the interface document).
+
+On a tester the APB pins take the functional APB timing above, at ``apb_pclk`` of
+25 MHz. ``make bist-final`` runs these steps at the pins of R23's final netlist, with the
+kit's SRAM models and cell models from the kit's Liberty, without delays (so it checks the
+netlist's function and connections, and timing stays with sign-off). Each macro was
+tested for exactly the specification's cycle count:
+
+=================== ======= ===========================
+Macro               Result  Core cycles under test
+=================== ======= ===========================
+GPS ring            pass    5,120
+BeiDou ring         pass    5,120
+GLONASS ring        pass    5,120
+State RAM           pass    5,120
+Loop filter         pass    640
+Dump FIFO           pass    5,120
+Range table         pass    2,560
+Measurement store   pass    2,560
+=================== ======= ===========================
+
+``BIST_PASS`` read ``0xFF``, and done was seen 31,464 core cycles after the start write
+began (the host polled every ten APB cycles), against 31,360 cycles of March
+operations. With bit 9 of the loop-filter RAM's read data held at 1, the same run reads
+``BIST_PASS`` as ``0xEF``, so that macro alone fails.

@@ -37,11 +37,14 @@ commit ba1745b. Run records are in [runs/](runs/runs.rst).
 | Hold, every corner and mode | 0 | -0.23 ns fast, -0.48 ns slow (sign-off) | R23 |
 | Setup before the ECO, global route | 8.51 ns | WNS -0.11 ns, hold +0.011 ns fast | R23 (same as R20) |
 | Detailed-route markers before the ECO | 0 | 0 (router), and signoff's routing check clean apart from the port layer | R23 |
-| Workload power, slow corner | -- | 30.3 mW | R23 |
+| Peak power (sustained workload), slow corner | -- | 30.3 mW | R23 |
 | Static IR drop at the workload's power | 1.6% | 0.31% (3.4 mV) | R23 |
-| Supply current density at 1.25 x power | 0.42 of the LEF limit | worst 0.56 of the bar (Metal1 rails) | R23, `make density` |
+| Static IR drop at 1.25 x peak power | 2% | VDD 0.36%, VSS 0.39% (4.2 mV) | R23, `make ir-report` |
+| Supply current density at 1.25 x peak power | 0.42 of the LEF limit | worst 0.56 of the bar (VSS Metal1 rails) | R23, `make em-report` |
 | Clock trunks at 2x width and spacing | every trunk | 2,169 of 2,172 clean, 3 left without wires by the ECO | R23 |
 | 1PPS pad to pad, slow corner | 12 ns | 8.82 ns (extracted) | R23 |
+| 1PPS pad to pad, typical and fast corners | -- (board calibrates) | 5.47 ns, 3.78 ns | R23, `make pps-corners` |
+| Memory BIST on the final netlist | 10 N cycles a macro, 31,360 in all | every macro passes in exactly 10 N cycles | R23, `make bist-final` |
 | Block schedule | 7,351 cycles | 6,554 | bench `workload` |
 | Solver, three exclusions | 2,350 cycles | 1,027 (36 channels) | bench `workload` |
 | Tick sample to solution | 9,987 cycles | 7,605 | bench `workload` |
@@ -144,7 +147,10 @@ placed database.
 | Scan shift | `scripts/scan_shift.sh` | a pattern shifts through all 8 chains of the netlist | a bypassed scan flop (`tests/cases/scan_shift_broken_chain.tcl`) |
 | Floorplan | `scripts/check_floorplan.tcl` | pad sides and counts, memory placement, supplies | a turned ring (`tests/cases/check_floorplan_turned_ring.tcl`) |
 | Targets | `scripts/check_targets.sh` | 1PPS pad to pad at the slow corner, utilisation, pads per edge, port-register skew and insertion delay, parasitics on every driven net | a moved pad (`tests/cases/check_targets_moved_pad.tcl`); a net dropped from the SPEF |
-| Supply density | `scripts/check_density.sh` | every ring, strap and via under 70% of 60% of the technology LEF's DC limit at 1.25 times the workload's power, from signoff's current files | one via at twenty times its current (`tests/cases/check_density_hot_via.tcl`) |
+| Supply density (EM report) | `scripts/check_density.sh` | every ring, strap and via under 70% of 60% of the technology LEF's DC limit at 1.25 times the peak power of signoff's power report, from signoff's current files; table by class in `build/em-report` | one via at twenty times its current (`tests/cases/check_density_hot_via.tcl`); a peak of 200 mW (`tests/cases/peak_power_raised.tcl`) |
+| IR report | `scripts/ir_report.sh` | static drop of each rail under 2% at 1.25 times the peak power, fed at the supply pads, with the worst cell, its nearest feed and each pad's current, in `build/ir-report` | a peak of 200 mW (`tests/cases/peak_power_raised.tcl`) |
+| BIST on the final netlist | `scripts/bist_final.sh` | BIST started and read over APB at the pins of `final.v` passes every macro within the specification's cycle count | bit 9 of the loop-filter RAM's read data stuck at 1 (`tests/cases/bist_final_stuck_bit.svh`) |
+| 1PPS at every corner | `scripts/pps_corners.sh` | the pad-to-pad delay at the slow, typical and fast corners from the final SPEFs and each corner's Liberty, under 12 ns at the slow corner | the 4 mA pad on `pps_out` (`tests/cases/pps_corners_weak_pad.tcl`) |
 | Trunk width | `scripts/check_trunk_width.sh` | every clock net from pad to the last branch above the leaves carries the double rule, and every routed segment is at twice minimum width | the rule removed from one trunk, or one trunk's wire narrowed (`tests/cases/check_trunk_width_*.tcl`) |
 | GDS stream | `flow/stream.py` | every cell has a layout and every via is kept | a cell without a layout (`tests/cases/stream_cell_without_layout.tcl`) |
 
@@ -187,7 +193,10 @@ signoff's verdict is OPEN while each of its failures stands in
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`,
 `make droute`, `make eco`, `make final`, `make gds`, `make early`, `make check-floorplan`,
-`make targets`, `make scan-sim`, `make fourstate`, `make lint`, `make bench`. Each flow
+`make targets`, `make scan-sim`, `make fourstate`, `make lint`, `make bench`, and the
+hand-off reports on the final database, which `make signoff` also runs: `make em-report`
+(also `make density`), `make ir-report`, `make bist-final`, `make pps-corners` and
+`make pad-list`. Their figures on R23 and the pad list are in the integration notes. Each flow
 stage saves a database under `build/flow/results` and reruns only when the content of its
 inputs changes. The hand-off views are `build/flow/results/final.gds`, `final.lef`,
 `final_{slow,typ,fast}.lib`, `final.v`, `final_pg.v`, `final_{slow,typ,fast}.spef` and
