@@ -1,7 +1,7 @@
 set net_name $::env(IR_NET)
 set scale $::env(IR_SCALE)
 set out $::env(IR_OUT)
-set volts 1.08
+set volts 1.08                     ;# slow corner
 
 read_db $::env(IR_ODB)
 set block [ord::get_db_block]
@@ -40,8 +40,8 @@ foreach other [$block getNets] {
 }
 
 # INSTANCE POWERS
-# The workload's power of each instance, times the scale. Pads draw their own current from the
-# pad ring's supplies, so they are left out.
+# The workload's power of each instance, times the scale. Pad cells are left out, as in sign-off's
+# own analysis.
 set stream [open $::env(IR_INSTANCES)]
 set header [split [gets $stream] \t]
 set name_column [lsearch -exact $header instance]

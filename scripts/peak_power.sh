@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# Prints "peak_mw workload_mw scale run" from a sign-off folder: the power check's figure, which is the
-# peak since its run is the sustained workload, the sum of its instance table, and the factor that
-# takes the instance table to 1.25 times the peak.
 set -euo pipefail
 
 folder=$1
@@ -44,5 +41,7 @@ with open(f"{folder}/power/instances.tsv") as table:
 if workload <= 0:
     sys.exit(f"peak_power: {folder}/power/instances.tsv holds no power")
 
+# The power check's run is the sustained workload, so its figure is the peak. The scale takes the
+# instance table, and the grid currents made from it, to 1.25 times that peak.
 print(f"{peak:.4f} {workload:.4f} {1.25 * peak / workload:.6f} {run[0]},{run[1]},{run[2]}")
 EOF
