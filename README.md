@@ -195,8 +195,9 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make g
 `make droute`, `make eco`, `make final`, `make gds`, `make early`, `make check-floorplan`,
 `make targets`, `make scan-sim`, `make fourstate`, `make lint`, `make bench`, and the
 hand-off reports on the final database, which `make signoff` also runs: `make em-report`
-(also `make density`), `make ir-report`, `make bist-final`, `make pps-corners` and
-`make pad-list`. Their figures on R23 and the pad list are in the integration notes. Each flow
+(also `make density`), `make ir-report`, `make bist-final` and `make pps-corners`. `make
+pad-list` writes the table of pads and bond-pad centres. Their figures on R23 are in the
+integration notes. Each flow
 stage saves a database under `build/flow/results` and reruns only when the content of its
 inputs changes. The hand-off views are `build/flow/results/final.gds`, `final.lef`,
 `final_{slow,typ,fast}.lib`, `final.v`, `final_pg.v`, `final_{slow,typ,fast}.spef` and
