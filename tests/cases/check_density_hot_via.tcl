@@ -1,10 +1,13 @@
 # A sign-off folder in which the TopMetal1 to TopMetal2 via with the largest VDD current carries
-# twenty times that current. The layout and the VSS file are the source folder's own.
+# twenty times that current. The layout, the power report and the VSS file are the source folder's own.
 set source $::env(CHECK_SOURCE)
 set folder $::env(CHECK_FOLDER)
 file mkdir $folder/layout $folder/ir
 file copy -force $source/layout/final.odb $folder/layout/final.odb
 file copy -force $source/ir/VSS.current.csv $folder/ir/VSS.current.csv
+file copy -force $source/report.json $folder/report.json
+file delete -force $folder/power
+file link -symbolic $folder/power [file normalize $source/power]
 
 set input [open $source/ir/VDD.current.csv]
 set lines [split [string trimright [read $input] \n] \n]
