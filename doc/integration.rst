@@ -95,16 +95,15 @@ Supplies
 
 The core supply (``VDD``, ``VSS``) is 1.2 V nominal and 1.08 V at the slow corner, where
 power and drop are judged. The pad ring has its own I/O supply (``IOVDD``, ``IOVSS``) of
-3.3 V nominal. Each core pad pair feeds the core ring on TopMetal1 and TopMetal2 from its
-own edge, with two pairs on the south edge.
+3.3 V nominal. The five core pairs feed the core ring, one pair on each edge and a second
+pair on the south edge.
 
 The peak power is the testbench's sustained workload (every channel tracking, the solver
 taking three exclusions each tick, and the host draining the dump FIFO). signoff's power
 check on R23 reads 30.34 mW for it (run ``test=workload``, mode ``func``, slow corner, on
 the extracted final netlist). The pad cells' own 0.43 mW is part of that and is left out of
-the core grid's analysis. Note that the ECO of R23 left 654 clock nets open, and their
-wires are missing from the extracted parasitics, so the clock's wire power is
-understated by that part.
+the core grid's analysis. Note that the ECO of R23 left 654 clock nets open, with no or
+partial parasitics, so the clock's wire power is understated by the missing wire.
 
 At 1.25 times the peak (37.39 mW in the core, 34.6 mA a rail) the grid draws these
 currents through the core supply pads (``make ir-report``, R23):
