@@ -11,9 +11,9 @@ KIT_MODELS := -v $(KIT_VERILOG)/sg13g2_stdcell.v \
               -v $(KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
               -y $(KIT_SRAM)
 
-CI_STEPS := lint bench fourstate ci-flow early scan-sim
+CI_STEPS := lint bench fourstate tick-sim ci-flow early scan-sim
 
-.PHONY: ci lint bench fourstate scan-sim targets signoff
+.PHONY: ci lint bench fourstate tick-sim scan-sim targets signoff
 
 # CHECKS
 ci:
@@ -39,6 +39,9 @@ bench:
 
 fourstate:
 	scripts/fourstate.sh design.json
+
+tick-sim:
+	scripts/tick_schedule.sh
 
 # PLACED DATABASE
 scan-sim: place

@@ -613,6 +613,7 @@ package loches_model;
     bit [47:0] predicted_bias;
     bit [31:0] threshold;
     longint    tick_blocks [$];
+    longint    tick_dues [$];
     solution_t solutions [$];
     bit [63:0] tick_measurements [$];
 
@@ -675,6 +676,7 @@ package loches_model;
       predicted_bias = 48'd0;
       threshold = 32'd0;
       tick_blocks.delete();
+      tick_dues.delete();
       solutions.delete();
       tick_measurements.delete();
     endfunction
@@ -723,6 +725,7 @@ package loches_model;
       int epoch = -1;
 
       tick_blocks.push_back(block);
+      tick_dues.push_back(tick_due);
       for (int a = 0; a < 2 * channels; a++) begin
         tick_measurements.push_back(measurement_store[a]);
       end

@@ -608,6 +608,38 @@ module loches_tb;
     return model.solutions[index];
   endfunction
 
+  // SOLUTION BOUND
+  // The solution must be readable within 9,987 core cycles of both the tick sample and the
+  // programmed time, each taken at the fe_clk edge that presents its sample at the pins. One
+  // ms is 16,368 samples, so the programmed time falls on a sample.
+  localparam longint SOLUTION_BOUND_CYCLES = 9987;
+  localparam longint SAMPLES_PER_MS = 16368;
+
+  longint programmed_to_solution_max = 0;
+
+  function automatic void check_solution_bound(int index, realtime launch, realtime rise, longint tick_cycles);
+    longint due = model.tick_dues[index];
+    realtime programmed = edge_time(model.sample_origin + SAMPLES_PER_MS * due);
+    longint programmed_cycles = longint'((rise - programmed) / core_period + 0.999);
+
+    if (launch > programmed) begin
+      fail($sformatf("solution %0d: the tick sample comes %0.0f ns after the programmed time %0d ms",
+                     index, launch - programmed, due));
+    end
+    if (tick_cycles > SOLUTION_BOUND_CYCLES) begin
+      fail($sformatf("solution %0d: readable %0d cycles after the tick sample", index, tick_cycles));
+    end
+    if (programmed_cycles > SOLUTION_BOUND_CYCLES) begin
+      fail($sformatf("solution %0d: readable %0d cycles after the programmed time %0d ms", index,
+                     programmed_cycles, due));
+    end
+    if (programmed_cycles > programmed_to_solution_max) begin
+      programmed_to_solution_max = programmed_cycles;
+    end
+    note($sformatf("solution %0d: programmed time %0d ms, %0d samples after the tick sample, readable %0d cycles after it",
+                   index, due, SAMPLES_PER_MS * due - BLOCK * longint'(model.tick_blocks[index]), programmed_cycles));
+  endfunction
+
   // Waits for the solution interrupt (the only source enabled), checks solution number index
   // against the model, records the figures and clears the source.
   task automatic take_solution(input int index, output solution_t got);
@@ -634,6 +666,7 @@ module loches_tb;
       solve_cycles_max = longint'(cycles);
     end
     solution_irq_time.push_back(rise);
+    check_solution_bound(index, launch, rise, tick_cycles);
     note($sformatf("solution %0d: %s, solve %0d cycles, tick sample to irq %0d cycles", index,
                    solution_text(got), cycles, tick_cycles));
     write_register(EVENTS, 8'h01 << SOLUTION);

@@ -1,0 +1,162 @@
+`timescale 1ns/1ps
+
+module tick_schedule_tb;
+
+  localparam longint RECEIVER_WRAP = 64'd4294967000;
+
+  logic        clock = 1'b0;
+  logic        reset_n = 1'b0;
+  logic [9:0]  tick_period = 10'd0;
+  logic        block_advance = 1'b0;
+  logic        tick_taken = 1'b0;
+  logic        tick_capture = 1'b0;
+  logic [31:0] block_number;
+  logic        tick_next;
+  logic [31:0] next_tick_block;
+  logic [31:0] tick_block;
+  logic [31:0] tick_rx_ms;
+  logic [9:0]  tick_rx_rem;
+
+  always #5 clock = ~clock;
+
+  tick_schedule u_schedule (
+    .clock           (clock),
+    .reset_n         (reset_n),
+    .scan_enable     (1'b0),
+    .tick_period     (tick_period),
+    .block_advance   (block_advance),
+    .tick_taken      (tick_taken),
+    .tick_capture    (tick_capture),
+    .block_number    (block_number),
+    .tick_next       (tick_next),
+    .next_tick_block (next_tick_block),
+    .tick_block      (tick_block),
+    .tick_rx_ms      (tick_rx_ms),
+    .tick_rx_rem     (tick_rx_rem)
+  );
+
+  // REFERENCE
+  // Receiver time in 1/1023 ms, unwrapped: block b starts at origin + 64 (b - origin_block).
+  longint origin = 0;
+  longint origin_block = 0;
+  longint due = 0;
+  int     failures = 0;
+  string  phase = "";
+  int     shown [string];
+  int     ticks = 0;
+  bit     seen [64];
+
+  function automatic longint start_of(longint block);
+    return origin + 64 * (block - origin_block);
+  endfunction
+
+  function automatic void fail(string check, string message);
+    string kind = {phase, check};
+
+    failures = failures + 1;
+    shown[kind] = shown.exists(kind) ? shown[kind] + 1 : 1;
+    if (shown[kind] <= 3) begin
+      $display("TICK FAIL %0t %s: %s", $time, phase, message);
+    end
+  endfunction
+
+  // Tick block of the reference schedule: the block that contains due, or the next block once due has passed
+  function automatic longint wanted_tick_block(longint block);
+    longint b = block + 1;
+
+    while (start_of(b + 1) <= 1023 * due) begin
+      b = b + 1;
+    end
+    return b;
+  endfunction
+
+  // BLOCK STEPS
+  // A block step, the schedule read a few cycles later, and the tick published when the next
+  // block is a tick block.
+  task automatic run_blocks(int count);
+    for (int n = 0; n < count; n++) begin
+      longint block = longint'(block_number);
+      longint wanted = wanted_tick_block(block);
+      bit taken;
+
+      repeat (6) @(posedge clock);
+      if (longint'(next_tick_block) != (wanted & 64'hFFFF_FFFF)) begin
+        fail("next", $sformatf("block %0d: NEXT_TICK_BLOCK %0d, expected %0d", block, next_tick_block, wanted));
+      end
+      taken = tick_next;
+      if (taken != (wanted == block + 1)) begin
+        fail("tick", $sformatf("block %0d: tick_next %0b, the tick block is %0d", block, taken, wanted));
+      end
+      if (taken) begin
+        longint time_next = start_of(block + 1);
+        longint offset = 1023 * due - time_next;
+
+        @(negedge clock) tick_capture = 1'b1;
+        @(negedge clock) tick_capture = 1'b0;
+        if (longint'(tick_rx_ms) != (time_next / 1023) % RECEIVER_WRAP || longint'(tick_rx_rem) != time_next % 1023) begin
+          fail("time", $sformatf("tick block %0d: receiver time %0d ms + %0d, expected %0d ms + %0d", block + 1,
+                         tick_rx_ms, tick_rx_rem, (time_next / 1023) % RECEIVER_WRAP, time_next % 1023));
+        end
+        if (offset < 0 || offset >= 64) begin
+          fail("position", $sformatf("tick block %0d starts %0d samples before the programmed time", block + 1, 16 * offset));
+        end else begin
+          seen[offset] = 1'b1;
+        end
+        ticks = ticks + 1;
+        due = due + tick_period;
+      end
+      @(negedge clock);
+      block_advance = 1'b1;
+      tick_taken = taken;
+      @(negedge clock);
+      block_advance = 1'b0;
+      tick_taken = 1'b0;
+    end
+  endtask
+
+  // Stops ticks, sets the receiver time of the current block, and starts ticks of a period
+  task automatic restart(string name, longint ms, longint remainder, int period);
+    phase = name;
+    @(negedge clock) tick_period = 10'd0;
+    repeat (4) @(posedge clock);
+    origin_block = longint'(block_number);
+    origin = 1023 * ms + remainder;
+    u_schedule.rx_ms = 32'(ms % RECEIVER_WRAP);
+    u_schedule.rx_rem = 10'(remainder);
+    @(negedge clock) tick_period = 10'(period);
+    due = ms + period;
+    repeat (2) @(posedge clock);
+  endtask
+
+  initial begin
+    repeat (3) @(posedge clock);
+    reset_n = 1'b1;
+    repeat (3) @(posedge clock);
+
+    // Every position in the block, from reset
+    restart("positions", 0, 0, 1);
+    run_blocks(1100);
+    foreach (seen[j]) begin
+      if (!seen[j]) begin
+        fail("coverage", $sformatf("no tick had its programmed time %0d samples into its block", 16 * j));
+      end
+    end
+
+    // Across the wrap of the ms count, with 1 ms, 3 ms and 1 s ticks
+    restart("wrap, 1 ms", RECEIVER_WRAP - 20, 700, 1);
+    run_blocks(700);
+    restart("wrap, 3 ms", RECEIVER_WRAP - 30, 17, 3);
+    run_blocks(700);
+    restart("wrap, 1 s", RECEIVER_WRAP - 1500, 1000, 1000);
+    run_blocks(40000);
+
+    $display("%0d ticks", ticks);
+    if (failures == 0) begin
+      $display("TICK PASS");
+    end else begin
+      $display("TICK FAIL: %0d failed checks", failures);
+    end
+    $finish;
+  end
+
+endmodule
