@@ -4,9 +4,10 @@ Design review
 
 The plan was reviewed before design work, from the requirements and the plan alone, in
 three independent passes: ordinary operation, limits and mode changes, and budgets. A
-second reading of the plan later added the cases C1 to C5. Each fault below was shown
-with a failing case, the plan was fixed, and the fix is covered by the named testbench run
-(``+test=NAME``) or flow step.
+second reading of the plan later added the cases C1 to C5, and the receiver-time wrap was
+added as C6. Each fault below was shown with a failing case, the plan was fixed, and the
+fix is covered by the named testbench run (``+test=NAME``), the tick-schedule bench
+(``make tick-sim``) or a flow step.
 
 ==== ======== ========================================= ============================================ =================================
 Case Severity Failing case                              Fix                                          Covered by
@@ -35,6 +36,13 @@ R7   moderate A solution update in the middle of a      Reading the first byte s
 R8   moderate The north edge needed 2,320 um of die     North I/O pair moved south (N 19, S 13)      floorplan check in CI
 R9   moderate Eleven south pads did not fit east of     Clock, reset, 1PPS and one core pair east of floorplan check in CI; 1PPS
               the state RAM                             the RAM, the rest west                       pad-to-pad figure
+R10  serious  With 1 s ticks the programmed time takes  The tick falls on the boundary that starts   every run with ticks (readable
+              eight positions in its block, and a tick  the block containing its programmed time, so within 9,987 cycles of both the
+              waited up to 896 samples (54.7 us) for    the tick sample is at most one block before  tick sample and the programmed
+              the next boundary, so the solution was    it and never after it                        time), tick-schedule bench (all
+              readable about 117 us after the                                                        64 positions)
+              programmed time. The bench counted only
+              from the tick sample
 C1   serious  A channel enabled during its own round    Write-back, dump and measurement only for a  ``start_block``, ``late_disable``
               was overwritten by the lane's stale       channel active at swap-in and not disabled
               state at swap-out                         since; queued dumps of a disabled channel
@@ -51,6 +59,10 @@ C4   moderate A FIFO pop could not tell a completed     A pop toggle in the APB 
 C5   moderate Capture-cycle hold across domains was     Open. The ``shift`` constraints now hold     not covered: capture cycles are
               never timed in test mode                  ``scan_en`` at 1, as the plan's mode table   not timed in any mode
                                                         states, so only shift paths are timed
+C6   serious  The ms count of the receiver time wrapped The ms count wraps at 4,294,967,000, a whole tick-schedule bench (1 ms, 3 ms
+              at 2^32 ms (49.7 days), so the receiver   second, and due and its distance are taken   and 1 s ticks across the wrap)
+              time and with it the pulse stepped by 296 modulo that wrap
+              ms, in a part that runs for years
 ==== ======== ========================================= ============================================ =================================
 
 Checked and found to close: block schedule and ring slack (6,960 and 7,152 cycles against

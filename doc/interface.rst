@@ -120,8 +120,10 @@ Address   Name                  Type Contents
                                      1,000; 0 stops ticks (reset)
 ``0x018`` ``BLOCK_NUMBER``      RO   32 bits: the block being processed, or the next;
                                      reading ``0x018`` snapshots all four bytes
-``0x01C`` ``NEXT_TICK_BLOCK``   RO   32 bits: the next tick block; reading ``0x01C``
-                                     snapshots all four bytes
+``0x01C`` ``NEXT_TICK_BLOCK``   RO   32 bits: the next tick block, the block that
+                                     contains the programmed time (0 with ticks
+                                     stopped); reading ``0x01C`` snapshots all four
+                                     bytes
 ``0x020`` ``CARRIER_K1``        RW   5 bits: proportional gain shift
 ``0x021`` ``CARRIER_K2``        RW   5 bits: integral gain shift
 ``0x022`` ``CODE_K1``           RW   5 bits

@@ -334,11 +334,25 @@ The core keeps it as an integer millisecond count ``rx_ms`` and a remainder ``rx
 1/1023 ms: per block, ``rx_rem += 64``, and on reaching 1,023 it drops by 1,023 and
 ``rx_ms`` counts up. Its fraction in units of 2^-32 ms is ``rx_rem * 4198404``.
 
+``rx_ms`` counts modulo W = 4,294,967,000 ms (about 49.7 days) and not modulo 2^32.
+The part runs for years without a reset, and the time pulse takes the GNSS second from
+``rx_ms`` modulo 1,000, so every wrap must fall on a whole second. A wrap at 2^32 would
+step the pulse by 296 ms. W is the largest multiple of 1,000 below 2^32.
+
 The next tick is due at ``due`` ms. When ``P`` is written from zero (the first write
 after reset included), ``due`` becomes the receiver time of the current block plus ``P``;
 after each tick it moves on by ``P``, and a change between non-zero values takes effect
-at that update. Comparisons are made modulo 2^32 ms. Block ``b`` is a tick block if
-``rx_ms(b) >= due``. The tick sample is the first sample of the tick block.
+at that update. ``due`` and its distance to ``rx_ms`` are taken modulo W. The hardware
+adds 2^32 - W = 296 beside each sum and difference and selects on the carry, so each
+modulo step is one adder deep.
+
+The tick block is the block that contains the programmed time: block ``b`` with
+``rx_time(b) <= due < rx_time(b + 1)``, where ``rx_time(b) = b * 64 / 1023`` ms. The tick
+sample, the first sample of the tick block, therefore comes at most one block (62.6 us)
+before the programmed time and never after it. A 1 ms period moves the programmed time
+16 samples back in its block at each tick, so it takes every one of the 64 positions that
+a whole millisecond can have. A due time that has already passed, for example after a lost
+tick, makes the next block the tick block.
 
 On the block before a tick block (block ``b - 1``), every swap-out of an active channel
 also stores the channel's measurement, which is its state after the last sample of block
@@ -470,6 +484,10 @@ and the unit steers:
    ``step = ((G - G_prev) << 16) / (C - C_prev)``, unsigned and truncated, kept only if
    it fits 32 bits and both differences are positive.
 
+Because W is a multiple of 1,000 ms, the phase step is unaffected by the wrap of ``rx_ms``.
+For the one pair of ticks that straddles the wrap, ``G - G_prev`` is negative, so the
+step keeps its value until the next pair.
+
 An invalid solution leaves the phase and step alone, so the pulse holds its last rate.
 The latched phase is the value of the cycle before the stamp, so the pulse follows GNSS
 time by 1 to 2 core cycles (the testbench measured 11 to 13 ns) plus the pad delay, which
@@ -556,6 +574,12 @@ statistic pass through one shared multiplier, with two 32-cycle divides after ea
     tick to readable:  7 (crossing) + 6,768 + 1,000 = 7,775 cycles at 6 lanes
 
 against 2,350 and 9,987 cycles (85 us).
+
+The 85 us read is counted from the programmed time as well as from the tick sample. Since
+the tick sample is never after the programmed time, the solution is readable within
+7,775 cycles of the programmed time too, and up to 7,351 cycles (one block) earlier than
+that. With the tick on the first block at or after the programmed time, the wait for the
+boundary could add up to one block and reach about 15,100 cycles.
 
 Loop engine
 -----------

@@ -244,8 +244,11 @@ package loches_model;
   endfunction
 
   // RECEIVER TIME
+  // The ms count wraps on a whole second.
+  localparam longint RECEIVER_WRAP = 64'd4294967000;
+
   function automatic longint receiver_ms(longint block);
-    return (64 * block) / 1023;
+    return ((64 * block) / 1023) % RECEIVER_WRAP;
   endfunction
 
   function automatic longint receiver_remainder(longint block);
@@ -255,6 +258,18 @@ package loches_model;
   // Receiver time of a block's first sample in 2^-32 ms
   function automatic longint receiver_time(longint block);
     return (receiver_ms(block) << 32) + receiver_remainder(block) * 64'd4198404;
+  endfunction
+
+  // TICK SCHEDULE
+  // The tick block is the block that contains the programmed time: 64 b <= 1023 due < 64 (b + 1),
+  // with due in ms from block 0.
+  function automatic longint tick_block_of(longint due);
+    return (1023 * due) / 64;
+  endfunction
+
+  // The programmed time within a tick block
+  function automatic longint due_in_block(longint block);
+    return (64 * block + 1022) / 1023;
   endfunction
 
   // MEASUREMENTS
@@ -689,19 +704,19 @@ package loches_model;
     // Ticks from the first tick block on, which the bench reads from NEXT_TICK_BLOCK
     function void start_ticks(int period_ms, longint first_tick_block);
       tick_period = period_ms;
-      tick_due = receiver_ms(first_tick_block);
+      tick_due = due_in_block(first_tick_block);
       ticks_on = 1'b1;
     endfunction
 
     function bit is_tick_block(longint block);
-      return ticks_on && tick_period > 0 && receiver_ms(block) >= tick_due;
+      return ticks_on && tick_period > 0 && 64 * (block + 1) > 1023 * tick_due;
     endfunction
 
     // Tick block that follows a given block, with the schedule as it stands
     function longint tick_after(longint block);
       longint b = block;
 
-      while (receiver_ms(b) < tick_due) begin
+      while (!is_tick_block(b)) begin
         b = b + 1;
       end
       return b;

@@ -22,11 +22,16 @@ module tick_schedule (
 );
 
   // RECEIVER TIME
-  // Block b starts at b * 64 / 1023 ms, kept as whole ms and a remainder in 1/1023 ms.
+  // Block b starts at b * 64 / 1023 ms, kept as whole ms and a remainder in 1/1023 ms. The ms
+  // count wraps at 4,294,967,000 rather than 2^32, so that every wrap falls on a whole second
+  // and the time pulse runs on through it.
+  localparam logic [31:0] RECEIVER_WRAP = 32'd4294967000;
+
   logic [31:0] rx_ms;
   logic [9:0]  rx_rem;
   logic [10:0] remainder_sum;
   logic        millisecond_carry;
+  logic        last_ms;
   logic [31:0] next_rx_ms;
   logic [9:0]  next_rx_rem;
   logic [31:0] next_block_number;
@@ -35,7 +40,8 @@ module tick_schedule (
   assign remainder_sum = {1'b0, rx_rem} + 11'd64;
   assign millisecond_carry = remainder_sum >= 11'd1023;
   assign next_rx_rem = millisecond_carry ? 10'(remainder_sum - 11'd1023) : remainder_sum[9:0];
-  assign next_rx_ms = rx_ms + {31'd0, millisecond_carry};
+  assign last_ms = rx_ms == RECEIVER_WRAP - 32'd1;
+  assign next_rx_ms = !millisecond_carry ? rx_ms : last_ms ? 32'd0 : rx_ms + 32'd1;
   assign next_block_number = block_number + 32'd1;
 
   clock_gate u_block_gate (
@@ -58,17 +64,30 @@ module tick_schedule (
   end
 
   // DUE TIME
-  // Ticks restart P after the current block whenever P leaves zero. Comparisons are taken
-  // modulo 2^32 ms, so the schedule runs on through the wrap of the ms count.
+  // Ticks restart P after the current block whenever P leaves zero. due and the distance are
+  // taken modulo the wrap. Adding 296 (2^32 less the wrap) turns the wrap into the carry out
+  // of bit 31, so each modulo step is two adders side by side and a select.
+  localparam logic [32:0] WRAP_COMPLEMENT = 33'h1_0000_0000 - 33'(RECEIVER_WRAP);
+
   logic        ticks_enabled;
   logic [31:0] due;
+  logic [31:0] due_base;
   logic [31:0] due_sum;
+  logic [32:0] due_sum_wrapped;
+  logic [31:0] due_next;
+  logic [32:0] difference;
+  logic [31:0] difference_wrapped;
   logic [31:0] distance;
   logic        due_update;
   logic        due_clock;
 
-  assign due_sum = (ticks_enabled ? due : rx_ms) + {22'd0, tick_period};
-  assign distance = due - rx_ms;
+  assign due_base = ticks_enabled ? due : rx_ms;
+  assign due_sum = due_base + {22'd0, tick_period};
+  assign due_sum_wrapped = {1'b0, due_base} + ({23'd0, tick_period} + WRAP_COMPLEMENT);
+  assign due_next = due_sum_wrapped[32] ? due_sum_wrapped[31:0] : due_sum;
+  assign difference = {1'b0, due} - {1'b0, rx_ms};
+  assign difference_wrapped = due - rx_ms - WRAP_COMPLEMENT[31:0];
+  assign distance = difference[32] ? difference_wrapped : difference[31:0];
   assign due_update = (!ticks_enabled && tick_period != 10'd0) || tick_taken;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -90,16 +109,18 @@ module tick_schedule (
     if (!reset_n) begin
       due <= 32'd0;
     end else begin
-      due <= due_sum;
+      due <= due_next;
     end
   end
 
-  // The next block reaches due when due is at most rx_ms, or rx_ms + 1 with a carry.
+  // The next block is the tick block when the block after it starts after due, that is when
+  // due is at most rx_ms, or rx_ms + 1 with rx_rem + 128 past 1,023. A due that has passed
+  // ticks at the next block.
   assign tick_next = ticks_enabled && tick_period != 10'd0
-                     && (distance[31] || distance == 32'd0 || (distance == 32'd1 && millisecond_carry));
+                     && (distance[31] || distance == 32'd0 || (distance == 32'd1 && rx_rem > 10'd895));
 
   // NEXT TICK BLOCK
-  // The first block at or after due is b + k with k = ceil(((due - rx_ms) * 1023 - rx_rem) / 64),
+  // The block that contains due is b + k with k = floor(((due - rx_ms) * 1023 - rx_rem) / 64),
   // at least 1. The result is held for the two cycles after a block step or a change of due,
   // while the stages still hold terms of the old schedule.
   logic        schedule_change;
@@ -109,6 +130,7 @@ module tick_schedule (
   logic [9:0]  stage1_distance;
   logic [9:0]  stage1_rem;
   logic [20:0] stage1_numerator;
+  logic [14:0] stage1_quotient;
   logic [14:0] stage1_steps;
   logic        stage2_valid;
   logic [14:0] stage2_steps;
@@ -136,7 +158,8 @@ module tick_schedule (
   end
 
   assign stage1_numerator = {1'b0, stage1_distance, 10'd0} - {11'd0, stage1_distance} - {11'd0, stage1_rem};
-  assign stage1_steps = stage1_overdue ? 15'd1 : 15'((stage1_numerator + 21'd63) >> 6);
+  assign stage1_quotient = 15'(stage1_numerator >> 6);
+  assign stage1_steps = (stage1_overdue || stage1_quotient == 15'd0) ? 15'd1 : stage1_quotient;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin

@@ -738,13 +738,7 @@ module loches_tb;
 
   // Tick blocks of the schedule from the first one
   function automatic longint tick_block_number(longint first_tick, int period, int k);
-    longint due = receiver_ms(first_tick) + longint'(period) * k;
-    longint b = first_tick;
-
-    while (receiver_ms(b) < due) begin
-      b = b + 1;
-    end
-    return b;
+    return tick_block_of(due_in_block(first_tick) + longint'(period) * k);
   endfunction
 
   // ROUND TIMING
