@@ -119,9 +119,6 @@ figure; R23's record says more):
   as the plan's mode table says (review case C5 stays open).
 - The tree step gives the trunk rule only to clock nets without sinks; the ECO adds it to
   the one net that also feeds a tree cell.
-- The receiver-time millisecond count wraps at 2^32 ms (49.7 days), which is not a
-  multiple of 1,000 ms, so the time pulse would step by 296 ms at the wrap. Found by
-  reasoning; not yet fixed or tested.
 
 ## RTL freeze
 
@@ -141,6 +138,7 @@ placed database.
 | Check | Script | Holds | Seen to fail on |
 |---|---|---|---|
 | Four-state run | `scripts/fourstate.sh` | no unknown control output after reset (Icarus) | an undriven reset |
+| Tick schedule | `scripts/tick_schedule.sh` | tick blocks, `NEXT_TICK_BLOCK` and the receiver time of each tick, for 1 ms ticks at all 64 positions in the block and for 1 ms, 3 ms and 1 s ticks across the wrap of the ms count (Verilator, `make tick-sim`) | the earlier rules (`tests/cases/tick_schedule_previous_rules.sv`) |
 | Scan shift | `scripts/scan_shift.sh` | a pattern shifts through all 8 chains of the netlist | a bypassed scan flop (`tests/cases/scan_shift_broken_chain.tcl`) |
 | Floorplan | `scripts/check_floorplan.tcl` | pad sides and counts, memory placement, supplies | a turned ring (`tests/cases/check_floorplan_turned_ring.tcl`) |
 | Targets | `scripts/check_targets.sh` | 1PPS pad to pad at the slow corner, utilisation, pads per edge, port-register skew and insertion delay, parasitics on every driven net | a moved pad (`tests/cases/check_targets_moved_pad.tcl`); a net dropped from the SPEF |
