@@ -343,16 +343,16 @@ The next tick is due at ``due`` ms. When ``P`` is written from zero (the first w
 after reset included), ``due`` becomes the receiver time of the current block plus ``P``;
 after each tick it moves on by ``P``, and a change between non-zero values takes effect
 at that update. ``due`` and its distance to ``rx_ms`` are taken modulo W. The hardware
-adds 2^32 - W = 296 beside each sum and difference and selects on the carry, so each
-modulo step is one adder deep.
+adds 2^32 - W = 296 beside each sum and difference and selects on the carry or borrow,
+so each modulo step is one adder deep.
 
 The tick block is the block that contains the programmed time: block ``b`` with
 ``rx_time(b) <= due < rx_time(b + 1)``, where ``rx_time(b) = b * 64 / 1023`` ms. The tick
 sample, the first sample of the tick block, therefore comes at most one block (62.6 us)
 before the programmed time and never after it. A 1 ms period moves the programmed time
 16 samples back in its block at each tick, so it takes every one of the 64 positions that
-a whole millisecond can have. A due time that has already passed, for example after a lost
-tick, makes the next block the tick block.
+a whole millisecond can have. A due time that has already passed makes the next block the
+tick block.
 
 On the block before a tick block (block ``b - 1``), every swap-out of an active channel
 also stores the channel's measurement, which is its state after the last sample of block
