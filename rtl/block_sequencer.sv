@@ -222,7 +222,8 @@ module block_sequencer #(
 
   // STATE RAM PORT
   // The swap owns the port from its first token to its last; host commands and rate writes
-  // take it only outside, the host first.
+  // take it only outside, the host first. The RAM registers the command once more beside the
+  // macro, so every access reaches the array two cycles after its grant.
   logic                 port_free;
   logic                 host_grant;
   logic                 rate_grant;
@@ -234,6 +235,10 @@ module block_sequencer #(
   logic                 access_next;
   logic                 access_clock;
   logic                 access_load;
+  logic                 command_load;
+  logic [LANE_BITS-1:0] command_lane;
+  logic [8:0]           command_address;
+  logic                 host_command;
   logic                 ram_enable;
   logic                 ram_write;
   logic [8:0]           ram_address;
@@ -241,7 +246,7 @@ module block_sequencer #(
   logic [LANE_BITS-1:0] access_lane;
 
   assign port_free = state != WINDOW && state != WINDOW_DRAIN && !issue_valid;
-  assign host_pending = host_access || host_array || host_state_done;
+  assign host_pending = host_access || host_command || host_array || host_state_done;
   assign rate_pending = rate_access || rate_write_done;
   assign host_grant = port_free && host_state_request && !host_pending;
   assign rate_grant = port_free && !host_grant && rate_write_request && !rate_pending;
@@ -274,6 +279,7 @@ module block_sequencer #(
       ram_write <= 1'b0;
       access_load <= 1'b0;
       host_access <= 1'b0;
+      host_command <= 1'b0;
       host_array <= 1'b0;
       host_state_done <= 1'b0;
       rate_access <= 1'b0;
@@ -288,7 +294,8 @@ module block_sequencer #(
       end
       access_load <= issue_valid && !issue_store;
       host_access <= host_grant;
-      host_array <= host_access;
+      host_command <= host_access;
+      host_array <= host_command;
       host_state_done <= host_array;
       rate_access <= rate_grant;
       rate_write_done <= rate_access;
@@ -297,6 +304,8 @@ module block_sequencer #(
 
   sram_state u_state_ram (
     .clock             (clock),
+    .reset_n           (reset_n),
+    .scan_enable       (scan_enable),
     .enable            (ram_enable),
     .write_enable      (ram_write),
     .read_enable       (ram_enable && !ram_write),
@@ -316,7 +325,8 @@ module block_sequencer #(
   assign load_data = state_read_data;
 
   // LOAD RETURN
-  // The registered RAM output is the load bus; the lane enable is timed to meet it.
+  // The registered RAM output is the load bus; the lane enable is timed to meet it. The load's
+  // lane, channel and word follow the command through the RAM's command register.
   logic                 array_valid;
   logic [LANE_BITS-1:0] array_lane;
   logic [5:0]           array_channel;
@@ -327,6 +337,9 @@ module block_sequencer #(
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
+      command_load <= 1'b0;
+      command_lane <= '0;
+      command_address <= 9'd0;
       array_valid <= 1'b0;
       array_lane <= '0;
       array_channel <= 6'd0;
@@ -336,10 +349,13 @@ module block_sequencer #(
       load_word <= 3'd0;
       lane_load_enable <= '0;
     end else begin
-      array_valid <= access_load;
-      array_lane <= access_lane;
-      array_channel <= ram_address[8:3];
-      array_word <= ram_address[2:0];
+      command_load <= access_load;
+      command_lane <= access_lane;
+      command_address <= ram_address;
+      array_valid <= command_load;
+      array_lane <= command_lane;
+      array_channel <= command_address[8:3];
+      array_word <= command_address[2:0];
       return_valid <= array_valid;
       return_channel <= array_channel;
       load_word <= array_word;
@@ -534,9 +550,9 @@ module block_sequencer #(
   // BLOCK STATE MACHINE
   logic block_finish;
 
-  assign pipeline_empty = !issue_valid && !access_load && !array_valid && !return_valid;
+  assign pipeline_empty = !issue_valid && !access_load && !command_load && !array_valid && !return_valid;
   assign abandon_done = pipeline_empty && !broadcast_busy && lanes_idle;
-  assign round_start = state == WINDOW_DRAIN && window_load;
+  assign round_start = state == WINDOW_DRAIN && window_load && !issue_valid;
   assign block_finish = state == WINDOW_DRAIN && !window_load && !issue_valid;
   assign block_advance = block_finish || (state == RESYNC && resync_count != 2'd0);
   assign tick_taken = measure_block && (block_finish || (state == ABANDON && abandon_done));
@@ -604,7 +620,8 @@ module block_sequencer #(
             end
           end
 
-          // The first sample reaches the lanes one cycle after the last lane's last word.
+          // The round starts a cycle after the last load leaves the issue stage, which keeps the
+          // first sample one cycle behind the last lane's last word through the RAM's command register.
           WINDOW_DRAIN: begin
             if (round_start) begin
               state <= ROUND;
