@@ -6,6 +6,7 @@
     "rtl/scan_mux.sv",
     "rtl/sync_bit.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_stage.sv",
     "rtl/sram_ring.sv",
     "rtl/sram_state.sv",
     "rtl/sram_filter.sv",

@@ -2,6 +2,7 @@
 module bist_controller (
     input  logic        clock,
     input  logic        reset_n,
+    input  logic        test_mode,
     input  logic        scan_enable,
 
     // CONTROL
@@ -26,6 +27,16 @@ module bist_controller (
     input  logic [63:0] range_read_data,
     input  logic [63:0] measure_read_data
 );
+
+    // REGION RESET
+    logic region_reset_n;
+
+    reset_stage u_reset_region (
+        .clock      (clock),
+        .reset_in_n (reset_n),
+        .test_mode  (test_mode),
+        .reset_n    (region_reset_n)
+    );
 
     localparam int MACROS = 8;
     localparam int LAST_ELEMENT = 5;
@@ -93,8 +104,8 @@ module bist_controller (
     assign operation_value = operation_read ? read_value : element[0];
     assign operation_last = !element_writes || !element_reads || second;
 
-    always_ff @(posedge gated_clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge gated_clock or negedge region_reset_n) begin
+        if (!region_reset_n) begin
             macro <= 3'd0;
             element <= 3'd0;
             address <= 9'd0;
@@ -130,8 +141,8 @@ module bist_controller (
     logic       write_value;
     logic [2:0] port_macro;
 
-    always_ff @(posedge gated_clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge gated_clock or negedge region_reset_n) begin
+        if (!region_reset_n) begin
             bist_enable <= 1'b0;
             bist_chip_enable <= 8'd0;
             bist_write_enable <= 1'b0;
@@ -162,8 +173,8 @@ module bist_controller (
     logic [2:0]              compare_macro;
     logic                    expected_one;
 
-    always_ff @(posedge gated_clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge gated_clock or negedge region_reset_n) begin
+        if (!region_reset_n) begin
             read_pending <= '0;
             expected_pending <= '0;
             macro_pending[0] <= 3'd0;
@@ -203,8 +214,8 @@ module bist_controller (
 
     // STATUS
 
-    always_ff @(posedge gated_clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge gated_clock or negedge region_reset_n) begin
+        if (!region_reset_n) begin
             busy <= 1'b0;
             done <= 1'b0;
             pass <= 8'd0;

@@ -4,6 +4,7 @@ module block_sequencer #(
 ) (
   input  logic              clock,
   input  logic              reset_n,
+  input  logic              test_mode,
   input  logic              scan_enable,
 
   // CAPTURE
@@ -76,6 +77,16 @@ module block_sequencer #(
   input  logic [63:0]       state_bist_write_data,
   output logic [63:0]       state_read_data
 );
+
+  // REGION RESET
+  logic region_reset_n;
+
+  reset_stage u_reset_region (
+    .clock      (clock),
+    .reset_in_n (reset_n),
+    .test_mode  (test_mode),
+    .reset_n    (region_reset_n)
+  );
 
   localparam int CHANNELS = 6 * LANES;
   localparam int LANE_BITS = $clog2(LANES);
@@ -171,8 +182,8 @@ module block_sequencer #(
 
   assign store_word = step_word;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       issue_valid <= 1'b0;
       issue_store <= 1'b0;
       issue_first <= 1'b0;
@@ -199,8 +210,8 @@ module block_sequencer #(
   // The lane keeps its dump latch until the clear, so the data is taken straight from it.
   logic [LANE_BITS-1:0] dump_lane;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       dump_push <= 1'b0;
       dump_channel <= 6'd0;
       dump_lane <= '0;
@@ -273,8 +284,8 @@ module block_sequencer #(
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       ram_enable <= 1'b0;
       ram_write <= 1'b0;
       access_load <= 1'b0;
@@ -304,7 +315,7 @@ module block_sequencer #(
 
   sram_state u_state_ram (
     .clock             (clock),
-    .reset_n           (reset_n),
+    .reset_n           (region_reset_n),
     .scan_enable       (scan_enable),
     .enable            (ram_enable),
     .write_enable      (ram_write),
@@ -335,8 +346,8 @@ module block_sequencer #(
   logic [5:0]           return_channel;
   logic                 return_rate;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       command_load <= 1'b0;
       command_lane <= '0;
       command_address <= 9'd0;
@@ -372,8 +383,8 @@ module block_sequencer #(
   logic [1:0] lane_band [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_band
-    always_ff @(posedge clock or negedge reset_n) begin
-      if (!reset_n) begin
+    always_ff @(posedge clock or negedge region_reset_n) begin
+      if (!region_reset_n) begin
         lane_band[lane] <= 2'd0;
       end else if (lane_load_enable[lane] && load_word == 3'd3) begin
         lane_band[lane] <= load_data[1:0] == 2'd3 ? 2'd0 : load_data[1:0];
@@ -429,8 +440,8 @@ module block_sequencer #(
 
   assign measure_data = {measure_high, measure_low};
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       measure_write <= 1'b0;
       measure_address <= 8'd0;
       measure_final <= 1'b0;
@@ -471,8 +482,8 @@ module block_sequencer #(
   assign command_on_checked = channel_command_valid && channel_command_channel == return_channel
                               && (channel_command_op == COMMAND_ARM || channel_command_op == COMMAND_DISABLE);
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       active_flags <= '0;
       armed_flags <= '0;
     end else begin
@@ -500,8 +511,8 @@ module block_sequencer #(
   assign channel_active = 64'(active_flags);
   assign channel_armed = 64'(armed_flags);
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       missed_valid <= 1'b0;
       missed_channel <= 6'd0;
     end else begin
@@ -517,7 +528,7 @@ module block_sequencer #(
     .LANES (LANES)
   ) u_broadcast (
     .clock             (clock),
-    .reset_n           (reset_n),
+    .reset_n           (region_reset_n),
     .round_start       (round_start),
     .round_stop        (overrun_now),
     .block_half        (block_number[0]),
@@ -533,7 +544,7 @@ module block_sequencer #(
   // TICK SCHEDULE
   tick_schedule u_tick_schedule (
     .clock           (clock),
-    .reset_n         (reset_n),
+    .reset_n         (region_reset_n),
     .scan_enable     (scan_enable),
     .tick_period     (tick_period),
     .block_advance   (block_advance),
@@ -557,8 +568,8 @@ module block_sequencer #(
   assign block_advance = block_finish || (state == RESYNC && resync_count != 2'd0);
   assign tick_taken = measure_block && (block_finish || (state == ABANDON && abandon_done));
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       state <= WAIT_BLOCK;
       measure_block <= 1'b0;
       reading_block <= 1'b0;
@@ -678,8 +689,8 @@ module block_sequencer #(
   end
 
   // BLOCK CYCLES
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       block_cycle_count <= 16'd0;
       block_cycles_last <= 16'd0;
       block_cycles_valid <= 1'b0;
@@ -700,8 +711,8 @@ module block_sequencer #(
   logic [9:0] previous_words;
   logic [7:0] quiet_cycles;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       previous_words <= 10'd0;
       quiet_cycles <= 8'd0;
       sample_lost <= 1'b0;

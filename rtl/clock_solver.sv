@@ -3,6 +3,7 @@ module clock_solver #(
 ) (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        test_mode,
   input  logic        scan_enable,
 
   // MEASUREMENT WRITES
@@ -72,6 +73,16 @@ module clock_solver #(
   output logic [63:0] measure_read_data
 );
 
+  // REGION RESET
+  logic region_reset_n;
+
+  reset_stage u_reset_region (
+    .clock      (clock),
+    .reset_in_n (reset_n),
+    .test_mode  (test_mode),
+    .reset_n    (region_reset_n)
+  );
+
   localparam int CHANNELS = 6 * LANES;
   localparam int COUNT_WIDTH = $clog2(CHANNELS + 5);
 
@@ -140,8 +151,8 @@ module clock_solver #(
   assign solver_epoch_clear[1] = start_solve && !epoch0_match && epoch1_match;
 
   // The host's set or clear in the same cycle is applied after the solver's clear.
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       epoch_ready <= 2'b00;
     end else begin
       epoch_ready <= ((epoch_ready & ~solver_epoch_clear) | epoch_set) & ~epoch_clear;
@@ -177,8 +188,8 @@ module clock_solver #(
   assign channel_clear = start_solve || (state == DIVIDE_BIAS && divide_done);
   assign channel_advance = (state == LOAD && slot == 3'd7) || (state == STATISTIC && slot == 3'd2);
 
-  always_ff @(posedge solver_clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge solver_clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       issue_channel <= '0;
       issue_in_range <= 1'b0;
       previous_in_range <= 1'b0;
@@ -305,8 +316,8 @@ module clock_solver #(
   logic signed [19:0] error_saturated;
 
   // Slot 1 always follows slot 0 in the load pass, so the step flag is registered.
-  always_ff @(posedge solver_clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge solver_clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       residual_step <= 1'b0;
     end else begin
       residual_step <= load_pass && slot == 3'd0;
@@ -489,8 +500,8 @@ module clock_solver #(
   end
 
   // The operation register returns to none in the publish cycle, before the control clock stops.
-  always_ff @(posedge solver_clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge solver_clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       alu_operation <= ADD_NONE;
     end else begin
       alu_operation <= add_operation;
@@ -672,7 +683,7 @@ module clock_solver #(
     .TAG_WIDTH (10)
   ) u_multiplier (
     .clock         (solver_clock),
-    .reset_n       (reset_n),
+    .reset_n       (region_reset_n),
     .scan_enable   (scan_enable),
     .issue         (issue),
     .issue_tag     ({issue_kind, issue_channel_tag}),
@@ -700,7 +711,7 @@ module clock_solver #(
     .WIDTH (22)
   ) u_divider (
     .clock          (solver_clock),
-    .reset_n        (reset_n),
+    .reset_n        (region_reset_n),
     .scan_enable    (scan_enable),
     .start          (divide_load),
     .numerator_high (dividend_magnitude[53:32]),
@@ -829,8 +840,8 @@ module clock_solver #(
     term_channel <= alu_channel;
   end
 
-  always_ff @(posedge solver_clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge solver_clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       error_ready <= 1'b0;
       square_low_due <= 1'b0;
       square_high_due <= 1'b0;
@@ -974,8 +985,8 @@ module clock_solver #(
   end
 
   // SEQUENCE
-  always_ff @(posedge solver_clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge solver_clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       state <= IDLE;
       slot <= '0;
       epoch <= 1'b0;
@@ -1110,8 +1121,8 @@ module clock_solver #(
     .gated_clock (publish_clock)
   );
 
-  always_ff @(posedge publish_clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge publish_clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       solution_valid <= 1'b0;
       solution_no_epoch <= 1'b0;
       solution_excluded_count <= '0;
@@ -1140,8 +1151,8 @@ module clock_solver #(
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       solution_event <= 1'b0;
     end else begin
       solution_event <= state == PUBLISH;
@@ -1161,8 +1172,8 @@ module clock_solver #(
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       bias_predicted <= '0;
     end else begin
       bias_predicted <= bias_updated;
@@ -1178,8 +1189,8 @@ module clock_solver #(
 
   assign range_grant = range_pending && !load_pass;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       range_request_seen <= 1'b0;
       range_pending <= 1'b0;
       range_flight <= 1'b0;
@@ -1206,8 +1217,8 @@ module clock_solver #(
 
   assign measure_grant = measure_pending && !load_pass && !solver_measure_enable && !measure_write;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       measure_request_seen <= 1'b0;
       measure_pending <= 1'b0;
       measure_flight <= 1'b0;

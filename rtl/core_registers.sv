@@ -4,6 +4,7 @@ module core_registers #(
 ) (
     input  logic        clock,
     input  logic        reset_n,
+    input  logic        test_mode,
     input  logic        scan_enable,
 
     // HANDSHAKE
@@ -100,6 +101,16 @@ module core_registers #(
     input  logic [7:0]  bist_pass
 );
 
+    // REGION RESET
+    logic region_reset_n;
+
+    reset_stage u_reset_region (
+        .clock      (clock),
+        .reset_in_n (reset_n),
+        .test_mode  (test_mode),
+        .reset_n    (region_reset_n)
+    );
+
     localparam int CHANNELS = 6 * LANES;
 
     // The loop engine has the head entry in its holding register within this many cycles
@@ -160,14 +171,14 @@ module core_registers #(
 
     sync_bit u_sync_request (
         .clock   (clock),
-        .reset_n (reset_n),
+        .reset_n (region_reset_n),
         .data_in (request),
         .data_out(request_seen)
     );
 
     sync_bit u_sync_pop (
         .clock   (clock),
-        .reset_n (reset_n),
+        .reset_n (region_reset_n),
         .data_in (pop_toggle),
         .data_out(pop_seen)
     );
@@ -195,8 +206,8 @@ module core_registers #(
     logic [63:0] ram_read_data;
 
     // Address and data are stable from two cycles before the request is seen.
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge clock or negedge region_reset_n) begin
+        if (!region_reset_n) begin
             address <= 8'h00;
             address_in_range <= 1'b0;
             write <= 1'b0;
@@ -256,8 +267,8 @@ module core_registers #(
 
     // HANDSHAKE
 
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge clock or negedge region_reset_n) begin
+        if (!region_reset_n) begin
             state <= IDLE;
             acknowledge <= 1'b0;
             dropped <= 1'b0;
@@ -341,8 +352,8 @@ module core_registers #(
     logic [63:0] ram_data;
     logic        ram_request;
 
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge clock or negedge region_reset_n) begin
+        if (!region_reset_n) begin
             ram_request <= 1'b0;
             ram_select <= RAM_STATE;
             ram_write <= 1'b0;
@@ -374,8 +385,8 @@ module core_registers #(
     assign host_filter_write_data = ram_data;
     assign host_range_write_data = ram_data;
 
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge clock or negedge region_reset_n) begin
+        if (!region_reset_n) begin
             ram_address <= 10'd0;
         end else if (commit_write && address == RAM_ADDRESS) begin
             ram_address[7:0] <= write_data;
@@ -384,8 +395,8 @@ module core_registers #(
         end
     end
 
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge clock or negedge region_reset_n) begin
+        if (!region_reset_n) begin
             ram_data <= 64'd0;
         end else if (state == RAM_WAIT && commit && !ram_write) begin
             ram_data <= ram_read_data;
@@ -402,8 +413,8 @@ module core_registers #(
 
     // CONTROL REGISTERS
 
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge clock or negedge region_reset_n) begin
+        if (!region_reset_n) begin
             loop_enable <= 1'b0;
             tick_period <= 10'd0;
             carrier_k1 <= 5'd0;
@@ -443,8 +454,8 @@ module core_registers #(
     assign bias_predicted_index = address[2:0];
     assign bias_predicted_address = address[7:3] == BIAS_PREDICTED[7:3] && bias_predicted_index < 3'd6;
 
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge clock or negedge region_reset_n) begin
+        if (!region_reset_n) begin
             channel_command_valid <= 1'b0;
             channel_command_op <= 2'd0;
             channel_command_channel <= 6'd0;
@@ -484,8 +495,8 @@ module core_registers #(
     assign events_clear = (commit_write && address == EVENTS) ? (write_data[6:0] & 7'b1111101) : 7'd0;
 
     // A source that fires in the cycle of its clearing write stays set.
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge clock or negedge region_reset_n) begin
+        if (!region_reset_n) begin
             events <= 7'd0;
             sample_lost_previous <= 1'b0;
             bist_done_previous <= 1'b0;
@@ -506,8 +517,8 @@ module core_registers #(
     assign missed_clear = (commit_write && address[7:3] == CHANNEL_MISSED[7:3])
                           ? CHANNELS'(64'(write_data) << (8 * address[2:0])) : '0;
 
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge clock or negedge region_reset_n) begin
+        if (!region_reset_n) begin
             channel_missed <= '0;
         end else begin
             channel_missed <= (channel_missed & ~missed_clear) | missed_set[CHANNELS-1:0];
@@ -518,8 +529,8 @@ module core_registers #(
 
     logic pop_previous;
 
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge clock or negedge region_reset_n) begin
+        if (!region_reset_n) begin
             pop_previous <= 1'b0;
             fifo_pop <= 1'b0;
         end else begin
@@ -536,8 +547,8 @@ module core_registers #(
     // A write to either byte clears the whole register.
     assign block_cycles_max_clear = commit_write && address[7:1] == BLOCK_CYCLES_MAX[7:1];
 
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge clock or negedge region_reset_n) begin
+        if (!region_reset_n) begin
             block_cycles_max <= 16'd0;
         end else if (block_cycles_valid && (block_cycles_max_clear || block_cycles_last > block_cycles_max)) begin
             block_cycles_max <= block_cycles_last;
@@ -595,32 +606,32 @@ module core_registers #(
         .gated_clock(solution_clock)
     );
 
-    always_ff @(posedge block_number_clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge block_number_clock or negedge region_reset_n) begin
+        if (!region_reset_n) begin
             block_number_snapshot <= '0;
         end else begin
             block_number_snapshot <= block_number[31:8];
         end
     end
 
-    always_ff @(posedge next_tick_block_clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge next_tick_block_clock or negedge region_reset_n) begin
+        if (!region_reset_n) begin
             next_tick_block_snapshot <= '0;
         end else begin
             next_tick_block_snapshot <= next_tick_block[31:8];
         end
     end
 
-    always_ff @(posedge pulse_seconds_clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge pulse_seconds_clock or negedge region_reset_n) begin
+        if (!region_reset_n) begin
             pulse_seconds_snapshot <= '0;
         end else begin
             pulse_seconds_snapshot <= pulse_seconds[31:8];
         end
     end
 
-    always_ff @(posedge solution_clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge solution_clock or negedge region_reset_n) begin
+        if (!region_reset_n) begin
             solution_used_snapshot <= 6'd0;
             solution_bias_snapshot <= 48'd0;
             solution_drift_snapshot <= 32'd0;
@@ -731,8 +742,8 @@ module core_registers #(
 
     // The read data changes only when a read commits, and stays until the next one,
     // so it is stable for as long as the APB side can sample it.
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge clock or negedge region_reset_n) begin
+        if (!region_reset_n) begin
             acknowledge_read_data <= 8'h00;
         end else if (commit) begin
             acknowledge_read_data <= commit_read ? read_value : 8'h00;

@@ -7,6 +7,7 @@ module correlator_lane #(
 ) (
   input  logic         clock,
   input  logic         reset_n,
+  input  logic         test_mode,
   input  logic         scan_enable,
 
   // SAMPLES
@@ -29,6 +30,16 @@ module correlator_lane #(
 
   output logic         idle
 );
+
+  // REGION RESET
+  logic region_reset_n;
+
+  reset_stage u_reset_region (
+    .clock      (clock),
+    .reset_in_n (reset_n),
+    .test_mode  (test_mode),
+    .reset_n    (region_reset_n)
+  );
 
   // LOAD DECODE
   logic load_rate;
@@ -59,8 +70,8 @@ module correlator_lane #(
     .gated_clock (rate_clock)
   );
 
-  always_ff @(posedge rate_clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge rate_clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       carrier_rate <= 32'd0;
       code_rate <= 32'd0;
     end else begin
@@ -76,8 +87,8 @@ module correlator_lane #(
     .gated_clock (config_clock)
   );
 
-  always_ff @(posedge config_clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge config_clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       band <= 2'd0;
       generator_2_initial <= 11'd0;
     end else begin
@@ -106,8 +117,8 @@ module correlator_lane #(
     .gated_clock (nco_clock)
   );
 
-  always_ff @(posedge nco_clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge nco_clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       carrier_phase <= 32'd0;
       code_phase <= 32'd0;
     end else if (load_phase) begin
@@ -119,8 +130,8 @@ module correlator_lane #(
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       half_chip_step <= 1'b0;
     end else begin
       half_chip_step <= sample_valid & code_sum[32];
@@ -158,8 +169,8 @@ module correlator_lane #(
     .gated_clock (code_clock)
   );
 
-  always_ff @(posedge code_clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge code_clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       half_chip_count <= 12'd0;
       chips <= 3'd0;
     end else if (load_code) begin
@@ -178,8 +189,8 @@ module correlator_lane #(
     .gated_clock (epoch_clock)
   );
 
-  always_ff @(posedge epoch_clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge epoch_clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       epoch_count <= 16'd0;
     end else if (load_code) begin
       epoch_count <= load_data[52:37];
@@ -190,7 +201,7 @@ module correlator_lane #(
 
   code_generator u_code_generator (
     .clock            (clock),
-    .reset_n          (reset_n),
+    .reset_n          (region_reset_n),
     .scan_enable      (scan_enable),
     .band             (band),
     .initial_state    (generator_2_initial),
@@ -218,8 +229,8 @@ module correlator_lane #(
     endcase
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       capture_valid <= 1'b0;
       capture_sample <= 4'd0;
       capture_phase <= 3'd0;
@@ -248,8 +259,8 @@ module correlator_lane #(
     .mixed_q (mixed_q)
   );
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       product_valid <= 1'b0;
       product_epoch <= 1'b0;
       product_chips <= 3'd0;
@@ -292,8 +303,8 @@ module correlator_lane #(
     assign operand = {{15{product[4]}}, product} ^ {20{negate}};
     assign accumulator_sum[index] = accumulator[index] + operand + {19'd0, negate};
 
-    always_ff @(posedge accumulator_clock[index / 3] or negedge reset_n) begin
-      if (!reset_n) begin
+    always_ff @(posedge accumulator_clock[index / 3] or negedge region_reset_n) begin
+      if (!region_reset_n) begin
         total <= 20'd0;
       end else if (load_accumulator[index / 3]) begin
         total <= load_data[20 * (index % 3) +: 20];
@@ -315,8 +326,8 @@ module correlator_lane #(
     .gated_clock (dump_clock)
   );
 
-  always_ff @(posedge dump_clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge dump_clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       dump_data <= 120'd0;
     end else begin
       dump_data <= accumulator_sum;
@@ -324,8 +335,8 @@ module correlator_lane #(
   end
 
   // An epoch in the same cycle as a clear wins, so no dump is lost.
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       dump_valid <= 1'b0;
     end else if (product_valid && product_epoch) begin
       dump_valid <= 1'b1;
@@ -335,8 +346,8 @@ module correlator_lane #(
   end
 
   // IDLE
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       idle <= 1'b1;
     end else begin
       idle <= !(sample_valid || capture_valid);
@@ -368,8 +379,8 @@ module correlator_lane #(
     .gated_clock (store_clock)
   );
 
-  always_ff @(posedge store_clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge store_clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       store_data <= 64'd0;
     end else begin
       store_data <= store_select;

@@ -105,6 +105,7 @@ module loches_core #(
         .fe_samples            (fe_samples),
         .clock                 (core_clk),
         .reset_n               (core_reset_n),
+        .test_mode             (test_mode),
         .ring_read_enable      (ring_read_enable),
         .ring_read_address     (ring_read_address),
         .ring_read_data        (ring_read_data),
@@ -177,6 +178,7 @@ module loches_core #(
     ) u_sequencer (
         .clock                  (core_clk),
         .reset_n                (core_reset_n),
+        .test_mode              (test_mode),
         .scan_enable            (scan_en),
         .written_words          (written_words),
         .ring_read_enable       (ring_read_enable),
@@ -244,6 +246,7 @@ module loches_core #(
         ) u_lane (
             .clock       (core_clk),
             .reset_n     (core_reset_n),
+            .test_mode   (test_mode),
             .scan_enable (scan_en),
             .sample_valid(sample_valid[lane]),
             .sample_bus  (sample_bus[lane]),
@@ -281,6 +284,7 @@ module loches_core #(
     loop_engine u_loop (
         .clock                 (core_clk),
         .reset_n               (core_reset_n),
+        .test_mode             (test_mode),
         .scan_enable           (scan_en),
         .dump_push             (dump_push),
         .dump_channel          (dump_channel),
@@ -361,6 +365,7 @@ module loches_core #(
     ) u_solver (
         .clock                  (core_clk),
         .reset_n                (core_reset_n),
+        .test_mode              (test_mode),
         .scan_enable            (scan_en),
         .measure_write          (measure_write),
         .measure_address        (measure_address),
@@ -419,10 +424,20 @@ module loches_core #(
     logic        pps_pulse;
     logic [31:0] pulse_seconds;
     logic [31:0] pulse_step;
+    logic        pulse_reset_n;
+
+    // The time pulse's reset stage sits here rather than in its own module, which is otherwise
+    // unchanged; it is one region like the others.
+    reset_stage u_reset_pulse (
+        .clock      (core_clk),
+        .reset_in_n (core_reset_n),
+        .test_mode  (test_mode),
+        .reset_n    (pulse_reset_n)
+    );
 
     time_pulse u_pulse (
         .clock           (core_clk),
-        .reset_n         (core_reset_n),
+        .reset_n         (pulse_reset_n),
         .scan_enable     (scan_en),
         .block_flag_pulse(block_flag_pulse),
         .tick_latch      (tick_latch),
@@ -485,6 +500,7 @@ module loches_core #(
     ) u_registers (
         .clock                  (core_clk),
         .reset_n                (core_reset_n),
+        .test_mode              (test_mode),
         .scan_enable            (scan_en),
         .request                (request),
         .request_address        (request_address),
@@ -570,6 +586,7 @@ module loches_core #(
     bist_controller u_bist (
         .clock            (core_clk),
         .reset_n          (core_reset_n),
+        .test_mode        (test_mode),
         .scan_enable      (scan_en),
         .start            (bist_start),
         .busy             (bist_busy),

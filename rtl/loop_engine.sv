@@ -2,6 +2,7 @@
 module loop_engine (
     input  logic         clock,
     input  logic         reset_n,
+    input  logic         test_mode,
     input  logic         scan_enable,
 
     // DUMPS
@@ -57,6 +58,16 @@ module loop_engine (
     output logic [31:0]  fifo_read_data
 );
 
+    // REGION RESET
+    logic region_reset_n;
+
+    reset_stage u_reset_region (
+        .clock      (clock),
+        .reset_in_n (reset_n),
+        .test_mode  (test_mode),
+        .reset_n    (region_reset_n)
+    );
+
     // DUMP QUEUE
     logic        head_valid;
     logic [5:0]  head_channel;
@@ -67,7 +78,7 @@ module loop_engine (
 
     dump_queue u_queue (
         .clock           (clock),
-        .reset_n         (reset_n),
+        .reset_n         (region_reset_n),
         .scan_enable     (scan_enable),
         .dump_push       (dump_push),
         .dump_channel    (dump_channel),
@@ -99,8 +110,8 @@ module loop_engine (
     assign select = state == IDLE && head_valid && !push_pending && (!rate_write_request || rate_write_done);
     assign queue_pop = state == READ;
 
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge clock or negedge region_reset_n) begin
+        if (!region_reset_n) begin
             state <= IDLE;
             dump_active <= 1'b0;
         end else begin
@@ -199,8 +210,8 @@ module loop_engine (
         .gated_clock (rate_clock)
     );
 
-    always_ff @(posedge rate_clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge rate_clock or negedge region_reset_n) begin
+        if (!region_reset_n) begin
             rate_write_channel <= '0;
         end else begin
             rate_write_channel <= current_word[31:26];
@@ -211,8 +222,8 @@ module loop_engine (
         rate_write_data <= {carrier_rate, code_rate};
     end
 
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge clock or negedge region_reset_n) begin
+        if (!region_reset_n) begin
             rate_write_request <= 1'b0;
         end else if (rate_load) begin
             rate_write_request <= 1'b1;
@@ -247,8 +258,8 @@ module loop_engine (
     assign filter_address = engine_access ? current_word[31:26] : host_filter_address;
     assign filter_write_data = engine_write ? {carrier_integrator, code_integrator} : host_filter_write_data;
 
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge clock or negedge region_reset_n) begin
+        if (!region_reset_n) begin
             host_served <= 1'b0;
             host_issued <= 1'b0;
             host_filter_done <= 1'b0;
@@ -273,8 +284,8 @@ module loop_engine (
     logic filter_access_previous;
     logic filter_bist_previous;
 
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge clock or negedge region_reset_n) begin
+        if (!region_reset_n) begin
             filter_access_previous <= 1'b0;
             filter_bist_previous <= 1'b0;
         end else begin
@@ -318,8 +329,8 @@ module loop_engine (
 
     assign push_valid = state == UPDATE || push_pending;
 
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge clock or negedge region_reset_n) begin
+        if (!region_reset_n) begin
             push_pending <= 1'b0;
         end else begin
             push_pending <= push_valid && !push_taken;
@@ -328,7 +339,7 @@ module loop_engine (
 
     dump_fifo u_fifo (
         .clock            (clock),
-        .reset_n          (reset_n),
+        .reset_n          (region_reset_n),
         .scan_enable      (scan_enable),
         .push_valid       (push_valid),
         .push_data        (current_word),
@@ -353,8 +364,8 @@ module loop_engine (
     logic fifo_access_previous;
     logic fifo_bist_previous;
 
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge clock or negedge region_reset_n) begin
+        if (!region_reset_n) begin
             fifo_access_previous <= 1'b0;
             fifo_bist_previous <= 1'b0;
         end else begin

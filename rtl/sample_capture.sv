@@ -8,6 +8,7 @@ module sample_capture (
   // CORE DOMAIN
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        test_mode,
   input  logic        ring_read_enable,
   input  logic [8:0]  ring_read_address,
   output logic [47:0] ring_read_data,          // {gps, bds, glo}
@@ -25,6 +26,16 @@ module sample_capture (
   output logic [15:0] ring_bds_read_data,
   output logic [15:0] ring_glo_read_data
 );
+
+  // REGION RESET
+  logic region_reset_n;
+
+  reset_stage u_reset_region (
+    .clock      (clock),
+    .reset_in_n (reset_n),
+    .test_mode  (test_mode),
+    .reset_n    (region_reset_n)
+  );
 
   // INPUT REGISTERS
   logic [11:0] input_samples;
@@ -164,7 +175,7 @@ module sample_capture (
   for (genvar index = 0; index < 10; index++) begin : g_word_count_sync
     sync_bit u_sync_word_count (
       .clock    (clock),
-      .reset_n  (reset_n),
+      .reset_n  (region_reset_n),
       .data_in  (word_count_gray[index]),
       .data_out (word_count_synced[index])
     );
@@ -174,8 +185,8 @@ module sample_capture (
     assign word_count_binary[index] = ^word_count_synced[9:index];
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       written_words <= 10'd0;
     end else begin
       written_words <= word_count_binary;
@@ -190,13 +201,13 @@ module sample_capture (
 
   sync_bit u_sync_block_flag (
     .clock    (clock),
-    .reset_n  (reset_n),
+    .reset_n  (region_reset_n),
     .data_in  (block_flag_toggle),
     .data_out (block_flag_synced)
   );
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       block_flag_previous <= 1'b0;
     end else begin
       block_flag_previous <= block_flag_synced;

@@ -3,7 +3,7 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 design=${1:-design.json}
-out=build/fourstate
+out=${FOURSTATE_OUT:-build/fourstate}
 mkdir -p "$out"
 
 : "${PDK_ROOT:?PDK_ROOT is not set}"
@@ -29,7 +29,13 @@ for name in design["files"]:
 PYTHON
 )
 
-iverilog -g2012 -DFUNCTIONAL -s fourstate_tb -o "$out/fourstate.vvp" \
+# A case from tests/cases runs as a second top beside the testbench.
+case_options=()
+if [[ -n ${FOURSTATE_CASE:-} ]]; then
+  case_options=(-s "$(basename "$FOURSTATE_CASE" .sv)" "$FOURSTATE_CASE")
+fi
+
+iverilog -g2012 -DFUNCTIONAL -s fourstate_tb "${case_options[@]}" -o "$out/fourstate.vvp" \
   "${options[@]}" tb/fourstate_tb.sv \
   -l "$platform/sg13g2_stdcell.v" \
   -l "$platform/sg13g2_io.v" \

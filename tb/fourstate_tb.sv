@@ -87,6 +87,52 @@ module fourstate_tb;
         end
     end
 
+    // REGION RESETS
+    // Every region's copy of the core reset must rise on the same core_clk edge, one cycle after the
+    // synchroniser's output, and fall with it.
+    localparam int REGIONS = 13;
+
+    wire             synchroniser = dut.u_core.core_reset_n;
+    wire [REGIONS-1:0] regions = {
+        dut.u_core.u_capture.region_reset_n,
+        dut.u_core.u_sequencer.region_reset_n,
+        dut.u_core.g_lane[0].u_lane.region_reset_n,
+        dut.u_core.g_lane[1].u_lane.region_reset_n,
+        dut.u_core.g_lane[2].u_lane.region_reset_n,
+        dut.u_core.g_lane[3].u_lane.region_reset_n,
+        dut.u_core.g_lane[4].u_lane.region_reset_n,
+        dut.u_core.g_lane[5].u_lane.region_reset_n,
+        dut.u_core.u_loop.region_reset_n,
+        dut.u_core.u_solver.region_reset_n,
+        dut.u_core.u_registers.region_reset_n,
+        dut.u_core.u_bist.region_reset_n,
+        dut.u_core.pulse_reset_n
+    };
+
+    logic synchroniser_previous = 1'b0;
+    logic expected_previous = 1'b0;
+    int   region_errors = 0;
+    int   region_releases = 0;
+
+    always @(negedge core_clk) begin
+        logic expected;
+
+        expected = synchroniser === 1'b1 && synchroniser_previous === 1'b1;
+        if (regions !== {REGIONS{expected}}) begin
+            if (region_errors < 10) begin
+                $display("%t: region resets %b, expected all %b (synchroniser %b)", $realtime, regions,
+                         expected, synchroniser);
+            end
+            region_errors = region_errors + 1;
+        end
+        if (expected && !expected_previous) begin
+            $display("%t: every region leaves reset on this core_clk cycle", $realtime);
+            region_releases = region_releases + 1;
+        end
+        synchroniser_previous = synchroniser;
+        expected_previous = expected;
+    end
+
     // APB READS
     // Each read checks that pready and prdata are known in every cycle of the access phase.
     localparam int ACCESS_LIMIT = 64;
@@ -152,10 +198,11 @@ module fourstate_tb;
         apb_read(10'h014, 8'h00, "TICK_PERIOD");
 
         #(CHECK_TIME);
-        if (unknown_count == 0 && access_failures == 0) begin
+        if (unknown_count == 0 && access_failures == 0 && region_errors == 0 && region_releases == 1) begin
             $display("FOURSTATE PASS");
         end else begin
-            $display("FOURSTATE FAIL: %0d samples with an unknown output, %0d failed reads", unknown_count, access_failures);
+            $display("FOURSTATE FAIL: %0d samples with an unknown output, %0d failed reads, %0d cycles with region resets apart, %0d releases",
+                     unknown_count, access_failures, region_errors, region_releases);
             $fatal(1);
         end
         $finish(0);
