@@ -35,6 +35,16 @@ R7   moderate A solution update in the middle of a      Reading the first byte s
 R8   moderate The north edge needed 2,320 um of die     North I/O pair moved south (N 19, S 13)      floorplan check in CI
 R9   moderate Eleven south pads did not fit east of     Clock, reset, 1PPS and one core pair east of floorplan check in CI; 1PPS
               the state RAM                             the RAM, the rest west                       pad-to-pad figure
+R11  serious  The lane multiplexer into the state RAM's The whole state RAM command (enables,        ``workload``, ``retune`` and
+              write-data register was the worst setup   address, write data) passes one more         every other run against the
+              path of every placed run; registering the register stage beside the macro; load        model; block schedule figure
+              write data alone behind it would write    returns, host reads and the round start      measured again
+              each word at the next word's address      follow it by one cycle
+R12  serious  The core reset went from the synchroniser One kept stage per region, cleared by the    four-state run (release check,
+              to about 30,000 flops on one net; a flop  synchroniser and bypassed in test mode like  seen to fail with lane 3 a cycle
+              stage added after it sits on a scan       it; every region leaves reset on the same    late); scan shift on the final
+              chain, where a shifted 0 clears its       cycle                                        netlist; recovery slack in both
+              region in mid-shift                                                                    modes
 C1   serious  A channel enabled during its own round    Write-back, dump and measurement only for a  ``start_block``, ``late_disable``
               was overwritten by the lane's stale       channel active at swap-in and not disabled
               state at swap-out                         since; queued dumps of a disabled channel
@@ -53,7 +63,7 @@ C5   moderate Capture-cycle hold across domains was     Open. The ``shift`` cons
                                                         states, so only shift paths are timed
 ==== ======== ========================================= ============================================ =================================
 
-Checked and found to close: block schedule and ring slack (6,960 and 7,152 cycles against
+Checked and found to close: block schedule and ring slack (6,966 and 7,158 cycles against
 7,351), SRAM area (0.732 mm2), SRAM clock-to-output with a register at each macro output,
 front-end setup and hold, APB budgets (no combinational input-to-output path), and the
 current-density limits from the technology LEF.

@@ -225,9 +225,11 @@ Transfer waiting when the core enters reset     ends with ``apb_pslverr`` within
                                                 ``apb_pclk`` cycles of the flag
 Access right after ``core_rst_n`` rises         ``apb_pslverr`` while ``CORE_STATE`` bit 0
                                                 is still set, which lasts two to three
-                                                ``apb_pclk`` cycles after the core's own
-                                                release (two ``core_clk`` cycles); then
-                                                served normally
+                                                ``apb_pclk`` cycles after the core reset
+                                                synchroniser releases (two ``core_clk``
+                                                cycles); the core's registers leave reset
+                                                one ``core_clk`` cycle after the
+                                                synchroniser; then served normally
 ``apb_presetn`` low during a core access        the request falls; the core drops it, or has
                                                 completed it (a write may have been made);
                                                 the next access is served normally

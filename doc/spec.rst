@@ -81,13 +81,15 @@ Clock        Period   Domain contents
 
 The three clocks are asynchronous to each other. In ``shift`` mode (``test_mode`` = 1) a
 clock mux replaces ``fe_clk`` and ``apb_pclk`` by ``core_clk`` inside the core, so every
-chain shifts on one clock, and the reset synchronisers pass their raw reset through.
+chain shifts on one clock, and the reset synchronisers and the region reset stages pass
+their raw reset through.
 
 Resets
 ------
 
 - ``core_rst_n`` resets the core domain and, through its own two-flop synchroniser on
-  ``fe_clk``, the front-end domain. Assertion is asynchronous and release is synchronised.
+  ``fe_clk``, the front-end domain. Assertion is asynchronous and release is synchronised
+  (see Core reset distribution below).
   While it is low the rings are not written, every channel is disabled, the solution is
   invalid, ``pps_out`` is low and every register behind the handshake reads as reset.
 - ``apb_presetn`` resets the APB domain alone: the slave, the interrupt enable register
@@ -114,6 +116,34 @@ Core reset-state flag    core -> APB      two flops
 Interrupt sources        core -> APB      levels, two flops
 Front-end reset          core reset -> fe reset synchroniser
 ======================== ================ =============================================
+
+Core reset distribution
+-----------------------
+
+The core reset synchroniser does not drive the core's registers itself. Each region takes
+the reset from its own register stage, which the synchroniser's output clears
+asynchronously and releases on the next ``core_clk`` edge:
+
+======================================= ======================================
+Region                                  Stage
+======================================= ======================================
+each correlator lane                    inside the lane
+capture (core side)                     inside the capture unit
+sequencer, broadcast, tick schedule     inside the sequencer
+loop engine, solver, registers, BIST    inside each unit
+time pulse                              beside it in the core
+======================================= ======================================
+
+Every stage is one flop deep, so every core register leaves reset on the same cycle, the
+third ``core_clk`` rising edge after ``core_rst_n`` rises (two for the synchroniser and one
+for the stage). The stages are kept apart in synthesis, so that each reset net stays inside
+its region. In test mode each stage passes the synchroniser's output straight through,
+because a 0 shifted into a stage would clear its whole region in the middle of a shift.
+
+The APB side's reset-state flag and its copy of the core reset still come from the
+synchroniser. They reach the APB domain through two ``apb_pclk`` flops, so the host sees
+the core leave reset one to two ``apb_pclk`` periods after the synchroniser, and so after
+every region.
 
 Samples and capture
 ===================
@@ -147,6 +177,15 @@ stores the finished channels and loads the next ones. After round 5 it stores th
 channels. The core then waits for the next block. ``block_cycles`` counts from the first
 cycle of the block's first swap to the last cycle of its last swap, and may not exceed
 7,351 cycles at ``LANES`` = 10 (see Budgets).
+
+The swap issues one state RAM access a cycle. The sequencer registers each access (the
+write data behind the lane multiplexer), and the state RAM registers the whole command
+(enables, address and write data) once more beside the macro. The multiplexer and the
+wire to the macro therefore get a cycle each, and accesses keep their order. A load
+reaches its lane four cycles after it is issued, and a round starts one cycle after the
+last load of its window is issued, so the first sample reaches the lanes one cycle after
+the last loaded word. Host commands and the loop engine's rate writes pass through the
+same two stages.
 
 A ring overrun occurs when the writer reaches the first word of block ``b + 2`` before the
 core has finished reading block ``b``. The core then sets the sticky ``overrun`` status
@@ -523,7 +562,9 @@ Scan
 Every flop is on one of eight chains, shifting on ``core_clk`` at 25 MHz with
 ``test_mode`` = 1 and ``scan_en`` = 1. Chain ``i`` enters at ``apb_pwdata[i]`` and leaves at
 ``apb_prdata[i]``, which ``test_mode`` switches from the read data to the chain outputs.
-The clock gates' test enable is ``scan_en``.
+The clock gates' test enable is ``scan_en``. The reset synchronisers and the region reset
+stages sit on the chains too, and ``test_mode`` bypasses them, so a shifted pattern never
+reaches a region's reset.
 
 Budgets
 =======
@@ -535,13 +576,13 @@ Block schedule
 --------------
 
 A block has six rounds of 1,024 cycles and at most 16 swap cycles a lane per round
-boundary (six loads and four stores, rounded up to the plan's 16), plus 8 cycles of
-pipeline::
+boundary (six loads and four stores, rounded up to the plan's 16), plus 9 cycles of
+pipeline, one of them the state RAM's command register::
 
-    6 x (1024 + 16 x LANES + 8) = 6,768 cycles at 6 lanes, 6,960 at 8, 7,152 at 10
+    6 x (1024 + 16 x LANES + 9) = 6,774 cycles at 6 lanes, 6,966 at 8, 7,158 at 10
 
 against 7,351 cycles per block period (1,024 / 16.368 MHz x 117.5 MHz), so the ring keeps
-583 cycles of slack at 6 lanes and 199 at 10.
+577 cycles of slack at 6 lanes and 193 at 10.
 
 Tick to solution
 ----------------
@@ -553,7 +594,7 @@ mean of the pass before. It spends 8 cycles a channel in the load pass and 3 in 
 statistic pass through one shared multiplier, with two 32-cycle divides after each pass::
 
     solver:            20 x CHANNELS + 280 = 1,000 cycles at 36 channels, 1,480 at 60
-    tick to readable:  7 (crossing) + 6,768 + 1,000 = 7,775 cycles at 6 lanes
+    tick to readable:  7 (crossing) + 6,774 + 1,000 = 7,781 cycles at 6 lanes
 
 against 2,350 and 9,987 cycles (85 us).
 
