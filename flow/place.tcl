@@ -22,16 +22,22 @@ place_inst -name [$pulse_register getName] -location "$pulse_x $pulse_y" -status
 
 # GLOBAL PLACEMENT
 # The rebuffering inside timing-driven placement stops on the reset trees (RSZ-2008, wire step options
-# empty), so nets of more than 500 pins are held until repair_design buffers them below.
+# empty), so nets of more than 500 pins are held until repair_design buffers them below. The flag is
+# set on the database nets, because get_nets finds no net by a name with escaped brackets (the lanes'
+# own reset nets).
 set wide_nets {}
 foreach net [[ord::get_db_block] getNets] {
   if {![$net isSpecial] && [llength [$net getITerms]] > 500} {
-    lappend wide_nets [$net getName]
+    lappend wide_nets $net
   }
 }
-set_dont_touch [get_nets $wide_nets]
+foreach net $wide_nets {
+  $net setDoNotTouch 1
+}
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
-unset_dont_touch [get_nets $wide_nets]
+foreach net $wide_nets {
+  $net setDoNotTouch 0
+}
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl
