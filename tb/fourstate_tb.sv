@@ -92,7 +92,7 @@ module fourstate_tb;
     // synchroniser's output, and fall with it.
     localparam int REGIONS = 13;
 
-    wire             synchroniser = dut.u_core.core_reset_n;
+    wire               synchroniser = dut.u_core.core_reset_n;
     wire [REGIONS-1:0] regions = {
         dut.u_core.u_capture.region_reset_n,
         dut.u_core.u_sequencer.region_reset_n,

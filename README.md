@@ -140,7 +140,7 @@ placed database.
 
 | Check | Script | Holds | Seen to fail on |
 |---|---|---|---|
-| Four-state run | `scripts/fourstate.sh` | no unknown control output after reset (Icarus) | an undriven reset |
+| Four-state run | `scripts/fourstate.sh` | no unknown control output after reset (Icarus), and every region's reset released on one core_clk cycle, one after the synchroniser | an undriven reset; lane 3's reset released a cycle late (`FOURSTATE_CASE=tests/cases/fourstate_late_region.sv`) |
 | Scan shift | `scripts/scan_shift.sh` | a pattern shifts through all 8 chains of the netlist | a bypassed scan flop (`tests/cases/scan_shift_broken_chain.tcl`) |
 | Floorplan | `scripts/check_floorplan.tcl` | pad sides and counts, memory placement, supplies | a turned ring (`tests/cases/check_floorplan_turned_ring.tcl`) |
 | Targets | `scripts/check_targets.sh` | 1PPS pad to pad at the slow corner, utilisation, pads per edge, port-register skew and insertion delay, parasitics on every driven net | a moved pad (`tests/cases/check_targets_moved_pad.tcl`); a net dropped from the SPEF |
