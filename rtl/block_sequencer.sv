@@ -234,7 +234,7 @@ module block_sequencer #(
   // STATE RAM PORT
   // The swap owns the port from its first token to its last; host commands and rate writes
   // take it only outside, the host first. The RAM registers the command once more beside the
-  // macro, so every access reaches the array two cycles after its grant.
+  // macro, so every access reaches the macro pins two cycles after its grant.
   logic                 port_free;
   logic                 host_grant;
   logic                 rate_grant;

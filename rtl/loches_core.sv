@@ -426,8 +426,7 @@ module loches_core #(
     logic [31:0] pulse_step;
     logic        pulse_reset_n;
 
-    // The time pulse's reset stage sits here rather than in its own module, which is otherwise
-    // unchanged; it is one region like the others.
+    // Region reset stage of the time pulse
     reset_stage u_reset_pulse (
         .clock      (core_clk),
         .reset_in_n (core_reset_n),
