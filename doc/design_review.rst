@@ -43,6 +43,16 @@ R10  serious  With 1 s ticks the programmed time takes  The tick falls on the bo
               readable about 117 us after the                                                        64 positions)
               programmed time. The bench counted only
               from the tick sample
+R11  serious  The lane multiplexer into the state RAM's The whole state RAM command (enables,        ``workload``, ``retune`` and
+              write-data register was the worst setup   address, write data) passes one more         every other run against the
+              path of every placed run; registering the register stage beside the macro; load        model; block schedule figure
+              write data alone behind it would write    returns, host reads and the round start      measured again
+              each word at the next word's address      follow it by one cycle
+R12  serious  The core reset went from the synchroniser One kept stage per region, cleared by the    four-state run (release check,
+              to about 30,000 flops on one net; a flop  synchroniser and bypassed in test mode like  seen to fail with lane 3 a cycle
+              stage added after it sits on a scan       it; every region leaves reset on the same    late); scan shift on the final
+              chain, where a shifted 0 clears its       cycle                                        netlist; recovery slack in both
+              region in mid-shift                                                                    modes
 C1   serious  A channel enabled during its own round    Write-back, dump and measurement only for a  ``start_block``, ``late_disable``
               was overwritten by the lane's stale       channel active at swap-in and not disabled
               state at swap-out                         since; queued dumps of a disabled channel
@@ -67,7 +77,7 @@ C6   serious  The ms count of the receiver time wrapped The ms count wraps at 4,
               ms, in a part that runs for years
 ==== ======== ========================================= ============================================ =================================
 
-Checked and found to close: block schedule and ring slack (6,960 and 7,152 cycles against
+Checked and found to close: block schedule and ring slack (6,966 and 7,158 cycles against
 7,351), SRAM area (0.732 mm2), SRAM clock-to-output with a register at each macro output,
 front-end setup and hold, APB budgets (no combinational input-to-output path), and the
 current-density limits from the technology LEF.

@@ -4,6 +4,7 @@ module block_sequencer #(
 ) (
   input  logic              clock,
   input  logic              reset_n,
+  input  logic              test_mode,
   input  logic              scan_enable,
 
   // CAPTURE
@@ -76,6 +77,16 @@ module block_sequencer #(
   input  logic [63:0]       state_bist_write_data,
   output logic [63:0]       state_read_data
 );
+
+  // REGION RESET
+  logic region_reset_n;
+
+  reset_stage u_reset_region (
+    .clock      (clock),
+    .reset_in_n (reset_n),
+    .test_mode  (test_mode),
+    .reset_n    (region_reset_n)
+  );
 
   localparam int CHANNELS = 6 * LANES;
   localparam int LANE_BITS = $clog2(LANES);
@@ -171,8 +182,8 @@ module block_sequencer #(
 
   assign store_word = step_word;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       issue_valid <= 1'b0;
       issue_store <= 1'b0;
       issue_first <= 1'b0;
@@ -199,8 +210,8 @@ module block_sequencer #(
   // The lane keeps its dump latch until the clear, so the data is taken straight from it.
   logic [LANE_BITS-1:0] dump_lane;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       dump_push <= 1'b0;
       dump_channel <= 6'd0;
       dump_lane <= '0;
@@ -222,7 +233,8 @@ module block_sequencer #(
 
   // STATE RAM PORT
   // The swap owns the port from its first token to its last; host commands and rate writes
-  // take it only outside, the host first.
+  // take it only outside, the host first. The RAM registers the command once more beside the
+  // macro, so every access reaches the macro pins two cycles after its grant.
   logic                 port_free;
   logic                 host_grant;
   logic                 rate_grant;
@@ -234,6 +246,10 @@ module block_sequencer #(
   logic                 access_next;
   logic                 access_clock;
   logic                 access_load;
+  logic                 command_load;
+  logic [LANE_BITS-1:0] command_lane;
+  logic [8:0]           command_address;
+  logic                 host_command;
   logic                 ram_enable;
   logic                 ram_write;
   logic [8:0]           ram_address;
@@ -241,7 +257,7 @@ module block_sequencer #(
   logic [LANE_BITS-1:0] access_lane;
 
   assign port_free = state != WINDOW && state != WINDOW_DRAIN && !issue_valid;
-  assign host_pending = host_access || host_array || host_state_done;
+  assign host_pending = host_access || host_command || host_array || host_state_done;
   assign rate_pending = rate_access || rate_write_done;
   assign host_grant = port_free && host_state_request && !host_pending;
   assign rate_grant = port_free && !host_grant && rate_write_request && !rate_pending;
@@ -268,12 +284,13 @@ module block_sequencer #(
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       ram_enable <= 1'b0;
       ram_write <= 1'b0;
       access_load <= 1'b0;
       host_access <= 1'b0;
+      host_command <= 1'b0;
       host_array <= 1'b0;
       host_state_done <= 1'b0;
       rate_access <= 1'b0;
@@ -288,7 +305,8 @@ module block_sequencer #(
       end
       access_load <= issue_valid && !issue_store;
       host_access <= host_grant;
-      host_array <= host_access;
+      host_command <= host_access;
+      host_array <= host_command;
       host_state_done <= host_array;
       rate_access <= rate_grant;
       rate_write_done <= rate_access;
@@ -297,6 +315,8 @@ module block_sequencer #(
 
   sram_state u_state_ram (
     .clock             (clock),
+    .reset_n           (region_reset_n),
+    .scan_enable       (scan_enable),
     .enable            (ram_enable),
     .write_enable      (ram_write),
     .read_enable       (ram_enable && !ram_write),
@@ -316,7 +336,8 @@ module block_sequencer #(
   assign load_data = state_read_data;
 
   // LOAD RETURN
-  // The registered RAM output is the load bus; the lane enable is timed to meet it.
+  // The registered RAM output is the load bus; the lane enable is timed to meet it. The load's
+  // lane, channel and word follow the command through the RAM's command register.
   logic                 array_valid;
   logic [LANE_BITS-1:0] array_lane;
   logic [5:0]           array_channel;
@@ -325,8 +346,11 @@ module block_sequencer #(
   logic [5:0]           return_channel;
   logic                 return_rate;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
+      command_load <= 1'b0;
+      command_lane <= '0;
+      command_address <= 9'd0;
       array_valid <= 1'b0;
       array_lane <= '0;
       array_channel <= 6'd0;
@@ -336,10 +360,13 @@ module block_sequencer #(
       load_word <= 3'd0;
       lane_load_enable <= '0;
     end else begin
-      array_valid <= access_load;
-      array_lane <= access_lane;
-      array_channel <= ram_address[8:3];
-      array_word <= ram_address[2:0];
+      command_load <= access_load;
+      command_lane <= access_lane;
+      command_address <= ram_address;
+      array_valid <= command_load;
+      array_lane <= command_lane;
+      array_channel <= command_address[8:3];
+      array_word <= command_address[2:0];
       return_valid <= array_valid;
       return_channel <= array_channel;
       load_word <= array_word;
@@ -356,8 +383,8 @@ module block_sequencer #(
   logic [1:0] lane_band [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_band
-    always_ff @(posedge clock or negedge reset_n) begin
-      if (!reset_n) begin
+    always_ff @(posedge clock or negedge region_reset_n) begin
+      if (!region_reset_n) begin
         lane_band[lane] <= 2'd0;
       end else if (lane_load_enable[lane] && load_word == 3'd3) begin
         lane_band[lane] <= load_data[1:0] == 2'd3 ? 2'd0 : load_data[1:0];
@@ -413,8 +440,8 @@ module block_sequencer #(
 
   assign measure_data = {measure_high, measure_low};
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       measure_write <= 1'b0;
       measure_address <= 8'd0;
       measure_final <= 1'b0;
@@ -455,8 +482,8 @@ module block_sequencer #(
   assign command_on_checked = channel_command_valid && channel_command_channel == return_channel
                               && (channel_command_op == COMMAND_ARM || channel_command_op == COMMAND_DISABLE);
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       active_flags <= '0;
       armed_flags <= '0;
     end else begin
@@ -484,8 +511,8 @@ module block_sequencer #(
   assign channel_active = 64'(active_flags);
   assign channel_armed = 64'(armed_flags);
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       missed_valid <= 1'b0;
       missed_channel <= 6'd0;
     end else begin
@@ -501,7 +528,7 @@ module block_sequencer #(
     .LANES (LANES)
   ) u_broadcast (
     .clock             (clock),
-    .reset_n           (reset_n),
+    .reset_n           (region_reset_n),
     .round_start       (round_start),
     .round_stop        (overrun_now),
     .block_half        (block_number[0]),
@@ -517,7 +544,7 @@ module block_sequencer #(
   // TICK SCHEDULE
   tick_schedule u_tick_schedule (
     .clock           (clock),
-    .reset_n         (reset_n),
+    .reset_n         (region_reset_n),
     .scan_enable     (scan_enable),
     .tick_period     (tick_period),
     .block_advance   (block_advance),
@@ -534,15 +561,15 @@ module block_sequencer #(
   // BLOCK STATE MACHINE
   logic block_finish;
 
-  assign pipeline_empty = !issue_valid && !access_load && !array_valid && !return_valid;
+  assign pipeline_empty = !issue_valid && !access_load && !command_load && !array_valid && !return_valid;
   assign abandon_done = pipeline_empty && !broadcast_busy && lanes_idle;
-  assign round_start = state == WINDOW_DRAIN && window_load;
+  assign round_start = state == WINDOW_DRAIN && window_load && !issue_valid;
   assign block_finish = state == WINDOW_DRAIN && !window_load && !issue_valid;
   assign block_advance = block_finish || (state == RESYNC && resync_count != 2'd0);
   assign tick_taken = measure_block && (block_finish || (state == ABANDON && abandon_done));
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       state <= WAIT_BLOCK;
       measure_block <= 1'b0;
       reading_block <= 1'b0;
@@ -604,7 +631,8 @@ module block_sequencer #(
             end
           end
 
-          // The first sample reaches the lanes one cycle after the last lane's last word.
+          // The round starts a cycle after the last load leaves the issue stage, which keeps the
+          // first sample one cycle behind the last lane's last word through the RAM's command register.
           WINDOW_DRAIN: begin
             if (round_start) begin
               state <= ROUND;
@@ -661,8 +689,8 @@ module block_sequencer #(
   end
 
   // BLOCK CYCLES
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       block_cycle_count <= 16'd0;
       block_cycles_last <= 16'd0;
       block_cycles_valid <= 1'b0;
@@ -683,8 +711,8 @@ module block_sequencer #(
   logic [9:0] previous_words;
   logic [7:0] quiet_cycles;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       previous_words <= 10'd0;
       quiet_cycles <= 8'd0;
       sample_lost <= 1'b0;

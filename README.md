@@ -141,7 +141,7 @@ placed database.
 
 | Check | Script | Holds | Seen to fail on |
 |---|---|---|---|
-| Four-state run | `scripts/fourstate.sh` | no unknown control output after reset (Icarus) | an undriven reset |
+| Four-state run | `scripts/fourstate.sh` | no unknown control output after reset (Icarus), and every region's reset released on one core_clk cycle, one after the synchroniser | an undriven reset; lane 3's reset released a cycle late (`FOURSTATE_CASE=tests/cases/fourstate_late_region.sv`) |
 | Tick schedule | `scripts/tick_schedule.sh` | tick blocks, `NEXT_TICK_BLOCK` and the receiver time of each tick, for 1 ms ticks at all 64 positions in the block and for 1 ms, 3 ms and 1 s ticks across the wrap of the ms count (Verilator, `make tick-sim`) | the earlier rules (`tests/cases/tick_schedule_previous_rules.sv`) |
 | Scan shift | `scripts/scan_shift.sh` | a pattern shifts through all 8 chains of the netlist | a bypassed scan flop (`tests/cases/scan_shift_broken_chain.tcl`) |
 | Floorplan | `scripts/check_floorplan.tcl` | pad sides and counts, memory placement, supplies | a turned ring (`tests/cases/check_floorplan_turned_ring.tcl`) |
