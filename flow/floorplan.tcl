@@ -327,10 +327,62 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 }
 connect_by_abutment
 
-# Each port's pin lands on its bond pad. A second pin on the pad cell's own pad pin would stop the
-# detailed router, which takes one pin a port (DRT-0302).
 place_bondpad -bond bondpad_70x70 u_pad_* -offset {5.0 -70.0}
 remove_io_rows
+
+# PORT PINS
+# place_bondpad puts each port's pin on its bond pad, on TopMetal2, above the routing's top layer. The
+# pin moves to the Metal5 shape of the pad cell's own pad pin, and the bond pad, which abuts that pin
+# on every metal, stays joined to it by its own shapes. The port keeps exactly one pin, since the
+# detailed router takes no more (DRT-0302).
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set pad_terms [lmap term [[$bterm getNet] getITerms] {
+    expr {[[[$term getInst] getMaster] isPad] && [[$term getMTerm] getName] eq "pad" ? $term : [continue]}
+  }]
+  if {[llength $pad_terms] != 1} {
+    continue
+  }
+  set pad_term [lindex $pad_terms 0]
+  set transform [[$pad_term getInst] getTransform]
+  set shapes {}
+  foreach mpin [[$pad_term getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] ne $metal5} {
+        continue
+      }
+      set corners {}
+      foreach {x y} [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        set point [odb::new_Point $x $y]
+        $transform apply $point
+        lappend corners [$point getX] [$point getY]
+      }
+      lassign $corners x0 y0 x1 y1
+      lappend shapes [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+    }
+  }
+  if {[llength $shapes] != 1} {
+    error "Pad pin [[$pad_term getInst] getName]/pad has [llength $shapes] Metal5 shapes, not one"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $metal5 {*}[lindex $shapes 0]
+  $bpin setPlacementStatus FIRM
+  incr moved
+}
+set signal_pads [llength [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isPad] && [[$inst getMaster] findMTerm pad] ne "NULL" ? $inst : [continue]}
+}]]
+if {$moved != $signal_pads} {
+  error "$moved port pins moved onto pad pins, for $signal_pads signal pads"
+}
+puts "$moved port pins on their pad cells' pad pins at Metal5"
 
 # Tie cells come out of their repair placed near the origin, so they are released for global placement.
 foreach inst [$block getInsts] {
