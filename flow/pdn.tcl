@@ -247,6 +247,26 @@ proc clear_spans {side span boxes layers} {
   }]
 }
 
+# A top-metal line wider than 30 um needs slits (Slt.c), and one wider than 5 um keeps 5 um from any
+# line beside it over a run of 50 um (TM2.bR). A wide stretch of pin is therefore taken by several
+# straps of at most 30 um with 6 um between them.
+set strap_limit [expr {round(30.0 * $dbu)}]
+set strap_gap [expr {round(6.0 * $dbu)}]
+
+proc narrow_spans {spans} {
+  set pieces {}
+  foreach span $spans {
+    lassign $span s0 s1
+    set count [expr {int(ceil(double($s1 - $s0 + $::strap_gap) / ($::strap_limit + $::strap_gap)))}]
+    set width [expr {($s1 - $s0 - ($count - 1) * $::strap_gap) / $count / 10 * 10}]
+    for {set index 0} {$index < $count} {incr index} {
+      set p0 [expr {$s0 + $index * ($width + $::strap_gap)}]
+      lappend pieces [list $p0 [expr {$p0 + $width}]]
+    }
+  }
+  return $pieces
+}
+
 proc along_span {side box} {
   lassign $box x0 y0 x1 y1
   return [expr {$side in {south north} ? [list $x0 $x1] : [list $y0 $y1]}]
@@ -305,7 +325,7 @@ foreach {net_name pad_master pin} {VDD sg13g2_IOPadVdd vdd VSS sg13g2_IOPadVss v
     if {$net_name eq "VDD" || $ring_layer eq $top2} {
       # One strap on the pin's layer, reaching over the ring
       set depth [list $pin_near $ring_far]
-      foreach piece [clear_spans $side $span [list [side_box $side $span $depth]] [list $pin_layer]] {
+      foreach piece [narrow_spans [clear_spans $side $span [list [side_box $side $span $depth]] [list $pin_layer]]] {
         set strap [side_box $side $piece $depth]
         odb::dbSBox_create $swire $pin_layer {*}$strap STRIPE
         if {$ring_layer ne $pin_layer} {
@@ -320,7 +340,7 @@ foreach {net_name pad_master pin} {VDD sg13g2_IOPadVdd vdd VSS sg13g2_IOPadVss v
       set lower_depth [list $pin_near $lower_end]
       set upper_depth [list $pad_edge $ring_far]
       set boxes [list [side_box $side $span $lower_depth] [side_box $side $span $upper_depth]]
-      foreach piece [clear_spans $side $span $boxes [list $top1 $top2]] {
+      foreach piece [narrow_spans [clear_spans $side $span $boxes [list $top1 $top2]]] {
         set lower [side_box $side $piece $lower_depth]
         set upper [side_box $side $piece $upper_depth]
         odb::dbSBox_create $swire $top1 {*}$lower STRIPE
