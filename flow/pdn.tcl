@@ -46,6 +46,7 @@ set supply_volts 1.08
 set core_current_ma [expr {1.25 * $::env(CORE_POWER_MW) / $supply_volts}]
 set limit_top1 [expr {0.7 * 0.6 * 15.0}]
 set limit_top2 [expr {0.7 * 0.6 * 16.0}]
+set limit_cut [expr {0.7 * 0.6 * 10.0}]        ;# TopVia2, mA per cut
 set supply_pads [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_IOPadVdd]]
 set ring_width [expr {max(5.0, ceil($core_current_ma / $supply_pads / min($limit_top1, $limit_top2)))}]
 
@@ -154,6 +155,7 @@ proc add_cuts {swire area} {
         [expr {$y_start + $row * $::via_pitch}] STRIPE
     }
   }
+  return [expr {$columns * $rows}]
 }
 
 # The ring segment of a net between a pad and the core, and the pad's side
@@ -321,6 +323,8 @@ foreach {net_name pad_master pin} {VDD sg13g2_IOPadVdd vdd VSS sg13g2_IOPadVss v
     set span [list [expr {$a0 + $clearance}] [expr {$a1 - $clearance}]]
     set swire [odb::dbSWire_create $net ROUTED]
     set joined 0
+    set width 0
+    set cuts {}
 
     if {$net_name eq "VDD" || $ring_layer eq $top2} {
       # One strap on the pin's layer, reaching over the ring
@@ -329,10 +333,11 @@ foreach {net_name pad_master pin} {VDD sg13g2_IOPadVdd vdd VSS sg13g2_IOPadVss v
         set strap [side_box $side $piece $depth]
         odb::dbSBox_create $swire $pin_layer {*}$strap STRIPE
         if {$ring_layer ne $pin_layer} {
-          add_cuts $swire [overlap $strap $ring]
+          dict incr cuts ring [add_cuts $swire [overlap $strap $ring]]
         }
         odb::dbBox_create $bpin $pin_layer {*}[overlap $strap $pin_box]
         incr joined
+        set width [expr {$width + [lindex $piece 1] - [lindex $piece 0]}]
       }
     } else {
       # TopMetal1 out of the pad, TopMetal2 over the VDD ring and down onto the VSS ring
@@ -345,14 +350,27 @@ foreach {net_name pad_master pin} {VDD sg13g2_IOPadVdd vdd VSS sg13g2_IOPadVss v
         set upper [side_box $side $piece $upper_depth]
         odb::dbSBox_create $swire $top1 {*}$lower STRIPE
         odb::dbSBox_create $swire $top2 {*}$upper STRIPE
-        add_cuts $swire [overlap $lower $upper]
-        add_cuts $swire [overlap $upper $ring]
+        dict incr cuts pad [add_cuts $swire [overlap $lower $upper]]
+        dict incr cuts ring [add_cuts $swire [overlap $upper $ring]]
         odb::dbBox_create $bpin $top1 {*}[overlap $lower $pin_box]
         incr joined
+        set width [expr {$width + [lindex $piece 1] - [lindex $piece 0]}]
       }
     }
     if {$joined == 0} {
       error "No room for a strap from [$pad getName] to the [$net getName] ring"
+    }
+
+    # Each pad's straps and cuts carry its share of the core current, as the ring does.
+    set capacity [expr {double($width) / $dbu * min($limit_top1, $limit_top2)}]
+    if {[dict size $cuts]} {
+      set capacity [expr {min($capacity, [tcl::mathfunc::min {*}[dict values $cuts]] * $limit_cut)}]
+    }
+    set share [expr {$core_current_ma / $supply_pads}]
+    puts [format "%s: %d straps, %.1f um, cuts %s, %.0f mA for %.1f mA" [$pad getName] $joined \
+      [expr {double($width) / $dbu}] [expr {[dict size $cuts] ? [dict values $cuts] : 0}] $capacity $share]
+    if {$capacity < $share} {
+      error "The straps from [$pad getName] carry [format %.1f $capacity] mA, under its share of [format %.1f $share] mA"
     }
   }
   puts "[llength $pads] $net_name pads joined to the ring"
