@@ -28,6 +28,13 @@ METAL_SQUARE = {number: (3.0, 0.6) for number in (8, 10, 30, 50, 67)} | {126: (5
 SMALL_SQUARE = 1.2
 METAL_TARGET = 0.45
 
+# Pieces that fill the gaps between routed wires on Metal1 to Metal5: at least 1 um wide (MFil.a1 asks
+# 1.0), cut on a 5 um grid so that none is wider than 5 um (MFil.a2), 0.5 um apart (MFil.b asks 0.42).
+PIECE_PITCH = 5.0
+PIECE_GAP = 0.5
+PIECE_WIDTH = 1.0
+PIECE_SPACE = 0.45
+
 # GatPoly is the scarce one: the cells give 12% against the kit's 15%. Both layers are filled together
 # in a checkerboard of 4 um squares, where a square's same-layer neighbours are diagonal at 0.85 um
 # (GFil.c asks 0.8). GatPoly squares take the places where a checkerboard does not fit, and Activ
@@ -87,7 +94,9 @@ for instance in top.each_inst():
         continue
     box = cell.bbox_per_layer(outline)
     box = instance.bbox() if box.empty() else box.transformed(instance.cplx_trans)
-    if box.height() <= um(5.0):
+    # Row cells are one row high. The pad ring's fillers on the west and east edges are turned, so a
+    # narrow one is as low as a row cell, and only its 180 um length tells it apart.
+    if box.height() <= um(5.0) and box.width() <= um(60.0):
         cells.insert(box)
         continue
     # The pads' shapes reach 0.62 um beyond their outlines.
@@ -110,6 +119,7 @@ processor.frame = top.bbox().to_dtype(dbu)
 processor.dbu = dbu
 processor.threads = int(threads)
 processor.tile_size(TILE, TILE)
+processor.tile_origin(0, 0)
 processor.tile_border(BORDER, BORDER)
 small_shapes = {}
 for key in sorted({key for spacing in SPACING.values() for key in spacing}):
@@ -127,9 +137,11 @@ for number, region in blocks.items():
 class Tiles(pya.TileOutputReceiver):
     def __init__(self):
         self.tiles = {}
+        self.boxes = {}
 
     def put(self, ix, iy, tile, obj, dbu, clip):
         self.tiles.setdefault((ix, iy), pya.Region()).insert(obj)
+        self.boxes[(ix, iy)] = tile
 
 
 class Sum(pya.TileOutputReceiver):
@@ -208,13 +220,30 @@ for key in (ACTIV, POLY):
 # METALS
 # Each tile's squares get the pitch that brings the metal in that tile near its target, and no closer
 # than the spacing rule allows. The pad ring is dense in every metal, so a pitch set for the whole chip
-# leaves the core under the kit's 25% in a window. At the densest pitch, small squares take the narrow
-# places too.
+# leaves the core under the kit's 25% in a window. In the routed core the gaps between wires are mostly
+# too narrow for a square. A tile that needs the densest fill therefore gets pieces cut from all its
+# free area instead of squares, and a tile that the squares leave under its target gets pieces in what
+# they leave.
+def pieces(room, tile):
+    gap, width = um(PIECE_GAP), um(PIECE_WIDTH)
+    pitch = um(PIECE_PITCH)
+    columns, rows = pya.Region(), pya.Region()
+    for x in range((tile.left // pitch) * pitch, tile.right, pitch):
+        columns.insert(pya.Box(x + gap // 2, tile.bottom, x + pitch - gap // 2, tile.top))
+    for y in range((tile.bottom // pitch) * pitch, tile.top, pitch):
+        rows.insert(pya.Box(tile.left, y + gap // 2, tile.right, y + pitch - gap // 2))
+    cut = (room & columns & rows).sized(-(width // 2)).sized(width // 2).snapped(5, 5)
+    # Opening can leave two parts of a cell closer than the spacing rule where a neck was removed,
+    # and such parts are dropped.
+    close = cut.space_check(um(PIECE_SPACE)).polygons(1) + cut.width_check(width).polygons(1)
+    return cut - cut.interacting(close)
+
+
 for number, (size, space) in METAL_SQUARE.items():
     key = (number, 22)
     densest = (size / (size + space)) ** 2
     large = square_cell(f"FILL_{number}", key, size)
-    small = square_cell(f"FILL_{number}_SMALL", key, SMALL_SQUARE)
+    piece_area = 0
     for index, region in allowed[number].tiles.items():
         tile_area, present = drawn[number].tiles[index]
         wanted = METAL_TARGET * tile_area - present
@@ -222,15 +251,23 @@ for number, (size, space) in METAL_SQUARE.items():
         if wanted <= 0 or not area:
             continue
         density = min(max(wanted / area, 0.05), densest)
-        pitch = max(int(round(um(size) / math.sqrt(density) / 10)) * 10, um(size + space))
-        margin = (pitch - um(size)) // 2
-        left = pya.Region()
-        top.fill_region(region, large.cell_index(), footprint(size, margin), None, left, pya.Vector(), None)
-        if density >= densest and size > SMALL_SQUARE and number < 126:
-            top.fill_region(left, small.cell_index(), footprint(SMALL_SQUARE, um(space) // 2), None, None,
-                            pya.Vector(), None)
+        tile = allowed[number].boxes[index]
+        if density >= densest and number < 126:
+            cut = pieces(region, tile)
+        else:
+            pitch = max(int(round(um(size) / math.sqrt(density) / 10)) * 10, um(size + space))
+            margin = (pitch - um(size)) // 2
+            left = pya.Region()
+            top.fill_region(region, large.cell_index(), footprint(size, margin), None, left, pya.Vector(), None)
+            placed = (area - left.area()) * (um(size) / pitch) ** 2
+            if number >= 126 or placed >= wanted:
+                continue
+            # Half a gap from the squares' footprints
+            cut = pieces(left - (region - left).sized(um(PIECE_GAP) // 2), tile)
+        top.shapes(layer(key)).insert(cut)
+        piece_area += cut.area()
     log(f"{number}/22: {percent(drawn[number].value):.1f}% drawn, "
-        f"{percent(drawn[number].value + filled(key)):.1f}% with fill")
+        f"{percent(drawn[number].value + filled(key)):.1f}% with fill ({percent(piece_area):.1f}% in pieces)")
 
 layout.write(out_file)
 log(f"wrote {out_file}")
