@@ -92,6 +92,7 @@ export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export CTS_ROOT_BUF = sg13g2_buf_8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
+export CTS_MEMORY_LEAD = 0.65
 export HOLD_SLACK_MARGIN = 0.03
 
 # GLOBAL ROUTE

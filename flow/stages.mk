@@ -31,7 +31,7 @@ PLACE_KEY := $(call key,flow/load.tcl flow/repair.tcl flow/report.tcl flow/place
              flow/report_place.tcl flow/image.tcl,$(PDN_KEY) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
              $(SCAN_CHAINS))
 CTS_KEY := $(call key,flow/load.tcl flow/repair.tcl flow/report.tcl flow/cts.tcl,$(PLACE_KEY) $(CTS_CLUSTER_SIZE) \
-           $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(HOLD_SLACK_MARGIN))
+           $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_MEMORY_LEAD) $(HOLD_SLACK_MARGIN))
 GROUTE_KEY := $(call key,flow/load.tcl flow/report.tcl flow/repair.tcl flow/groute.tcl flow/image_groute.tcl,$(CTS_KEY) \
               $(ROUTING_LAYER_ADJUSTMENTS))
 DROUTE_KEY := $(call key,flow/load.tcl flow/report.tcl flow/repair.tcl flow/droute.tcl flow/image_droute.tcl,$(GROUTE_KEY) \

@@ -26,6 +26,8 @@ R21  detailed route         propagated       --    --    --     0         --    
 R22  ECO and views (trial)  extracted        -1.01 -22.8 -0.247 0         1,208 1,122,107 um2 / 61.6%
 R23  sign-off, clean        extracted        -1.11 -26.4 -0.234 0         1,229 1,122,446 um2 / 61.6%
      checkout
+R24  clock tree             propagated       +0.00 0.00  +0.031 --        --    1,072,630 um2 / 60.0%
+R24  global route           propagated       -0.08 -0.41 +0.022 0         --    1,075,083 um2 / 60.1%
 ==== ====================== ================ ===== ===== ====== ========= ===== =====================
 
 - R01: `first placement of the full RTL, 8 lanes <r01_first_placement.rst>`_
@@ -45,6 +47,8 @@ R23  sign-off, clean        extracted        -1.11 -26.4 -0.234 0         1,229 
   R20 global route.
 - R23: `the first full run to sign-off <r23_full_run.rst>`_, ``make signoff`` in a clean
   checkout.
+- R24: `the clock tree, balanced to its registers <r24_clock_tree.rst>`_, from R23's
+  placement.
 
 .. image:: images/r23_droute.png
 
