@@ -145,6 +145,14 @@ Open
   are the time pulse's ``pulse_seconds`` registers (-0.08 ns).
 - Tree buffers are still 60,100 um2, most of it ``sg13g2_buf_8`` inside the trees below
   the gates. Utilisation after global route is 60.1% against 56% +/- 3.
-- The trunk rule was counted on the database as the trunk check counts it; the check
-  itself needs routed wires and was not run. Slew and fanout were read at the tree stage
-  only. Neither the detailed route nor sign-off was run.
+- ``scripts/check_trunk_width.tcl`` on the tree database finds every one of the 1,655
+  trunk nets with the rule (R23's finds ``clknet_leaf_0_inner_core_clk`` without it), and
+  fails as it must, since a database before detailed routing has no wires to measure.
+  Slew and fanout were read at the tree stage only. Neither the detailed route nor
+  sign-off was run.
+- In shift mode (``core_clk`` through the clock muxes onto the ``fe_clk`` and ``apb_pclk``
+  trees, which it reaches at 2.9 to 3.7 ns slow against 4.3 to 5.4 ns on R23) the scan
+  inputs that fail hold before the ECO are 193 at the slow corner (worst -1.33 ns, into
+  the multiplier's late registers) and 290 at the fast corner (worst -0.63 ns), against
+  132 (-0.73 ns) and 417 (-0.35 ns) on R23's tree. The ECO's scan delay cells were not
+  run on R24.
