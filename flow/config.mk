@@ -61,6 +61,11 @@ export REMOVE_ABC_BUFFERS = 1
 export CORE_UTILIZATION = 56
 export PAD_RING_DEPTH = 345
 export MIN_DIE_SIZE = 2160
+# The outline is locked: the core that 56% of the placed netlist with scan flops gave at RTL freeze,
+# and the die around it with the pad ring, bond pads and seal ring.
+export CORE_WIDTH = 1734.24
+export CORE_HEIGHT = 1735.02
+export DIE_SIZE = 2426
 export MACRO_HALO = 10
 export RING_CHANNEL = 60
 # Gap between memories that share a core edge

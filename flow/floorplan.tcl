@@ -49,18 +49,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The outline is locked at what 56% of the placed netlist with scan flops gave at RTL freeze: a
+# 1,734.24 x 1,735.02 um core in a 2,426 um die. The utilization that the netlist gives in it is
+# printed, and area that later stages add is held down at its causes, not by a larger die.
 set site_width 0.48
 set row_height 3.78
-set core_side [expr {sqrt(($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0))}]
-set core_width [snap $core_side $site_width]
-set core_height [snap $core_side $row_height]
-set die_size [snap [expr {max(max($core_width, $core_height) + 2 * $::env(PAD_RING_DEPTH), $::env(MIN_DIE_SIZE))}] 1.0]
+set core_width [snap $::env(CORE_WIDTH) $site_width]
+set core_height [snap $::env(CORE_HEIGHT) $row_height]
+set die_size $::env(DIE_SIZE)
 set core_x0 [snap [expr {($die_size - $core_width) / 2}] $site_width]
 set core_y0 [snap [expr {($die_size - $core_height) / 2}] $row_height]
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-puts [format "Core %.2f x %.2f um, die %.0f um, cells %.0f um2, macros %.0f um2" \
-  $core_width $core_height $die_size $cell_area $macro_area]
+puts [format "Core %.2f x %.2f um, die %.0f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+  $core_width $core_height $die_size $cell_area $macro_area \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -die_area "0 0 $die_size $die_size" \
   -core_area "$core_x0 $core_y0 $core_x1 $core_y1" \

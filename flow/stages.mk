@@ -22,7 +22,7 @@ key = $(shell (echo $(2); cat /dev/null $(1)) | sha256sum | cut -c1-16)
 SYNTH_SETTINGS = $(SYNTH_HDL_FRONTEND) $(SYNTH_HIERARCHICAL) $(ABC_AREA) $(ABC_CLOCK_PERIOD_IN_PS) \
                  $(DONT_USE_CELLS) $(LIB_FILES) $(ADDITIONAL_LEFS)
 SYNTH_KEY := $(call key,$(VERILOG_FILES),$(SYNTH_SETTINGS))
-FLOORPLAN_SETTINGS = $(REMOVE_ABC_BUFFERS) $(CORE_UTILIZATION) $(PAD_RING_DEPTH) $(MIN_DIE_SIZE) $(MACRO_HALO) \
+FLOORPLAN_SETTINGS = $(REMOVE_ABC_BUFFERS) $(PAD_RING_DEPTH) $(CORE_WIDTH) $(CORE_HEIGHT) $(DIE_SIZE) $(MACRO_HALO) \
                      $(RING_CHANNEL) $(STACK_CHANNEL) $(LANE_DENSITY) $(SPINE_WIDTH)
 FLOORPLAN_KEY := $(call key,flow/load.tcl flow/floorplan.tcl $(wildcard constraints/*.sdc),$(SYNTH_KEY) $(FLOORPLAN_SETTINGS))
 SCAN_KEY := $(call key,flow/load.tcl flow/scan_replace.tcl,$(FLOORPLAN_KEY))
