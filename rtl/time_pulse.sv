@@ -73,6 +73,10 @@ module time_pulse (
   logic [49:0]        operand;
   logic signed [10:0] error_ms;
   logic               apply;
+  logic [49:0]        step_addend;
+  logic [24:0]        sum_low;
+  logic [25:0]        sum_high_carry_clear;
+  logic [25:0]        sum_high_carry_set;
   logic [49:0]        frac_sum;
   logic [1:0]         carry;
   logic signed [11:0] ms_base;
@@ -84,7 +88,14 @@ module time_pulse (
   logic               pps_register;
 
   assign apply = state == APPLY;
-  assign frac_sum = 50'(frac) + (apply ? operand : 50'(pulse_step));
+  assign step_addend = apply ? operand : 50'(pulse_step);
+
+  // The upper half of the fraction sum is formed for both carries out of the lower half, and the
+  // carry only selects one. The full-width ripple sum missed the clock by up to 1 ns after placement.
+  assign sum_low = {1'b0, frac[23:0]} + {1'b0, step_addend[23:0]};
+  assign sum_high_carry_clear = {2'b00, frac[47:24]} + step_addend[49:24];
+  assign sum_high_carry_set = {2'b00, frac[47:24]} + step_addend[49:24] + 26'd1;
+  assign frac_sum = {sum_low[24] ? sum_high_carry_set : sum_high_carry_clear, sum_low[23:0]};
   assign carry = frac_sum[49:48];
   assign ms_base = $signed({2'b00, ms}) + (apply ? 12'(error_ms) : 12'sd0);
 
