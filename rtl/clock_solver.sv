@@ -677,12 +677,14 @@ module clock_solver #(
                 | ({17{b_select == B_PERIOD}} & 17'(tick_period));
   end
 
+  // The multiplier gates each of its stages on its own valid bit, so it takes the free clock. Behind
+  // the solver's gate its stages were a second gating level and were clocked 1 ns after the rest.
   pipelined_multiplier #(
     .A_WIDTH   (36),
     .B_WIDTH   (17),
     .TAG_WIDTH (10)
   ) u_multiplier (
-    .clock         (solver_clock),
+    .clock         (clock),
     .reset_n       (region_reset_n),
     .scan_enable   (scan_enable),
     .issue         (issue),
