@@ -33,15 +33,21 @@ set_dont_touch [get_nets $wide_nets]
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 unset_dont_touch [get_nets $wide_nets]
 
+# MEMORY OUTPUT REGISTERS
+# They go to their pins before the chains are stitched, so that the chain order follows them.
+place_memory_registers
+
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
 # ELECTRICAL REPAIR
-# The mode's case analysis holds scan_en low, and repair skips a constant net. It is freed here so that
-# the scan enable gets its buffer tree for shift.
-unset_case_analysis [get_ports scan_en]
+# The mode's case analysis holds scan_en and test_mode low, and repair skips a constant net. They are
+# freed here so that both get their buffer trees. The test_mode pad drove its 17 loads at a 2.0 ns slew
+# without one. test_mode is held again for timing repair, since it selects the clocks.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # SETUP REPAIR
 # Hold is left to the stages after the clock tree, where the clock arrivals are known.

@@ -29,3 +29,57 @@ proc remove_buffer_chains {} {
     remove_buffers {*}$links
   }
 }
+
+# Every memory output feeds a register that must sit at the macro, because the pin's own limit of
+# 64 fF leaves room for little wire (an output 300 um from its register read 89 fF extracted). The
+# registers behind each data output, through any buffers, are put in front of the pin, just outside
+# the halo, and legalization takes them from there.
+proc place_memory_registers {} {
+  set block [ord::get_db_block]
+  set halo [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+  set placed 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set box [$macro getBBox]
+    foreach term [$macro getITerms] {
+      if {![string match {[AB]_DOUT*} [[$term getMTerm] getName]] || [$term getNet] eq "NULL"} {
+        continue
+      }
+      lassign [$term getAvgXY] found x y
+      set frontier [list [$term getNet]]
+      while {[llength $frontier]} {
+        set frontier [lassign $frontier net]
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          set inst [$load getInst]
+          set master [$inst getMaster]
+          if {[string match sg13g2_buf_* [$master getName]]} {
+            lappend frontier [[$inst findITerm X] getNet]
+            continue
+          }
+          if {![$master isSequential] || [$inst isFixed]} {
+            continue
+          }
+          set width [$master getWidth]
+          set height [$master getHeight]
+          set gaps [list [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}] \
+                         [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}]]
+          switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+            0 {set location [list [expr {$x - $width / 2}] [expr {[$box yMin] - $halo - $height}]]}
+            1 {set location [list [expr {$x - $width / 2}] [expr {[$box yMax] + $halo}]]}
+            2 {set location [list [expr {[$box xMin] - $halo - $width}] [expr {$y - $height / 2}]]}
+            3 {set location [list [expr {[$box xMax] + $halo}] [expr {$y - $height / 2}]]}
+          }
+          $inst setLocation {*}$location
+          $inst setPlacementStatus PLACED
+          incr placed
+        }
+      }
+    }
+  }
+  puts "Memory output registers placed at their pins: $placed"
+}
