@@ -9,6 +9,7 @@ export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 DESIGN_JSON ?= $(PROJECT_DIR)/design.json
 export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export SHIFT_SDC_FILE ?= $(PROJECT_DIR)/constraints/shift.sdc
 
 # LIBRARIES
 export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
@@ -96,7 +97,24 @@ export HOLD_SLACK_MARGIN = 0.03
 
 # GLOBAL ROUTE
 export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+# Hold is repaired before detailed routing with the slack that routed wires take away. In R23 hold fell
+# from +0.011 ns at global route to -0.100 ns extracted at the fast corner, and from +0.037 to -0.159 ns
+# at the slow corner, a loss of 0.111 and 0.196 ns. From placement parasitics after the tree (+0.030
+# and +0.034 ns) the loss was 0.130 and 0.193 ns. The margin covers the largest.
+export ROUTE_HOLD_MARGIN = 0.2
+# A scan link is a flop-to-flop wire of a few micrometres, so routing takes from it little more than
+# the change in clock arrivals. Over 6,000 links sit under the full margin, and at 0.1 ns they took
+# 2,288 hold cells (2% of the cell area) on R23's tree, so links get 0.05 ns and the ECO takes what
+# routing leaves.
+export SCAN_HOLD_MARGIN = 0.05
+# Setup reads worse on global-route parasitics than extracted (R23: -0.112 ns at global route, +0.073 ns
+# after detailed routing), so detailed routing may start from up to 0.15 ns of setup miss.
+export ROUTE_SETUP_FLOOR = -0.15
 
 # DETAILED ROUTE
 # Plain fillers only. The kit's decap cells break Metal1 spacing beside some cells.
 export ROUTE_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ECO
+# The ECO repairs on extracted parasitics, whose slack has come within 50 ps of sign-off's.
+export ECO_HOLD_MARGIN = 0.05

@@ -3,8 +3,7 @@ source flow/report.tcl
 source flow/repair.tcl
 
 set ::clock_tree_built 1
-load_design [result 7_groute.odb]
-set_propagated_clock [all_clocks]
+load_modes [result 7_groute.odb]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

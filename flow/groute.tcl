@@ -3,8 +3,7 @@ source flow/report.tcl
 source flow/repair.tcl
 
 set ::clock_tree_built 1
-load_design [result 6_cts.odb]
-set_propagated_clock [all_clocks]
+load_modes [result 6_cts.odb]
 
 # ROUTING RESOURCES
 # Metal2 and Metal3 are held back most, because the standard cells' pins and the SRAM channels crowd
@@ -21,27 +20,56 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 global_route -congestion_iterations 100 -congestion_report_file [report groute_congestion.rpt] \
   -allow_congestion -verbose
 
-# REPAIR WITH ROUTED PARASITICS
-# Long nets read slower with routed wires than with placement's estimate (a solver output that drives
-# the time pulse had a 1.9 ns slew), so the design is repaired again, setup first and hold on the
-# legal placement after it, each followed by an incremental route of what moved.
 estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-join_lane_fences
-detailed_placement
-global_route -end_incremental
+report_stage groute_start
 
+# From here on every repair sees the functional and shift modes at both corners, and each is followed
+# by an incremental route of what moved. The routed database gets no timing repair of its own.
+proc reroute {} {
+  global_route -start_incremental
+  join_lane_fences
+  detailed_placement
+  global_route -end_incremental
+}
+
+# ELECTRICAL REPAIR
+# Extracted wires read up to 40% more capacitance than the global routes on long nets (a BIST buffer
+# at 347 fF for 300, a ring address over the memory's slew limit), so slew and capacitance are
+# repaired with a margin of 20%. Both modes hold test_mode constant, and repair skips a constant net,
+# so its case analysis is lifted while the pad's net gets its buffer tree.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 1 [get_ports test_mode]
+reroute
+
+# SETUP REPAIR
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_iterations 400 -verbose
 remove_buffer_chains
+reroute
+
+# HOLD REPAIR
+# Hold is repaired in both modes at once, shift and capture paths included, on placement parasitics,
+# which lose as much hold to routed wires as the global routes. On global-route parasitics the repair
+# reroutes after every few cells, and it had passed about 800 of 7,762 endpoints after 20 minutes. The
+# scan links are left out of the first pass and get a margin of their own in the second, since over
+# 6,000 of them are under the full margin. set_false_path lands in shift mode, the mode read last.
 global_route -start_incremental
-join_lane_fences
+estimate_parasitics -placement
+set scan_inputs [get_pins -hierarchical */SCD]
+set_false_path -hold -to $scan_inputs
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+unset_path_exceptions -hold -to $scan_inputs
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental
 
+# ELECTRICAL REPAIR AFTER HOLD
+# A hold cell in front of a memory pin or a long wire can break the slew limit, so the electrical
+# repair runs once more.
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 join_lane_fences
 detailed_placement

@@ -1,9 +1,12 @@
 # Buffers that placement and repair add inside a lane take the lane's name, and join its fence so
-# that legalization keeps them there.
+# that legalization keeps them there. Hold cells stay out, because the fences are full: legalizing
+# 1,316 hold cells into them moved cells by 5.8 um on average and added 12% of wire length, against
+# 0.8 um and 2% with the cells left free.
 proc join_lane_fences {} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] eq "NULL" && [regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
+    if {[$inst getGroup] eq "NULL" && ![regexp {(^|/)hold\d+$} [$inst getName]]
+        && [regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
       [$block findGroup lane_$lane] addInst $inst
     }
   }

@@ -32,11 +32,13 @@ PLACE_KEY := $(call key,flow/load.tcl flow/repair.tcl flow/report.tcl flow/place
              $(SCAN_CHAINS))
 CTS_KEY := $(call key,flow/load.tcl flow/repair.tcl flow/report.tcl flow/cts.tcl,$(PLACE_KEY) $(CTS_CLUSTER_SIZE) \
            $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(HOLD_SLACK_MARGIN))
-GROUTE_KEY := $(call key,flow/load.tcl flow/report.tcl flow/repair.tcl flow/groute.tcl flow/image_groute.tcl,$(CTS_KEY) \
-              $(ROUTING_LAYER_ADJUSTMENTS))
+GROUTE_KEY := $(call key,flow/load.tcl flow/report.tcl flow/repair.tcl flow/groute.tcl flow/image_groute.tcl \
+              $(SDC_FILE) $(SHIFT_SDC_FILE),$(CTS_KEY) $(ROUTING_LAYER_ADJUSTMENTS) $(ROUTE_HOLD_MARGIN) \
+              $(SCAN_HOLD_MARGIN) $(ROUTE_SETUP_FLOOR))
 DROUTE_KEY := $(call key,flow/load.tcl flow/report.tcl flow/repair.tcl flow/droute.tcl flow/image_droute.tcl,$(GROUTE_KEY) \
               $(ROUTE_FILL_CELLS))
-ECO_KEY := $(call key,flow/load.tcl flow/eco.tcl constraints/shift.sdc constraints/common.sdc,$(DROUTE_KEY))
+ECO_KEY := $(call key,flow/load.tcl flow/report.tcl flow/eco.tcl $(SDC_FILE) $(SHIFT_SDC_FILE),$(DROUTE_KEY) \
+           $(ECO_HOLD_MARGIN) $(ROUTE_FILL_CELLS))
 
 STAMPS = $(FLOW_DIR)/stamps
 RESULTS = $(FLOW_DIR)/results
@@ -96,8 +98,9 @@ $(call stamp,cts,$(CTS_KEY)): $(call stamp,place,$(PLACE_KEY))
 	$(call record,cts,$(CTS_KEY))
 
 # The router's congestion table gives the overflow of the full route, and each incremental route that
-# ends congested says so (GRT-0115); both go into the stage summary. A script error leaves the
-# picture's GUI session open, hence the time limit.
+# ends congested says so (GRT-0115); both go into the stage summary. Detailed routing starts only from a
+# global route without overflow, with hold met and setup within ROUTE_SETUP_FLOOR in both modes. A
+# script error leaves the picture's GUI session open, hence the time limit.
 groute: $(call stamp,groute,$(GROUTE_KEY))
 
 $(call stamp,groute,$(GROUTE_KEY)): $(call stamp,cts,$(CTS_KEY))
@@ -105,6 +108,8 @@ $(call stamp,groute,$(GROUTE_KEY)): $(call stamp,cts,$(CTS_KEY))
 	awk '/Final congestion report/ {final = 1} final && /^Total/ {overflow = $$NF} /GRT-0115/ {congested++} \
 	    END {print "overflow " overflow; print "incremental routes ending congested " congested + 0}' \
 	    $(LOGS)/groute.log >> $(REPORTS)/groute_summary.txt
+	awk '$$1 ~ /^(func|shift)$$/ && ($$3 < $(ROUTE_SETUP_FLOOR) || $$5 < 0) {print "groute: timing too far off to route: " $$0; bad = 1} \
+	    /^overflow/ && $$2 != 0 {print "groute: overflow " $$2; bad = 1} END {exit bad}' $(REPORTS)/groute_summary.txt
 	QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -gui flow/image_groute.tcl \
 	    > $(LOGS)/image_groute.log 2>&1
 	$(call record,groute,$(GROUTE_KEY))
@@ -120,17 +125,18 @@ $(call stamp,droute,$(DROUTE_KEY)): $(call stamp,groute,$(GROUTE_KEY))
 	    > $(LOGS)/image_droute.log 2>&1
 	$(call record,droute,$(DROUTE_KEY))
 
-# The routed parasitics come from a session of their own, and the repair reads them.
+# The routed parasitics come from a session of their own, and the repair reads them. Without a residue
+# the repair copies the routed database. Either way the result is extracted and timed again.
 eco: $(call stamp,eco,$(ECO_KEY))
 
 $(call stamp,eco,$(ECO_KEY)): $(call stamp,droute,$(DROUTE_KEY))
 	mkdir -p $(LOGS) $(REPORTS)
 	ECO_STEP=extract $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_extract.log 2>&1
-	ECO_STEP=shift $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_shift.log 2>&1
 	export ECO_STEP=repair; $(call run,eco)
-	awk '/Scan inputs failing hold/ {print}' $(LOGS)/eco_shift.log > $(REPORTS)/eco_summary.txt
-	awk '/Number of violations/ {violations = $$NF} /Scan delay cells|Trunk rule added|Nets routed again/ {print} \
-	    END {print "router violations " violations}' $(LOGS)/eco.log >> $(REPORTS)/eco_summary.txt
+	ECO_STEP=check $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_check.log 2>&1
+	ECO_STEP=report $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_report.log 2>&1
+	awk '/ECO residue|Nets routed again|Clock nets held/ {print} /Number of violations/ {violations = $$NF; routed = 1} \
+	    END {if (routed) print "router violations " violations}' $(LOGS)/eco.log >> $(REPORTS)/eco_summary.txt
 	$(call record,eco,$(ECO_KEY))
 
 # CHECKS
