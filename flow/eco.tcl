@@ -1,75 +1,72 @@
 source flow/load.tcl
+source flow/report.tcl
 
 set ::clock_tree_built 1
 set step $::env(ECO_STEP)
 
 # EXTRACTION
-# A session of its own writes the routed parasitics, since extraction drops the router's patches from
-# the database in memory.
-if {$step eq "extract"} {
-  load_design [result 8_route.odb]
+# Each extraction runs in a session of its own, since it drops the router's patches from the database
+# in memory. The repair reads the routed database's parasitics, and the check reads the ECO's own.
+if {$step in {extract check}} {
+  set name [expr {$step eq "extract" ? "8_route" : "9_eco"}]
+  load_design [result $name.odb]
   define_process_corner -ext_model_index 0 typ
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-  write_spef [result 8_route.spef]
+  write_spef [result $name.spef]
   exit
 }
 
-# SCAN LINKS
-# In shift mode every register runs on core_clk, so a chain link between registers on different
-# branches of the trees, or between the front-end and core trees, can miss hold. Each failing scan
-# input gets a delay cell right at its pin. Only the scan path passes there, so functional timing
-# keeps its margins, and shift setup has over 3 ns to spare at 40 ns. The shift session finds the
-# pins, round by round, and the repair session inserts the same cells.
-proc failing_scan_inputs {} {
-  set pins {}
-  foreach corner $::env(CORNERS) {
-    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0.0 -group_path_count 100000 \
-                    -endpoint_path_count 1] {
-      set pin [get_full_name [$path pin]]
-      if {[string match */SCD $pin] && $pin ni $pins} {
-        lappend pins $pin
-      }
-    }
-  }
-  return $pins
-}
-
-proc insert_scan_delays {pins} {
-  foreach pin $pins {
-    incr ::inserted
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
-      -buffer_name scan_hold_$::inserted -net_name scan_hold_net_$::inserted
+# The timing of a routed database in both modes at both corners, on its extracted parasitics.
+proc load_routed {name} {
+  load_modes [result $name.odb]
+  foreach scene [get_scenes] {
+    read_spef -corner $scene [result $name.spef]
   }
 }
 
-set inserted 0
-if {$step eq "shift"} {
-  load_design [result 8_route.odb] constraints/shift.sdc
-  set_propagated_clock [all_clocks]
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner [result 8_route.spef]
-  }
-  set rounds [open [report eco_scan_pins.txt] w]
-  set pins [failing_scan_inputs]
-  for {set round 1} {[llength $pins] > 0 && $round <= 3} {incr round} {
-    puts "Scan inputs failing hold before round $round: [llength $pins]"
-    puts $rounds $pins
-    insert_scan_delays $pins
-    estimate_parasitics -placement
-    set pins [failing_scan_inputs]
-  }
-  puts "Scan inputs failing hold after the last round: [llength $pins]"
-  close $rounds
+if {$step eq "report"} {
+  load_routed 9_eco
+  report_stage eco
   exit
+}
+
+# RESIDUE
+# Global-route repair leaves margin for the routed wires, so the routed database normally meets timing
+# in both modes, and the ECO then only copies it.
+load_routed 8_route
+report_stage eco_start
+set residue 0
+foreach scene [get_scenes] {
+  if {[sta::worst_slack -max -scene $scene] < 0.0 || [sta::worst_slack -min -scene $scene] < 0.0} {
+    set residue 1
+  }
+}
+if {!$residue} {
+  puts "ECO residue: none, the routed database is kept"
+  file copy -force [result 8_route.odb] [result 9_eco.odb]
+  exit
+}
+puts "ECO residue: timing missed in at least one mode or corner"
+
+# CLOCK NETS
+# Every clock net keeps its routing. Repair may neither buffer nor resize on them, nor resize a cell
+# that has a pin on one, so that the ECO touches data nets only.
+set block [ord::get_db_block]
+set clock_nets [lmap net [$block getNets] {
+  expr {[$net getSigType] eq "CLOCK" && ![$net isSpecial] ? $net : [continue]}
+}]
+set held_cells [dict create]
+foreach net $clock_nets {
+  $net setDoNotTouch 1
+  foreach term [$net getITerms] {
+    dict set held_cells [[$term getInst] getName] [$term getInst]
+  }
+}
+dict for {name inst} $held_cells {
+  $inst setDoNotTouch 1
 }
 
 # REPAIR
-load_design [result 8_route.odb]
-set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner [result 8_route.spef]
-}
-set block [ord::get_db_block]
 remove_fillers
 set locations [dict create]
 set masters [dict create]
@@ -79,21 +76,18 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-set rounds [open [report eco_scan_pins.txt]]
-while {[gets $rounds pins] >= 0} {
-  insert_scan_delays $pins
-}
-close $rounds
-puts "Scan delay cells: $inserted"
-
-# On extracted wires the memories' input hold and a few core paths miss by up to 0.1 ns at the fast
-# corner, which global-route parasitics did not show.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
-# Cells that the repair left alone are locked while the new and resized ones are legalised, so that
-# the clock tree keeps its routed trunks. A trunk routed again may lose its rule to congestion in the
-# global router.
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
+dict for {name inst} $held_cells {
+  $inst setDoNotTouch 0
+}
+
+# Cells that the repair left alone are locked while the new and resized ones are legalised.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -109,44 +103,13 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# TRUNK RULE
-# The tree step gave the double rule only to clock nets without sinks, so a net that drives both
-# registers and a tree cell, such as the leaf net that also feeds the fe_clk multiplexer in test
-# mode, kept the default rule. A net that feeds a buffer, gate or multiplexer clock input whose output
-# carries the rule is a trunk too, and is routed again with it.
+# TOUCHED NETS
+# Every net of a new, resized or moved cell loses its wires and is routed again. None may be a clock net.
 set touched [dict create]
-set rule [$block findNonDefaultRule clock_trunk]
-set added 1
-while {$added} {
-  set added 0
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne $rule} {
-      continue
-    }
-    foreach term [$net getITerms] {
-      if {![$term isOutputSignal]} {
-        continue
-      }
-      foreach input [[$term getInst] getITerms] {
-        set upstream [$input getNet]
-        if {![$input isInputSignal] || $upstream eq "NULL" || [$upstream getNonDefaultRule] eq $rule
-            || [[$input getMTerm] getName] ni {A A0 A1 CLK}} {
-          continue
-        }
-        $upstream setNonDefaultRule $rule
-        dict set touched [$upstream getName] $upstream
-        puts "Trunk rule added to [$upstream getName]"
-        set added 1
-      }
-    }
-  }
-}
-
-# ROUTING
-# Every net of a new or moved cell loses its wires and is routed again.
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} {
+  if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
     continue
   }
   foreach term [$inst getITerms] {
@@ -156,7 +119,66 @@ foreach inst [$block getInsts] {
     }
   }
 }
+dict for {name net} $touched {
+  if {[$net getSigType] eq "CLOCK"} {
+    error "The ECO changed a cell on the clock net $name"
+  }
+}
 puts "Nets routed again: [dict size $touched]"
+
+# CLOCK ROUTING HELD
+# The detailed router rips up neighbours of the nets it routes, and in R23 it left 654 trunks that it
+# had touched in two pieces. While it runs, each clock net is a special net whose shapes are copies of
+# its routing, which the router keeps clear of and never routes. The net's own wire is set aside and
+# attached again afterwards, unchanged.
+proc hold_clock_routing {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return
+  }
+  set special [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set box [$via getBBox]
+        odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] \
+          [expr {[$shape yMin] - [$box yMin]}] NONE
+      } else {
+        odb::dbSBox_create $special [$path_shape cget -layer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  $wire detach
+  $net setSpecial
+  dict set ::held_wires [$net getName] $wire
+}
+
+proc release_clock_routing {} {
+  set block [ord::get_db_block]
+  dict for {name wire} $::held_wires {
+    set net [$block findNet $name]
+    foreach special [$net getSWires] {
+      odb::dbSWire_destroy $special
+    }
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
+set held_wires [dict create]
+foreach net $clock_nets {
+  hold_clock_routing $net
+}
+puts "Clock nets held: [dict size $held_wires]"
+
+# ROUTING
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -167,13 +189,14 @@ global_route -end_incremental
 set route_args [list -output_drc [report eco_drc.rpt] -verbose 1]
 detailed_route {*}$route_args
 
-# The detailed route's own antenna rounds left a few nets over the ratio, and with the filler gone
-# their diodes find room now.
+# ANTENNAS
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }
 check_antennas -report_file [report eco_antennas.rpt]
+
+release_clock_routing
 
 filler_placement $::env(ROUTE_FILL_CELLS)
 global_connect
