@@ -49,20 +49,26 @@ if {!$residue} {
 puts "ECO residue: timing missed in at least one mode or corner"
 
 # CLOCK NETS
-# Every clock net keeps its routing. Repair may neither buffer nor resize on them, nor resize a cell
-# that has a pin on one, so that the ECO touches data nets only.
+# Every clock net keeps its routing. Repair may neither buffer on a clock net nor resize a tree cell.
+# A register or memory on a clock net stays free, because repair cannot buffer in front of a cell that
+# is dont_touch, and a register that the repair resizes gets its own master back below.
 set block [ord::get_db_block]
 set clock_nets [lmap net [$block getNets] {
   expr {[$net getSigType] eq "CLOCK" && ![$net isSpecial] ? $net : [continue]}
 }]
-set held_cells [dict create]
+set tree_cells [dict create]
+set clock_cells [dict create]
 foreach net $clock_nets {
   $net setDoNotTouch 1
   foreach term [$net getITerms] {
-    dict set held_cells [[$term getInst] getName] [$term getInst]
+    set inst [$term getInst]
+    dict set clock_cells [$inst getName] $inst
+    if {[$term isOutputSignal]} {
+      dict set tree_cells [$inst getName] $inst
+    }
   }
 }
-dict for {name inst} $held_cells {
+dict for {name inst} $tree_cells {
   $inst setDoNotTouch 1
 }
 
@@ -83,9 +89,18 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 foreach net $clock_nets {
   $net setDoNotTouch 0
 }
-dict for {name inst} $held_cells {
+dict for {name inst} $tree_cells {
   $inst setDoNotTouch 0
 }
+set restored 0
+dict for {name inst} $clock_cells {
+  set master [dict get $masters $name]
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+  }
+}
+puts "Cells on clock nets given their own master back: $restored"
 
 # Cells that the repair left alone are locked while the new and resized ones are legalised.
 set locked {}
