@@ -70,6 +70,16 @@ global_route -end_incremental
 # repair runs once more.
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
+reroute
+
+# FINAL PASS
+# The hold cells cost setup, and placement parasitics read hold better than the global routes at a few
+# endpoints (func slow setup -0.288 ns, hold down to -0.030 ns on R23's tree after the passes above).
+# Both are repaired once more on global-route parasitics, where the endpoints left are few.
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_iterations 200 -verbose
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 0.0 -verbose
 global_route -start_incremental
 join_lane_fences
 detailed_placement
