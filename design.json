@@ -84,7 +84,8 @@
       "+test=start_block",
       "+test=resets",
       "+test=bist_overrun",
-      "+test=late_disable"
+      "+test=late_disable",
+      "+test=scan_reset"
     ]
   },
   "spec": "doc/spec.rst",

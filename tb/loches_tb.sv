@@ -1435,6 +1435,67 @@ module loches_tb;
     end
   endtask
 
+  // POPS DURING THE SWAPS
+  // A swap window issues one state RAM access a cycle: six loads a lane before round 0, four
+  // stores and six loads a lane between rounds, and four stores a lane after round 5. The rest
+  // of the measured block schedule is spread evenly over the seven windows. This gives the
+  // middle of the stores of the window after a round, where the lanes pass their dumps on.
+  function automatic realtime store_middle(longint block, int round, real block_cycles);
+    realtime ready = edge_time(model.sample_origin + BLOCK * (block + 1)) + fe_period + 3.0 * core_period;
+    real spare = (block_cycles - 6.0 * 1024.0 - 60.0 * real'(lanes)) / 7.0;
+    real start = 6.0 * real'(lanes) + spare + 1024.0 * real'(round + 1) + (10.0 * real'(lanes) + spare) * real'(round);
+    real middle = (round == 5) ? 2.0 * real'(lanes) : 5.0 * real'(lanes);
+
+    return ready + core_period * (start + spare + middle);
+  endfunction
+
+  // With every lane dumping in every round, the loop engine pushes a burst of entries in each
+  // swap window. The host keeps a backlog in the FIFO, so that every pop starts a refill of the
+  // head from the RAM, and lands one pop in each window, moved by one core cycle from window to
+  // window. A push that met a refill and was lost shows as a missing entry against the model.
+  localparam int POP_WINDOWS = 36;
+
+  task automatic pops_in_swaps();
+    longint now;
+    longint first;
+    bit [63:0] value;
+    bit [7:0] data;
+    int late = 0;
+    int available;
+    real block_cycles;
+    realtime lead = 5.5 * apb_period + 3.0 * core_period;   // last-byte read to the pop in the core
+
+    read_bytes(BLOCK_CYCLES_LAST, 2, value);
+    block_cycles = real'(value[15:0]);
+    read_block_number(now);
+    first = now + 2;
+    for (int i = 0; i < 400; i++) begin
+      read_fifo_count(available);
+      if (available >= 8) begin
+        break;
+      end
+      wait_apb(20);
+    end
+
+    for (int k = 0; k < POP_WINDOWS; k++) begin
+      realtime moment = store_middle(first + k / 6, k % 6, block_cycles) - lead
+                        + core_period * (real'(k % 10) - 4.5);
+
+      read_bytes(FIFO_DATA, 3, value);
+      if ($realtime > moment) begin
+        late = late + 1;
+      end
+      wait_until(moment);
+      read_register(FIFO_DATA + 10'h3, data);
+      check_entry({data, value[23:0]});
+    end
+    if (late > POP_WINDOWS / 4) begin
+      fail($sformatf("%0d of %0d pops came too late for their swap window", late, POP_WINDOWS));
+    end
+    note($sformatf("%0d pops placed in swap windows, %0d late", POP_WINDOWS, late));
+    drain_through(first + POP_WINDOWS / 6 + 1);
+  endtask
+
   // EPOCHS, FIFO OVERFLOW AND SAMPLE-CLOCK LOSS
   // Every channel has a code epoch in every block. The host reads and checks every dump of
   // six blocks while the loop engine pushes, stops fe_clk for a while, then lets the FIFO
@@ -1456,7 +1517,7 @@ module loches_tb;
     int count;
     real nominal_period = core_period;
 
-    deadline = 3.5e6;
+    deadline = 4.0e6;
     gps_scene(16368 * 4, 48, 32'hE90C_4511, 1.0);
     bring_up();
     start_ticks_now(1, first_tick);
@@ -1491,6 +1552,7 @@ module loches_tb;
     // Every dump of six blocks, read while the loop engine pushes
     drain_through(start + 6);
     note($sformatf("%0d dumps of %0d channels in six blocks read and matched", dumps_read, channels));
+    pops_in_swaps();
 
     // fe_clk stops for 6 us; the watchdog fires after 256 core cycles without a word.
     fe_stopped = 1'b1;
@@ -2433,6 +2495,68 @@ module loches_tb;
     expect_value("apb_prdata in shift mode after zeros were shifted through the chains", apb_prdata, 8'h00);
   endtask
 
+  // RESET IN TEST MODE
+  // In test mode every domain runs on core_clk and the reset synchronisers pass core_rst_n
+  // straight through, so the front end leaves reset at the pin, together with the core. The
+  // bench releases core_rst_n in test mode, lets a known number of core_clk edges register
+  // samples and returns to functional mode. Sample 0 was registered on the first of those
+  // edges, so the calibration must find sample 0 exactly that many samples before the first
+  // fe_clk edge afterwards.
+  localparam int TEST_MODE_EDGES = 40;
+
+  longint core_edges = 0;
+
+  always @(posedge core_clk) begin
+    core_edges = core_edges + 1;
+  end
+
+  // test_mode changes only while all three clock pins are low, so the clock multiplexers
+  // switch without making an edge.
+  task automatic set_test_mode(bit value);
+    forever begin
+      @(negedge core_clk);
+      #0.5;
+      if (!fe_clk && !apb_pclk) begin
+        break;
+      end
+    end
+    test_mode = value;
+  endtask
+
+  task automatic test_scan_reset();
+    longint released;
+    longint edges;
+    longint expected;
+
+    deadline = 1.0e6;
+    gps_scene(16368, 16, 32'h7E57_0DE5, 1.0);
+    repeat (64) @(posedge fe_clk);
+    set_test_mode(1'b1);
+    @(negedge core_clk);
+    #1;
+    core_rst_n = 1'b1;
+    released = core_edges;
+    repeat (TEST_MODE_EDGES) @(posedge core_clk);
+    set_test_mode(1'b0);
+    edges = core_edges - released;
+
+    // The next fe_clk edge registers sample number edges, which it launched one edge before.
+    expected = longint'(fe_edge_time.size()) - 1 - edges;
+    release_edge = expected + 4;
+    wait_core_ready();
+    watching = 1'b1;
+    plan.forget();
+    model.reset();
+    note($sformatf("core_rst_n released in test mode, %0d core_clk edges before functional mode", edges));
+
+    calibration_begin(2);
+    calibration_end();
+    if (model.sample_origin != expected) begin
+      fail($sformatf("sample 0 is launched by fe_clk edge %0d, expected %0d: the front end did not leave reset at the pin in test mode",
+                     model.sample_origin, expected));
+    end
+  endtask
+
   // MODEL KNOWN ANSWERS
   // First ten chips of GPS PRNs 1 to 10 (octal, from the GPS interface specification), code
   // periods, and solver cases worked by hand.
@@ -2509,6 +2633,7 @@ module loches_tb;
       "resets":       test_resets();
       "bist_overrun": test_bist_overrun();
       "late_disable": test_late_disable();
+      "scan_reset":   test_scan_reset();
       default:        fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
