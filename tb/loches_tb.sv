@@ -1498,8 +1498,8 @@ module loches_tb;
 
   // EPOCHS, FIFO OVERFLOW AND SAMPLE-CLOCK LOSS
   // Every channel has a code epoch in every block. The host reads and checks every dump of
-  // six blocks while the loop engine pushes, stops fe_clk for a while, then lets the FIFO
-  // overflow and checks what it kept.
+  // six blocks while the loop engine pushes, then pops inside the swap windows, stops fe_clk
+  // for a while, lets the FIFO overflow and checks what it kept.
   task automatic test_epochs();
     longint start;
     longint now;

@@ -29,7 +29,8 @@ failures trace back to.
 Figures come from run R23: `make signoff` in a clean checkout of commit 86461bf (the flow
 through detailed routing ran first with `make eco` at commit 9683172, whose stage inputs are
 the same, and the ECO, views, GDS and sign-off at 86461bf). RTL and bench figures come from
-commit ba1745b. Run records are in [runs/](runs/runs.rst).
+commit ba1745b, apart from coverage and mutants, which come from `make bench` at commit
+758bff6. Run records are in [runs/](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -52,8 +53,8 @@ commit ba1745b. Run records are in [runs/](runs/runs.rst).
 | Utilisation | 56% +/- 3 | 61.6% (cells 1,122,446 um2 and memories over the core) | R23 |
 | Pads per edge | W17 S13 E19 N19 | W17 S13 E19 N19 | R23 |
 | Scan chains | 8 | 8 of 1,101 to 1,102 flops; the shift simulation passes on the final netlist | R23 |
-| Coverage | 90% lines and branches | 99.5% and 99.6% | `make bench` |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | `make bench` |
+| Coverage | 90% lines and branches | 99.6% and 99.3% | `make bench` at 758bff6 |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | `make bench` at 758bff6 |
 | DRC, LVS, antenna | clean | 1,229 DRC markers, 654 opens and 1 short, 1 antenna net | R23 |
 
 ## Sign-off
@@ -81,9 +82,9 @@ Closed:
 - Specification, interface, integration notes and review table in [doc/](doc/).
 - Full RTL of every unit (one module per file) in [rtl/](rtl/), lint-clean.
 - Self-checking top-level testbench with a bit-accurate reference model
-  ([tb/](tb/), [model/](model/)): nine runs pass in `signoff run --only bench`, with line
-  and branch coverage of 99.5% and 99.6% (`signoff --only coverage`, in CI).
-- Mutant check: 27 of 30 caught over all modules and 17 of 20 in control logic (limits
+  ([tb/](tb/), [model/](model/)): ten runs pass in `signoff run --only bench`, with line
+  and branch coverage of 99.6% and 99.3% (`signoff --only coverage`, in CI).
+- Mutant check: 28 of 30 caught over all modules and 17 of 20 in control logic (limits
   26 and 14). The survivors are listed below.
 - Constraints for the `func` and `shift` modes ([constraints/](constraints/)), and the
   flow from synthesis to a filled GDS with seal ring ([flow/](flow/)): floorplan with pad
@@ -158,16 +159,39 @@ into a pin, within 5 um of the pin, and prints how many it let through.
 
 ## Surviving mutants
 
-Each is listed, with what would catch it:
-- `scan_en` pad stuck at 0 and the front-end reset bypass in test mode stuck off: they
-  act only with scan chains, which the RTL does not have; the scan shift simulation on
-  the placed netlist exercises both.
-- BeiDou ring BIST write enable stuck at 1: a read then writes back the value just read,
-  so nothing observable changes.
-- Lane 1's dump clock-gate enable, the FIFO RAM's BIST-enable flop without reset, and one
-  bit of the FIFO fetch wait counter: none changes an output in a normal run (the epoch
-  flag already implies a valid product, the flop affects only clock power, and the wait
-  still covers the refill).
+`make bench` at commit 758bff6 catches 28 of the 30 mutants drawn over all modules and 17
+of the 20 in control logic. Two survivors of the draw before it now fail a run:
+
+- The loop engine's `push_pending` stuck at 0, which loses a FIFO push that meets a
+  refill of the head. The epochs run keeps a backlog in the FIFO and lands one pop in
+  each swap window while every lane dumps, and the lost entry shows against the model.
+- The front-end reset bypass in test mode stuck off. The scan_reset run releases
+  `core_rst_n` in test mode and finds sample 0 two samples late.
+
+No test at the pins can show the five that remain:
+
+- `scan_en` pad stuck at 0. In the RTL the pin only opens the clock gates, and any
+  pattern with `scan_en` high shifts the netlist's chains, which the RTL does not have.
+  No outcome at the pins then holds for both, and every run must pass on both. The scan
+  shift simulation on the placed netlist exercises the pin.
+- BeiDou ring BIST write enable stuck at 1. Each read of the March also writes the value
+  that the read expects to the same address. A fault-free macro already holds it, so
+  the compares, `BIST_PASS` and the contents afterwards are unchanged.
+- Lane 1's dump clock-gate enable with its valid term stuck at 1. The code epoch is
+  registered in the same stage as the product's valid bit, so the epoch flag is never
+  set without a valid product. The mutant is equivalent, but its proof does not finish
+  in time.
+- Bit 1 of the FIFO fetch wait count inverted. The count runs 7, 4, 5, 6, 3, 0, so a
+  fetch waits six cycles instead of eight. The head reaches the holding register within
+  three cycles of a pop, and a pop reaches the core at least a cycle before the next
+  fetch can (in the bench's slowest case the holding register loads one cycle after the
+  fetch).
+- Lane 0's `idle` flop without its reset. The flop reloads on every edge from the lane's
+  valid flags, which are reset. Outside test mode the region reset is released on a
+  clock edge, which already loads the flop from those flags. In test mode a reset pulse
+  can fall between two edges, and `idle` then stays low until the next one. In that
+  cycle the store register behind its clock gate holds the reset state either way, and
+  the sequencer reads the flag only in drain states that it does not reach.
 
 ## Running it
 
