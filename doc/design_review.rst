@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before design work, from the requirements and the plan alone, in
 three independent passes: ordinary operation, limits and mode changes, and budgets. A
 second reading of the plan later added the cases C1 to C5, and the receiver-time wrap was
-added as C6. Each fault below was shown with a failing case, the plan was fixed, and the
+added as C6. The review of the closure changes after the first full run added R10 to R14.
+Each fault below was shown with a failing case, the plan was fixed, and the
 fix is covered by the named testbench run (``+test=NAME``), the tick-schedule bench
 (``make tick-sim``) or a flow step.
 
@@ -53,6 +54,15 @@ R12  serious  The core reset went from the synchroniser One kept stage per regio
               stage added after it sits on a scan       it; every region leaves reset on the same    late); scan shift on the final
               chain, where a shifted 0 clears its       cycle                                        netlist; recovery slack in both
               region in mid-shift                                                                    modes
+R13  serious  With the registers at 3.0 ns and the     Memory clock pins come from an earlier point  clock-tree record R24 (insertion
+              memories left at 4.4 ns by the balance,   of the trunk than the registers around them,  per sink group, memory pins 1.47
+              each memory input needed about 3.4 ns of  at least 0.65 ns before their earliest       to 2.93 ns slow); hold and write
+              hold and the 512-deep read path kept      writer; write setup into the macros is       setup at the memory pins at both
+              0.46 ns                                   checked                                      corners in the next full run
+R14  moderate An ``apb_presetn`` in the last cycle of a The pop toggle flips only on a transfer       ``resets`` (APB reset mid-read
+              FIFO read cleared the request after the   completed on the APB side and is cleared     of the FIFO)
+              acknowledge, which the core took for a    only by ``core_rst_n``
+              completed read, so the entry was lost
 C1   serious  A channel enabled during its own round    Write-back, dump and measurement only for a  ``start_block``, ``late_disable``
               was overwritten by the lane's stale       channel active at swap-in and not disabled
               state at swap-out                         since; queued dumps of a disabled channel

@@ -28,6 +28,9 @@ R23  sign-off, clean        extracted        -1.11 -26.4 -0.234 0         1,229 
      checkout
 R24  clock tree             propagated       +0.00 0.00  +0.031 --        --    1,072,630 um2 / 60.0%
 R24  global route           propagated       -0.08 -0.41 +0.022 0         --    1,075,083 um2 / 60.1%
+R25  clock tree             propagated       +0.02 0.00  +0.030 --        --    1,076,090 um2 / 60.1%
+R25  global route, both     propagated       -0.02 -0.03 +0.006 0         --    1,113,784 um2 / 61.3%
+     modes repaired
 ==== ====================== ================ ===== ===== ====== ========= ===== =====================
 
 - R01: `first placement of the full RTL, 8 lanes <r01_first_placement.rst>`_
@@ -49,6 +52,8 @@ R24  global route           propagated       -0.08 -0.41 +0.022 0         --    
   checkout.
 - R24: `the clock tree, balanced to its registers <r24_clock_tree.rst>`_, from R23's
   placement.
+- R25: `the closure changes through global route <r25_closure_global_route.rst>`_, in the
+  development checkout at commit 13f36be.
 
 .. image:: images/r23_droute.png
 

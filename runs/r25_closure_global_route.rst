@@ -1,0 +1,67 @@
+================================================
+R25: the closure changes through global route
+================================================
+
+R25 is the first run of the closure changes together: the RTL after the freeze (state RAM
+command stage, region reset stages, the tick rule, the receiver-time wrap, the time
+pulse's carry-select adder and the multiplier on the free clock), the floorplan at the
+locked outline with port pins on the pad cells' Metal5 pins, the split pad straps, the
+clock tree balanced to its free registers with the memories clocked early (R24), memory
+output registers placed at their pins, and all timing repair before detailed routing in
+both modes. It ran ``make -f flow/stages.mk groute`` on eight threads in the development
+checkout at commit 13f36be (stage inputs as committed there).
+
+Stage results
+=============
+
+The stage summaries read::
+
+    place   func slow  setup WNS -0.049  hold WNS -0.667        cell area 1,015,489 um2  58.1 %
+    cts     func slow  setup WNS +0.017  hold WNS +0.044 (fast +0.030)  1,076,090 um2  60.1 %
+    groute  func slow  setup WNS -0.019  TNS -0.026  hold WNS +0.155
+            func fast                              hold WNS +0.006
+            shift slow setup WNS +11.695           hold WNS +0.036
+            shift fast                             hold WNS +0.007
+            overflow 0, incremental routes ending congested 0   1,113,784 um2  61.3 %
+
+The tree step printed::
+
+    Latency balance: free registers between 2.765 and 3.052 ns
+    Latency balance level 0: 127 gates, 6 taken earlier, 186 delay cells
+    Memory clock pins: 19, 8 taken earlier, 0 delay cells
+    Clock trunk nets with the double rule: 1559, 48 of them with sinks too
+
+Global-route repair inserted 1,647 hold cells on functional and capture paths at the
+0.2 ns margin, 553 on scan links at 0.05 ns and 26 in the last pass at zero margin.
+
+======================================== ============== ==============
+Figure                                   R23 (groute)   R25 (groute)
+======================================== ============== ==============
+Setup WNS, func slow                     -0.112 ns      -0.019 ns
+Hold WNS, func fast                      +0.011 ns      +0.006 ns
+Hold WNS, shift slow / fast              not timed      +0.036 / +0.007 ns
+Hold margin taken by repair              0.03 ns        0.2 ns (0.05 scan links)
+core_clk free registers, slow            4.41 to 4.73   2.77 to 3.05 ns
+Largest tree fanout                      16             8
+Overflow                                 0              0
+Cell area / utilization                  1,108,856 um2  1,113,784 um2
+                                         61.2%          61.3%
+======================================== ============== ==============
+
+.. image:: images/r25_groute.png
+
+Diagnosis
+=========
+
+- Setup is within 0.02 ns of the clock at global route, with the shift mode timed and its
+  hold repaired in the same step. The state RAM's write data is no longer among the
+  worst paths.
+- Utilization is 61.3% against 56% +/- 3. Placement already reaches 58.1% (repair of
+  long nets and fanout), the tree adds 2 points and the hold cells of both modes
+  (2,226, most of them at the 0.2 ns margin that the R23 difference between global-route
+  and extracted hold asks for) another 1.2 points. It is the third attempt at the area
+  (R20 61.2%, R23 61.6%, R25 61.3%) and stays open.
+- The global-route electrical report lists two BIST pins of the measurement store over
+  their slew limit (0.49 and 0.43 ns against 0.38 ns).
+
+Not run: detailed route, ECO, extraction and sign-off were not part of this record.

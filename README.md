@@ -16,27 +16,31 @@ facing inward (rings west, loop filter and range table north, dump FIFO and meas
 store east, state RAM south), six lane fences in the centre, 61 pads and the bond pads
 around them. The clock nets alone are in [runs/images/r23_droute_clock.png](runs/images/r23_droute_clock.png).*
 
-**Status: not signed off.** The first full run from a clean checkout (R23) built
-the routed, filled GDS with seal ring and ran every sign-off check: 19 checks pass
-(among them function, equivalence, crossings, power grid, power and IR drop), and
-routing, antenna, DRC, LVS, parasitics, slack, clocks, electrical and record fail. The
-routed database before the ECO stage is clean in signoff's routing check apart from the
-port layer; the ECO's incremental route opened 654 clock trunks, which most of the
-failures trace back to.
+**Status: not signed off.** The first full run from a clean checkout (R23) built the
+routed, filled GDS with seal ring and ran every sign-off check: 19 checks passed, and
+routing, antenna, DRC, LVS, parasitics, slack, clocks, electrical and record failed,
+most of them from the ECO's incremental route, which opened 654 clock trunks. The flow
+has since been changed at each cause (below), and run R25 took those changes through
+global route: setup -0.019 ns at the slow corner, hold met in both modes at both corners,
+no overflow. No full run of them has reached detailed routing or sign-off yet, so every
+R23 failure stays listed in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-Figures come from run R23: `make signoff` in a clean checkout of commit 86461bf (the flow
-through detailed routing ran first with `make eco` at commit 9683172, whose stage inputs are
-the same, and the ECO, views, GDS and sign-off at 86461bf). RTL and bench figures come from
-commit ba1745b, apart from coverage and mutants, which come from `make bench` at commit
-758bff6. Run records are in [runs/](runs/runs.rst).
+Routed and sign-off figures come from run R23: `make signoff` in a clean checkout of commit
+86461bf (the flow through detailed routing ran first with `make eco` at commit 9683172,
+whose stage inputs are the same, and the ECO, views, GDS and sign-off at 86461bf), on the
+RTL and flow before the closure changes. R25 figures come from the flow through global
+route at commit 13f36be. Bench figures come from `make bench` at commit 13f36be, which
+also gave coverage and mutants. Run records are in [runs/](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock setup, slow corner | 8.51 ns | WNS -1.11 ns, 59 endpoints, TNS -26.4 ns (sign-off) | R23 |
 | Hold, every corner and mode | 0 | -0.23 ns fast, -0.48 ns slow (sign-off) | R23 |
 | Setup before the ECO, global route | 8.51 ns | WNS -0.11 ns, hold +0.011 ns fast | R23 (same as R20) |
+| Setup and hold at global route, both modes | 8.51 ns and 40 ns; 0 | func setup -0.019 ns slow; hold +0.006 ns fast, +0.155 ns slow; shift hold +0.007 ns fast, +0.036 ns slow; overflow 0 | R25 |
+| core_clk insertion, free registers | -- | 2.77 to 3.05 ns slow (R23: 4.41 to 4.73) | R25 |
 | Detailed-route markers before the ECO | 0 | 0 (router), and signoff's routing check clean apart from the port layer | R23 |
 | Peak power (sustained workload), slow corner | -- | 30.3 mW | R23 |
 | Static IR drop at the workload's power | 1.6% | 0.31% (3.4 mV) | R23 |
@@ -46,15 +50,16 @@ commit ba1745b, apart from coverage and mutants, which come from `make bench` at
 | 1PPS pad to pad, slow corner | 12 ns | 8.82 ns (extracted) | R23 |
 | 1PPS pad to pad, typical and fast corners | -- (board calibrates) | 5.47 ns, 3.78 ns | R23, `make pps-corners` |
 | Memory BIST on the final netlist | 10 N cycles a macro, 31,360 in all | every macro passes in exactly 10 N cycles | R23, `make bist-final` |
-| Block schedule | 7,351 cycles | 6,554 | bench `workload` |
+| Block schedule | 7,351 cycles | 6,560 | bench `workload` |
 | Solver, three exclusions | 2,350 cycles | 1,027 (36 channels) | bench `workload` |
-| Tick sample to solution | 9,987 cycles | 7,605 | bench `workload` |
-| Die, core | -- | 2,426 x 2,426 um die, 1,734.2 x 1,735.0 um core | R23 |
-| Utilisation | 56% +/- 3 | 61.6% (cells 1,122,446 um2 and memories over the core) | R23 |
+| Tick sample to solution | 9,987 cycles | 7,612 | bench `workload` |
+| Programmed time to solution | 9,987 cycles | every tick checked in every run; 711 at most in `workload` | bench |
+| Die, core | locked outline, die at most 5,886,000 um2 | 2,426 x 2,426 um die (5,885,476 um2), 1,734.2 x 1,735.0 um core | R23, R25 |
+| Utilisation | 56% +/- 3 | 61.6% (cells 1,122,446 um2 and memories over the core); 58.1% placed, 61.3% at global route | R23; R25 |
 | Pads per edge | W17 S13 E19 N19 | W17 S13 E19 N19 | R23 |
 | Scan chains | 8 | 8 of 1,101 to 1,102 flops; the shift simulation passes on the final netlist | R23 |
-| Coverage | 90% lines and branches | 99.6% and 99.3% | `make bench` at 758bff6 |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | `make bench` at 758bff6 |
+| Coverage | 90% lines and branches | 99.6% and 99.3% | `make bench` at 13f36be |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | `make bench` at 13f36be |
 | DRC, LVS, antenna | clean | 1,229 DRC markers, 654 opens and 1 short, 1 antenna net | R23 |
 
 ## Sign-off
@@ -94,45 +99,51 @@ Closed:
 - Own checks, each seen to fail on a bad input (table below).
 - Power grid joined to every core supply pad; signoff's grid and IR checks pass (R23).
 
+Changed at the cause since R23, through global route in R25, not yet through a full run:
+- All timing repair now runs at global route, on its parasitics, in `func` and `shift` at
+  the slow and fast corners, with a hold margin of 0.2 ns taken from R23's difference
+  between global-route and extracted hold. The ECO stage repairs only what misses on the
+  extracted parasitics, holds every clock net as a special net while it routes, and is
+  extracted and timed again.
+- The clock tree balances `core_clk` to its free registers (2.8 to 3.1 ns, from 4.4 to
+  4.7 ns), clocks every memory at least 0.65 ns ahead of its writers (review R13), keeps
+  every tree fanout at 8 or less and clock-pin slew within 150 ps, and gives the trunk rule
+  to every trunk net, mixed nets included.
+- Port pins on the pad cells' Metal5 pad pins, pad straps split at 30 um, fill cut from
+  the gaps between routed wires, memory output registers placed at their macros'
+  pins, and `test_mode` buffered by repair.
+- The `shift` mode leaves `scan_en` free, so capture cycles are timed with shift; review
+  case C5 closes with a full run's slack.
+
 Open (each failing sign-off item stands in [signoff/pending](signoff/pending) with its
-figure; R23's record says more):
-- Routing after the ECO. The ECO's incremental detailed route left 654 clock nets
-  with the double-width rule in two pieces, and put minimum-area and spacing markers on
-  the same nets. The routed database before the ECO passes signoff's routing check apart
-  from the port layer: no open, no rule marker, no short. The routing, lvs, parasitics and
-  drc checks fail from this. The ECO must keep the trunks out of its reroute, or the
-  changes must go in before the one detailed route.
-- Timing. The ECO repaired on the parasitics extracted before its own changes, so setup
-  on the sequencer's `ram_write_data` (the lane multiplexer) and hold at the measurement
-  store's data inputs, whose clock comes late behind the tree's balancing cells, came out
-  worse than before it. Recovery from the core reset synchroniser to lane 5 misses too.
-- Electrical: the `test_mode` pad output drives its static net with no buffer tree (2 ns
-  slew), the dump FIFO RAM's outputs see up to 89 fF against the macro's 64 fF, and two
-  lane 3 clock buffers drive 16 loads against the fanout limit of 8. Three clock pins
-  reach 187 ps at the typical corner, against 150 ps.
-- Fill leaves Metal2 to Metal5 under the kit's density in some 800 um windows of the
-  routed core, and Metal2 under its global minimum of 35%.
-- The ports sit on the bond pads, on TopMetal2, above the routing's top layer (Metal5).
-- One clock leaf net breaks the antenna ratio after the ECO.
+R23 figure):
+- Routing, LVS, parasitics, DRC and antenna after the ECO, slack, clocks and electrical:
+  R23's failures, each with its cause and the change above that answers it. They close
+  only with a full run.
+- Utilisation: 61.6% in R23 and 61.3% at global route in R25 against 56% +/- 3, at the
+  locked outline. Placement reaches 58.1%; the tree adds 2 points and hold repair in both
+  modes another 1.2.
+- Two measurement-store BIST pins over their slew limit at global route in R25.
 - No recorded baseline of the figures yet (the record check); a run with `--record`
   sets it.
 - The 1PPS output bound cannot be written as a sign-off port entry (a `tool:` row, tried
   again with signoff 1.6d); the target script measures it instead.
-- Utilisation is 61.6% against 56% +/- 3 (repair and the tree added the difference).
-- Capture cycles in test mode were not timed in R23, whose shift constraints held
-  `scan_en` at 1. The shift mode now leaves `scan_en` free and times capture with shift;
-  review case C5 stays open until a full run gives its slack.
-- The tree step gives the trunk rule only to clock nets without sinks; the ECO adds it to
-  the one net that also feeds a tree cell.
+- The receiver-time wrap and the programmed-time bound are covered by the tick-schedule
+  bench; the top-level bench does not reach the wrap, since signoff's bench may not
+  preset the counter inside the chip.
 
 ## RTL freeze
 
-The RTL is frozen at commit e55e504, the last commit that changed `rtl/`. The routed runs
-(R21 to R23) called for no RTL change: each miss they found has a cause in the flow (the
-ECO, fill, port pins, buffering). A later RTL change needs a reason from a report, a
-review or a failing test, named in its commit. Two candidates are known: the sequencer's
-lane multiplexer into `ram_write_data`, the worst setup path since R07, if the flow
-cannot close it, and the receiver-time wrap listed above.
+The RTL was frozen at commit e55e504. The first full run and the review of the closure
+changes (R10 to R14) then called for these changes, each with its reason and bench runs
+in its commit:
+- The tick falls on the block that contains its programmed time (review R10), and the
+  receiver time's ms count wraps at 4,294,967,000, a whole second (review C6).
+- The state RAM's whole command is registered at the macro (review R11).
+- The core reset leaves the synchroniser through one kept stage per region, bypassed in
+  test mode (review R12).
+- The time pulse's phase accumulator is a carry-select adder, and the solver's multiplier
+  takes the free clock, which removes a second gating level.
 
 ## Own checks
 
