@@ -31,6 +31,7 @@ R24  global route           propagated       -0.08 -0.41 +0.022 0         --    
 R25  clock tree             propagated       +0.02 0.00  +0.030 --        --    1,076,090 um2 / 60.1%
 R25  global route, both     propagated       -0.02 -0.03 +0.006 0         --    1,113,784 um2 / 61.3%
      modes repaired
+R25  detailed route         estimated        -0.11 -0.13 -0.216 0         0     --
 ==== ====================== ================ ===== ===== ====== ========= ===== =====================
 
 - R01: `first placement of the full RTL, 8 lanes <r01_first_placement.rst>`_
@@ -52,7 +53,7 @@ R25  global route, both     propagated       -0.02 -0.03 +0.006 0         --    
   checkout.
 - R24: `the clock tree, balanced to its registers <r24_clock_tree.rst>`_, from R23's
   placement.
-- R25: `the closure changes through global route <r25_closure_global_route.rst>`_, in the
+- R25: `the closure changes through detailed route <r25_closure_route.rst>`_, in the
   development checkout at commit 13f36be.
 
 .. image:: images/r23_droute.png

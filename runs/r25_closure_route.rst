@@ -1,6 +1,6 @@
-================================================
-R25: the closure changes through global route
-================================================
+=================================================
+R25: the closure changes through detailed route
+=================================================
 
 R25 is the first run of the closure changes together: the RTL after the freeze (state RAM
 command stage, region reset stages, the tick rule, the receiver-time wrap, the time
@@ -64,4 +64,34 @@ Diagnosis
 - The global-route electrical report lists two BIST pins of the measurement store over
   their slew limit (0.49 and 0.43 ns against 0.38 ns).
 
-Not run: detailed route, ECO, extraction and sign-off were not part of this record.
+Detailed route
+==============
+
+``make -f flow/stages.mk droute`` then ran on the same database (eight threads, about 90
+minutes). The router ended with no violation, and the antenna rounds left one net::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 93 net violations.     (first check after routing)
+    [INFO ANT-0002] Found 13 net violations.     (after the first repair round)
+    [INFO ANT-0002] Found 1 net violations.      (after the second, the last the stage runs)
+
+``signoff run --only routing,antenna`` on the routed database (8_route.odb, before the
+ECO) failed only because rows of the pending list had nothing under them::
+
+    fail pending/opens: nothing fails under the pending row loches:routing:opens: remove the row
+    fail pending/top_layer: nothing fails under the pending row loches:routing:top_layer: remove the row
+    OPEN  antenna      0 of 1 items passed
+
+So the port pins at Metal5 hold (no net above Metal5), and the route has no open, short or
+rule marker. The routing rows left the pending list; the antenna row stays with R25's one
+net.
+
+The stage's own timing on global-route estimates after routing reads setup -0.113 ns
+(func slow) and hold -0.216 ns fast, -0.468 ns slow, on two dump FIFO data inputs
+(``A_DIN[8]``, ``A_DIN[31]``) and a few scan links. These are the residue that the ECO
+stage repairs on extracted parasitics.
+
+.. image:: images/r25_droute.png
+
+Not run: the ECO, extraction, views, GDS and the full sign-off were not part of this
+record; the next ``make signoff`` judges them.

@@ -21,16 +21,18 @@ routed, filled GDS with seal ring and ran every sign-off check: 19 checks passed
 routing, antenna, DRC, LVS, parasitics, slack, clocks, electrical and record failed,
 most of them from the ECO's incremental route, which opened 654 clock trunks. The flow
 has since been changed at each cause (below), and run R25 took those changes through
-global route: setup -0.019 ns at the slow corner, hold met in both modes at both corners,
-no overflow. No full run of them has reached detailed routing or sign-off yet, so every
-R23 failure stays listed in [signoff/pending](signoff/pending).
+detailed routing: setup -0.019 ns at the slow corner and hold met in both modes at both
+corners at global route, no overflow, and a detailed route with no router violation that
+signoff's routing check finds clean (no open, no short, no net above Metal5). The ECO,
+views and sign-off of that route have not run yet, so the other R23 failures stay listed
+in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
 Routed and sign-off figures come from run R23: `make signoff` in a clean checkout of commit
 86461bf (the flow through detailed routing ran first with `make eco` at commit 9683172,
 whose stage inputs are the same, and the ECO, views, GDS and sign-off at 86461bf), on the
-RTL and flow before the closure changes. R25 figures come from the flow through global
+RTL and flow before the closure changes. R25 figures come from the flow through detailed
 route at commit 13f36be. Bench figures come from `make bench` at commit 13f36be, which
 also gave coverage and mutants. Run records are in [runs/](runs/runs.rst).
 
@@ -42,6 +44,7 @@ also gave coverage and mutants. Run records are in [runs/](runs/runs.rst).
 | Setup and hold at global route, both modes | 8.51 ns and 40 ns; 0 | func setup -0.019 ns slow; hold +0.006 ns fast, +0.155 ns slow; shift hold +0.007 ns fast, +0.036 ns slow; overflow 0 | R25 |
 | core_clk insertion, free registers | -- | 2.77 to 3.05 ns slow (R23: 4.41 to 4.73) | R25 |
 | Detailed-route markers before the ECO | 0 | 0 (router), and signoff's routing check clean apart from the port layer | R23 |
+| Detailed route, closure changes | 0 | 0 router violations; signoff's routing check clean, port layer included; 1 antenna net | R25 |
 | Peak power (sustained workload), slow corner | -- | 30.3 mW | R23 |
 | Static IR drop at the workload's power | 1.6% | 0.31% (3.4 mV) | R23 |
 | Static IR drop at 1.25 x peak power | 2% | VDD 0.36%, VSS 0.39% (4.2 mV) | R23, `make ir-report` |
@@ -117,9 +120,11 @@ Changed at the cause since R23, through global route in R25, not yet through a f
 
 Open (each failing sign-off item stands in [signoff/pending](signoff/pending) with its
 R23 figure):
-- Routing, LVS, parasitics, DRC and antenna after the ECO, slack, clocks and electrical:
-  R23's failures, each with its cause and the change above that answers it. They close
-  only with a full run.
+- LVS, parasitics, DRC and antenna after the ECO, slack, clocks and electrical: R23's
+  failures, each with its cause and the change above that answers it. They close only
+  with a full run. R25's detailed route leaves one antenna net after its two repair
+  rounds, and hold misses of up to 0.22 ns (fast) at two dump FIFO data inputs on the
+  stage's own estimate, for the ECO.
 - Utilisation: 61.6% in R23 and 61.3% at global route in R25 against 56% +/- 3, at the
   locked outline. Placement reaches 58.1%; the tree adds 2 points and hold repair in both
   modes another 1.2.
