@@ -68,8 +68,13 @@ foreach net $clock_nets {
     }
   }
 }
+# Clock gates and clock muxes stay free too, since their enable and select pins are data loads that
+# repair may buffer (RSZ-3006 stopped it at a gate's scan enable). Any of them resized gets its own
+# master back below, with the registers.
 dict for {name inst} $tree_cells {
-  $inst setDoNotTouch 1
+  if {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
 }
 
 # REPAIR

@@ -1,6 +1,6 @@
-=================================================
-R25: the closure changes through detailed route
-=================================================
+===========================================================
+R25: the closure changes through detailed route and the ECO
+===========================================================
 
 R25 is the first run of the closure changes together: the RTL after the freeze (state RAM
 command stage, region reset stages, the tick rule, the receiver-time wrap, the time
@@ -93,5 +93,36 @@ stage repairs on extracted parasitics.
 
 .. image:: images/r25_droute.png
 
-Not run: the ECO, extraction, views, GDS and the full sign-off were not part of this
-record; the next ``make signoff`` judges them.
+ECO
+===
+
+``make -f flow/stages.mk eco`` extracted the routed database (OpenRCX, the flow's own
+extraction, not signoff's) and timed it in both modes::
+
+    mode   corner  setup WNS  setup TNS   hold WNS   hold TNS
+    func   slow       -0.461     -1.503      0.262      0.000
+    shift  slow       11.994      0.000      0.101      0.000
+    func   fast        4.679      0.000      0.046      0.000
+    shift  fast       16.598      0.000      0.021      0.000
+
+Hold is met on extracted parasitics in both modes at both corners, which the 0.2 ns
+margin of the global-route repair was set for; the setup residue is 0.46 ns at the slow
+corner. The first ECO attempt stopped in its repair step::
+
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net u_core/net19722
+
+because every cell driving a clock net had been set dont_touch, clock gates included, and
+repair_design then could not buffer the scan enable in front of a gate. Only tree
+buffers, inverters and delay cells are held now; gates and muxes stay free and get their
+own master back after repair. With that, the repair step took setup from -0.461 to
++0.083 ns with 5 resized cells and 3 pin swaps, and inserted 50 hold cells on scan links
+at the ECO's margin. The stage then stopped in detailed routing::
+
+    [ERROR DRT-0218] Guide is not connected to design for net inner_core_clk
+
+on 1,002 clock nets: the ECO holds each clock net as a special net with copies of its
+shapes, while the incremental global route still hands the router guides for them. The
+clock nets' guides have to be dropped, or the nets kept out of the router's net list,
+before the ECO's detailed route can run. This is open.
+
+Not run: the ECO's route, the views, GDS and the full sign-off.

@@ -32,6 +32,8 @@ R25  clock tree             propagated       +0.02 0.00  +0.030 --        --    
 R25  global route, both     propagated       -0.02 -0.03 +0.006 0         --    1,113,784 um2 / 61.3%
      modes repaired
 R25  detailed route         estimated        -0.11 -0.13 -0.216 0         0     --
+R25  ECO (stopped in its    extracted        -0.46 -1.50 +0.046 0         --    --
+     route), before repair
 ==== ====================== ================ ===== ===== ====== ========= ===== =====================
 
 - R01: `first placement of the full RTL, 8 lanes <r01_first_placement.rst>`_

@@ -123,8 +123,12 @@ R23 figure):
 - LVS, parasitics, DRC and antenna after the ECO, slack, clocks and electrical: R23's
   failures, each with its cause and the change above that answers it. They close only
   with a full run. R25's detailed route leaves one antenna net after its two repair
-  rounds, and hold misses of up to 0.22 ns (fast) at two dump FIFO data inputs on the
-  stage's own estimate, for the ECO.
+  rounds. On the flow's own extraction of that route, hold is met in both modes at both
+  corners (+0.046 ns fast in func, +0.021 ns in shift) and setup misses by 0.46 ns at the
+  slow corner.
+- The ECO stage: its repair took setup to +0.083 ns on that extraction, but its detailed
+  route stops with DRT-0218 on the 1,002 clock nets that it holds as special nets, since
+  the incremental global route still gives them guides.
 - Utilisation: 61.6% in R23 and 61.3% at global route in R25 against 56% +/- 3, at the
   locked outline. Placement reaches 58.1%; the tree adds 2 points and hold repair in both
   modes another 1.2.
