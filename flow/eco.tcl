@@ -206,6 +206,14 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
+
+# The incremental global route still gives the held clock nets guides, and the detailed router
+# stops on a guide of a special net (DRT-0218), so their guides are dropped.
+foreach net $clock_nets {
+  if {[$net isSpecial]} {
+    $net clearGuides
+  }
+}
 set route_args [list -output_drc [report eco_drc.rpt] -verbose 1]
 detailed_route {*}$route_args
 

@@ -122,7 +122,8 @@ at the ECO's margin. The stage then stopped in detailed routing::
 
 on 1,002 clock nets: the ECO holds each clock net as a special net with copies of its
 shapes, while the incremental global route still hands the router guides for them. The
-clock nets' guides have to be dropped, or the nets kept out of the router's net list,
-before the ECO's detailed route can run. This is open.
+ECO now drops the held nets' guides after the incremental global route. With that the
+detailed route ran: the router's first iterations read 3,449, then 3,422 violations,
+converging slowly, and the run had not finished when this record was written.
 
 Not run: the ECO's route, the views, GDS and the full sign-off.

@@ -126,9 +126,11 @@ R23 figure):
   rounds. On the flow's own extraction of that route, hold is met in both modes at both
   corners (+0.046 ns fast in func, +0.021 ns in shift) and setup misses by 0.46 ns at the
   slow corner.
-- The ECO stage: its repair took setup to +0.083 ns on that extraction, but its detailed
-  route stops with DRT-0218 on the 1,002 clock nets that it holds as special nets, since
-  the incremental global route still gives them guides.
+- The ECO stage: its repair took setup to +0.083 ns on that extraction. Its detailed
+  route first stopped with DRT-0218 on the 1,002 clock nets that it holds as special nets;
+  their guides are now dropped, and the route then ran, but had 3,422 violations after
+  its second iteration and had not finished in R25. Whether the held clock shapes leave
+  the rerouted nets room is open.
 - Utilisation: 61.6% in R23 and 61.3% at global route in R25 against 56% +/- 3, at the
   locked outline. Placement reaches 58.1%; the tree adds 2 points and hold repair in both
   modes another 1.2.
