@@ -124,6 +124,9 @@ on 1,002 clock nets: the ECO holds each clock net as a special net with copies o
 shapes, while the incremental global route still hands the router guides for them. The
 ECO now drops the held nets' guides after the incremental global route. With that the
 detailed route ran: the router's first iterations read 3,449, then 3,422 violations,
-converging slowly, and the run had not finished when this record was written.
+then 121 and 106, and it stayed at 85 to 88 from the 10th to the 16th iteration, where it
+was still running when this record was written. The held clock shapes cannot be ripped
+up, so the markers that stay are likely between them and the rerouted data nets; the
+run left no marker report to confirm it.
 
 Not run: the ECO's route, the views, GDS and the full sign-off.

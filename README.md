@@ -128,9 +128,9 @@ R23 figure):
   slow corner.
 - The ECO stage: its repair took setup to +0.083 ns on that extraction. Its detailed
   route first stopped with DRT-0218 on the 1,002 clock nets that it holds as special nets;
-  their guides are now dropped, and the route then ran, but had 3,422 violations after
-  its second iteration and had not finished in R25. Whether the held clock shapes leave
-  the rerouted nets room is open.
+  their guides are now dropped, and the route then ran, but stayed at 85 to 88
+  violations from its 10th to its 16th iteration and had not finished in R25. Whether the
+  held clock shapes leave the rerouted nets room is open.
 - Utilisation: 61.6% in R23 and 61.3% at global route in R25 against 56% +/- 3, at the
   locked outline. Placement reaches 58.1%; the tree adds 2 points and hold repair in both
   modes another 1.2.
