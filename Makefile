@@ -81,9 +81,10 @@ signoff:
 
 .PHONY: signoff-run scan-sim-final em-report density ir-report bist-final trunk-width targets-final pps-corners pad-list
 
+# SIGNOFF_ARGS passes options to signoff, such as --record for the run whose figures runs/signoff.csv keeps.
 signoff-run:
 	mkdir -p build
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(JOBS) > build/signoff.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(JOBS) $(SIGNOFF_ARGS) > build/signoff.log 2>&1; \
 	    status=$$?; cat build/signoff.log; exit $$status
 
 scan-sim-final:

@@ -101,7 +101,15 @@ export CTS_BUF_DISTANCE = 100
 export CTS_MEMORY_LEAD = 0.65
 export HOLD_SLACK_MARGIN = 0.03
 
+# RC CORNERS
+# Capacitance scale of each corner, as sign-off's parasitics carry it (see flow/load.tcl).
+export RC_SCALES = slow 1.12 typ 1.0 fast 0.88
+
 # GLOBAL ROUTE
+# A memory input whose driver lies farther than this from the pin gets a buffer at the pin (um). The
+# pin's slew limit is 0.38 ns at the slow corner; a buffer at 200 um reaches it with room to spare.
+export MEMORY_INPUT_REACH = 200
+export MEMORY_INPUT_BUFFER = sg13g2_buf_4
 export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 # Hold is repaired before detailed routing with the slack that routed wires take away. In R23 hold fell
 # from +0.011 ns at global route to -0.100 ns extracted at the fast corner, and from +0.037 to -0.159 ns

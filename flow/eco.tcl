@@ -6,21 +6,27 @@ set step $::env(ECO_STEP)
 
 # EXTRACTION
 # Each extraction runs in a session of its own, since it drops the router's patches from the database
-# in memory. The repair reads the routed database's parasitics, and the check reads the ECO's own.
+# in memory. The repair reads the routed database's parasitics, and the check reads the ECO's own, each
+# at its corner's RC scale, as sign-off reads them.
 if {$step in {extract check}} {
   set name [expr {$step eq "extract" ? "8_route" : "9_eco"}]
   load_design [result $name.odb]
   define_process_corner -ext_model_index 0 typ
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
   write_spef [result $name.spef]
+  foreach corner $::env(CORNERS) {
+    write_corner_spef [result $name.spef] $corner [result ${name}_$corner.spef]
+  }
   exit
 }
 
 # The timing of a routed database in both modes at both corners, on its extracted parasitics.
 proc load_routed {name} {
   load_modes [result $name.odb]
-  foreach scene [get_scenes] {
-    read_spef -corner $scene [result $name.spef]
+  foreach corner $::env(CORNERS) {
+    foreach scene [list $corner ${corner}_shift] {
+      read_spef -corner $scene [result ${name}_$corner.spef]
+    }
   }
 }
 
@@ -41,12 +47,16 @@ foreach scene [get_scenes] {
     set residue 1
   }
 }
+# A net over the antenna ratio after the detailed route's own repair rounds is residue too.
+if {[check_antennas]} {
+  set residue 1
+}
 if {!$residue} {
   puts "ECO residue: none, the routed database is kept"
   file copy -force [result 8_route.odb] [result 9_eco.odb]
   exit
 }
-puts "ECO residue: timing missed in at least one mode or corner"
+puts "ECO residue: timing missed in at least one mode or corner, or an antenna ratio broken"
 
 # CLOCK NETS
 # Every clock net keeps its routing. Repair may neither buffer on a clock net nor resize a tree cell.
@@ -146,17 +156,16 @@ dict for {name net} $touched {
 }
 puts "Nets routed again: [dict size $touched]"
 
-# CLOCK ROUTING HELD
-# The detailed router rips up neighbours of the nets it routes, and in R23 it left 654 trunks that it
-# had touched in two pieces. While it runs, each clock net is a special net whose shapes are copies of
-# its routing, which the router keeps clear of and never routes. The net's own wire is set aside and
-# attached again afterwards, unchanged.
-proc hold_clock_routing {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return
-  }
-  set special [odb::dbSWire_create $net ROUTED]
+# CLOCK ROUTING
+# No repair touches a clock net, and the router keeps every routed wire that has no violation, so clock
+# nets stay ordinary routed nets while it runs. Held as special nets, every clock net in one R25 trial
+# and the 1,527 trunks in a second, the router stopped at 85 and at 32 Metal2 markers, which only the
+# held wires' own rip-up could clear; with none held it ended at 0. Each clock net's shapes, as a sorted
+# set, are compared with its routing before the ECO, and the count of trunks (nets with the trunk rule)
+# and leaf nets whose shapes changed goes into the stage summary. Sign-off's routing, parasitics and
+# LVS checks and the trunk-width check judge the result.
+proc wire_shapes {wire} {
+  set shapes {}
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -165,38 +174,22 @@ proc hold_clock_routing {net} {
     while {[$paths getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
       if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        set box [$via getBBox]
-        odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] \
-          [expr {[$shape yMin] - [$box yMin]}] NONE
+        lappend shapes [list via [[$shape getTechVia] getName] [$shape xMin] [$shape yMin]]
       } else {
-        odb::dbSBox_create $special [$path_shape cget -layer] [$shape xMin] [$shape yMin] \
-          [$shape xMax] [$shape yMax] NONE
+        lappend shapes [list [[$path_shape cget -layer] getName] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax]]
       }
     }
   }
-  $wire detach
-  $net setSpecial
-  dict set ::held_wires [$net getName] $wire
+  return [lsort -unique $shapes]
 }
 
-proc release_clock_routing {} {
-  set block [ord::get_db_block]
-  dict for {name wire} $::held_wires {
-    set net [$block findNet $name]
-    foreach special [$net getSWires] {
-      odb::dbSWire_destroy $special
-    }
-    $net clearSpecial
-    $wire attach $net
+set clock_shapes [dict create]
+foreach net $clock_nets {
+  if {[$net getWire] ne "NULL"} {
+    dict set clock_shapes [$net getName] [wire_shapes [$net getWire]]
   }
 }
-
-set held_wires [dict create]
-foreach net $clock_nets {
-  hold_clock_routing $net
-}
-puts "Clock nets held: [dict size $held_wires]"
 
 # ROUTING
 dict for {name net} $touched {
@@ -207,14 +200,7 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 
-# The incremental global route still gives the held clock nets guides, and the detailed router
-# stops on a guide of a special net (DRT-0218), so their guides are dropped.
-foreach net $clock_nets {
-  if {[$net isSpecial]} {
-    $net clearGuides
-  }
-}
-set route_args [list -output_drc [report eco_drc.rpt] -verbose 1]
+set route_args [list -output_drc [report eco_drc.rpt] -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
 # ANTENNAS
@@ -224,7 +210,22 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file [report eco_antennas.rpt]
 
-release_clock_routing
+set trunks {}
+set leaves 0
+dict for {name shapes} $clock_shapes {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [wire_shapes $wire] eq $shapes} {
+    continue
+  }
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend trunks $name
+  } else {
+    incr leaves
+  }
+}
+puts "Clock leaf nets rerouted by the router: $leaves of [dict size $clock_shapes] clock nets"
+puts "Clock trunks rerouted by the router: [llength $trunks] ([lrange $trunks 0 4])"
 
 filler_placement $::env(ROUTE_FILL_CELLS)
 global_connect

@@ -12,7 +12,9 @@ if {[info exists ::env(VIEW_CORNER)]} {
 
   define_process_corner -ext_model_index 0 $corner
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-  write_spef [result final_$corner.spef]
+  write_spef [result final_${corner}_nominal.spef]
+  write_corner_spef [result final_${corner}_nominal.spef] $corner [result final_$corner.spef]
+  file delete [result final_${corner}_nominal.spef]
   read_spef [result final_$corner.spef]
 
   write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \

@@ -5,6 +5,62 @@ source flow/repair.tcl
 set ::clock_tree_built 1
 load_modes [result 6_cts.odb]
 
+# MEMORY INPUT BUFFERS
+# A memory's inputs allow a slew of 0.38 ns at the slow corner, and its pins all lie on one edge, so a
+# driver on the far side of the macro column reaches them over up to 1,000 um of wire: in R25 two BIST
+# pins of the measurement store, driven by a buffer 880 um away, read 0.49 and 0.43 ns at global route.
+# Every signal input whose driver lies more than MEMORY_INPUT_REACH from it gets a buffer of its own in
+# front of the pin, just outside the halo, so that the long wire ends on a cell input (limit 2.5 ns).
+# Tie nets and clock pins are left alone.
+proc buffer_memory_inputs {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+  set reach [expr {round($::env(MEMORY_INPUT_REACH) * $dbu)}]
+  set buffered 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set box [$macro getBBox]
+    foreach term [$macro getITerms] {
+      set net [$term getNet]
+      if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+          || [[$term getMTerm] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [$term getAvgXY] found x y
+      lassign [$driver getAvgXY] found dx dy
+      if {abs($dx - $x) + abs($dy - $y) <= $reach} {
+        continue
+      }
+      set gaps [list [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}] \
+                     [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}]]
+      set margin [expr {$halo + 2 * $dbu}]
+      switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+        0 {set location [list $x [expr {[$box yMin] - $margin}]]}
+        1 {set location [list $x [expr {[$box yMax] + $margin}]]}
+        2 {set location [list [expr {[$box xMin] - $margin}] $y]}
+        3 {set location [list [expr {[$box xMax] + $margin}] $y]}
+      }
+      set pin "[$macro getName]/[[$term getMTerm] getName]"
+      insert_buffer -buffer_cell $::env(MEMORY_INPUT_BUFFER) -net [get_nets -of_objects [get_pins $pin]] \
+        -load_pins [get_pins $pin] -location [lmap v $location {expr {$v / double($dbu)}}] \
+        -buffer_name memory_input
+      incr buffered
+    }
+  }
+  puts "Memory inputs given a buffer at their pin: $buffered"
+}
+
+buffer_memory_inputs
+join_lane_fences
+detailed_placement
+
 # ROUTING RESOURCES
 # Metal2 and Metal3 are held back most, because the standard cells' pins and the SRAM channels crowd
 # them and detailed routing slows down there.

@@ -21,6 +21,9 @@ proc load_design {design {sdc constraints/func.sdc}} {
 
   read_sdc $sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
+  foreach corner $::env(CORNERS) {
+    set_corner_rc $corner $corner
+  }
 }
 
 proc result {name} {
@@ -59,4 +62,61 @@ proc load_modes {design} {
     define_scene ${corner}_shift -mode shift -liberty $libs
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
+  foreach corner $::env(CORNERS) {
+    set_corner_rc $corner $corner
+    set_corner_rc ${corner}_shift $corner
+  }
+}
+
+# RC CORNERS
+# sign-off times the slow corner with maximum RC and the fast one with minimum RC: its SPEF carries the
+# kit's extraction with every capacitance scaled by RC_SCALES (C_UNIT 1.12 PF at the slow corner and
+# 0.88 PF at the fast one, read in R25's sign-off parasitics), and resistance as extracted. The
+# platform's wire estimates are nominal, so on R25's global routes setup read -0.019 ns at the slow
+# corner against -0.92 ns at sign-off. Every estimate and extraction of the flow takes the same scale.
+proc rc_scale {corner} {
+  return [dict get $::env(RC_SCALES) $corner]
+}
+
+# The platform's layer and wire figures for one corner or scene, capacitance scaled.
+proc set_corner_rc {scene corner} {
+  set factor [rc_scale $corner]
+  set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set lines [split [read $channel] \n]
+  close $channel
+  set applied 0
+  foreach line $lines {
+    if {![regexp {^set_(layer|wire)_rc } $line]} {
+      continue
+    }
+    set args [lrange $line 1 end]
+    set at [lsearch $args -capacitance]
+    if {$at >= 0} {
+      lset args [expr {$at + 1}] [expr {[lindex $args [expr {$at + 1}]] * $factor}]
+    }
+    [lindex $line 0] {*}$args -corner $scene
+    incr applied
+  }
+  if {!$applied} {
+    error "no layer or wire figures read from the platform's setRC.tcl"
+  }
+}
+
+# A corner's SPEF from a nominal extraction: its capacitance unit scaled, every figure as extracted.
+proc write_corner_spef {nominal corner spef} {
+  set input [open $nominal]
+  set output [open $spef w]
+  set scaled 0
+  while {[gets $input line] >= 0} {
+    if {!$scaled && [regexp {^\*C_UNIT 1 PF$} $line]} {
+      set line "*C_UNIT [rc_scale $corner] PF"
+      set scaled 1
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  if {!$scaled} {
+    error "$nominal has no *C_UNIT 1 PF line to scale"
+  }
 }

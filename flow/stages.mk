@@ -23,7 +23,7 @@ SYNTH_SETTINGS = $(SYNTH_HDL_FRONTEND) $(SYNTH_HIERARCHICAL) $(ABC_AREA) $(ABC_C
                  $(DONT_USE_CELLS) $(LIB_FILES) $(ADDITIONAL_LEFS)
 SYNTH_KEY := $(call key,$(VERILOG_FILES),$(SYNTH_SETTINGS))
 FLOORPLAN_SETTINGS = $(REMOVE_ABC_BUFFERS) $(PAD_RING_DEPTH) $(CORE_WIDTH) $(CORE_HEIGHT) $(DIE_SIZE) $(MACRO_HALO) \
-                     $(RING_CHANNEL) $(STACK_CHANNEL) $(LANE_DENSITY) $(SPINE_WIDTH)
+                     $(RING_CHANNEL) $(STACK_CHANNEL) $(LANE_DENSITY) $(SPINE_WIDTH) $(RC_SCALES)
 FLOORPLAN_KEY := $(call key,flow/load.tcl flow/floorplan.tcl $(wildcard constraints/*.sdc),$(SYNTH_KEY) $(FLOORPLAN_SETTINGS))
 SCAN_KEY := $(call key,flow/load.tcl flow/scan_replace.tcl,$(FLOORPLAN_KEY))
 PDN_KEY := $(call key,flow/load.tcl flow/pdn.tcl,$(SCAN_KEY) $(CORE_POWER_MW))
@@ -34,7 +34,7 @@ CTS_KEY := $(call key,flow/load.tcl flow/repair.tcl flow/report.tcl flow/cts.tcl
            $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_MEMORY_LEAD) $(HOLD_SLACK_MARGIN))
 GROUTE_KEY := $(call key,flow/load.tcl flow/report.tcl flow/repair.tcl flow/groute.tcl flow/image_groute.tcl \
               $(SDC_FILE) $(SHIFT_SDC_FILE),$(CTS_KEY) $(ROUTING_LAYER_ADJUSTMENTS) $(ROUTE_HOLD_MARGIN) \
-              $(SCAN_HOLD_MARGIN) $(ROUTE_SETUP_FLOOR))
+              $(SCAN_HOLD_MARGIN) $(ROUTE_SETUP_FLOOR) $(MEMORY_INPUT_REACH) $(MEMORY_INPUT_BUFFER))
 DROUTE_KEY := $(call key,flow/load.tcl flow/report.tcl flow/repair.tcl flow/droute.tcl flow/image_droute.tcl,$(GROUTE_KEY) \
               $(ROUTE_FILL_CELLS))
 ECO_KEY := $(call key,flow/load.tcl flow/report.tcl flow/eco.tcl $(SDC_FILE) $(SHIFT_SDC_FILE),$(DROUTE_KEY) \
@@ -135,7 +135,7 @@ $(call stamp,eco,$(ECO_KEY)): $(call stamp,droute,$(DROUTE_KEY))
 	export ECO_STEP=repair; $(call run,eco)
 	ECO_STEP=check $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_check.log 2>&1
 	ECO_STEP=report $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_report.log 2>&1
-	awk '/ECO residue|Nets routed again|Clock nets held/ {print} /Number of violations/ {violations = $$NF; routed = 1} \
+	awk '/ECO residue|Nets routed again|Clock leaf nets rerouted|Clock trunks rerouted/ {print} /Number of violations/ {violations = $$NF; routed = 1} \
 	    END {if (routed) print "router violations " violations}' $(LOGS)/eco.log >> $(REPORTS)/eco_summary.txt
 	$(call record,eco,$(ECO_KEY))
 
