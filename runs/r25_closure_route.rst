@@ -129,4 +129,72 @@ was still running when this record was written. The held clock shapes cannot be 
 up, so the markers that stay are likely between them and the rerouted data nets; the
 run left no marker report to confirm it.
 
-Not run: the ECO's route, the views, GDS and the full sign-off.
+The run was stopped there.
+
+Sign-off's timing on R25's route
+================================
+
+``signoff run --only slack,electrical,clocks,parasitics`` on R25's 8_route.odb (before any
+ECO; signoff's own extraction, four cores) read::
+
+    FAIL  slack   setup/func/slow_1p08V_125C: -0.92095 ns, u_core/u_sequencer/window_step[0]$_DFFE_PN0P_/Q
+                  to u_core/g_lane[0].u_lane/store_data[2]$_DFF_PN0_/D; 21 of 9931 endpoints miss, by 5.883 ns in all
+          electrical  slew/func/slow: u_core/u_loop/u_fifo_ram/u_macro/A_ADDR[7] 0.6103 ns (at most 0.5952)
+                      capacitance/func/slow: u_core/u_sequencer/u_state_ram/read_data[44]$_DFF_P_/Q 316.4 fF (at most 300)
+          note: antenna diodes count as capacitance, and not as fanout
+    figures: period_ns=8.51 setup_slack_ns=-0.92095 hold_slack_ns=0.009983
+
+Hold, recovery, clock-pin slew, fanout and parasitics passed in both modes at every
+corner (their pending rows failed only as "nothing fails under the pending row"). The
+worst path runs from the sequencer's broadcast through a ``sg13g2_buf_1`` driving 176 fF
+(1.04 ns) and two hold delay cells (1.10 and 0.94 ns) into lane 0's store register.
+
+The flow's extraction had read -0.461 ns on the same route. The difference is the RC
+corner: sign-off's slow SPEF carries ``*C_UNIT 1.12 PF`` and its fast one ``0.88 PF``
+(resistance as extracted), while the flow estimated and extracted at nominal. Every
+estimate and extraction of the flow now takes the same scale (RC_SCALES). With it, the
+ECO's first timing of R25's route reads what sign-off read::
+
+    mode   corner  setup WNS  setup TNS   hold WNS   hold TNS
+    func   slow       -0.921     -5.883      0.270      0.000
+    shift  slow       11.686      0.000      0.064      0.000
+    func   fast        4.859      0.000      0.044      0.000
+    shift  fast       16.715      0.000      0.010      0.000
+
+and the same scale applied to R25's global routes reads func slow setup -0.530 ns where
+the nominal estimate read -0.019, so the global-route repair had stopped 0.5 ns short of
+what sign-off asks.
+
+Trials after R25
+================
+
+Each on R25's data in the development checkout, stage scripts as in commit 85833bf
+unless said otherwise.
+
+Memory input buffers alone, nominal RC (global route from R25's tree, three threads): every memory signal
+input whose driver lies over 200 um away got a buffer at its pin (386 of them). The
+global-route electrical report came out empty (R25: two BIST pins at 0.49 and
+0.43 ns); setup 0.000, hold +0.009 ns fast, utilization 61.5% (R25 61.3%).
+
+RC scale and memory buffers together (floorplan to global route, four threads)::
+
+    func   slow       -0.048     -0.056      0.126      0.000
+    shift  slow       11.521      0.000      0.004      0.000
+    func   fast        4.982      0.000      0.007      0.000
+    shift  fast       16.632      0.000      0.006      0.000
+    cell area 1120936 um2, utilization 61.6 %, overflow 0
+
+ECO route with clock nets held. With every clock net held as a special net the router
+stayed at 85 to 88 Metal2 markers (above). Holding only the 1,527 trunks, it stayed at
+32 from its 7th to 11th iteration, and was stopped.
+
+ECO route with no clock net held (eight threads, RC scale on): the repair took setup from
+-0.921 to +0.004 ns (10 resized cells, 7 pin swaps), put 49 hold cells on scan links and
+68 buffers on 65 nets (slew, capacitance, and fanout as OpenROAD counts it with diodes),
+and 253 nets were routed again. The router went 11,241, 8,341, 8,293, 348, 26, 10, 2, 2,
+0; 24 antenna nets then took one repair round and a route back to 0 violations, with no
+antenna net left. The ECO stopped at its trunk comparison, which then compared ordered
+shape lists: 1,486 trunks and 98 leaf nets read as changed. The comparison now uses each
+net's sorted set of shapes and reports the count instead of stopping; sign-off's routing,
+parasitics and LVS checks and the trunk-width check judge the routed trunks.
+
