@@ -96,8 +96,10 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Electrical repair stays with the global-route stage, which sees the same RC scale. Run here, in an R25
+# trial, repair_design buffered 65 nets for fanout that counted antenna diodes (sign-off does not),
+# placed the buffers on wire-load estimates, and left 2.9 ns slews and setup at -0.944 ns.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 

@@ -198,3 +198,34 @@ shape lists: 1,486 trunks and 98 leaf nets read as changed. The comparison now u
 net's sorted set of shapes and reports the count instead of stopping; sign-off's routing,
 parasitics and LVS checks and the trunk-width check judge the routed trunks.
 
+The ECO's own check of that trial (extracted again, both modes, RC scale on)::
+
+    func   slow       -0.944    -10.503      0.257      0.000
+    shift  slow       12.070      0.000      0.017      0.000
+    func   fast        4.930      0.000      0.087      0.000
+    shift  fast       16.871      0.000     -0.009     -0.009
+
+The new worst path runs through two ``sg13g2_buf_1`` that the ECO's repair_design had
+inserted (``fanout22972``, 1.41 ns, and ``fanout22953`` at 0.45 pF and a 2.81 ns slew):
+with no parasitics on the nets it creates (EST-0027) it placed them on wire-load
+estimates, and most of the 65 nets that it buffered were "fanout" misses of OpenROAD's
+count with antenna diodes, which sign-off does not count. The ECO now runs no
+electrical repair; the global-route stage does it, at the same RC scale.
+
+ECO without electrical repair, on the same data (six threads): the repair resized 10
+cells, swapped 7 pins' inputs and put 12 hold cells on scan links; the route reached 0
+violations, the antenna rounds left one net, and the ECO's check read::
+
+    func   slow       -0.381     -0.538      0.246      0.000
+    shift  slow       12.073      0.000     -0.096     -0.212
+    func   fast        5.008      0.000      0.090      0.000
+    shift  fast       16.872      0.000     -0.009     -0.028
+
+Setup recovered from -0.944 to -0.381 ns (measurement-store low word) and the slew
+misses left are R25's two ring address pins, which predate the memory input buffers.
+The reroute took back 0.38 ns of the repair's +0.004 and 0.10 ns of shift hold on three
+scan links into the state RAM address register, so one ECO round does not converge
+on this route. Its shape comparison counted 1,477 trunks and 96 leaf nets with changed
+shapes, which the sorted comparison does not explain away; whether the router moved
+trunk wires or only rewrote them is not settled.
+
