@@ -54,13 +54,13 @@ R12  serious  The core reset went from the synchroniser One kept stage per regio
               stage added after it sits on a scan       it; every region leaves reset on the same    late); scan shift on the final
               chain, where a shifted 0 clears its       cycle                                        netlist; recovery slack in both
               region in mid-shift                                                                    modes
-R13  serious  With the registers at 3.0 ns and the     Memory clock pins come from an earlier point  clock-tree record R24 (insertion
-              memories left at 4.4 ns by the balance,   of the trunk than the registers around them,  per sink group, memory pins 1.47
-              each memory input needed about 3.4 ns of  at least 0.65 ns before their earliest       to 2.93 ns slow); hold and write
-              hold and the 512-deep read path kept      writer; write setup into the macros is       setup at the memory pins at both
-              0.46 ns                                   checked                                      corners in the next full run
-R14  moderate An ``apb_presetn`` in the last cycle of a The pop toggle flips only on a transfer       ``resets`` (APB reset mid-read
-              FIFO read cleared the request after the   completed on the APB side and is cleared     of the FIFO)
+R13  serious  With the registers at 3.0 ns and the      Memory clock pins come from an earlier point clock-tree record R24 (insertion
+              memories left at 4.4 ns by the balance,   of the trunk than the registers around them, per sink group, memory pins 1.47
+              each memory input needed about 3.4 ns of  at least 0.65 ns before their earliest       to 2.93 ns slow); R26: hold met
+              hold and the 512-deep read path kept 0.46 writer; write setup into the macros is       at every memory pin in both modes
+              ns                                        checked                                      at every corner
+R14  moderate An ``apb_presetn`` in the last cycle of a The pop toggle flips only on a transfer      ``resets`` (APB reset mid-read of
+              FIFO read cleared the request after the   completed on the APB side and is cleared     the FIFO)
               acknowledge, which the core took for a    only by ``core_rst_n``
               completed read, so the entry was lost
 C1   serious  A channel enabled during its own round    Write-back, dump and measurement only for a  ``start_block``, ``late_disable``
@@ -76,11 +76,11 @@ C3   serious  Residuals folded to +/-0.5 ms split the   Fold around the predicte
 C4   moderate A FIFO pop could not tell a completed     A pop toggle in the APB domain, flipped on a ``resets``
               read from one cut by APB reset            completed last-byte read and cleared only by
                                                         the core reset
-C5   moderate Capture-cycle hold across domains was     The ``shift`` mode leaves ``scan_en``        open until a run's slack closes it:
-              never timed in test mode                  free, so capture cycles are timed with       ``shift`` setup and hold at the slow
-                                                        the shift cycles at 40 ns on ``core_clk``,   and fast corners, from the next full
-                                                        crossing paths as ordinary paths, hold       run
-                                                        included
+C5   moderate Capture-cycle hold across domains was     The ``shift`` mode leaves ``scan_en``        open: R26 times every capture
+              never timed in test mode                  free, so capture cycles are timed with       and shift path; setup met
+                                                        the shift cycles at 40 ns on ``core_clk``,   (+11.98 ns slow); hold -0.045 ns
+                                                        crossing paths as ordinary paths, hold       fast, 18 scan links after the ECO
+                                                        included                                     (+0.004 ns before it)
 C6   serious  The ms count of the receiver time wrapped The ms count wraps at 4,294,967,000, a whole tick-schedule bench (1 ms, 3 ms
               at 2^32 ms (49.7 days), so the receiver   second, and due and its distance are taken   and 1 s ticks across the wrap)
               time and with it the pulse stepped by 296 modulo that wrap
@@ -91,3 +91,5 @@ Checked and found to close: block schedule and ring slack (6,966 and 7,158 cycle
 7,351), SRAM area (0.732 mm2), SRAM clock-to-output with a register at each macro output,
 front-end setup and hold, APB budgets (no combinational input-to-output path), and the
 current-density limits from the technology LEF.
+
+

@@ -57,10 +57,12 @@ R25  ECO (stopped in its    extracted        -0.46 -1.50 +0.046 0         --    
   placement.
 - R25: `the closure changes through detailed route <r25_closure_route.rst>`_, in the
   development checkout at commit 13f36be.
+- R26: `the closure changes in one full run, with --record <r26_full_run.rst>`_,
+  ``make signoff`` in a clean checkout of commit 85833bf.
 
-.. image:: images/r23_droute.png
+.. image:: images/r26_droute.png
 
-R22 and R23 take setup (slow corner), hold (fast corner) and DRC (the kit deck's markers)
+R22, R23 and R26 take setup (slow corner), hold (fast corner) and DRC (the kit deck's markers)
 from signoff; the others come from the flow's own reports.
 
 R01 to R04 come from commit 2166b99's flow on the RTL before the solver and time-pulse

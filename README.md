@@ -9,47 +9,46 @@ and an interrupt. The target is IHP SG13G2 at 117.5 MHz with a pad ring, eight S
 macros, seal ring and fill. The plan called for 48 channels; its own rule set the lane
 count to six once the first synthesis counted the cells (see the specification).
 
-![routed chip](runs/images/r23_droute.png)
+![routed chip](runs/images/r26_droute.png)
 
-*Detailed route, run R23 from a clean checkout: every memory on a core edge with its pins
-facing inward (rings west, loop filter and range table north, dump FIFO and measurement
-store east, state RAM south), six lane fences in the centre, 61 pads and the bond pads
-around them. The clock nets alone are in [runs/images/r23_droute_clock.png](runs/images/r23_droute_clock.png).*
+*Detailed route, run R26 from a clean checkout of commit 85833bf: every memory on a core
+edge with its pins facing inward (rings west, loop filter and range table north, dump
+FIFO and measurement store east, state RAM south), six lane fences in the centre, 61 pads
+and the bond pads around them.*
 
-**Status: not signed off.** The first full run from a clean checkout (R23) built the
-routed, filled GDS with seal ring and ran every sign-off check: 19 checks passed, and
-routing, antenna, DRC, LVS, parasitics, slack, clocks, electrical and record failed,
-most of them from the ECO's incremental route, which opened 654 clock trunks. The flow
-has since been changed at each cause (below), and run R25 took those changes through
-detailed routing: setup -0.019 ns at the slow corner and hold met in both modes at both
-corners at global route, no overflow, and a detailed route with no router violation that
-signoff's routing check finds clean (no open, no short, no net above Metal5). The ECO,
-views and sign-off of that route have not run yet, so the other R23 failures stay listed
-in [signoff/pending](signoff/pending).
+**Status: not signed off.** R26 is the first full run of the closure changes: `make
+signoff SIGNOFF_ARGS=--record` in a clean checkout of commit 85833bf, one uninterrupted
+command. Through detailed routing it is the best the flow has given: hold met in both
+modes at global route, no overflow, 0 router violations and 0 antenna nets. Its ECO then
+failed the chip in three ways, each recorded with its cause in [runs/](runs/r26_full_run.rst)
+and listed in [signoff/pending](signoff/pending): the incremental detailed route left
+593 clock nets open (the trunks, as in R23); one ECO round does not keep its timing
+repair through its own reroute (setup -0.80 ns at the slow corner, shift hold -0.045 ns
+at the fast corner, where the extraction before the ECO read -0.85 ns and +0.004 ns);
+and its electrical repair left four drivers over 300 fF (removed since, in commit
+ba95ac5). Release 1.0 waits on a run that closes these.
 
 ## Targets and results
 
-Routed and sign-off figures come from run R23: `make signoff` in a clean checkout of commit
-86461bf (the flow through detailed routing ran first with `make eco` at commit 9683172,
-whose stage inputs are the same, and the ECO, views, GDS and sign-off at 86461bf), on the
-RTL and flow before the closure changes. R25 figures come from the flow through detailed
-route at commit 13f36be. Bench figures come from `make bench` at commit 13f36be, which
-also gave coverage and mutants. Run records are in [runs/](runs/runs.rst).
+Figures marked R26 come from `make signoff SIGNOFF_ARGS=--record` in a clean checkout of
+commit 85833bf ([runs/r26_full_run.rst](runs/r26_full_run.rst)); sign-off figures are
+signoff's own, flow figures the stage summaries. Earlier runs are in
+[runs/](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup, slow corner | 8.51 ns | WNS -1.11 ns, 59 endpoints, TNS -26.4 ns (sign-off) | R23 |
-| Hold, every corner and mode | 0 | -0.23 ns fast, -0.48 ns slow (sign-off) | R23 |
-| Setup before the ECO, global route | 8.51 ns | WNS -0.11 ns, hold +0.011 ns fast | R23 (same as R20) |
-| Setup and hold at global route, both modes | 8.51 ns and 40 ns; 0 | func setup -0.019 ns slow; hold +0.006 ns fast, +0.155 ns slow; shift hold +0.007 ns fast, +0.036 ns slow; overflow 0 | R25 |
-| core_clk insertion, free registers | -- | 2.77 to 3.05 ns slow (R23: 4.41 to 4.73) | R25 |
-| Detailed-route markers before the ECO | 0 | 0 (router), and signoff's routing check clean apart from the port layer | R23 |
-| Detailed route, closure changes | 0 | 0 router violations; signoff's routing check clean, port layer included; 1 antenna net | R25 |
+| Core clock setup, slow corner | 8.51 ns | WNS -0.798 ns, 23 endpoints, TNS -5.97 ns (sign-off, after the ECO); -0.854 ns extracted before the ECO | R26 |
+| Hold, every corner and mode | 0 | met everywhere but shift mode at the fast corner: -0.045 ns, 18 scan links, after the ECO (+0.004 ns before it) | R26 |
+| Setup and hold at global route, both modes, sign-off's RC scale | 8.51 ns and 40 ns; 0 | func setup -0.048 ns slow; hold +0.007 ns fast, +0.126 ns slow; shift hold +0.006 ns fast, +0.004 ns slow; overflow 0 | R26 |
+| core_clk insertion, free registers | -- | 2.86 to 3.21 ns slow (R23: 4.41 to 4.73) | R26 |
+| Detailed route before the ECO | 0 | 0 router violations; 1 antenna net after two repair rounds | R26 |
+| Routing, DRC, LVS after the ECO | clean | 593 clock nets open; 1,104 minimum-area and spacing markers on clock nets; 4 Metal2 shorts where `inner_core_clk` and `inner_fe_clk` meet their pad cells; antenna clean | R26 |
+| Memory input slew | Liberty | no pin over (362 buffers at far memory inputs) | R26 |
+| Electrical, other | Liberty | 4 drivers over 300 fF, all buffers of the ECO's electrical repair (removed since) | R26 |
 | Peak power (sustained workload), slow corner | -- | 30.3 mW | R23 |
-| Static IR drop at the workload's power | 1.6% | 0.31% (3.4 mV) | R23 |
+| Static IR drop at the workload's power | 1.6% | sign-off's ir check passes | R26 |
 | Static IR drop at 1.25 x peak power | 2% | VDD 0.36%, VSS 0.39% (4.2 mV) | R23, `make ir-report` |
 | Supply current density at 1.25 x peak power | 0.42 of the LEF limit | worst 0.56 of the bar (VSS Metal1 rails) | R23, `make em-report` |
-| Clock trunks at 2x width and spacing | every trunk | 2,169 of 2,172 clean, 3 left without wires by the ECO | R23 |
 | 1PPS pad to pad, slow corner | 12 ns | 8.82 ns (extracted) | R23 |
 | 1PPS pad to pad, typical and fast corners | -- (board calibrates) | 5.47 ns, 3.78 ns | R23, `make pps-corners` |
 | Memory BIST on the final netlist | 10 N cycles a macro, 31,360 in all | every macro passes in exactly 10 N cycles | R23, `make bist-final` |
@@ -57,32 +56,31 @@ also gave coverage and mutants. Run records are in [runs/](runs/runs.rst).
 | Solver, three exclusions | 2,350 cycles | 1,027 (36 channels) | bench `workload` |
 | Tick sample to solution | 9,987 cycles | 7,612 | bench `workload` |
 | Programmed time to solution | 9,987 cycles | every tick checked in every run; 711 at most in `workload` | bench |
-| Die, core | locked outline, die at most 5,886,000 um2 | 2,426 x 2,426 um die (5,885,476 um2), 1,734.2 x 1,735.0 um core | R23, R25 |
-| Utilisation | 56% +/- 3 | 61.6% (cells 1,122,446 um2 and memories over the core); 58.1% placed, 61.3% at global route | R23; R25 |
+| Die, core | locked outline, die at most 5,886,000 um2 | 2,426 x 2,426 um die (5,885,476 um2), 1,734.2 x 1,735.0 um core | R26 |
+| Utilisation | 56% +/- 3 | 58.2% placed, 60.2% after the tree, 61.6% at global route (cells 1,120,936 um2) | R26 |
 | Pads per edge | W17 S13 E19 N19 | W17 S13 E19 N19 | R23 |
 | Scan chains | 8 | 8 of 1,101 to 1,102 flops; the shift simulation passes on the final netlist | R23 |
-| Coverage | 90% lines and branches | 99.6% and 99.3% | `make bench` at 13f36be |
+| Coverage | 90% lines and branches | 99.6% and 99.3%; sign-off's coverage check passes | `make bench` at 13f36be; R26 |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | `make bench` at 13f36be |
-| DRC, LVS, antenna | clean | 1,229 DRC markers, 654 opens and 1 short, 1 antenna net | R23 |
 
 ## Sign-off
 
-`signoff run signoff/loches.toml` (signoff 1.6d) on R23 ended `SIGNOFF FAIL` with
-19 checks passed. It read the pending list of its commit, which held only the 1PPS row.
-Every item that it failed is now listed in [signoff/pending](signoff/pending) with its
-figure and cause.
+`signoff run signoff/loches.toml --record` (signoff 1.6d), inside R26's `make signoff`,
+ended `SIGNOFF FAIL`. Every item that it failed is in [signoff/pending](signoff/pending)
+with its figure and cause; the pending list of commit 85833bf, which the run read, held
+only the 1PPS row and the target script's row, since R25's partial checks had found
+nothing under the rest.
 
 | Result | Checks |
 |---|---|
-| PASS | design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, power, ir, corners, constrained, exceptions, goals |
-| FAIL | routing, antenna, drc, lvs, parasitics, slack, clocks, electrical, record |
+| PASS | design, size, structure, equiv, placement, bench, corners, crossings, antenna, grid, constrained, exceptions, coverage, power, ir, rtl, macros, gatesim |
+| FAIL | parasitics, electrical, slack, clocks, lvs, drc, routing |
 | OPEN (pending row starting `tool:`) | sdc: the 1PPS output bound |
-| not applicable | frozen, rebuilt, levels, faults; lock in the release checkout, which has no lock folder beside it (R22, run in the development checkout, compared it: PASS) |
+| not applicable | rebuilt, frozen; lock in the release checkout, which has no lock folder beside it (`signoff lock` in the development checkout: PASS) |
 
-The own checks in the same run: scan shift and four-state passed; trunk width failed (3
-trunks without wires after the ECO); targets failed on utilisation and on 1,723 drivers
-without parasitics (the open trunks); the supply-density step named a missing file and
-did not run, and `make density` on the same sign-off folder then passed.
+Every routing, DRC, LVS and parasitics failure lies on a clock net that the ECO's
+detailed route rewrote; R25's route before any ECO passed routing, antenna and
+parasitics. The own checks of the same run are in the run record.
 
 ## What is closed and what is open
 
@@ -90,55 +88,50 @@ Closed:
 - Specification, interface, integration notes and review table in [doc/](doc/).
 - Full RTL of every unit (one module per file) in [rtl/](rtl/), lint-clean.
 - Self-checking top-level testbench with a bit-accurate reference model
-  ([tb/](tb/), [model/](model/)): ten runs pass in `signoff run --only bench`, with line
+  ([tb/](tb/), [model/](model/)): every run passes in `signoff run --only bench`, with line
   and branch coverage of 99.6% and 99.3% (`signoff --only coverage`, in CI).
 - Mutant check: 28 of 30 caught over all modules and 17 of 20 in control logic (limits
   26 and 14). The survivors are listed below.
 - Constraints for the `func` and `shift` modes ([constraints/](constraints/)), and the
-  flow from synthesis to a filled GDS with seal ring ([flow/](flow/)): floorplan with pad
-  ring and lane fences, power grid joined to the supply pads, scan insertion and
-  stitching, clock trees with a double-width rule on the trunks, global and detailed
-  routing, an ECO stage on the routed parasitics, the views and the GDS.
+  flow from synthesis to a filled GDS with seal ring ([flow/](flow/)).
 - Own checks, each seen to fail on a bad input (table below).
-- Power grid joined to every core supply pad; signoff's grid and IR checks pass (R23).
+- In R26: the logic (equivalence, RTL match, structure, crossings, gate-level
+  simulation), placement, grid, IR, power, antenna and macros checks pass; the clock
+  tree reaches its free registers at 2.9 to 3.2 ns with every memory early; global route
+  has no overflow with hold met in both modes; detailed routing ends with no router
+  violation.
 
-Changed at the cause since R23, through global route in R25, not yet through a full run:
-- All timing repair now runs at global route, on its parasitics, in `func` and `shift` at
-  the slow and fast corners, with a hold margin of 0.2 ns taken from R23's difference
-  between global-route and extracted hold. The ECO stage repairs only what misses on the
-  extracted parasitics, holds every clock net as a special net while it routes, and is
-  extracted and timed again.
-- The clock tree balances `core_clk` to its free registers (2.8 to 3.1 ns, from 4.4 to
-  4.7 ns), clocks every memory at least 0.65 ns ahead of its writers (review R13), keeps
-  every tree fanout at 8 or less and clock-pin slew within 150 ps, and gives the trunk rule
-  to every trunk net, mixed nets included.
+Changed since R23 and through R26:
+- All timing and electrical repair at global route, in `func` and `shift` at the slow
+  and fast corners, at sign-off's RC scale (capacitance times 1.12 slow, 0.88 fast), with
+  a hold margin of 0.2 ns; buffers at every memory input driven from over 200 um.
+- The clock tree balanced to its free registers, memories clocked at least 0.65 ns ahead
+  of their writers (review R13), fanout 8, clock-pin slew within 150 ps, the trunk rule on
+  every trunk net.
 - Port pins on the pad cells' Metal5 pad pins, pad straps split at 30 um, fill cut from
-  the gaps between routed wires, memory output registers placed at their macros'
-  pins, and `test_mode` buffered by repair.
-- The `shift` mode leaves `scan_en` free, so capture cycles are timed with shift; review
-  case C5 closes with a full run's slack.
+  the gaps between routed wires, memory output registers at their pins, `test_mode`
+  buffered; `shift` mode with `scan_en` free.
 
-Open (each failing sign-off item stands in [signoff/pending](signoff/pending) with its
-R23 figure):
-- LVS, parasitics, DRC and antenna after the ECO, slack, clocks and electrical: R23's
-  failures, each with its cause and the change above that answers it. They close only
-  with a full run. R25's detailed route leaves one antenna net after its two repair
-  rounds. On the flow's own extraction of that route, hold is met in both modes at both
-  corners (+0.046 ns fast in func, +0.021 ns in shift) and setup misses by 0.46 ns at the
-  slow corner.
-- The ECO stage: its repair took setup to +0.083 ns on that extraction. Its detailed
-  route first stopped with DRT-0218 on the 1,002 clock nets that it holds as special nets;
-  their guides are now dropped, and the route then ran, but stayed at 85 to 88
-  violations from its 10th to its 16th iteration and had not finished in R25. Whether the
-  held clock shapes leave the rerouted nets room is open.
-- Utilisation: 61.6% in R23 and 61.3% at global route in R25 against 56% +/- 3, at the
-  locked outline. Placement reaches 58.1%; the tree adds 2 points and hold repair in both
-  modes another 1.2.
-- Two measurement-store BIST pins over their slew limit at global route in R25.
-- No recorded baseline of the figures yet (the record check); a run with `--record`
-  sets it.
-- The 1PPS output bound cannot be written as a sign-off port entry (a `tool:` row, tried
-  again with signoff 1.6d); the target script measures it instead.
+Changed after R26, not yet through a full run:
+- The ECO runs no electrical repair (commit ba95ac5): in R26 and an R25 trial its buffers,
+  placed on wire-load estimates, made the capacitance misses and, in the trial, 2.9 ns
+  slews.
+
+Open (each in [signoff/pending](signoff/pending) with its figure and cause):
+- The ECO's detailed route and clock nets. With every net free (R23) and with no clock
+  net held (R26) it leaves hundreds of clock nets open with minimum-area and spacing
+  markers; with clock nets held as special nets (two R25 trials) it does not converge.
+  Every routing, DRC, LVS, parasitics and probably the clock-slew failure of R26 comes
+  from it.
+- Timing closure after the ECO: setup -0.798 ns at the slow corner and shift hold
+  -0.045 ns at the fast corner. Global-route estimates read small cells on long wires
+  short (-0.048 ns at global route, -0.854 ns extracted), and the ECO's repair (+0.003
+  ns) does not survive its own reroute; a second ECO round stopped with DRT-0206.
+- Utilisation 61.6% at global route against 56% +/- 3 at the locked outline, missed by
+  three attempts (R20, R23, R25); R26 repeats it.
+- Release 1.0 waits on a run that closes the above.
+- The 1PPS output bound cannot be written as a sign-off port entry (a `tool:` row); the
+  target script measures it instead.
 - The receiver-time wrap and the programmed-time bound are covered by the tick-schedule
   bench; the top-level bench does not reach the wrap, since signoff's bench may not
   preset the counter inside the chip.
@@ -230,8 +223,8 @@ The full run is:
 
     make signoff
 
-It builds every stage from synthesis to the filled GDS (about three hours on eight
-threads, half of it detailed routing), runs `signoff run signoff/loches.toml` with every
+It builds every stage from synthesis to the filled GDS (about four and a half hours on
+eight threads in R26: detailed routing 94 minutes, the ECO 54, sign-off about 80), runs `signoff run signoff/loches.toml` with every
 check, then the own checks on the final database, and ends with `N passed, N failed`.
 signoff's verdict is OPEN while each of its failures stands in
 [signoff/pending](signoff/pending).
