@@ -68,3 +68,59 @@ top of the setup list and three scan links into the state RAM command register a
 reroute.
 
 .. image:: images/r26_droute.png
+
+Sign-off
+========
+
+``signoff run signoff/loches.toml --record`` (signoff 1.6d, four cores) inside the run
+ended::
+
+    figures: bench_block_cycles=6560 bench_solve_cycles=1027 bench_tick_to_solution_cycles=7612
+      synth_cells=53508 die_area_um2=5.8855e+06 core_area_um2=3.0089e+06 cell_area_um2=1.1257e+06
+      wire_length_um=4.6254e+06 power_mw=26.404 period_ns=8.51 setup_slack_ns=-0.79843
+      hold_slack_ns=-0.045331 timed_endpoints=43447 exceptions=16 excepted_endpoints=114 max_delays_ns=8.51
+    SIGNOFF FAIL loches (not signed off): 20 passed; failed: routing, drc, lvs, parasitics, slack,
+      clocks, electrical; open: sdc; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its failures, abridged::
+
+    routing      opens: 593 of 67708 signal nets open (clock nets); Metal_Spacing Metal2 9, Metal3 3,
+                 Metal4 2; Min_Area Metal2 191, Metal3 681, Metal4 203, Metal5 8; Short Metal2 4
+                 (inner_core_clk and inner_fe_clk against their pad cells)
+    drc          M2.b 10, M2.d 191, M3.b 4, M3.d 681, M4.b 2, M4.d 203, M5.d 8 (the same markers)
+    lvs          opens: 593
+    parasitics   593 of 67649 loaded nets with no or partial parasitics, at each corner
+    slack        setup/func/slow -0.79843 ns (23 endpoints, TNS 5.974);
+                 hold/shift/fast -0.045331 ns (18 endpoints, TNS 0.379)
+    clocks       slew/func/typ and slew/shift/typ: 188.81 ps at u_core/u_solver/statistic[24] (6 pins)
+    electrical   capacitance: fanout24053/X 345.4 fF and 3 more at slow (ECO buffers)
+
+Antenna, grid, IR, power, placement, macros, the logic checks and the bench, coverage,
+mutants and goals passed; fill and seal ring are in the GDS that DRC read, and no fill
+or pad-strap rule of R23's list (M2.j, M*Fil.h, Slt.c.TM2, TM2.bR) failed. The sign-off
+figures were written to ``runs/signoff.csv`` by ``--record``; that file is this run's
+output, committed as it was written.
+
+Own checks (``make signoff``'s later steps)::
+
+    scan-sim-final passed, fourstate passed, em-report passed (worst 0.328 of the bar,
+    VSS Metal1 rails), ir-report passed (VDD 0.314%, VSS 0.319% at 1.25 x 26.4 mW),
+    bist-final passed (BIST_PASS 0xff, 31,360 cycles under test, limit 31,360),
+    trunk-width failed (1 of 1,530 trunks without routed wire: net21297),
+    targets-final failed (utilization 61.7 %; 1,664 loaded drivers without parasitics),
+    pps-corners passed (slow 7.81, typ 4.79, fast 3.27 ns late)
+    6 passed, 3 failed; make signoff: 15135.07 s
+
+What it decides
+===============
+
+- The closure changes through detailed routing hold: no overflow, hold met in both
+  modes at global route, 0 router violations, antenna clean after the ECO, the pad
+  straps and fill clean at DRC, IR and EM well inside their bars.
+- The ECO's detailed route is the cause of every routing, DRC, LVS and parasitics
+  failure: all lie on clock nets, and R25's route before any ECO had none. This is the
+  third ECO route strategy to fail (R23 every net free; R25 trials with clock nets
+  held; R26 none held).
+- A single ECO round does not keep its setup repair through its reroute, and the
+  global-route estimate reads the worst nets 0.8 ns short at the slow corner even at
+  sign-off's RC scale.

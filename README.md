@@ -45,23 +45,23 @@ signoff's own, flow figures the stage summaries. Earlier runs are in
 | Routing, DRC, LVS after the ECO | clean | 593 clock nets open; 1,104 minimum-area and spacing markers on clock nets; 4 Metal2 shorts where `inner_core_clk` and `inner_fe_clk` meet their pad cells; antenna clean | R26 |
 | Memory input slew | Liberty | no pin over (362 buffers at far memory inputs) | R26 |
 | Electrical, other | Liberty | 4 drivers over 300 fF, all buffers of the ECO's electrical repair (removed since) | R26 |
-| Peak power (sustained workload), slow corner | -- | 30.3 mW | R23 |
-| Static IR drop at the workload's power | 1.6% | sign-off's ir check passes | R26 |
-| Static IR drop at 1.25 x peak power | 2% | VDD 0.36%, VSS 0.39% (4.2 mV) | R23, `make ir-report` |
-| Supply current density at 1.25 x peak power | 0.42 of the LEF limit | worst 0.56 of the bar (VSS Metal1 rails) | R23, `make em-report` |
-| 1PPS pad to pad, slow corner | 12 ns | 8.82 ns (extracted) | R23 |
-| 1PPS pad to pad, typical and fast corners | -- (board calibrates) | 5.47 ns, 3.78 ns | R23, `make pps-corners` |
-| Memory BIST on the final netlist | 10 N cycles a macro, 31,360 in all | every macro passes in exactly 10 N cycles | R23, `make bist-final` |
+| Peak power (sustained workload), slow corner | -- | 26.4 mW (sign-off's power check) | R26 |
+| Static IR drop at the workload's power | 1.6% | VDD 0.251%, VSS 0.255% (2.75 mV); sign-off's ir check passes | R26 |
+| Static IR drop at 1.25 x peak power | 2% | VDD 0.314%, VSS 0.319% (3.44 mV) | R26, `make ir-report` |
+| Supply current density at 1.25 x peak power | 70% of 60% of the LEF limit | worst 0.328 of that bar (VSS Metal1 rails) | R26, `make em-report` |
+| 1PPS pad to pad, slow corner | 12 ns | 7.81 ns late, 6.59 ns early (extracted) | R26, `make targets-final` |
+| 1PPS pad to pad, typical and fast corners | -- (board calibrates) | 4.79 ns, 3.27 ns (late) | R26, `make pps-corners` |
+| Memory BIST on the final netlist | 10 N cycles a macro, 31,360 in all | every macro passes in exactly 10 N cycles | R26, `make bist-final` |
 | Block schedule | 7,351 cycles | 6,560 | bench `workload` |
 | Solver, three exclusions | 2,350 cycles | 1,027 (36 channels) | bench `workload` |
 | Tick sample to solution | 9,987 cycles | 7,612 | bench `workload` |
 | Programmed time to solution | 9,987 cycles | every tick checked in every run; 711 at most in `workload` | bench |
 | Die, core | locked outline, die at most 5,886,000 um2 | 2,426 x 2,426 um die (5,885,476 um2), 1,734.2 x 1,735.0 um core | R26 |
-| Utilisation | 56% +/- 3 | 58.2% placed, 60.2% after the tree, 61.6% at global route (cells 1,120,936 um2) | R26 |
+| Utilisation | 56% +/- 3 | 58.2% placed, 60.2% after the tree, 61.6% at global route, 61.7% final (the target script); sign-off's cell area 1,125,660 um2 | R26 |
 | Pads per edge | W17 S13 E19 N19 | W17 S13 E19 N19 | R23 |
-| Scan chains | 8 | 8 of 1,101 to 1,102 flops; the shift simulation passes on the final netlist | R23 |
+| Scan chains | 8 | 8 chains; the shift simulation passes on the final netlist | R26 (chain lengths R23: 1,101 to 1,102) |
 | Coverage | 90% lines and branches | 99.6% and 99.3%; sign-off's coverage check passes | `make bench` at 13f36be; R26 |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | `make bench` at 13f36be |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20; sign-off's mutants check passes | `make bench` at 13f36be; R26 |
 
 ## Sign-off
 
@@ -73,14 +73,18 @@ nothing under the rest.
 
 | Result | Checks |
 |---|---|
-| PASS | design, size, structure, equiv, placement, bench, corners, crossings, antenna, grid, constrained, exceptions, coverage, power, ir, rtl, macros, gatesim |
+| PASS (20) | design, size, structure, equiv, placement, bench, corners, crossings, antenna, grid, constrained, exceptions, coverage, power, ir, rtl, macros, gatesim, mutants, goals |
 | FAIL | parasitics, electrical, slack, clocks, lvs, drc, routing |
 | OPEN (pending row starting `tool:`) | sdc: the 1PPS output bound |
-| not applicable | rebuilt, frozen; lock in the release checkout, which has no lock folder beside it (`signoff lock` in the development checkout: PASS) |
+| not applicable | rebuilt, frozen, levels, faults; record (its 16 figures written to [runs/signoff.csv](runs/signoff.csv), the baseline of later runs); lock in the release checkout, which has no lock folder beside it (`signoff lock` in the development checkout: PASS) |
 
 Every routing, DRC, LVS and parasitics failure lies on a clock net that the ECO's
 detailed route rewrote; R25's route before any ECO passed routing, antenna and
-parasitics. The own checks of the same run are in the run record.
+parasitics. The own checks of the same run: scan shift on the final netlist, four-state,
+EM report, IR report, BIST on the final netlist and 1PPS at every corner passed; trunk
+width failed on one trunk net (`net21297`) with no routed wire after the ECO, and the
+target script on utilisation (61.7%) and on 1,664 drivers without parasitics (the ECO's
+open clock nets). `make signoff` ended `6 passed, 3 failed` after 15,135 s (4 h 12 min).
 
 ## What is closed and what is open
 
