@@ -231,7 +231,8 @@ It builds every stage from synthesis to the filled GDS (about four and a half ho
 eight threads in R26: detailed routing 94 minutes, the ECO 54, sign-off about 80), runs `signoff run signoff/loches.toml` with every
 check, then the own checks on the final database, and ends with `N passed, N failed`.
 signoff's verdict is OPEN while each of its failures stands in
-[signoff/pending](signoff/pending).
+[signoff/pending](signoff/pending). `make signoff SIGNOFF_ARGS=--record` also writes the
+run's figures to runs/signoff.csv, which later runs are compared with.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`,
 `make droute`, `make eco`, `make final`, `make gds`, `make early`, `make check-floorplan`,
