@@ -8,6 +8,13 @@ the timing and the solution to hold. Figures come from R23, the last full run fr
 clean checkout (``make signoff``), and from the hand-off reports that ``make signoff``
 runs on its final database (``make em-report``, ``make ir-report``, ``make bist-final``
 and ``make pps-corners``). R23 is not signed off, and its open items are in the README.
+R26, the later full run of the closure changes (also not signed off), gave these
+hand-off figures on its final database, which the sections below do not yet carry:
+peak power 26.4 mW (slow corner, sustained workload), static drop at 1.25 times that
+power VDD 0.314% and VSS 0.319%, worst supply-density item 0.328 of the bar (VSS Metal1
+rails), BIST passing every macro in 31,360 cycles, and the 1PPS pad-to-pad delay 7.81,
+4.79 and 3.27 ns (late) at the slow, typical and fast corners. Its open items, all from
+its ECO, are in the README and in signoff/pending.
 
 Pads
 ====
