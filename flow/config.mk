@@ -104,6 +104,8 @@ export HOLD_SLACK_MARGIN = 0.03
 # RC CORNERS
 # Capacitance scale of each corner, as sign-off's parasitics carry it (see flow/load.tcl).
 export RC_SCALES = slow 1.12 typ 1.0 fast 0.88
+# The flow's own wire figures for Metal2 to Metal5 and their vias, fitted to an extraction (flow/load.tcl)
+export WIRE_RC_FILE = $(PROJECT_DIR)/flow/wire_rc.tcl
 
 # GLOBAL ROUTE
 # A memory input whose driver lies farther than this from the pin gets a buffer at the pin (um). The

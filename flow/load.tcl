@@ -78,27 +78,37 @@ proc rc_scale {corner} {
   return [dict get $::env(RC_SCALES) $corner]
 }
 
-# The platform's layer and wire figures for one corner or scene, capacitance scaled.
+# The platform's layer and wire figures for one corner or scene, then the project's own layer figures
+# (flow/wire_rc.tcl), capacitance scaled. The platform's figures are a correlation fitted on small
+# designs: on this chip's routed database the kit's extraction reads Metal5 at 1.9 times their
+# capacitance, vias at 10 times their resistance (the technology LEF's 20 ohm) and Metal2 to Metal4 at
+# a fifth to two thirds of their resistance. Left so, the global-route estimate read a 421 um Metal5 net
+# at 47 fF that extracted at 108 fF, and paths of small cells on such nets 1.6 ns short, which the
+# repair before routing never saw. The project's figures are fitted to the extraction of a routed
+# database by scripts/fit_wire_rc.py, and replace the platform's for Metal2 to Metal5 and their vias.
 proc set_corner_rc {scene corner} {
   set factor [rc_scale $corner]
-  set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
-  set lines [split [read $channel] \n]
-  close $channel
   set applied 0
-  foreach line $lines {
-    if {![regexp {^set_(layer|wire)_rc } $line]} {
-      continue
+  foreach file [list $::env(PLATFORM_DIR)/setRC.tcl $::env(WIRE_RC_FILE)] {
+    set channel [open $file]
+    set lines [split [read $channel] \n]
+    close $channel
+    foreach line $lines {
+      if {![regexp {^set_(layer|wire)_rc } $line]} {
+        continue
+      }
+      set args [lrange $line 1 end]
+      set at [lsearch $args -capacitance]
+      if {$at >= 0} {
+        lset args [expr {$at + 1}] [expr {[lindex $args [expr {$at + 1}]] * $factor}]
+      }
+      [lindex $line 0] {*}$args -corner $scene
+      incr applied
     }
-    set args [lrange $line 1 end]
-    set at [lsearch $args -capacitance]
-    if {$at >= 0} {
-      lset args [expr {$at + 1}] [expr {[lindex $args [expr {$at + 1}]] * $factor}]
+    if {!$applied} {
+      error "no layer or wire figures read from $file"
     }
-    [lindex $line 0] {*}$args -corner $scene
-    incr applied
-  }
-  if {!$applied} {
-    error "no layer or wire figures read from the platform's setRC.tcl"
+    set applied 0
   }
 }
 

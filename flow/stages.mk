@@ -24,7 +24,7 @@ SYNTH_SETTINGS = $(SYNTH_HDL_FRONTEND) $(SYNTH_HIERARCHICAL) $(ABC_AREA) $(ABC_C
 SYNTH_KEY := $(call key,$(VERILOG_FILES),$(SYNTH_SETTINGS))
 FLOORPLAN_SETTINGS = $(REMOVE_ABC_BUFFERS) $(PAD_RING_DEPTH) $(CORE_WIDTH) $(CORE_HEIGHT) $(DIE_SIZE) $(MACRO_HALO) \
                      $(RING_CHANNEL) $(STACK_CHANNEL) $(LANE_DENSITY) $(SPINE_WIDTH) $(RC_SCALES)
-FLOORPLAN_KEY := $(call key,flow/load.tcl flow/floorplan.tcl $(wildcard constraints/*.sdc),$(SYNTH_KEY) $(FLOORPLAN_SETTINGS))
+FLOORPLAN_KEY := $(call key,flow/load.tcl flow/wire_rc.tcl flow/floorplan.tcl $(wildcard constraints/*.sdc),$(SYNTH_KEY) $(FLOORPLAN_SETTINGS))
 SCAN_KEY := $(call key,flow/load.tcl flow/scan_replace.tcl,$(FLOORPLAN_KEY))
 PDN_KEY := $(call key,flow/load.tcl flow/pdn.tcl,$(SCAN_KEY) $(CORE_POWER_MW))
 PLACE_KEY := $(call key,flow/load.tcl flow/repair.tcl flow/report.tcl flow/place.tcl flow/scan_stitch.tcl \
