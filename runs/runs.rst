@@ -34,6 +34,9 @@ R25  global route, both     propagated       -0.02 -0.03 +0.006 0         --    
 R25  detailed route         estimated        -0.11 -0.13 -0.216 0         0     --
 R25  ECO (stopped in its    extracted        -0.46 -1.50 +0.046 0         --    --
      route), before repair
+R27  detailed route         extracted        -0.85 -3.02 +0.004 0         0     1,120,936 um2 / 61.6%
+R27  global route, fitted   propagated       -0.00 -0.00 +0.006 0         --    1,124,257 um2 / 61.7%
+     wire figures
 ==== ====================== ================ ===== ===== ====== ========= ===== =====================
 
 - R01: `first placement of the full RTL, 8 lanes <r01_first_placement.rst>`_
@@ -68,3 +71,6 @@ from signoff; the others come from the flow's own reports.
 R01 to R04 come from commit 2166b99's flow on the RTL before the solver and time-pulse
 retiming; R05 to R06 from the clock-tree and global-route scripts of the same commit and
 the experiments beside it.
+- R27: `why global route read 0.85 ns better than the extraction, and the ECO route with
+  every other net held <r27_wire_estimates.rst>`_, in the development checkout at commit
+  876a5ed (route) and de01726 (global route with fitted wire figures).
