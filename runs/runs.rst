@@ -34,6 +34,8 @@ R25  global route, both     propagated       -0.02 -0.03 +0.006 0         --    
 R25  detailed route         estimated        -0.11 -0.13 -0.216 0         0     --
 R25  ECO (stopped in its    extracted        -0.46 -1.50 +0.046 0         --    --
      route), before repair
+R26  sign-off, clean        extracted        -0.80 -5.97 -0.045 0         1,099 1,125,660 um2 / 61.7%
+     checkout                                     (shift)
 R27  detailed route         extracted        -0.85 -3.02 +0.004 0         0     1,120,936 um2 / 61.6%
 R27  global route, fitted   propagated       -0.00 -0.00 +0.006 0         --    1,124,257 um2 / 61.7%
      wire figures
@@ -62,6 +64,9 @@ R27  global route, fitted   propagated       -0.00 -0.00 +0.006 0         --    
   development checkout at commit 13f36be.
 - R26: `the closure changes in one full run, with --record <r26_full_run.rst>`_,
   ``make signoff`` in a clean checkout of commit 85833bf.
+- R27: `why global route read 0.85 ns better than the extraction, and the ECO route with
+  every other net held <r27_wire_estimates.rst>`_, in the development checkout at commit
+  876a5ed (route) and de01726 (global route with fitted wire figures).
 
 .. image:: images/r26_droute.png
 
@@ -71,6 +76,3 @@ from signoff; the others come from the flow's own reports.
 R01 to R04 come from commit 2166b99's flow on the RTL before the solver and time-pulse
 retiming; R05 to R06 from the clock-tree and global-route scripts of the same commit and
 the experiments beside it.
-- R27: `why global route read 0.85 ns better than the extraction, and the ECO route with
-  every other net held <r27_wire_estimates.rst>`_, in the development checkout at commit
-  876a5ed (route) and de01726 (global route with fitted wire figures).
