@@ -138,12 +138,14 @@ check_placement -verbose
 # TOUCHED NETS
 # Every net of a new, resized or moved cell loses its wires and is routed again. None may be a clock net.
 set touched [dict create]
+set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]
       && [dict get $masters $name] eq [[$inst getMaster] getName]} {
     continue
   }
+  lappend changed_cells $inst
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -158,14 +160,15 @@ dict for {name net} $touched {
 }
 puts "Nets routed again: [dict size $touched]"
 
-# CLOCK ROUTING
-# No repair touches a clock net, and the router keeps every routed wire that has no violation, so clock
-# nets stay ordinary routed nets while it runs. Held as special nets, every clock net in one R25 trial
-# and the 1,527 trunks in a second, the router stopped at 85 and at 32 Metal2 markers, which only the
-# held wires' own rip-up could clear; with none held it ended at 0. Each clock net's shapes, as a sorted
-# set, are compared with its routing before the ECO, and the count of trunks (nets with the trunk rule)
-# and leaf nets whose shapes changed goes into the stage summary. Sign-off's routing, parasitics and
-# LVS checks and the trunk-width check judge the result.
+# HELD ROUTING
+# The detailed router rips up and reroutes the neighbours of the nets it routes, clock trunks included,
+# and a routed wire's type (FIXED) or dont_touch does not stop it. Every ECO route so far damaged clock
+# nets: all nets free (R23) and no clock net held (R26) left hundreds of them open; with only the clock
+# nets held (two R25 trials) the free data nets around them could not clear 85 and 32 Metal2 markers.
+# Here every net that the ECO leaves alone is held: while the router runs it is a special net whose
+# shapes are copies of its routing, which the router keeps clear of and never rips up, and its own wire
+# is detached and attached again afterwards, unchanged. Only the touched nets are routed. A net that
+# broke an antenna ratio before the ECO counts as touched, so that it is routed again and repaired.
 proc wire_shapes {wire} {
   set shapes {}
   set paths [odb::dbWirePathItr]
@@ -176,7 +179,11 @@ proc wire_shapes {wire} {
     while {[$paths getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
       if {[$shape isVia]} {
-        lappend shapes [list via [[$shape getTechVia] getName] [$shape xMin] [$shape yMin]]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list via [$via getName] [$shape xMin] [$shape yMin]]
       } else {
         lappend shapes [list [[$path_shape cget -layer] getName] [$shape xMin] [$shape yMin] \
           [$shape xMax] [$shape yMax]]
@@ -185,6 +192,153 @@ proc wire_shapes {wire} {
   }
   return [lsort -unique $shapes]
 }
+
+proc hold_routing {net} {
+  set wire [$net getWire]
+  set special [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        # A via of the technology or one that the router generated into the block
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set box [$via getBBox]
+        odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] \
+          [expr {[$shape yMin] - [$box yMin]}] NONE
+      } else {
+        odb::dbSBox_create $special [$path_shape cget -layer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  $wire detach
+  $net setSpecial
+  $net clearGuides
+  dict set ::held_wires [$net getName] $wire
+}
+
+proc release_routing {} {
+  set block [ord::get_db_block]
+  dict for {name wire} $::held_wires {
+    set net [$block findNet $name]
+    foreach special [$net getSWires] {
+      odb::dbSWire_destroy $special
+    }
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
+# Nets over an antenna ratio on the routed database, from the checker's report.
+check_antennas -report_file [report eco_antennas_before.rpt] -report_violating_nets
+set channel [open [report eco_antennas_before.rpt]]
+set antenna_nets 0
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*Net:?\s+(\S+)} $line -> name]} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "antenna report names $name, which is not a net"
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      error "antenna report names the clock net $name, which the ECO does not reroute"
+    }
+    dict set touched $name $net
+    incr antenna_nets
+  }
+}
+close $channel
+puts "Nets over an antenna ratio before the ECO: $antenna_nets"
+
+# A new, resized or moved cell can sit under a wire of a net that the ECO left alone, and held there
+# that wire keeps the router from reaching the cell's pins: in R27's trial 94 shorts on Metal2 stayed
+# between held wires and new pins. Every data net with a wire or via on Metal1 to Metal3 over such a
+# cell, 1 um around it included, is routed again too, and so is a clock leaf net there (its whole
+# routing, from its guides); a trunk there stays held and is counted.
+proc nets_over_cells {cells} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin $dbu
+  set bucket [expr {20 * $dbu}]
+  set boxes [dict create]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
+      for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
+        dict lappend boxes "$i,$j" [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set found {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set over 0
+    $paths begin $wire
+    while {!$over && [$paths getNextPath $path]} {
+      while {!$over && [$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia] && [[$path_shape cget -layer] getName] ni {Metal1 Metal2 Metal3}} {
+          continue
+        }
+        set sx0 [$shape xMin]
+        set sy0 [$shape yMin]
+        set sx1 [$shape xMax]
+        set sy1 [$shape yMax]
+        for {set i [expr {$sx0 / $bucket}]} {!$over && $i <= $sx1 / $bucket} {incr i} {
+          for {set j [expr {$sy0 / $bucket}]} {!$over && $j <= $sy1 / $bucket} {incr j} {
+            if {![dict exists $boxes "$i,$j"]} {
+              continue
+            }
+            foreach box [dict get $boxes "$i,$j"] {
+              lassign $box x0 y0 x1 y1
+              if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+                set over 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$over} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+set trunks_over 0
+set leaves_over 0
+set nets_over 0
+foreach net [nets_over_cells $changed_cells] {
+  if {[dict exists $touched [$net getName]]} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    incr trunks_over
+    continue
+  }
+  dict set touched [$net getName] $net
+  incr [expr {[$net getSigType] eq "CLOCK" ? "leaves_over" : "nets_over"}]
+}
+puts "Nets over a changed cell, routed again: $nets_over data nets, $leaves_over clock leaf nets;\
+  clock trunks over one, held: $trunks_over"
 
 set clock_shapes [dict create]
 foreach net $clock_nets {
@@ -200,16 +354,29 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
+set held_wires [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $touched [$net getName]]} {
+    hold_routing $net
+  }
+}
+puts "Nets held while the ECO routes: [dict size $held_wires]"
 global_route -end_incremental
+# The incremental global route gives guides to nets that it saw change while they were held.
+dict for {name wire} $held_wires {
+  [$block findNet $name] clearGuides
+}
 
 set route_args [list -output_drc [report eco_drc.rpt] -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
 # ANTENNAS
+# The checker sees only the routed nets here, which are the touched ones.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }
+release_routing
 check_antennas -report_file [report eco_antennas.rpt]
 
 set trunks {}
