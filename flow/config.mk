@@ -126,6 +126,8 @@ export SCAN_HOLD_MARGIN = 0.05
 # Setup reads worse on global-route parasitics than extracted (R23: -0.112 ns at global route, +0.073 ns
 # after detailed routing), so detailed routing may start from up to 0.15 ns of setup miss.
 export ROUTE_SETUP_FLOOR = -0.15
+# Setup is repaired before detailed routing with the optimism that remains in the estimate (flow/groute.tcl)
+export ROUTE_SETUP_MARGIN = 0.4
 
 # DETAILED ROUTE
 # Plain fillers only. The kit's decap cells break Metal1 spacing beside some cells.

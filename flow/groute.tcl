@@ -100,8 +100,13 @@ set_case_analysis 1 [get_ports test_mode]
 reroute
 
 # SETUP REPAIR
+# With wire figures fitted to the extraction (flow/load.tcl), the global-route estimate still read the
+# 19 worst extracted endpoints of R27 0.37 ns better on average and up to 0.86 ns better (sequencer
+# nets that route at 1.6 times their bounding box), so setup is repaired with ROUTE_SETUP_MARGIN, and
+# hold repair keeps that margin too.
+set setup_margin $::env(ROUTE_SETUP_MARGIN)
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_iterations 400 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 400 -verbose
 remove_buffer_chains
 reroute
 
@@ -115,9 +120,9 @@ global_route -start_incremental
 estimate_parasitics -placement
 set scan_inputs [get_pins -hierarchical */SCD]
 set_false_path -hold -to $scan_inputs
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $setup_margin -verbose
 unset_path_exceptions -hold -to $scan_inputs
-repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN) -setup_margin $setup_margin -verbose
 detailed_placement
 global_route -end_incremental
 
@@ -133,9 +138,9 @@ reroute
 # endpoints (func slow setup -0.288 ns, hold down to -0.030 ns on R23's tree after the passes above).
 # Both are repaired once more on global-route parasitics, where the endpoints left are few.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_iterations 200 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 200 -verbose
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.0 -verbose
+repair_timing -hold -hold_margin 0.0 -setup_margin $setup_margin -verbose
 global_route -start_incremental
 join_lane_fences
 detailed_placement
