@@ -94,3 +94,30 @@ Against R27 (platform figures): global route starts from a TNS of -68.7 ns inste
 -40.1 ns, since more paths read long, and its repair ends at -0.001 ns for 3,321 um2 more
 cell area (0.1 point of utilization). Whether the extraction follows is for the next
 detailed route to show.
+
+ECO route with every other net held
+===================================
+
+The ECO stage of commit 144a1f6 ran on R27's routed database (eight threads, scratch
+session, the fitted wire figures of commit de01726 in its estimates). Its extraction read
+R26's residue again (setup -0.854 ns at the slow corner, one antenna net). The repair
+resized 4 cells, swapped 1 pin pair and put 69 hold cells on scan links, and the stage
+then printed::
+
+    Nets routed again: 151
+    Nets over an antenna ratio before the ECO: 1
+    Nets over a changed cell, routed again: 502 data nets, 21 clock leaf nets;  clock trunks over one, held: 26
+    Nets held while the ECO routes: 66922
+
+A first trial without the nets over changed cells (151 nets routed, 67,445 held) stayed
+at 94 markers from the 5th iteration, 75 of them Metal2 shorts between a held wire and a
+pin of a new or moved cell under it. With those nets free the router went 3,352, 1,417,
+1,291, 222, 130, 117 down to 99, and stayed at 98 from the 13th to the 16th iteration, where the trial was
+stopped: 89 Metal2 spacing and 13 short markers, each between a held wire end and a
+rerouted net beside a changed cell (for example ``g_lane[0].u_lane/net19644`` ending
+0.18 um from the end of ``net17847``, and ``threshold[14]`` against ``u_registers/_0765_``
+at a resized cell's pins). Holding a net keeps it whole, but the router cannot make room
+by moving it, so the ECO's route stays open in every strategy tried (R23, R25, R26, R27).
+
+A separate check held 2,000 routed nets and released them: every net got its wire back
+with the same shapes and no special wire left.
