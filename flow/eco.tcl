@@ -169,33 +169,10 @@ puts "Nets routed again: [dict size $touched]"
 # shapes are copies of its routing, which the router keeps clear of and never rips up, and its own wire
 # is detached and attached again afterwards, unchanged. Only the touched nets are routed. A net that
 # broke an antenna ratio before the ECO counts as touched, so that it is routed again and repaired.
-proc wire_shapes {wire} {
-  set shapes {}
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lappend shapes [list via [$via getName] [$shape xMin] [$shape yMin]]
-      } else {
-        lappend shapes [list [[$path_shape cget -layer] getName] [$shape xMin] [$shape yMin] \
-          [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
-  return [lsort -unique $shapes]
-}
-
-proc hold_routing {net} {
-  set wire [$net getWire]
-  set special [odb::dbSWire_create $net ROUTED]
+# The shapes of a routed wire: {via VIA xMin yMin} with the via's object, or {rect LAYER xMin yMin xMax
+# yMax} with the layer's object.
+proc wire_items {wire} {
+  set items {}
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -209,13 +186,33 @@ proc hold_routing {net} {
         if {$via eq "NULL"} {
           set via [$shape getVia]
         }
-        set box [$via getBBox]
-        odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] \
-          [expr {[$shape yMin] - [$box yMin]}] NONE
+        lappend items [list via $via [$shape xMin] [$shape yMin]]
       } else {
-        odb::dbSBox_create $special [$path_shape cget -layer] [$shape xMin] [$shape yMin] \
-          [$shape xMax] [$shape yMax] NONE
+        lappend items [list rect [$path_shape cget -layer] [$shape xMin] [$shape yMin] [$shape xMax] \
+          [$shape yMax]]
       }
+    }
+  }
+  return $items
+}
+
+# A wire's shapes as a sorted set, by name, for comparison before and after the route.
+proc wire_shapes {wire} {
+  return [lsort -unique [lmap item [wire_items $wire] {
+    lreplace $item 1 1 [[lindex $item 1] getName]
+  }]]
+}
+
+proc hold_routing {net} {
+  set wire [$net getWire]
+  set special [odb::dbSWire_create $net ROUTED]
+  foreach item [wire_items $wire] {
+    lassign $item kind object x0 y0 x1 y1
+    if {$kind eq "via"} {
+      set box [$object getBBox]
+      odb::dbSBox_create $special $object [expr {$x0 - [$box xMin]}] [expr {$y0 - [$box yMin]}] NONE
+    } else {
+      odb::dbSBox_create $special $object $x0 $y0 $x1 $y1 NONE
     }
   }
   $wire detach
@@ -280,40 +277,37 @@ proc nets_over_cells {cells} {
     }
   }
   set found {}
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {[$net isSpecial] || $wire eq "NULL"} {
       continue
     }
     set over 0
-    $paths begin $wire
-    while {!$over && [$paths getNextPath $path]} {
-      while {!$over && [$paths getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {![$shape isVia] && [[$path_shape cget -layer] getName] ni {Metal1 Metal2 Metal3}} {
-          continue
-        }
-        set sx0 [$shape xMin]
-        set sy0 [$shape yMin]
-        set sx1 [$shape xMax]
-        set sy1 [$shape yMax]
-        for {set i [expr {$sx0 / $bucket}]} {!$over && $i <= $sx1 / $bucket} {incr i} {
-          for {set j [expr {$sy0 / $bucket}]} {!$over && $j <= $sy1 / $bucket} {incr j} {
-            if {![dict exists $boxes "$i,$j"]} {
-              continue
-            }
-            foreach box [dict get $boxes "$i,$j"] {
-              lassign $box x0 y0 x1 y1
-              if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
-                set over 1
-                break
-              }
+    foreach item [wire_items $wire] {
+      lassign $item kind object sx0 sy0 sx1 sy1
+      if {$kind eq "via"} {
+        set via_box [$object getBBox]
+        set sx1 [expr {$sx0 + [$via_box getDX]}]
+        set sy1 [expr {$sy0 + [$via_box getDY]}]
+      } elseif {[$object getName] ni {Metal1 Metal2 Metal3}} {
+        continue
+      }
+      for {set i [expr {$sx0 / $bucket}]} {!$over && $i <= $sx1 / $bucket} {incr i} {
+        for {set j [expr {$sy0 / $bucket}]} {!$over && $j <= $sy1 / $bucket} {incr j} {
+          if {![dict exists $boxes "$i,$j"]} {
+            continue
+          }
+          foreach box [dict get $boxes "$i,$j"] {
+            lassign $box x0 y0 x1 y1
+            if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+              set over 1
+              break
             }
           }
         }
+      }
+      if {$over} {
+        break
       }
     }
     if {$over} {
