@@ -92,8 +92,22 @@ for a later run on eight)::
 
 Against R27 (platform figures): global route starts from a TNS of -68.7 ns instead of
 -40.1 ns, since more paths read long, and its repair ends at -0.001 ns for 3,321 um2 more
-cell area (0.1 point of utilization). Whether the extraction follows is for the next
-detailed route to show.
+cell area (0.1 point of utilization).
+
+The fitted figures still read the 19 worst extracted endpoints 0.37 ns better on average,
+so setup is now repaired at global route with a margin of 0.4 ns, which hold repair keeps
+too (commit f677807). The same scratch folder, global route again (six threads)::
+
+    groute   func slow setup WNS +0.320   hold WNS +0.183
+             func fast hold +0.095, shift slow hold +0.022, shift fast hold +0.006
+             overflow 0                                     1,125,249 um2  61.7 %
+
+Setup repair resized 147 cells and inserted 79 buffers, and the first hold pass reached
+its 0.2 ns margin with 270 hold cells where it had taken 1,693 (it now keeps the setup
+margin, and sized its cells up instead); 505 went on scan links and 5 in the last pass.
+The margin cost 992 um2 of cell area over the fitted figures alone. Whether the
+extraction follows is for the next detailed route to show: it is the input of the next
+full run.
 
 ECO route with every other net held
 ===================================

@@ -39,6 +39,8 @@ R26  sign-off, clean        extracted        -0.80 -5.97 -0.045 0         1,099 
 R27  detailed route         extracted        -0.85 -3.02 +0.004 0         0     1,120,936 um2 / 61.6%
 R27  global route, fitted   propagated       -0.00 -0.00 +0.006 0         --    1,124,257 um2 / 61.7%
      wire figures
+R27  global route, fitted   propagated       +0.32 0.00  +0.006 0         --    1,125,249 um2 / 61.7%
+     figures, 0.4 ns margin
 ==== ====================== ================ ===== ===== ====== ========= ===== =====================
 
 - R01: `first placement of the full RTL, 8 lanes <r01_first_placement.rst>`_
