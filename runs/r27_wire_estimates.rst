@@ -103,8 +103,9 @@ too (commit f677807). The same scratch folder, global route again (six threads):
              overflow 0                                     1,125,249 um2  61.7 %
 
 Setup repair resized 147 cells and inserted 79 buffers, and the first hold pass reached
-its 0.2 ns margin with 270 hold cells where it had taken 1,693 (it now keeps the setup
-margin, and sized its cells up instead); 505 went on scan links and 5 in the last pass.
+its 0.2 ns margin with 270 hold cells where it had taken 1,687, each time +1.5% of area in
+its own report (which cells it chose was not looked at); 505 went on scan links and 5 in
+the last pass.
 The margin cost 992 um2 of cell area over the fitted figures alone. Whether the
 extraction follows is for the next detailed route to show: it is the input of the next
 full run.
