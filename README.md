@@ -34,7 +34,8 @@ global route and extraction is found. The platform's wire figures give Metal5 54
 capacitance that the kit's extraction gives on this chip and vias a tenth of their
 resistance; the flow now estimates with figures fitted to the extraction of R27's routed
 database, which took the worst endpoint's estimate from 1.5 ns to 0.86 ns off, and repairs
-setup at global route with the 0.4 ns that the estimate still misreads. Holding every
+setup at global route with the 0.4 ns that the estimate still misreads: global route then
+reads setup +0.320 ns with hold met in both modes, no overflow and 61.7% utilization. Holding every
 untouched net while the ECO routes (R27's trial) kept the clock nets intact but left the
 router at 98 spacing and short markers beside the cells that the ECO changed. None of this
 has been through a full run yet.
