@@ -361,7 +361,10 @@ dict for {name wire} $held_wires {
   [$block findNet $name] clearGuides
 }
 
-set route_args [list -output_drc [report eco_drc.rpt] -drc_report_iter_step 5 -verbose 1]
+# Held wires cannot move, so markers that they take part in stay: R27's trial stood at 98 from the
+# 13th iteration to the 16th, and R25's at 85 from the 10th. The route stops after 24 iterations
+# rather than the router's 64, and sign-off's routing check reads what is left.
+set route_args [list -output_drc [report eco_drc.rpt] -drc_report_iter_step 5 -verbose 1 -droute_end_iter 24]
 detailed_route {*}$route_args
 
 # ANTENNAS
