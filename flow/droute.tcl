@@ -20,8 +20,10 @@ set route_args [list -output_drc [report droute_drc.rpt] -drc_report_iter_step 5
 detailed_route {*}$route_args
 write_db [result 8_route.odb]
 
-# Antenna misses that the routed wires show get diodes, and the router runs again, at most twice.
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+# Antenna misses that the routed wires show get diodes, and the router runs again, at most four
+# times. Two rounds left one net in R26 and R27 (68, then 5, then 1), and that one net alone sent
+# the database through the ECO stage.
+for {set round 0} {$round < 4 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }
