@@ -41,6 +41,10 @@ R27  global route, fitted   propagated       -0.00 -0.00 +0.006 0         --    
      wire figures
 R27  global route, fitted   propagated       +0.32 0.00  +0.006 0         --    1,125,249 um2 / 61.7%
      figures, 0.4 ns margin
+R28  sign-off, stages to    extracted        +0.09 0.00  +0.023 0         0     1,128,200 um2 / 61.8%
+     global route seeded                          (shift)
+R28  global route, far-sink propagated       +0.20 0.00  +0.017 0         --    1,130,611 um2 / 61.9%
+     clock buffers (trial)
 ==== ====================== ================ ===== ===== ====== ========= ===== =====================
 
 - R01: `first placement of the full RTL, 8 lanes <r01_first_placement.rst>`_
@@ -69,10 +73,13 @@ R27  global route, fitted   propagated       +0.32 0.00  +0.006 0         --    
 - R27: `why global route read 0.85 ns better than the extraction, and the ECO route with
   every other net held <r27_wire_estimates.rst>`_, in the development checkout at commit
   876a5ed (route) and de01726 (global route with fitted wire figures).
+- R28: `the fitted wire figures and the 0.4 ns margin through detailed route and sign-off,
+  with no ECO residue <r28_margin_route.rst>`_, ``make signoff`` in a clean checkout of
+  commit c74c35c with the stages up to global route seeded from a scratch folder.
 
-.. image:: images/r26_droute.png
+.. image:: images/r28_droute.png
 
-R22, R23 and R26 take setup (slow corner), hold (fast corner) and DRC (the kit deck's markers)
+R22, R23, R26 and R28 take setup (slow corner), hold (fast corner) and DRC (the kit deck's markers)
 from signoff; the others come from the flow's own reports.
 
 R01 to R04 come from commit 2166b99's flow on the RTL before the solver and time-pulse
