@@ -1,7 +1,6 @@
-===================================================================
-R27: why global route read 0.85 ns better than the extraction, and
-the ECO route with every other net held
-===================================================================
+================================================================
+R27: the estimate against the extraction, and the held ECO route
+================================================================
 
 R27 is ``make droute`` in the development checkout at commit 876a5ed (R26's flow, ECO
 without electrical repair) on eight threads, on a machine that ran every stage about

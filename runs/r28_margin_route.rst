@@ -1,7 +1,6 @@
-===================================================================
-R28: the fitted wire figures and the 0.4 ns margin through detailed
-route and sign-off, with no ECO residue
-===================================================================
+===============================================================
+R28: fitted wire figures and the 0.4 ns margin through sign-off
+===============================================================
 
 R28 is ``make signoff SIGNOFF_ARGS=--record FLOW_JOBS=14 JOBS=12`` in a clean checkout of
 commit c74c35c, whose build folder was seeded with the stages up to global route from a
