@@ -35,14 +35,14 @@ R25  detailed route         estimated        -0.11 -0.13 -0.216 0         0     
 R25  ECO (stopped in its    extracted        -0.46 -1.50 +0.046 0         --    --
      route), before repair
 R26  sign-off, clean        extracted        -0.80 -5.97 -0.045 0         1,099 1,125,660 um2 / 61.7%
-     checkout                                     (shift)
+     checkout                                            shift
 R27  detailed route         extracted        -0.85 -3.02 +0.004 0         0     1,120,936 um2 / 61.6%
 R27  global route, fitted   propagated       -0.00 -0.00 +0.006 0         --    1,124,257 um2 / 61.7%
      wire figures
 R27  global route, fitted   propagated       +0.32 0.00  +0.006 0         --    1,125,249 um2 / 61.7%
      figures, 0.4 ns margin
 R28  sign-off, stages to    extracted        +0.09 0.00  +0.023 0         0     1,128,200 um2 / 61.8%
-     global route seeded                          (shift)
+     global route seeded                                 shift
 R28  global route, far-sink propagated       +0.20 0.00  +0.017 0         --    1,130,611 um2 / 61.9%
      clock buffers (trial)
 ==== ====================== ================ ===== ===== ====== ========= ===== =====================
