@@ -9,94 +9,84 @@ and an interrupt. The target is IHP SG13G2 at 117.5 MHz with a pad ring, eight S
 macros, seal ring and fill. The plan called for 48 channels; its own rule set the lane
 count to six once the first synthesis counted the cells (see the specification).
 
-![routed chip](runs/images/r26_droute.png)
+![routed chip](runs/images/r28_droute.png)
 
-*Detailed route, run R26 from a clean checkout of commit 85833bf: every memory on a core
-edge with its pins facing inward (rings west, loop filter and range table north, dump
-FIFO and measurement store east, state RAM south), six lane fences in the centre, 61 pads
-and the bond pads around them.*
+*Detailed route, run R28 (commit c74c35c): every memory on a core edge with its pins
+facing inward (rings west, loop filter and range table north, dump FIFO and measurement
+store east, state RAM south), six lane fences in the centre, 61 pads and the bond pads
+around them.*
 
-**Status: not signed off.** R26 is the first full run of the closure changes: `make
-signoff SIGNOFF_ARGS=--record` in a clean checkout of commit 85833bf, one uninterrupted
-command. Through detailed routing it is the best the flow has given: hold met in both
-modes at global route, no overflow, 0 router violations and 0 antenna nets. Its ECO then
-failed the chip in three ways, each recorded with its cause in [runs/](runs/r26_full_run.rst)
-and listed in [signoff/pending](signoff/pending): the incremental detailed route left
-593 clock nets open (the trunks, as in R23); one ECO round does not keep its timing
-repair through its own reroute (setup -0.80 ns at the slow corner, shift hold -0.045 ns
-at the fast corner, where the extraction before the ECO read -0.85 ns and +0.004 ns);
-and its electrical repair left four drivers over 300 fF (removed since, in commit
-ba95ac5). Release 1.0 waits on a run that closes these.
-
-Since R26 (run R27, [runs/r27_wire_estimates.rst](runs/r27_wire_estimates.rst), partial
-runs in the development checkout, not sign-off figures): the cause of the 0.85 ns between
-global route and extraction is found. The platform's wire figures give Metal5 54% of the
-capacitance that the kit's extraction gives on this chip and vias a tenth of their
-resistance; the flow now estimates with figures fitted to the extraction of R27's routed
-database, which took the worst endpoint's estimate from 1.5 ns to 0.86 ns off, and repairs
-setup at global route with the 0.4 ns that the estimate still misreads: global route then
-reads setup +0.320 ns with hold met in both modes, no overflow and 61.7% utilization. Holding every
-untouched net while the ECO routes (R27's trial) kept the clock nets intact but left the
-router at 98 spacing and short markers beside the cells that the ECO changed. None of this
-has been through a full run yet.
+**Status: not signed off.** R28 ([runs/r28_margin_route.rst](runs/r28_margin_route.rst))
+is `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit c74c35c whose build
+folder was seeded with the stages up to global route from a scratch folder with the same
+content keys; it is not the one uninterrupted run from an empty folder that sign-off
+asks for. With the wire estimates fitted to the kit's extraction and setup repaired at
+global route with a 0.4 ns margin, the routed database met timing on its extraction in
+both modes at every corner (setup +0.088 ns at the slow corner, hold +0.023 ns worst),
+so the ECO changed nothing, and routing, DRC, LVS, antennas, parasitics and electrical
+checks found nothing. `signoff run` ended `SIGNOFF FAIL` with 20 checks passed; every
+failure under six checks was a pending row from R26 that found nothing to fail (removed
+since), and two items stay open: clock pin slew at the typical corner on 8 of 8,915 pins
+(173 to 244 ps against 150, two solver leaf nets with sinks over 300 um from their
+buffer) and the 1PPS output bound that signoff cannot take (a `tool:` row). Utilisation
+(61.8% against 56% +/- 3) stays missed. Release 1.0 waits on a run from an empty folder
+that closes the clock slew.
 
 ## Targets and results
 
-Figures marked R26 come from `make signoff SIGNOFF_ARGS=--record` in a clean checkout of
-commit 85833bf ([runs/r26_full_run.rst](runs/r26_full_run.rst)); sign-off figures are
+Figures marked R28 come from `make signoff SIGNOFF_ARGS=--record` in a clean checkout of
+commit c74c35c with the stages up to global route seeded
+([runs/r28_margin_route.rst](runs/r28_margin_route.rst)); sign-off figures are
 signoff's own, flow figures the stage summaries. Earlier runs are in
 [runs/](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup, slow corner | 8.51 ns | WNS -0.798 ns, 23 endpoints, TNS -5.97 ns (sign-off, after the ECO); -0.854 ns extracted before the ECO | R26 |
-| Hold, every corner and mode | 0 | met everywhere but shift mode at the fast corner: -0.045 ns, 18 scan links, after the ECO (+0.004 ns before it) | R26 |
-| Setup and hold at global route, both modes, sign-off's RC scale | 8.51 ns and 40 ns; 0 | func setup -0.048 ns slow; hold +0.007 ns fast, +0.126 ns slow; shift hold +0.006 ns fast, +0.004 ns slow; overflow 0 | R26 |
-| core_clk insertion, free registers | -- | 2.86 to 3.21 ns slow (R23: 4.41 to 4.73) | R26 |
-| Detailed route before the ECO | 0 | 0 router violations; 1 antenna net after two repair rounds | R26 |
-| Routing, DRC, LVS after the ECO | clean | 593 clock nets open; 1,104 minimum-area and spacing markers on clock nets; 4 Metal2 shorts where `inner_core_clk` and `inner_fe_clk` meet their pad cells; antenna clean | R26 |
-| Memory input slew | Liberty | no pin over (362 buffers at far memory inputs) | R26 |
-| Electrical, other | Liberty | 4 drivers over 300 fF, all buffers of the ECO's electrical repair (removed since) | R26 |
-| Peak power (sustained workload), slow corner | -- | 26.4 mW (sign-off's power check) | R26 |
-| Static IR drop at the workload's power | 1.6% | VDD 0.251%, VSS 0.255% (2.75 mV); sign-off's ir check passes | R26 |
-| Static IR drop at 1.25 x peak power | 2% | VDD 0.314%, VSS 0.319% (3.44 mV) | R26, `make ir-report` |
-| Supply current density at 1.25 x peak power | 70% of 60% of the LEF limit | worst 0.328 of that bar (VSS Metal1 rails) | R26, `make em-report` |
-| 1PPS pad to pad, slow corner | 12 ns | 7.81 ns late, 6.59 ns early (extracted) | R26, `make targets-final` |
-| 1PPS pad to pad, typical and fast corners | -- (board calibrates) | 4.79 ns, 3.27 ns (late) | R26, `make pps-corners` |
-| Memory BIST on the final netlist | 10 N cycles a macro, 31,360 in all | every macro passes in exactly 10 N cycles | R26, `make bist-final` |
-| Block schedule | 7,351 cycles | 6,560 | bench `workload` |
-| Solver, three exclusions | 2,350 cycles | 1,027 (36 channels) | bench `workload` |
-| Tick sample to solution | 9,987 cycles | 7,612 | bench `workload` |
+| Core clock setup, slow corner | 8.51 ns | WNS +0.088 ns (sign-off, extracted; no ECO change) | R28 |
+| Hold, every corner and mode | 0 | met everywhere; worst +0.023 ns, shift mode at the fast corner | R28 |
+| Setup and hold at global route, both modes, sign-off's RC scale | 8.51 ns and 40 ns; 0 | func setup +0.320 ns slow; hold +0.095 ns fast, +0.183 ns slow; shift hold +0.006 ns fast, +0.022 ns slow; overflow 0 | R28 |
+| core_clk insertion, free registers | -- | 2.88 to 3.22 ns slow (R23: 4.41 to 4.73) | R28 |
+| Clock pin slew, typical corner | 150 ps | 8 of 8,915 pins over: 173 to 244 ps on two solver leaf nets | R28 |
+| Detailed route | 0 | 0 router violations; antenna nets 86, 6, 2, 0 over four repair rounds | R28 |
+| Routing, DRC, LVS | clean | clean (sign-off) | R28 |
+| Memory input slew | Liberty | no pin over | R28 |
+| Electrical, other | Liberty | no pin over (sign-off) | R28 |
+| Peak power (sustained workload), slow corner | -- | 27.0 mW (sign-off's power check) | R28 |
+| Static IR drop at the workload's power | 1.6% | VDD 0.238%, VSS 0.272% (2.94 mV); sign-off's ir check passes | R28 |
+| Static IR drop at 1.25 x peak power | 2% | VDD 0.298%, VSS 0.340% (3.68 mV) | R28, `make ir-report` |
+| Supply current density at 1.25 x peak power | 70% of 60% of the LEF limit | worst 0.334 of that bar (VSS Metal1 rails) | R28, `make em-report` |
+| 1PPS pad to pad, slow corner | 12 ns | 7.96 ns late, 6.75 ns early (extracted) | R28, `make targets-final` |
+| 1PPS pad to pad, typical and fast corners | -- (board calibrates) | 4.90 ns, 3.35 ns (late) | R28, `make pps-corners` |
+| Memory BIST on the final netlist | 10 N cycles a macro, 31,360 in all | every macro passes in exactly 10 N cycles | R28, `make bist-final` |
+| Block schedule | 7,351 cycles | 6,560 | bench `workload`; R28 |
+| Solver, three exclusions | 2,350 cycles | 1,027 (36 channels) | bench `workload`; R28 |
+| Tick sample to solution | 9,987 cycles | 7,612 | bench `workload`; R28 |
 | Programmed time to solution | 9,987 cycles | every tick checked in every run; 711 at most in `workload` | bench |
-| Die, core | locked outline, die at most 5,886,000 um2 | 2,426 x 2,426 um die (5,885,476 um2), 1,734.2 x 1,735.0 um core | R26 |
-| Utilisation | 56% +/- 3 | 58.2% placed, 60.2% after the tree, 61.6% at global route, 61.7% final (the target script); sign-off's cell area 1,125,660 um2 | R26 |
-| Pads per edge | W17 S13 E19 N19 | W17 S13 E19 N19 | R23 |
-| Scan chains | 8 | 8 chains; the shift simulation passes on the final netlist | R26 (chain lengths R23: 1,101 to 1,102) |
-| Coverage | 90% lines and branches | 99.6% and 99.3%; sign-off's coverage check passes | `make bench` at 13f36be; R26 |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20; sign-off's mutants check passes | `make bench` at 13f36be; R26 |
+| Die, core | locked outline, die at most 5,886,000 um2 | 2,426 x 2,426 um die (5,885,476 um2), 1,734.2 x 1,735.0 um core | R28 |
+| Utilisation | 56% +/- 3 | 60.3% after the tree, 61.7% at global route, 61.8% final (the target script); sign-off's cell area 1,128,200 um2 | R28 |
+| Pads per edge | W17 S13 E19 N19 | W17 S13 E19 N19 | R28 |
+| Scan chains | 8 | 8 chains, 8,915 scan flops; the shift simulation passes on the final netlist | R28 |
+| Coverage | 90% lines and branches | 99.6% and 99.3%; sign-off's coverage check passes | `make bench` at 13f36be; R28 |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20; sign-off's mutants check passes | `make bench` at 13f36be; R28 |
 
 ## Sign-off
 
-`signoff run signoff/loches.toml --record` (signoff 1.6d), inside R26's `make signoff`,
-ended `SIGNOFF FAIL`. Every item that it failed is in [signoff/pending](signoff/pending)
-with its figure and cause; the pending list of commit 85833bf, which the run read, held
-only the 1PPS row and the target script's row, since R25's partial checks had found
-nothing under the rest.
+`signoff run signoff/loches.toml --record` (signoff 1.6d), inside R28's `make signoff`,
+ended `SIGNOFF FAIL`. The pending list that it read still held R26's rows; those that
+found nothing to fail made their checks fail with 'remove the row', and were removed
+after the run.
 
 | Result | Checks |
 |---|---|
-| PASS (20) | design, size, structure, equiv, placement, bench, corners, crossings, antenna, grid, constrained, exceptions, coverage, power, ir, rtl, macros, gatesim, mutants, goals |
-| FAIL | parasitics, electrical, slack, clocks, lvs, drc, routing |
-| OPEN (pending row starting `tool:`) | sdc: the 1PPS output bound |
-| not applicable | rebuilt, frozen, levels, faults; record (its 16 figures written to [runs/signoff.csv](runs/signoff.csv), the baseline of later runs); lock in the release checkout, which has no lock folder beside it (`signoff lock` in the development checkout: PASS) |
+| PASS (20) | design, size, placement, structure, bench, antenna, grid, crossings, corners, equiv, coverage, exceptions, constrained, macros, power, rtl, ir, gatesim, mutants, goals |
+| FAIL only on stale pending rows (nothing found on the design) | parasitics, electrical, slack, routing, lvs, drc |
+| OPEN (pending row) | clocks: pin slew at the typical corner, 8 pins; sdc: the 1PPS output bound (`tool:`) |
+| not applicable | rebuilt, frozen, levels, faults; record (its 16 figures written to [runs/signoff.csv](runs/signoff.csv)); lock in the release checkout, which has no lock folder beside it |
 
-Every routing, DRC, LVS and parasitics failure lies on a clock net that the ECO's
-detailed route rewrote; R25's route before any ECO passed routing, antenna and
-parasitics. The own checks of the same run: scan shift on the final netlist, four-state,
-EM report, IR report, BIST on the final netlist and 1PPS at every corner passed; trunk
-width failed on one trunk net (`net21297`) with no routed wire after the ECO, and the
-target script on utilisation (61.7%) and on 1,664 drivers without parasitics (the ECO's
-open clock nets). `make signoff` ended `6 passed, 3 failed` after 15,135 s (4 h 12 min).
+The own checks of the same run: scan shift on the final netlist, four-state, EM report,
+IR report, BIST on the final netlist, trunk width (1,506 trunk nets clean) and 1PPS at
+every corner passed; the target script failed on utilisation (61.8%) alone. `make
+signoff` ended `7 passed, 2 failed` after 4 h 38 min (stages up to global route seeded).
 
 ## What is closed and what is open
 
@@ -111,54 +101,49 @@ Closed:
 - Constraints for the `func` and `shift` modes ([constraints/](constraints/)), and the
   flow from synthesis to a filled GDS with seal ring ([flow/](flow/)).
 - Own checks, each seen to fail on a bad input (table below).
-- In R26: the logic (equivalence, RTL match, structure, crossings, gate-level
-  simulation), placement, grid, IR, power, antenna and macros checks pass; the clock
-  tree reaches its free registers at 2.9 to 3.2 ns with every memory early; global route
-  has no overflow with hold met in both modes; detailed routing ends with no router
-  violation.
+- In R28: every sign-off check but clock pin slew and the 1PPS `tool:` row passes on the
+  design: timing on extracted parasitics in both modes at every corner, routing, DRC,
+  LVS, antennas, parasitics, electrical, logic (equivalence, RTL match, structure,
+  crossings, gate-level simulation), placement, grid, IR, power and macros; the own
+  checks pass but for utilisation.
 
-Changed since R23 and through R26:
+What the closure changed (R23 to R28):
 - All timing and electrical repair at global route, in `func` and `shift` at the slow
   and fast corners, at sign-off's RC scale (capacitance times 1.12 slow, 0.88 fast), with
-  a hold margin of 0.2 ns; buffers at every memory input driven from over 200 um.
+  a hold margin of 0.2 ns and a setup margin of 0.4 ns; buffers at every memory input
+  driven from over 200 um.
+- Wire estimates from per-layer figures fitted to the kit's extraction
+  ([flow/wire_rc.tcl](flow/wire_rc.tcl), generated by
+  [scripts/fit_wire_rc.py](scripts/fit_wire_rc.py) from R27's routed database): global
+  route read +0.320 ns and the extraction +0.088 ns in R28, where the platform's figures
+  had read -0.048 and -0.854 ns in R26.
 - The clock tree balanced to its free registers, memories clocked at least 0.65 ns ahead
-  of their writers (review R13), fanout 8, clock-pin slew within 150 ps, the trunk rule on
-  every trunk net.
+  of their writers (review R13), fanout 8, clock-pin slew checked on placement estimates,
+  the trunk rule on every trunk net.
+- Antennas repaired in up to four rounds after the detailed route (R28: 86, 6, 2, 0).
+- The ECO only for a residue on extracted parasitics, with no electrical repair; R28 had
+  none, and the ECO kept the routed database.
 - Port pins on the pad cells' Metal5 pad pins, pad straps split at 30 um, fill cut from
   the gaps between routed wires, memory output registers at their pins, `test_mode`
   buffered; `shift` mode with `scan_en` free.
 
-Changed after R26, not yet through a full run:
-- The ECO runs no electrical repair (commit ba95ac5): in R26 and an R25 trial its buffers,
-  placed on wire-load estimates, made the capacitance misses and, in the trial, 2.9 ns
-  slews.
-- Wire estimates from per-layer figures fitted to the kit's extraction
-  ([flow/wire_rc.tcl](flow/wire_rc.tcl), generated by
-  [scripts/fit_wire_rc.py](scripts/fit_wire_rc.py) from R27's routed database).
-- Setup repaired at global route with a margin of 0.4 ns, which hold repair keeps too.
-- The detailed route repairs antennas in up to four rounds instead of two (commit c74c35c):
-  R26 and R27 each left one net after two rounds, and that net alone sent the database
-  through the ECO.
-- The ECO's detailed route holds every net that it leaves alone as a special net; the
-  nets of changed cells, nets over an antenna ratio, and data nets and clock leaf nets
-  whose wires cross a changed cell are routed again. In R27's trial it did not converge
-  (98 markers), so a full run is expected to need no ECO route at all: the margin above is
-  meant to leave no timing residue for it.
-
-Open (each in [signoff/pending](signoff/pending) with its figure and cause):
-- The ECO's detailed route and clock nets. With every net free (R23) and with no clock
-  net held (R26) it leaves hundreds of clock nets open with minimum-area and spacing
-  markers; with clock nets held as special nets (two R25 trials) and with every untouched
-  net held (R27 trial, 98 markers between held wires and rerouted nets beside changed
-  cells) it does not converge. Every routing, DRC, LVS, parasitics and probably the
-  clock-slew failure of R26 comes from it.
-- Timing closure after the ECO: setup -0.798 ns at the slow corner and shift hold
-  -0.045 ns at the fast corner. Global-route estimates read small cells on long wires
-  short (-0.048 ns at global route, -0.854 ns extracted), and the ECO's repair (+0.003
-  ns) does not survive its own reroute; a second ECO round stopped with DRT-0206.
-- Utilisation 61.6% at global route against 56% +/- 3 at the locked outline, missed by
-  three attempts (R20, R23, R25); R26 repeats it.
-- Release 1.0 waits on a run that closes the above.
+Open (each in [signoff/pending](signoff/pending) with its figure and cause, where
+signoff has a row for it):
+- Clock pin slew at the typical corner: 8 of 8,915 pins at 173 to 244 ps (limit 150) in
+  R28, on two solver leaf nets whose sinks lie 314 to 357 um from their buffer. The
+  tree's slew check reads such wires at their Steiner length. Buffering every sink over
+  120 um from its driver (481 sinks) cost 0.125 ns of setup at global route and was not
+  taken; a narrower rule is the next step.
+- No run from an empty folder yet: R28 seeded its stages up to global route. The final
+  run has to be one uninterrupted `make signoff` from a clean checkout, started early in
+  a session (R28's part of it took 4 h 38 min on fourteen threads on a slow machine).
+- The ECO's route with held nets does not converge (R27 trial: 98 markers; a probe that
+  changed no cell stood at 126, every marker between a rerouted and a held net) and, run
+  to its end, crashed the router while it wrote its result back (signal 11 in
+  `updateDbAccessPoints`). A run with a timing or antenna residue would stop in the ECO.
+- Utilisation 61.8% against 56% +/- 3 at the locked outline, missed by three attempts
+  (R20, R23, R25) and by R26 and R28.
+- Release 1.0 waits on a run from an empty folder that closes the clock slew.
 - The 1PPS output bound cannot be written as a sign-off port entry (a `tool:` row); the
   target script measures it instead.
 - The receiver-time wrap and the programmed-time bound are covered by the tick-schedule
@@ -253,7 +238,9 @@ The full run is:
     make signoff
 
 It builds every stage from synthesis to the filled GDS (about four and a half hours on
-eight threads in R26: detailed routing 94 minutes, the ECO 54, sign-off about 80), runs `signoff run signoff/loches.toml` with every
+eight threads in R26: detailed routing 94 minutes, the ECO 54, sign-off about 80; in
+R28, on a machine about twice as slow and fourteen threads, detailed routing with four
+antenna rounds took 141 minutes and sign-off 110), runs `signoff run signoff/loches.toml` with every
 check, then the own checks on the final database, and ends with `N passed, N failed`.
 signoff's verdict is OPEN while each of its failures stands in
 [signoff/pending](signoff/pending). `make signoff SIGNOFF_ARGS=--record` also writes the
