@@ -8,13 +8,17 @@ the timing and the solution to hold. Figures come from R23, the last full run fr
 clean checkout (``make signoff``), and from the hand-off reports that ``make signoff``
 runs on its final database (``make em-report``, ``make ir-report``, ``make bist-final``
 and ``make pps-corners``). R23 is not signed off, and its open items are in the README.
-R26, the later full run of the closure changes (also not signed off), gave these
-hand-off figures on its final database, which the sections below do not yet carry:
-peak power 26.4 mW (slow corner, sustained workload), static drop at 1.25 times that
-power VDD 0.314% and VSS 0.319%, worst supply-density item 0.328 of the bar (VSS Metal1
-rails), BIST passing every macro in 31,360 cycles, and the 1PPS pad-to-pad delay 7.81,
-4.79 and 3.27 ns (late) at the slow, typical and fast corners. Its open items, all from
-its ECO, are in the README and in signoff/pending.
+R28, the latest run of the closure changes (``make signoff`` with its stages up to global
+route seeded, not signed off: clock pin slew and utilisation stay open, see the README),
+gave these hand-off figures on its final database, which the sections below do not yet
+carry: peak power 27.0 mW (slow corner, sustained workload); static drop at 1.25 times
+that power VDD 0.298% (3.22 mV) and VSS 0.340% (3.68 mV), worst instance at the core
+clock's root buffers, fed from the east supply pads; at the workload's power 0.238% and
+0.272% (signoff's ir check); worst supply-density item 0.334 of the bar (VSS Metal1
+rails); BIST passing every macro in 31,360 cycles; the 1PPS pad-to-pad delay 7.96, 4.90
+and 3.35 ns late and 6.75, 3.97 and 2.63 ns early at the slow, typical and fast corners;
+timing met in both modes at every corner on extracted parasitics (setup +0.088 ns at the
+slow corner, hold +0.023 ns worst).
 
 Pads
 ====
