@@ -146,9 +146,14 @@ then read::
 
 Setup fell from +0.320 to +0.195 ns, below the margin that R28 needed to reach +0.088 ns
 extracted, for a rule that buffers sixty times the eight pins that failed. It was not
-taken; the slew rows stay in signoff/pending with this cause, and a rule that singles
-out such wires (for example the tree's slew check on global-route parasitics) is the next
-step.
+taken; the slew rows stay in signoff/pending with this cause.
+
+On R28's clock-tree database, timed on placement estimates at the slow corner, the
+failing pins read 158 to 168 ps at 314 to 357 um from their drivers, while 82 other
+sinks over 250 um away and many reading up to 282 ps passed after routing. Neither the
+distance nor the estimated slew singles out the failing wires; their routed detours do
+(185 fF extracted on ``alu_clock``'s leaf net). A slew check on global-route parasitics,
+where the detours first show, is the next step.
 
 ECO route
 =========
