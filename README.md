@@ -133,7 +133,8 @@ signoff has a row for it):
   R28, on two solver leaf nets whose sinks lie 314 to 357 um from their buffer. The
   tree's slew check reads such wires at their Steiner length. Buffering every sink over
   120 um from its driver (481 sinks) cost 0.125 ns of setup at global route and was not
-  taken; a narrower rule is the next step.
+  taken. The failing pins stand out neither by distance nor by estimated slew, only by
+  their routed detours, so a slew check on global-route parasitics is the next step.
 - No run from an empty folder yet: R28 seeded its stages up to global route. The final
   run has to be one uninterrupted `make signoff` from a clean checkout, started early in
   a session (R28's part of it took 4 h 38 min on fourteen threads on a slow machine).
