@@ -69,79 +69,7 @@ foreach inst $clock_gates {
 }
 
 # CLOCK NETS
-proc is_tree_cell {inst} {
-  return [regexp {^sg13g2_(buf|inv|dlygate4sd\d|slgcp|mux2)_} [[$inst getMaster] getName]]
-}
-
-proc is_buffer {inst} {
-  return [regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} [[$inst getMaster] getName]]
-}
-
-proc is_gate {inst} {
-  return [string match sg13g2_slgcp_* [[$inst getMaster] getName]]
-}
-
-proc is_load {term} {
-  return [expr {[$term getIoType] eq "INPUT" && [$term getSigType] ni {POWER GROUND}}]
-}
-
-proc output_net {inst} {
-  foreach term [$inst getITerms] {
-    if {[$term getIoType] eq "OUTPUT" && [$term getSigType] ni {POWER GROUND}} {
-      return [$term getNet]
-    }
-  }
-  return "NULL"
-}
-
-# Tree cells driven by a net, without the builder's dummy loads, whose outputs drive nothing. Clock
-# muxes are followed only where asked, since in functional mode core_clk stops at them.
-proc tree_children {net {through_muxes 1}} {
-  set children {}
-  foreach term [$net getITerms] {
-    set inst [$term getInst]
-    if {![is_load $term] || ![is_tree_cell $inst] || [output_net $inst] eq "NULL"} {
-      continue
-    }
-    if {!$through_muxes && [string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
-      continue
-    }
-    lappend children $inst
-  }
-  return $children
-}
-
-proc sink_pins {net} {
-  return [lmap term [$net getITerms] {
-    expr {[is_load $term] && ![is_tree_cell [$term getInst]] ? $term : [continue]}
-  }]
-}
-
-proc pad_net {port} {
-  foreach term [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
-    set pad_output [[$term getInst] findITerm p2c]
-    if {$pad_output ne "NULL"} {
-      return [$pad_output getNet]
-    }
-  }
-  error "No pad drives the clock port $port"
-}
-
-# The nets of a clock's tree, from the net behind its pad down to the nets that reach the sinks.
-proc clock_tree_nets {port {through_muxes 1}} {
-  set frontier [list [pad_net $port]]
-  set nets [dict create]
-  while {[llength $frontier]} {
-    set frontier [lassign $frontier net]
-    if {![dict exists $nets [$net getName]]} {
-      dict set nets [$net getName] $net
-      foreach inst [tree_children $net $through_muxes] {
-        lappend frontier [output_net $inst]
-      }
-    }
-  }
-  return [dict values $nets]
-}
+source flow/clock_nets.tcl
 
 # The nets that a net reaches through buffers alone, itself included.
 proc buffered_nets {net} {
@@ -320,14 +248,7 @@ estimate_parasitics -placement
 puts "Leaf buffers made smaller: $smaller"
 
 # CLOCK PIN SLEW
-# The slow corner's slew bounds the typical one's, which must stay under 150 ps at every clock pin.
-# A smaller leaf driver whose sinks see more than 175 ps at the slow corner is made a size larger,
-# and pins that still see more get a buffer of their own next to them.
-proc slow_pins {net} {
-  return [lmap term [sink_pins $net] {
-    expr {[get_property [get_pins [$term getName]] slew_max_rise] > 0.175 ? $term : [continue]}
-  }]
-}
+# Clock pin slew on placement estimates (flow/clock_nets.tcl).
 
 proc mend_clock_slew {} {
   set nets {}
@@ -363,13 +284,6 @@ proc mend_clock_slew {} {
   return "$resized drivers made larger, $buffered buffers added"
 }
 
-proc tcl::mathfunc::avg {args} {
-  set total 0.0
-  foreach value $args {
-    set total [expr {$total + $value}]
-  }
-  return [expr {$total / [llength $args]}]
-}
 
 puts "Clock pin slew: [mend_clock_slew]"
 

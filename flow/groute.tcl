@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/report.tcl
 source flow/repair.tcl
+source flow/clock_nets.tcl
 
 set ::clock_tree_built 1
 load_modes [result 6_cts.odb]
@@ -132,6 +133,69 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 reroute
+
+# CLOCK PIN SLEW ON GLOBAL ROUTES
+# The tree step checks clock pin slew on placement estimates, which read a leaf wire at its Steiner
+# length. In R28 two solver leaf nets driven by sg13g2_buf_4 (alu_clock and the multiplier's
+# operand_clock, with sinks 314 to 357 um away) passed there and read 173 to 244 ps at the typical
+# corner once routed (limit 150). On R28's finished global routes (its 7_groute.odb) the same 8 pins
+# read 208 to 272 ps at the typical corner and no other clock pin over 136 ps; the slow corner read
+# 1.49 to 1.74 times the typical slew at each of the 9,043 clock pins, so 0.2 ns at the slow corner
+# keeps the typical one under 134 ps. The check runs here, after the repairs whose incremental routes
+# move the sinks, and before the final pass, which repairs what it changes: the sg13g2_buf_4 driving
+# a net with a pin over the bound is made a size larger, and pins still over it get a buffer of
+# their own next to them.
+set ::routed_clock_slew 0.2
+proc routed_slow_pins {} {
+  set count 0
+  foreach net [all_clock_tree_nets] {
+    incr count [llength [slow_pins $net $::routed_clock_slew]]
+  }
+  return $count
+}
+proc mend_routed_clock_slew {} {
+  set nets [all_clock_tree_nets]
+  set over [lmap net $nets {expr {[llength [slow_pins $net $::routed_clock_slew]] ? $net : [continue]}}]
+  set resized 0
+  global_route -start_incremental
+  foreach net $over {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_buf_4"} {
+      replace_cell [get_cells [[$driver getInst] getName]] sg13g2_buf_8
+      incr resized
+    }
+  }
+  join_lane_fences
+  detailed_placement
+  global_route -end_incremental
+
+  # The pins still over are all found before the first buffer goes in, since a new net has no
+  # global route to read until the incremental route ends.
+  estimate_parasitics -global_routing
+  set groups [lmap net $nets {
+    set pins [slow_pins $net $::routed_clock_slew]
+    expr {[llength $pins] ? [list $net $pins] : [continue]}
+  }]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  global_route -start_incremental
+  foreach group $groups {
+    lassign $group net pins
+    set boxes [lmap term $pins {$term getBBox}]
+    set x [tcl::mathfunc::avg {*}[lmap box $boxes {expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}}]]
+    set y [tcl::mathfunc::avg {*}[lmap box $boxes {expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+      -load_pins [lmap term $pins {get_pins [$term getName]}] -location [list $x $y] \
+      -buffer_name clock_slew
+  }
+  join_lane_fences
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+
+  return "[llength $over] nets over, $resized drivers made larger, [llength $groups] buffers added,\
+    [routed_slow_pins] pins left over"
+}
+puts "Clock pin slew on global routes: [mend_routed_clock_slew]"
 
 # FINAL PASS
 # The hold cells cost setup, and placement parasitics read hold better than the global routes at a few
