@@ -118,7 +118,8 @@ What the closure changed (R23 to R28):
   route read +0.320 ns and the extraction +0.088 ns in R28, where the platform's figures
   had read -0.048 and -0.854 ns in R26.
 - The clock tree balanced to its free registers, memories clocked at least 0.65 ns ahead
-  of their writers (review R13), fanout 8, clock-pin slew checked on placement estimates,
+  of their writers (review R13), fanout 8, clock-pin slew checked on placement estimates
+  (and on the global routes since commit 5525832, not yet through a route),
   the trunk rule on every trunk net.
 - Antennas repaired in up to four rounds after the detailed route (R28: 86, 6, 2, 0).
 - The ECO only for a residue on extracted parasitics, with no electrical repair; R28 had
@@ -131,10 +132,17 @@ Open (each in [signoff/pending](signoff/pending) with its figure and cause, wher
 signoff has a row for it):
 - Clock pin slew at the typical corner: 8 of 8,915 pins at 173 to 244 ps (limit 150) in
   R28, on two solver leaf nets whose sinks lie 314 to 357 um from their buffer. The
-  tree's slew check reads such wires at their Steiner length. Buffering every sink over
-  120 um from its driver (481 sinks) cost 0.125 ns of setup at global route and was not
-  taken. The failing pins stand out neither by distance nor by estimated slew, only by
-  their routed detours, so a slew check on global-route parasitics is the next step.
+  tree's slew check reads such wires at their Steiner length; R28's finished global
+  routes already read the same 8 pins at 208 to 272 ps typical and no other over 136 ps.
+  Since commit 5525832 the global-route step checks clock pin slew on the global routes
+  before its final pass (0.2 ns at the slow corner, at most 134 ps typical by the
+  corners' ratio on every clock pin), makes a failing net's buffer a size larger and
+  buffers the pins still over. Judged at global route on the tree database of commit
+  c74c35c in a scratch folder: 5 nets over, 2 drivers made larger, 5 buffers; worst
+  clock pin on the finished global routes 126 ps typical; setup +0.320 ns and
+  utilisation 61.7% as in R28, shift hold at the slow corner +0.000 ns (R28 +0.022 ns).
+  Not yet through a detailed route and sign-off; the pending rows were taken out so that
+  the run from that commit shows the class.
 - No run from an empty folder yet: R28 seeded its stages up to global route. The final
   run has to be one uninterrupted `make signoff` from a clean checkout, started early in
   a session (R28's part of it took 4 h 38 min on fourteen threads on a slow machine).
