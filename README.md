@@ -9,84 +9,76 @@ and an interrupt. The target is IHP SG13G2 at 117.5 MHz with a pad ring, eight S
 macros, seal ring and fill. The plan called for 48 channels; its own rule set the lane
 count to six once the first synthesis counted the cells (see the specification).
 
-![routed chip](runs/images/r28_droute.png)
+![routed chip](runs/images/r30_droute.png)
 
-*Detailed route, run R28 (commit c74c35c): every memory on a core edge with its pins
+*Detailed route, run R30 (commit 6749b2d): every memory on a core edge with its pins
 facing inward (rings west, loop filter and range table north, dump FIFO and measurement
 store east, state RAM south), six lane fences in the centre, 61 pads and the bond pads
 around them.*
 
-**Status: not signed off.** R28 ([runs/r28_margin_route.rst](runs/r28_margin_route.rst))
-is `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit c74c35c whose build
-folder was seeded with the stages up to global route from a scratch folder with the same
-content keys; it is not the one uninterrupted run from an empty folder that sign-off
-asks for. With the wire estimates fitted to the kit's extraction and setup repaired at
-global route with a 0.4 ns margin, the routed database met timing on its extraction in
-both modes at every corner (setup +0.088 ns at the slow corner, hold +0.023 ns worst),
-so the ECO changed nothing, and routing, DRC, LVS, antennas, parasitics and electrical
-checks found nothing. `signoff run` ended `SIGNOFF FAIL` with 20 checks passed; every
-failure under six checks was a pending row from R26 that found nothing to fail (removed
-since), and two items stay open: clock pin slew at the typical corner on 8 of 8,915 pins
-(173 to 244 ps against 150, two solver leaf nets with sinks over 300 um from their
-buffer) and the 1PPS output bound that signoff cannot take (a `tool:` row). Utilisation
-(61.8% against 56% +/- 3) stays missed. Release 1.0 waits on a run from an empty folder
-that closes the clock slew.
+**Status: not signed off.** R30 ([runs/r30_final_run.rst](runs/r30_final_run.rst)) is
+one uninterrupted `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit
+6749b2d with an empty build folder (4 h 50 min). `signoff run` ended `SIGNOFF OPEN`
+with 27 checks passed: every check on the design passes (timing on extracted parasitics
+in both modes at every corner, with setup +0.224 ns and hold +0.023 ns at worst; clock
+pin slew, worst 129 ps at the typical corner; electrical, routing, DRC, LVS, antennas,
+parasitics, logic, bench), and the one open row is the 1PPS output bound that a
+sign-off port entry cannot state (a `tool:` row). Two own checks fail: utilisation
+(61.8% against 56% +/- 3, missed by three attempts) and trunk width on three clock nets
+that the new global-route slew step buffered without giving them the trunk rule. So the
+chip is not signed off, and release 1.0 has not been made.
 
 ## Targets and results
 
-Figures marked R28 come from `make signoff SIGNOFF_ARGS=--record` in a clean checkout of
-commit c74c35c with the stages up to global route seeded
-([runs/r28_margin_route.rst](runs/r28_margin_route.rst)); sign-off figures are
-signoff's own, flow figures the stage summaries. Earlier runs are in
-[runs/](runs/runs.rst).
+Figures marked R30 come from `make signoff SIGNOFF_ARGS=--record` in a clean checkout of
+commit 6749b2d with an empty build folder
+([runs/r30_final_run.rst](runs/r30_final_run.rst)); sign-off figures are signoff's own,
+flow figures the stage summaries. Earlier runs are in [runs/](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup, slow corner | 8.51 ns | WNS +0.088 ns (sign-off, extracted; no ECO change) | R28 |
-| Hold, every corner and mode | 0 | met everywhere; worst +0.023 ns, shift mode at the fast corner | R28 |
-| Setup and hold at global route, both modes, sign-off's RC scale | 8.51 ns and 40 ns; 0 | func setup +0.320 ns slow; hold +0.095 ns fast, +0.183 ns slow; shift hold +0.006 ns fast, +0.022 ns slow; overflow 0 | R28 |
-| core_clk insertion, free registers | -- | 2.88 to 3.22 ns slow (R23: 4.41 to 4.73) | R28 |
-| Clock pin slew, typical corner | 150 ps | 8 of 8,915 pins over: 173 to 244 ps on two solver leaf nets | R28 |
-| Detailed route | 0 | 0 router violations; antenna nets 86, 6, 2, 0 over four repair rounds | R28 |
-| Routing, DRC, LVS | clean | clean (sign-off) | R28 |
-| Memory input slew | Liberty | no pin over | R28 |
-| Electrical, other | Liberty | no pin over (sign-off) | R28 |
-| Peak power (sustained workload), slow corner | -- | 27.0 mW (sign-off's power check) | R28 |
-| Static IR drop at the workload's power | 1.6% | VDD 0.238%, VSS 0.272% (2.94 mV); sign-off's ir check passes | R28 |
-| Static IR drop at 1.25 x peak power | 2% | VDD 0.298%, VSS 0.340% (3.68 mV) | R28, `make ir-report` |
-| Supply current density at 1.25 x peak power | 70% of 60% of the LEF limit | worst 0.334 of that bar (VSS Metal1 rails) | R28, `make em-report` |
-| 1PPS pad to pad, slow corner | 12 ns | 7.96 ns late, 6.75 ns early (extracted) | R28, `make targets-final` |
-| 1PPS pad to pad, typical and fast corners | -- (board calibrates) | 4.90 ns, 3.35 ns (late) | R28, `make pps-corners` |
-| Memory BIST on the final netlist | 10 N cycles a macro, 31,360 in all | every macro passes in exactly 10 N cycles | R28, `make bist-final` |
-| Block schedule | 7,351 cycles | 6,560 | bench `workload`; R28 |
-| Solver, three exclusions | 2,350 cycles | 1,027 (36 channels) | bench `workload`; R28 |
-| Tick sample to solution | 9,987 cycles | 7,612 | bench `workload`; R28 |
+| Core clock setup, slow corner | 8.51 ns | WNS +0.224 ns (sign-off, extracted; no ECO change) | R30 |
+| Hold, every corner and mode | 0 | met everywhere; worst +0.023 ns, shift mode at the fast corner | R30 |
+| Setup and hold at global route, both modes, sign-off's RC scale | 8.51 ns and 40 ns; 0 | func setup +0.320 ns slow; hold +0.095 ns fast, +0.205 ns slow; shift hold +0.006 ns fast, +0.000 ns slow; overflow 0 | R30 |
+| Clock pin slew, typical corner | 150 ps | every pin within; worst 129 ps (sign-off's clocks check passes) | R30 |
+| Clock trunk rule | every trunk net | 1,507 of 1,510 clean; 3 nets buffered by the global-route slew step miss it | R30, `make trunk-width` |
+| Detailed route | 0 | 0 router violations; antenna nets 77, 5, 0 over the repair rounds | R30 |
+| Routing, DRC, LVS | clean | clean (sign-off) | R30 |
+| Electrical | Liberty | no pin over (sign-off) | R30 |
+| Peak power (sustained workload), slow corner | -- | 27.0 mW (sign-off's power check) | R30 |
+| Static IR drop at the workload's power | 1.6% | VDD 0.238%, VSS 0.272% (2.94 mV); sign-off's ir check passes | R30 |
+| Static IR drop at 1.25 x peak power | 2% | VDD 0.298%, VSS 0.340% (3.67 mV) | R30, `make ir-report` |
+| Supply current density at 1.25 x peak power | 70% of 60% of the LEF limit | worst 0.334 of that bar (VSS Metal1 rails) | R30, `make em-report` |
+| 1PPS pad to pad, slow corner | 12 ns | 7.97 ns late, 6.76 ns early (extracted) | R30, `make targets-final` |
+| 1PPS pad to pad, typical and fast corners | -- (board calibrates) | 4.91 ns, 3.36 ns (late) | R30, `make pps-corners` |
+| Memory BIST on the final netlist | 10 N cycles a macro, 31,360 in all | every macro passes in exactly 10 N cycles | R30, `make bist-final` |
+| Block schedule | 7,351 cycles | 6,560 | bench `workload`; R30 |
+| Solver, three exclusions | 2,350 cycles | 1,027 (36 channels) | bench `workload`; R30 |
+| Tick sample to solution | 9,987 cycles | 7,612 | bench `workload`; R30 |
 | Programmed time to solution | 9,987 cycles | every tick checked in every run; 711 at most in `workload` | bench |
-| Die, core | locked outline, die at most 5,886,000 um2 | 2,426 x 2,426 um die (5,885,476 um2), 1,734.2 x 1,735.0 um core | R28 |
-| Utilisation | 56% +/- 3 | 60.3% after the tree, 61.7% at global route, 61.8% final (the target script); sign-off's cell area 1,128,200 um2 | R28 |
-| Pads per edge | W17 S13 E19 N19 | W17 S13 E19 N19 | R28 |
-| Scan chains | 8 | 8 chains, 8,915 scan flops; the shift simulation passes on the final netlist | R28 |
-| Coverage | 90% lines and branches | 99.6% and 99.3%; sign-off's coverage check passes | `make bench` at 13f36be; R28 |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20; sign-off's mutants check passes | `make bench` at 13f36be; R28 |
+| Die, core | locked outline, die at most 5,886,000 um2 | 2,426 x 2,426 um die (5,885,476 um2), 1,734.2 x 1,735.0 um core | R30 |
+| Utilisation | 56% +/- 3 | 60.3% after the tree, 61.7% at global route, 61.8% final (the target script); sign-off's cell area 1,128,200 um2 | R30 |
+| Pads per edge | W17 S13 E19 N19 | W17 S13 E19 N19 | R30 |
+| Scan chains | 8 | 8 chains, 8,915 scan flops; the shift simulation passes on the final netlist | R30 |
+| Coverage | 90% lines and branches | 99.6% and 99.3%; sign-off's coverage check passes | `make bench` at 13f36be; R30 |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20; sign-off's mutants check passes | `make bench` at 13f36be; R30 |
 
 ## Sign-off
 
-`signoff run signoff/loches.toml --record` (signoff 1.6d), inside R28's `make signoff`,
-ended `SIGNOFF FAIL`. The pending list that it read still held R26's rows; those that
-found nothing to fail made their checks fail with 'remove the row', and were removed
-after the run.
+`signoff run signoff/loches.toml --record` (signoff 1.6d), inside R30's `make signoff`,
+ended `SIGNOFF OPEN loches (not signed off): 27 passed; open: sdc`.
 
 | Result | Checks |
 |---|---|
-| PASS (20) | design, size, placement, structure, bench, antenna, grid, crossings, corners, equiv, coverage, exceptions, constrained, macros, power, rtl, ir, gatesim, mutants, goals |
-| FAIL only on stale pending rows (nothing found on the design) | parasitics, electrical, slack, routing, lvs, drc |
-| OPEN (pending row) | clocks: pin slew at the typical corner, 8 pins; sdc: the 1PPS output bound (`tool:`) |
-| not applicable | rebuilt, frozen, levels, faults; record (its 16 figures written to [runs/signoff.csv](runs/signoff.csv)); lock in the release checkout, which has no lock folder beside it |
+| PASS (27) | design, size, placement, structure, bench, antenna, crossings, grid, equiv, parasitics, electrical, slack, coverage, corners, exceptions, constrained, clocks, macros, routing, power, ir, rtl, gatesim, mutants, lvs, drc, goals |
+| OPEN (pending row) | sdc: the 1PPS output bound (`tool:`) |
+| not applicable | rebuilt, frozen, levels, faults; record (its 16 figures written to [runs/signoff.csv](runs/signoff.csv)); lock in the clean checkout, which has no lock folder beside it |
 
 The own checks of the same run: scan shift on the final netlist, four-state, EM report,
-IR report, BIST on the final netlist, trunk width (1,506 trunk nets clean) and 1PPS at
-every corner passed; the target script failed on utilisation (61.8%) alone. `make
-signoff` ended `7 passed, 2 failed` after 4 h 38 min (stages up to global route seeded).
+IR report, BIST on the final netlist and 1PPS at every corner passed; the trunk-width
+check failed on three nets (1,507 of 1,510 clean) and the target script on utilisation
+(61.8%). `make signoff` ended `7 passed, 2 failed` after 4 h 50 min, from an empty
+build folder.
 
 ## What is closed and what is open
 
@@ -101,13 +93,13 @@ Closed:
 - Constraints for the `func` and `shift` modes ([constraints/](constraints/)), and the
   flow from synthesis to a filled GDS with seal ring ([flow/](flow/)).
 - Own checks, each seen to fail on a bad input (table below).
-- In R28: every sign-off check but clock pin slew and the 1PPS `tool:` row passes on the
-  design: timing on extracted parasitics in both modes at every corner, routing, DRC,
-  LVS, antennas, parasitics, electrical, logic (equivalence, RTL match, structure,
-  crossings, gate-level simulation), placement, grid, IR, power and macros; the own
-  checks pass but for utilisation.
+- In R30, from an empty folder: every sign-off check on the design passes: timing on
+  extracted parasitics in both modes at every corner, clock pin slew, routing, DRC, LVS,
+  antennas, parasitics, electrical, logic (equivalence, RTL match, structure, crossings,
+  gate-level simulation), placement, grid, IR, power and macros; the only open row is
+  the 1PPS `tool:` row. The own checks pass but for utilisation and trunk width (below).
 
-What the closure changed (R23 to R28):
+What the closure changed (R23 to R30):
 - All timing and electrical repair at global route, in `func` and `shift` at the slow
   and fast corners, at sign-off's RC scale (capacitance times 1.12 slow, 0.88 fast), with
   a hold margin of 0.2 ns and a setup margin of 0.4 ns; buffers at every memory input
@@ -115,44 +107,37 @@ What the closure changed (R23 to R28):
 - Wire estimates from per-layer figures fitted to the kit's extraction
   ([flow/wire_rc.tcl](flow/wire_rc.tcl), generated by
   [scripts/fit_wire_rc.py](scripts/fit_wire_rc.py) from R27's routed database): global
-  route read +0.320 ns and the extraction +0.088 ns in R28, where the platform's figures
+  route read +0.320 ns and the extraction +0.088 ns in R28 (+0.224 ns in R30), where the platform's figures
   had read -0.048 and -0.854 ns in R26.
 - The clock tree balanced to its free registers, memories clocked at least 0.65 ns ahead
   of their writers (review R13), fanout 8, clock-pin slew checked on placement estimates
-  (and on the global routes since commit 5525832, not yet through a route),
-  the trunk rule on every trunk net.
-- Antennas repaired in up to four rounds after the detailed route (R28: 86, 6, 2, 0).
-- The ECO only for a residue on extracted parasitics, with no electrical repair; R28 had
-  none, and the ECO kept the routed database.
+  and again on the global routes before the final repair pass (R30: 5 nets over 0.2 ns
+  slow, 2 drivers made larger, 5 buffers; worst pin 129 ps typical after routing, where
+  R28 had 8 pins at 173 to 244 ps), the trunk rule on every trunk net the tree step
+  builds.
+- Antennas repaired in up to four rounds after the detailed route (R30: 77, 5, 0).
+- The ECO only for a residue on extracted parasitics, with no electrical repair; R28 and
+  R30 had none, and the ECO kept the routed database.
 - Port pins on the pad cells' Metal5 pad pins, pad straps split at 30 um, fill cut from
   the gaps between routed wires, memory output registers at their pins, `test_mode`
   buffered; `shift` mode with `scan_en` free.
 
 Open (each in [signoff/pending](signoff/pending) with its figure and cause, where
 signoff has a row for it):
-- Clock pin slew at the typical corner: 8 of 8,915 pins at 173 to 244 ps (limit 150) in
-  R28, on two solver leaf nets whose sinks lie 314 to 357 um from their buffer. The
-  tree's slew check reads such wires at their Steiner length; R28's finished global
-  routes already read the same 8 pins at 208 to 272 ps typical and no other over 136 ps.
-  Since commit 5525832 the global-route step checks clock pin slew on the global routes
-  before its final pass (0.2 ns at the slow corner, at most 134 ps typical by the
-  corners' ratio on every clock pin), makes a failing net's buffer a size larger and
-  buffers the pins still over. Judged at global route on the tree database of commit
-  c74c35c in a scratch folder: 5 nets over, 2 drivers made larger, 5 buffers; worst
-  clock pin on the finished global routes 126 ps typical; setup +0.320 ns and
-  utilisation 61.7% as in R28, shift hold at the slow corner +0.000 ns (R28 +0.022 ns).
-  Not yet through a detailed route and sign-off; the pending rows were taken out so that
-  the run from that commit shows the class.
-- No run from an empty folder yet: R28 seeded its stages up to global route. The final
-  run has to be one uninterrupted `make signoff` from a clean checkout, started early in
-  a session (R28's part of it took 4 h 38 min on fourteen threads on a slow machine).
+- Trunk width (own check): 3 of 1,510 trunk nets in R30 lack the double rule, the three
+  nets on which the global-route slew step put a buffer (the multiplier's operand clock
+  leaf, the solver's `alu_clock` leaf, the tick schedule's `net21384`). A leaf net with
+  a buffer among its loads becomes a mixed trunk net, which the rule covers, and the
+  step does not give it the rule. A miss of commit 5525832, found by R30.
 - The ECO's route with held nets does not converge (R27 trial: 98 markers; a probe that
   changed no cell stood at 126, every marker between a rerouted and a held net) and, run
   to its end, crashed the router while it wrote its result back (signal 11 in
   `updateDbAccessPoints`). A run with a timing or antenna residue would stop in the ECO.
 - Utilisation 61.8% against 56% +/- 3 at the locked outline, missed by three attempts
-  (R20, R23, R25) and by R26 and R28.
-- Release 1.0 waits on a run from an empty folder that closes the clock slew.
+  (R20, R23, R25) and by R26, R28 and R30.
+- Release 1.0 has not been made: it waits on a run from an empty folder in which the
+  trunk-width check passes, and then `signoff run signoff/loches.toml --release` on its
+  results (about 2 h more on this machine).
 - The 1PPS output bound cannot be written as a sign-off port entry (a `tool:` row); the
   target script measures it instead.
 - The receiver-time wrap and the programmed-time bound are covered by the tick-schedule
@@ -248,8 +233,8 @@ The full run is:
 
 It builds every stage from synthesis to the filled GDS (about four and a half hours on
 eight threads in R26: detailed routing 94 minutes, the ECO 54, sign-off about 80; in
-R28, on a machine about twice as slow and fourteen threads, detailed routing with four
-antenna rounds took 141 minutes and sign-off 110), runs `signoff run signoff/loches.toml` with every
+R30, from an empty folder on a machine about twice as slow and fourteen threads, 4 h 50
+min: detailed routing with three antenna rounds 102 minutes, sign-off 120), runs `signoff run signoff/loches.toml` with every
 check, then the own checks on the final database, and ends with `N passed, N failed`.
 signoff's verdict is OPEN while each of its failures stands in
 [signoff/pending](signoff/pending). `make signoff SIGNOFF_ARGS=--record` also writes the
