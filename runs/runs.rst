@@ -45,6 +45,10 @@ R28  sign-off, stages to    extracted        +0.09 0.00  +0.023 0         0     
      global route seeded                                 shift
 R28  global route, far-sink propagated       +0.20 0.00  +0.017 0         --    1,130,611 um2 / 61.9%
      clock buffers (trial)
+R30  global route, clock    propagated       +0.32 0.00  +0.006 0         --    1,125,353 um2 / 61.7%
+     slew step (scratch)
+R30  sign-off, empty folder extracted        +0.22 0.00  +0.023 0         0     1,128,200 um2 / 61.8%
+                                                         shift
 ==== ====================== ================ ===== ===== ====== ========= ===== =====================
 
 - R01: `first placement of the full RTL, 8 lanes <r01_first_placement.rst>`_
@@ -79,7 +83,13 @@ R28  global route, far-sink propagated       +0.20 0.00  +0.017 0         --    
 
 .. image:: images/r28_droute.png
 
-R22, R23, R26 and R28 take setup (slow corner), hold (fast corner) and DRC (the kit deck's markers)
+- R30: `the run from an empty folder, clock slew closed <r30_final_run.rst>`_, one
+  uninterrupted ``make signoff`` in a clean checkout of commit 6749b2d, with the clock
+  slew step of commit 5525832 judged first at global route in a scratch folder.
+
+.. image:: images/r30_droute.png
+
+R22, R23, R26, R28 and R30 take setup (slow corner), hold (fast corner) and DRC (the kit deck's markers)
 from signoff; the others come from the flow's own reports.
 
 R01 to R04 come from commit 2166b99's flow on the RTL before the solver and time-pulse
