@@ -92,6 +92,27 @@ proc all_clock_tree_nets {} {
   return [dict values $nets]
 }
 
+# Every clock net that drives a tree cell, from the pad down to the last branch above the leaves,
+# mixed nets with sinks too, carries the double-width, double-spacing rule clock_trunk that the
+# tree step creates.
+proc apply_trunk_rule {} {
+  set rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
+  set trunks 0
+  set mixed 0
+  foreach net [all_clock_tree_nets] {
+    if {[llength [tree_children $net]]} {
+      if {[$net getNonDefaultRule] eq "NULL"} {
+        $net setNonDefaultRule $rule
+      }
+      incr trunks
+      if {[llength [sink_pins $net]]} {
+        incr mixed
+      }
+    }
+  }
+  return "$trunks, $mixed of them with sinks too"
+}
+
 # The slow corner's slew bounds the typical one's, which must stay under 150 ps at every clock pin.
 # A smaller leaf driver whose sinks see more than 175 ps at the slow corner is made a size larger,
 # and pins that still see more get a buffer of their own next to them.

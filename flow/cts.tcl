@@ -205,27 +205,6 @@ proc output_term_of_net {net} {
 # The rule goes on before the latency balance, since the wire estimate reads it.
 create_ndr -name clock_trunk -width {*2} -spacing {*2}
 
-proc apply_trunk_rule {} {
-  set rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
-  set trunks 0
-  set mixed 0
-  foreach clock [all_clocks] {
-    foreach port [get_property $clock sources] {
-      foreach net [clock_tree_nets [get_name $port]] {
-        if {[llength [tree_children $net]]} {
-          if {[$net getNonDefaultRule] eq "NULL"} {
-            $net setNonDefaultRule $rule
-          }
-          incr trunks
-          if {[llength [sink_pins $net]]} {
-            incr mixed
-          }
-        }
-      }
-    }
-  }
-  return "$trunks, $mixed of them with sinks too"
-}
 puts "Clock trunk nets with the double rule: [apply_trunk_rule]"
 
 set_propagated_clock [all_clocks]

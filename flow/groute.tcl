@@ -187,6 +187,9 @@ proc mend_routed_clock_slew {} {
       -load_pins [lmap term $pins {get_pins [$term getName]}] -location [list $x $y] \
       -buffer_name clock_slew
   }
+  # A net that now drives one of these buffers is a trunk net, mixed with sinks, and takes the
+  # trunk rule before it is routed again (R30 left three such nets without it).
+  puts "Clock trunk nets with the double rule: [apply_trunk_rule]"
   join_lane_fences
   detailed_placement
   global_route -end_incremental
