@@ -4,21 +4,14 @@ Loches-GTR integration notes
 
 Loches-GTR is delivered as one flat chip with its pad ring, seal ring and fill. These
 notes cover what the board, the front end, the tester and the host software must do for
-the timing and the solution to hold. Figures come from R23, the last full run from a
-clean checkout (``make signoff``), and from the hand-off reports that ``make signoff``
-runs on its final database (``make em-report``, ``make ir-report``, ``make bist-final``
-and ``make pps-corners``). R23 is not signed off, and its open items are in the README.
-R28, the latest run of the closure changes (``make signoff`` with its stages up to global
-route seeded, not signed off: clock pin slew and utilisation stay open, see the README),
-gave these hand-off figures on its final database, which the sections below do not yet
-carry: peak power 27.0 mW (slow corner, sustained workload); static drop at 1.25 times
-that power VDD 0.298% (3.22 mV) and VSS 0.340% (3.68 mV), worst instance at the core
-clock's root buffers, fed from the east supply pads; at the workload's power 0.238% and
-0.272% (signoff's ir check); worst supply-density item 0.334 of the bar (VSS Metal1
-rails); BIST passing every macro in 31,360 cycles; the 1PPS pad-to-pad delay 7.96, 4.90
-and 3.35 ns late and 6.75, 3.97 and 2.63 ns early at the slow, typical and fast corners;
-timing met in both modes at every corner on extracted parasitics (setup +0.088 ns at the
-slow corner, hold +0.023 ns worst).
+the timing and the solution to hold. Figures come from R30, one uninterrupted ``make
+signoff`` from a clean checkout of commit 6749b2d with an empty build folder, and from the
+hand-off reports that ``make signoff`` runs on its final database (``make em-report``,
+``make ir-report``, ``make bist-final`` and ``make pps-corners``). In R30 every sign-off
+check on the design passes, timing met in both modes at every corner on extracted
+parasitics (setup +0.224 ns at the slow corner, hold +0.023 ns worst); the chip is not
+signed off, since utilisation and the trunk-width check stay open and the 1PPS output
+bound is a row that signoff cannot take. The README lists each open item with its cause.
 
 Pads
 ====
@@ -26,7 +19,7 @@ Pads
 The die is 2,426 um square with 68 pads: 52 signal pads, five core supply pairs and three
 I/O supply pairs. Each pad cell has a 70 um bond pad outside it, between the pad row and
 the seal ring. Centres are in um from the die's lower left corner. The table is written by
-``make pad-list`` from R23's final database.
+``make pad-list`` from R30's final database.
 
 ===== ================= ======================= ====================== ====== ======
 Edge  Pin               Cell                    Instance               x (um) y (um)
@@ -111,23 +104,21 @@ pair on the south edge.
 
 The peak power is the testbench's sustained workload (every channel tracking, the solver
 taking three exclusions each tick, and the host draining the dump FIFO). signoff's power
-check on R23 reads 30.34 mW for it (run ``test=workload``, mode ``func``, slow corner, on
-the extracted final netlist). The pad cells' own 0.43 mW is part of that and is left out of
-the core grid's analysis. Note that the ECO of R23 left 654 clock nets open, with no or
-partial parasitics, so the clock's wire power is understated by the missing wire.
+check on R30 reads 27.04 mW for it (run ``test=workload``, mode ``func``, slow corner, on
+the extracted final netlist). The pad cells are left out of the core grid's analysis.
 
-At 1.25 times the peak (37.39 mW in the core, 34.6 mA a rail) the grid draws these
-currents through the core supply pads (``make ir-report``, R23):
+At 1.25 times the peak (33.81 mW in the core, 30.8 mA a rail) the grid draws these
+currents through the core supply pads (``make ir-report``, R30):
 
 ============ ============ ========= ============ ============ =========
 ``VDD`` pad  Instance     mA        ``VSS`` pad  Instance     mA
 ============ ============ ========= ============ ============ =========
-west         vdd_west     4.69      west         vss_west     5.13
-south, 0     vdd_south0   6.75      south, 0     vss_south0   8.11
-south, 1     vdd_south1   7.61      south, 1     vss_south1   7.00
-east         vdd_east     6.10      east         vss_east     6.26
-north        vdd_north    9.47      north        vss_north    8.12
-all                       34.62     all                       34.62
+west         vdd_west     4.22      west         vss_west     4.58
+south, 0     vdd_south0   6.05      south, 0     vss_south0   7.26
+south, 1     vdd_south1   6.78      south, 1     vss_south1   6.22
+east         vdd_east     5.45      east         vss_east     5.52
+north        vdd_north    8.31      north        vss_north    7.22
+all                       30.81     all                       30.81
 ============ ============ ========= ============ ============ =========
 
 The I/O supply carries the output pads' switching into the board's loads, which depends on
@@ -145,41 +136,42 @@ to 1.25 times the peak. Bond wires and the package are not included. The limit i
 ==== ================== ===================================== ============== ==========================
 Rail Drop at 1.25 x     Worst logic cell                      Nearest feed   signoff at the workload
 ==== ================== ===================================== ============== ==========================
-VDD  0.361% (3.89 mV)   ``clock_balance20573`` (1419, 1183)   ``vdd_east``   0.288% (3.11 mV)
-VSS  0.392% (4.23 mV)   ``clock_balance20554`` (1372, 1149)   ``vss_east``   0.314% (3.39 mV)
+VDD  0.298% (3.22 mV)   ``clkbuf_5_7_0_inner_core_clk_regs``  ``vdd_east``   0.238% (2.57 mV)
+                        (1343, 1184)
+VSS  0.340% (3.67 mV)   ``clkbuf_0_inner_core_clk_regs``      ``vss_east``   0.272% (2.94 mV)
+                        (1326, 1149)
 ==== ================== ===================================== ============== ==========================
 
-Both worst cells sit right of the core's centre, about 720 um from the east supply
-pads.
+Both worst cells are core clock tree buffers near the core's centre, about 800 um from the
+east supply pads.
 
 Current density
 ---------------
 
 Every ring, strap and via of both rails is judged at 1.25 times the peak against 70% of
 60% of the technology LEF's ``DCCURRENTDENSITY AVERAGE``, from the currents of signoff's
-own grid analysis (``make em-report``). The worst item of each class on R23, worst first:
+own grid analysis (``make em-report``). The worst item of each class on R30 with a ratio of
+0.04 or more, worst first (the via stacks from Metal1 to Metal5 read 0.032 at most):
 
 ========================= ===================== ============ ========= =====
 Class                     Worst item at (um)    Density      Bar       Ratio
 ========================= ===================== ============ ========= =====
-VSS Metal1 rails          (2079.3, 1444.0)      0.233 mA/um  0.420     0.555
-VSS TopVia2 vias          (1181.1, 2087.3)      1.425 mA/cut 4.200     0.339
-VDD Metal1 rails          (1841.2, 1621.6)      0.119 mA/um  0.420     0.284
-VDD TopVia2 vias          (2092.8, 1296.3)      1.057 mA/cut 4.200     0.252
-VSS TopMetal1 ring        (339.6, 1563.3)       1.027 mA/um  6.300     0.163
-VDD TopMetal1 ring        (331.6, 922.4)        0.938 mA/um  6.300     0.149
-VDD TopMetal2 ring        (1075.1, 2096.3)      0.891 mA/um  6.720     0.133
-VDD TopVia1 vias          (1077.9, 2073.1)      0.072 mA/cut 0.588     0.122
-VSS Metal5 straps         (1191.3, 2068.9)      0.099 mA/um  0.840     0.118
-VSS TopVia1 vias          (888.8, 352.8)        0.068 mA/cut 0.588     0.115
-VSS TopMetal2 ring        (1253.1, 2088.3)      0.762 mA/um  6.720     0.113
-VDD Metal5 straps         (1600.1, 362.8)       0.083 mA/um  0.840     0.099
-VSS TopMetal1 straps      (888.9, 342.3)        0.442 mA/um  6.300     0.070
-VDD TopMetal1 straps      (1077.9, 2073.1)      0.418 mA/um  6.300     0.066
-VDD TopMetal2 straps      (2060.7, 1306.4)      0.408 mA/um  6.720     0.061
-VSS TopMetal2 straps      (2022.9, 1419.8)      0.370 mA/um  6.720     0.055
-VSS Via1 to Via4 stacks   (1342.5, 1149.1)      0.008 mA/cut 0.168     0.045
-VDD Via1 to Via4 stacks   (1380.3, 1183.1)      0.007 mA/cut 0.168     0.040
+VSS Metal1 rails          (2060.6, 1451.5)      0.140 mA/um  0.420     0.334
+VDD Metal1 rails          (1670.8, 926.1)       0.128 mA/um  0.420     0.305
+VSS TopVia2 vias          (1181.1, 2087.3)      1.271 mA/cut 4.200     0.303
+VDD TopVia2 vias          (331.6, 918.0)        0.997 mA/cut 4.200     0.237
+VSS TopMetal1 ring        (339.6, 1563.3)       0.916 mA/um  6.300     0.145
+VDD TopMetal1 ring        (331.6, 918.0)        0.843 mA/um  6.300     0.134
+VDD TopMetal2 ring        (1075.1, 2096.3)      0.784 mA/um  6.720     0.117
+VDD TopVia1 vias          (1077.9, 2073.1)      0.063 mA/cut 0.588     0.107
+VSS TopVia1 vias          (888.8, 352.8)        0.061 mA/cut 0.588     0.103
+VSS Metal5 straps         (1191.3, 2068.9)      0.087 mA/um  0.840     0.103
+VSS TopMetal2 ring        (1253.1, 2088.3)      0.674 mA/um  6.720     0.100
+VDD Metal5 straps         (1600.1, 362.8)       0.075 mA/um  0.840     0.089
+VSS TopMetal1 straps      (888.9, 342.3)        0.397 mA/um  6.300     0.063
+VDD TopMetal1 straps      (1077.9, 2073.1)      0.367 mA/um  6.300     0.058
+VDD TopMetal2 straps      (2060.7, 1306.4)      0.366 mA/um  6.720     0.054
+VSS TopMetal2 straps      (2022.9, 1419.8)      0.331 mA/um  6.720     0.049
 ========================= ===================== ============ ========= =====
 
 The full table, with the via landings and ring vias, is in ``build/em-report``.
@@ -241,15 +233,15 @@ synchronisers are bypassed, and the tester holds both resets released while it s
 The 1PPS edge follows GNSS time by the pad-to-pad delay from the ``core_clk`` input to the
 ``pps_out`` output plus the one-to-two-cycle stamp delay. The board calibrates the sum
 once. Only the slow corner has a limit (12 ns). ``make pps-corners`` measures every corner
-on R23's final database with that corner's Liberty and SPEF, the 10 pF load and the 5%
+on R30's final database with that corner's Liberty and SPEF, the 10 pF load and the 5%
 derate:
 
 ====== =============== ================ =========
 Corner Late (derated)  Early (derated)  Limit
 ====== =============== ================ =========
-slow   8.82 ns         7.61 ns          12 ns
-typ    5.47 ns         4.54 ns          --
-fast   3.78 ns         3.05 ns          --
+slow   7.97 ns         6.76 ns          12 ns
+typ    4.91 ns         3.98 ns          --
+fast   3.36 ns         2.64 ns          --
 ====== =============== ================ =========
 
 The kit's extraction rules hold one nominal model, so the three SPEFs carry the same
@@ -285,12 +277,13 @@ Scan
 
 Scan uses ``test_mode`` = 1 and ``scan_en`` = 1 to shift, with ``core_clk`` at 25 MHz
 and both resets released. The eight chains run from ``apb_pwdata[i]`` to
-``apb_prdata[i]`` and hold 1,101 or 1,102 flops each on R23, so a load or unload takes
-1,102 shift cycles (44.1 us). The tester changes its inputs between 10 ns and 16 ns
+``apb_prdata[i]`` and hold 1,114 or 1,115 flops each on R30, so a load or unload takes
+1,115 shift cycles (44.6 us). The tester changes its inputs between 10 ns and 16 ns
 after a ``core_clk`` rising edge at the pins and strobes the outputs 20 ns after it. The
-scan shift simulation passes on R23's final netlist. Capture cycles (``scan_en`` = 0 in
-test mode) are not timed by the constraints yet, so a tester must not rely on them at
-speed.
+scan shift simulation passes on R30's final netlist. Capture cycles (``scan_en`` = 0 in
+test mode) are timed with the shift cycles in the ``shift`` mode at 40 ns on ``core_clk``
+(R30: setup +11.47 ns, hold +0.023 ns at worst, extracted), so a tester may capture at
+25 MHz.
 
 Memory BIST
 -----------
@@ -306,7 +299,7 @@ after reset). It destroys the contents of the RAMs.
    failed one (bit order as in the interface document).
 
 On a tester the APB pins take the functional APB timing above, at ``apb_pclk`` of
-25 MHz. ``make bist-final`` runs these steps at the pins of R23's final netlist, with the
+25 MHz. ``make bist-final`` runs these steps at the pins of R30's final netlist, with the
 kit's SRAM models and cell models from the kit's Liberty, without delays (so it checks the
 netlist's function and connections, and timing stays with sign-off). Each macro was
 tested for exactly the specification's cycle count:
