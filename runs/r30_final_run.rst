@@ -119,7 +119,9 @@ cycles under test), scan shift on the final netlist and 1PPS at every corner (pa
       FAIL 3 trunk nets miss the double width and spacing rule
 
   With a buffer among its loads a leaf net becomes a mixed trunk net, which the trunk
-  rule covers, and the step did not give it the rule. A miss of commit 5525832.
+  rule covers, and the step did not give it the rule. A miss of commit 5525832. Commit 7ad963d
+  gives those nets the rule in the same step; on R30's tree database its global route
+  gave the three nets ``clock_trunk`` and the same stage summary as R30.
 
 - The target script, on utilisation alone::
 

@@ -128,15 +128,18 @@ signoff has a row for it):
   nets on which the global-route slew step put a buffer (the multiplier's operand clock
   leaf, the solver's `alu_clock` leaf, the tick schedule's `net21384`). A leaf net with
   a buffer among its loads becomes a mixed trunk net, which the rule covers, and the
-  step does not give it the rule. A miss of commit 5525832, found by R30.
+  step did not give it the rule: a miss of commit 5525832, found by R30. Since commit
+  7ad963d the step applies the trunk rule before its incremental route; judged at global
+  route on R30's tree database, the three nets carry the rule and the stage summary
+  equals R30's. Not yet through a detailed route.
 - The ECO's route with held nets does not converge (R27 trial: 98 markers; a probe that
   changed no cell stood at 126, every marker between a rerouted and a held net) and, run
   to its end, crashed the router while it wrote its result back (signal 11 in
   `updateDbAccessPoints`). A run with a timing or antenna residue would stop in the ECO.
 - Utilisation 61.8% against 56% +/- 3 at the locked outline, missed by three attempts
   (R20, R23, R25) and by R26, R28 and R30.
-- Release 1.0 has not been made: it waits on a run from an empty folder in which the
-  trunk-width check passes, and then `signoff run signoff/loches.toml --release` on its
+- Release 1.0 has not been made: it waits on a run from an empty folder (from commit
+  7ad963d or later) in which the trunk-width check passes, and then `signoff run signoff/loches.toml --release` on its
   results (about 2 h more on this machine).
 - The 1PPS output bound cannot be written as a sign-off port entry (a `tool:` row); the
   target script measures it instead.
