@@ -60,7 +60,7 @@ targets: place
 FINAL = $(FLOW_DIR)/results/final.odb
 SIGNOFF_OUT := build/signoff/loches
 SIGNOFF_STEPS := signoff-run scan-sim-final fourstate em-report ir-report bist-final trunk-width targets-final \
-                 pps-corners
+                 pps-corners clock-report
 FLOW_JOBS ?= 8
 
 signoff:
@@ -79,7 +79,8 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: signoff-run scan-sim-final em-report density ir-report bist-final trunk-width targets-final pps-corners pad-list
+.PHONY: signoff-run scan-sim-final em-report density ir-report bist-final trunk-width targets-final pps-corners clock-report \
+        pad-list
 
 # SIGNOFF_ARGS passes options to signoff, such as --record for the run whose figures runs/signoff.csv keeps.
 signoff-run:
@@ -113,6 +114,10 @@ targets-final:
 # The board calibrates the 1PPS delay, so it is reported at every corner.
 pps-corners:
 	PPS_OUT=build/pps-corners JOBS=$(JOBS) scripts/pps_corners.sh $(FLOW_DIR)/results
+
+# Insertion delay and skew of each clock, and each memory clock pin's lead over its writers
+clock-report:
+	CLOCK_OUT=build/clock-report JOBS=$(JOBS) scripts/clock_report.sh $(FLOW_DIR)/results
 
 pad-list:
 	mkdir -p build/pad-list
