@@ -152,6 +152,54 @@ synchroniser. They reach the APB domain through two ``apb_pclk`` flops, so the h
 the core leave reset one to two ``apb_pclk`` periods after the synchroniser, and so after
 every region.
 
+Clock trees
+-----------
+
+Each clock runs from its input pad through a tree of buffers: fanout 8 at most, every net
+from the pad to the last branch above the leaf buffers at double width and spacing, clock
+pin slew at most 150 ps at the typical corner. ``core_clk`` reaches most registers through
+one clock gate next to them, the solver's divider through two. The tree is balanced to the
+registers that no gate serves, and each memory takes its clock from an earlier point of
+the trunk than the registers around it, so that it is clocked ahead of the registers that
+write it (review R13).
+
+Insertion delay is the latest arrival of the rising edge at a sink less its arrival at the
+clock's pad pin, so it includes the input pad; skew is the spread of that figure over the
+group. Figures of run R31 on the final database with extracted parasitics, ``func`` mode
+(``make clock-report``), in ns:
+
+========== ============================= ===== ============= ============= =============
+Clock      Sinks                         Count Slow          Typical       Fast
+========== ============================= ===== ============= ============= =============
+core_clk   registers, all                8,773 2.08 to 3.34  1.31 to 2.08  0.88 to 1.36
+core_clk   registers without a gate      1,559 2.52 to 2.96  1.58 to 1.86  1.06 to 1.24
+core_clk   registers behind one gate     7,160 2.08 to 3.19  1.31 to 1.98  0.88 to 1.30
+core_clk   registers behind two gates    54    3.28 to 3.34  2.04 to 2.08  1.33 to 1.36
+core_clk   memory clock pins             19    1.18 to 2.33  0.73 to 1.47  0.47 to 0.98
+fe_clk     registers                     82    1.48 to 1.55  0.92 to 0.96  0.61 to 0.63
+fe_clk     ring write clock pins         3     0.88 to 0.91  0.54 to 0.56  0.35 to 0.36
+apb_pclk   registers                     60    1.06 to 1.10  0.65 to 0.68  0.42 to 0.44
+========== ============================= ===== ============= ============= =============
+
+The skew over all ``core_clk`` registers (1.26 ns slow, 0.48 ns fast) is the spread between
+groups: the registers behind one gate run from the tick schedule's receive-time registers
+(the earliest) to the solver's, and the divider's registers behind two gates come last.
+Within each group without a gate or behind two, the skew is 0.45 ns and 0.07 ns at the
+slow corner. Paths between the groups are timed with these arrivals, and the port
+registers' spread is bounded by sign-off (``core_clk`` 0.5 ns, ``apb_pclk`` 1.2 ns).
+
+The measurement store's inputs set the memory lead. At the fast corner the kit's view asks
+for 0.36 ns of hold at ``A_DIN`` on R31's worst path (0.40 ns on R30's, at a slower
+data slew), and the constraints add 0.05 ns of uncertainty. The register that writes
+it launches 0.15 ns after its own clock, so with no gate between them the memory's clock
+must arrive about 0.3 ns before that register's at the fast corner. Insertion delay at the
+slow corner is about 2.2 times that at the fast corner, so the tree step clocks each memory
+at least 0.65 ns (slow corner, on placement estimates) before the earliest register that
+drives it, and hold repair adds delay on the paths left short, with 0.2 ns of margin on the
+global routes. In R31 the measurement store's clock pin arrives 0.19 ns (fast) and 0.43 ns
+(slow) before the register that launches its worst hold path, and that path meets hold by
+0.17 ns at the fast corner; the dump FIFO's is the tightest memory input, at 0.12 ns.
+
 Samples and capture
 ===================
 
