@@ -722,17 +722,23 @@ whole test takes a few cycles more than 31,360, which is 267 us at 117.5 MHz.
 Area, core and die
 ------------------
 
-============================ =======================================
-Item                         Area
-============================ =======================================
-Eight SRAM macros            0.732 mm2
-Standard cells, about 32,000 0.6 to 0.85 mm2
-Core at 56% utilisation      2.4 to 2.8 mm2 (1.55 to 1.68 mm a side)
-Die, core + 690 um           2.24 to 2.37 mm a side
-============================ =======================================
+============================ ===================================== =====================================
+Item                         Plan                                  Run R31 (sign-off's placement check)
+============================ ===================================== =====================================
+Eight SRAM macros            0.732 mm2                             0.732 mm2
+Standard cells               about 32,000, 0.6 to 0.85 mm2         53,508 after synthesis; 1.128 mm2
+                                                                   placed, with scan, the clock trees,
+                                                                   repair and taps, fill left out
+Core at 56% utilisation      2.4 to 2.8 mm2 (1.55 to 1.68 mm a     1,734.2 x 1,735.0 um (3.009 mm2) at
+                             side)                                 61.8%
+Die, core + 690 um           2.24 to 2.37 mm a side                2,426 um a side, the locked outline
+============================ ===================================== =====================================
 
 The longest pad edge (19 pads) needs 19 x 80 + 2 x 180 + 2 x 140 = 2,160 um, so the die
-is set by the core.
+is set by the core. The core was sized for 56% of the placed netlist; the clock trees,
+their balance cells and the hold and setup repair in both modes add about three points
+after placement (60.3% after the tree, 61.7% at global route, 61.8% final in R31), so the
+utilisation target is missed and stays listed in the README.
 
 Power and IR
 ------------
