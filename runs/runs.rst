@@ -49,6 +49,8 @@ R30  global route, clock    propagated       +0.32 0.00  +0.006 0         --    
      slew step (scratch)
 R30  sign-off, empty folder extracted        +0.22 0.00  +0.023 0         0     1,128,200 um2 / 61.8%
                                                          shift
+R31  sign-off, empty folder extracted        +0.28 0.00  +0.017 0         0     1,128,319 um2 / 61.8%
+     and release run                                     shift
 ==== ====================== ================ ===== ===== ====== ========= ===== =====================
 
 - R01: `first placement of the full RTL, 8 lanes <r01_first_placement.rst>`_
@@ -89,7 +91,13 @@ R30  sign-off, empty folder extracted        +0.22 0.00  +0.023 0         0     
 
 .. image:: images/r30_droute.png
 
-R22, R23, R26, R28 and R30 take setup (slow corner), hold (fast corner) and DRC (the kit deck's markers)
+- R31: `the run from an empty folder, and the release run <r31_final_run.rst>`_, one
+  uninterrupted ``make signoff`` in a clean checkout of commit 2bf64df (the trunk-rule fix
+  of commit 7ad963d), and ``signoff run --release`` on its results.
+
+.. image:: images/r31_droute.png
+
+R22, R23, R26, R28, R30 and R31 take setup (slow corner), hold (fast corner) and DRC (the kit deck's markers)
 from signoff; the others come from the flow's own reports.
 
 R01 to R04 come from commit 2166b99's flow on the RTL before the solver and time-pulse

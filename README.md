@@ -9,24 +9,24 @@ and an interrupt. The target is IHP SG13G2 at 117.5 MHz with a pad ring, eight S
 macros, seal ring and fill. The plan called for 48 channels; its own rule set the lane
 count to six once the first synthesis counted the cells (see the specification).
 
-![routed chip](runs/images/r30_droute.png)
+![routed chip](runs/images/r31_droute.png)
 
-*Detailed route, run R30 (commit 6749b2d): every memory on a core edge with its pins
+*Detailed route, run R31 (commit 2bf64df): every memory on a core edge with its pins
 facing inward (rings west, loop filter and range table north, dump FIFO and measurement
 store east, state RAM south), six lane fences in the centre, 61 pads and the bond pads
 around them.*
 
-**Status: not signed off.** R30 ([runs/r30_final_run.rst](runs/r30_final_run.rst)) is
-one uninterrupted `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit
-6749b2d with an empty build folder (4 h 50 min). `signoff run` ended `SIGNOFF OPEN`
-with 27 checks passed: every check on the design passes (timing on extracted parasitics
-in both modes at every corner, with setup +0.224 ns and hold +0.023 ns at worst; clock
-pin slew, worst 129 ps at the typical corner; electrical, routing, DRC, LVS, antennas,
-parasitics, logic, bench), and the one open row is the 1PPS output bound that a
-sign-off port entry cannot state (a `tool:` row). Two own checks fail: utilisation
-(61.8% against 56% +/- 3, missed by three attempts) and trunk width on three clock nets
-that the new global-route slew step buffered without giving them the trunk rule. So the
-chip is not signed off, and release 1.0 has not been made.
+**Status: not signed off; release 1.0 is the design of commit 2bf64df.** R31
+([runs/r31_final_run.rst](runs/r31_final_run.rst)) is one uninterrupted `make signoff
+SIGNOFF_ARGS=--record` in a clean checkout of commit 2bf64df with an empty build folder.
+Its `signoff run` ended `SIGNOFF OPEN` with 27 checks passed: every check on the design
+passes (timing on extracted parasitics in both modes at every corner, with setup
++0.283 ns and hold +0.017 ns at worst; clock pin slew, worst 129 ps at the typical corner;
+electrical, routing, DRC, LVS, antennas, parasitics, logic, bench), and the one open row
+is the 1PPS output bound that a sign-off port entry cannot state (a `tool:` row). The
+release run, `signoff run signoff/loches.toml --release` on R31's results, ended
+`SIGNOFF FAIL` with 28 checks passed and that same row failed, since under `--release` an
+open row fails. The make's own checks (utilisation among them, which misses) follow its sign-off step. So the chip is not signed off.
 
 ## Targets and results
 
@@ -79,6 +79,21 @@ IR report, BIST on the final netlist and 1PPS at every corner passed; the trunk-
 check failed on three nets (1,507 of 1,510 clean) and the target script on utilisation
 (61.8%). `make signoff` ended `7 passed, 2 failed` after 4 h 50 min, from an empty
 build folder.
+
+## Release
+
+Release 1.0 is the design of commit 2bf64df: the RTL, constraints and flow that R31 built
+from an empty folder, with its hand-off views (`make signoff` writes them under
+`build/flow/results`, listed under Running it). Its release run, `signoff run
+signoff/loches.toml --release --out <own folder> -j 6` (signoff 1.6d) on R31's results,
+ended `SIGNOFF FAIL loches (not signed off): 28 passed; failed: sdc`. The failed item is
+the 1PPS output bound, which stands in [signoff/pending](signoff/pending) as a `tool:`
+row and which an open row cannot pass under `--release`; the target script measures the
+bound instead (7.97 ns against 12 ns in R30). The release's DRC ran without the kit's
+extra decks, which signoff leaves out of a release over 10,000 cells; R31's own sign-off
+step runs them. Release 1.0 is therefore not signed off; the open items are listed
+below. Later commits add records and documents, and commit 977fb95 adds the clock report
+to `make signoff`'s own checks; none changes the RTL, the constraints or a flow stage.
 
 ## What is closed and what is open
 
