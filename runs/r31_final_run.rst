@@ -3,7 +3,7 @@ R31: the run from an empty folder, and the release run
 =======================================================
 
 R31 is ``make signoff SIGNOFF_ARGS=--record FLOW_JOBS=14 JOBS=12`` in a clean checkout of
-commit 2bf64df, with an empty build folder, run as one command from 18:33 UTC on
+commit 2bf64df, with an empty build folder, run as one command from 18:33 to 00:32 UTC (5 h 59 min) on
 the machine of R28 and R30 (fifteen cores). Commit 2bf64df carries the trunk-rule fix of
 commit 7ad963d: the global-route clock slew step gives the trunk rule to the nets on which
 it puts a buffer, before its incremental route. Nothing else in the flow or the design
@@ -68,11 +68,27 @@ Setup came out +0.283 ns extracted (R30: +0.224 ns from the same global route); 
 Sign-off
 ========
 
-``make signoff``'s own sign-off step, ``signoff run signoff/loches.toml --out
-build/signoff/loches -j 12 --record``, started at 22:17 UTC. Every check but DRC had ended
-by 23:30 with the same lines as the release run below (27 passed, sdc open on its
-``tool:`` row); its DRC, which runs the kit's extra decks too, was still running when this
-record was first written.
+``signoff run signoff/loches.toml --out build/signoff/loches -j 12 --record`` (signoff
+1.6d), started at 22:17 UTC, ended at 00:17 ``SIGNOFF OPEN loches (not signed off): 27
+passed; open: sdc; not applicable: lock, frozen, rebuilt, levels, faults, record``::
+
+    PASS  design, size, placement, bench, structure, antenna, crossings, grid, parasitics,
+          electrical, slack, corners, equiv, coverage, exceptions, constrained, clocks,
+          macros, routing, power, rtl, ir, gatesim, mutants, lvs, drc, goals
+    OPEN  sdc          21 of 22 items passed
+          fail output_delay/func: pps_out: no [[timing.port]] gives output_ns (the SDC
+          has [0, -3.49] ns against the pin edge at slow_1p08V_125C) [open: tool: ...]
+    N/A   lock (no lock folder beside the clean checkout), frozen, rebuilt, levels,
+          faults, record (figures written to runs/signoff.csv)
+    times: slack 249 s, clocks 416 s, routing 1562 s, lvs 3069 s, drc 7238 s
+
+Every check on the design passed: timing on extracted parasitics in both modes at every
+corner (setup +0.28309 ns, hold +0.017242 ns), clock pin slew (worst 128.9 ps typical at
+``ram_write_data[20]``, none of 8,915 pins over 150 ps), electrical, routing (0 router
+violations, 4,622,489 um of wire), DRC with the kit's extra decks (7,238 s), LVS,
+antennas, parasitics, the logic checks and the bench. The one open item is the ``tool:``
+row for the 1PPS output bound. Figures written to ``runs/signoff.csv``: cell area
+1,128,319 um2, power 27.043 mW, 53,508 cells after synthesis, 43,447 timed endpoints.
 
 Release run
 ===========
@@ -103,8 +119,50 @@ figures with runs/signoff.csv as committed (R30's) and found each within 2%.
 Own checks
 ==========
 
-The own checks run after the sign-off step; they had not run when this record was first
-written.
+``make signoff`` ended ``8 passed, 1 failed`` at 00:32 UTC. Passed: the sign-off step
+(it passes on ``SIGNOFF OPEN``, whose only open row is a ``tool:`` row), scan shift on the
+final netlist, four-state, EM report, IR report, BIST on the final netlist, trunk width
+and 1PPS at every corner. Failed: the target script, on utilisation alone.
+
+Trunk width, closed by commit 7ad963d (R30: 3 offenders)::
+
+    core_clk   1508 trunk nets,     0 offenders,  2024 leaf nets
+    fe_clk       29 trunk nets,     0 offenders,    18 leaf nets
+    apb_pclk      7 trunk nets,     0 offenders,    16 leaf nets
+    1510 trunk nets in all, 1510 with routed wires, 1510 clean, 0 offenders
+    check_trunk_width: passed
+
+The target script::
+
+    PASS   parasitics             every loaded driver annotated, port nets aside
+    PASS   die size               die 2426.0 x 2426.0 um, core 1734.2 x 1735.0 um
+    FAIL   utilization            61.8 % of the core, target 56 % within 3 points
+    PASS   pads per edge          W17 S13 E19 N19 against W17 S13 E19 N19
+    PASS   1PPS pad to pad        7.97 ns, limit 12 ns
+    FIGURE port register clocks   apb_pclk 56 registers, insertion 1.056 to 1.095 ns,
+           skew 40 ps; core_clk 1 registers, insertion 2.585 ns; fe_clk 12 registers,
+           insertion 1.506 to 1.550 ns, skew 44 ps
+
+1PPS pad to pad at every corner, late and early: slow 7.97 and 6.76 ns, typical 4.90 and
+3.97 ns, fast 3.35 and 2.64 ns (``u_core/u_pulse/pps_out`` launches).
+
+BIST on the final netlist: ``BIST FINAL PASS``, ``BIST_PASS`` 0xff, every macro in exactly
+its cycle count, 31,360 cycles under test, done seen 31,464 core cycles after the start.
+
+IR report at 1.25 times the peak power (27.0435 mW, sign-off's power check on the
+sustained workload at the slow corner), equal to R30's::
+
+    rail  drop    mV    limit  worst instance                   signoff at the workload's power
+    VDD   0.298%  3.22  2.0%   clkbuf_5_7_0_inner_core_clk_regs 0.238% 2.57 mV, limit 1.6%
+    VSS   0.340%  3.67  2.0%   clkbuf_0_inner_core_clk_regs     0.272% 2.94 mV, limit 1.6%
+    pad currents: VDD 30.805 mA in all, 4.216 to 8.310 mA a pad
+
+EM report at the same power, the worst class of each rail against 70% of 60% of the
+technology LEF's limit, equal to R30's::
+
+    VDD  Metal1 rails  0.128 mA/um  bar 0.420  ratio 0.305  at (1670.81, 926.10)
+    VSS  Metal1 rails  0.140 mA/um  bar 0.420  ratio 0.334  at (2060.57, 1451.52)
+    VSS  TopVia2 vias  1.271 mA/cut bar 4.200  ratio 0.303
 
 Clock insertion delay and skew
 ==============================

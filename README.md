@@ -26,59 +26,58 @@ electrical, routing, DRC, LVS, antennas, parasitics, logic, bench), and the one 
 is the 1PPS output bound that a sign-off port entry cannot state (a `tool:` row). The
 release run, `signoff run signoff/loches.toml --release` on R31's results, ended
 `SIGNOFF FAIL` with 28 checks passed and that same row failed, since under `--release` an
-open row fails. The make's own checks (utilisation among them, which misses) follow its sign-off step. So the chip is not signed off.
+open row fails. Of the own checks of the same `make signoff` (`8 passed, 1 failed`), every one passes but the target script on utilisation (61.8% against 56% +/- 3, missed by three attempts); the trunk width now passes on all 1,510 trunk nets. So the chip is not signed off.
 
 ## Targets and results
 
-Figures marked R30 come from `make signoff SIGNOFF_ARGS=--record` in a clean checkout of
-commit 6749b2d with an empty build folder
-([runs/r30_final_run.rst](runs/r30_final_run.rst)); sign-off figures are signoff's own,
+Figures marked R31 come from `make signoff SIGNOFF_ARGS=--record` in a clean checkout of
+commit 2bf64df with an empty build folder
+([runs/r31_final_run.rst](runs/r31_final_run.rst)); sign-off figures are signoff's own,
 flow figures the stage summaries. Earlier runs are in [runs/](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup, slow corner | 8.51 ns | WNS +0.224 ns (sign-off, extracted; no ECO change) | R30 |
-| Hold, every corner and mode | 0 | met everywhere; worst +0.023 ns, shift mode at the fast corner | R30 |
-| Setup and hold at global route, both modes, sign-off's RC scale | 8.51 ns and 40 ns; 0 | func setup +0.320 ns slow; hold +0.095 ns fast, +0.205 ns slow; shift hold +0.006 ns fast, +0.000 ns slow; overflow 0 | R30 |
-| Clock pin slew, typical corner | 150 ps | every pin within; worst 129 ps (sign-off's clocks check passes) | R30 |
-| Clock trunk rule | every trunk net | 1,507 of 1,510 clean; 3 nets buffered by the global-route slew step miss it | R30, `make trunk-width` |
-| Detailed route | 0 | 0 router violations; antenna nets 77, 5, 0 over the repair rounds | R30 |
-| Routing, DRC, LVS | clean | clean (sign-off) | R30 |
-| Electrical | Liberty | no pin over (sign-off) | R30 |
-| Peak power (sustained workload), slow corner | -- | 27.0 mW (sign-off's power check) | R30 |
-| Static IR drop at the workload's power | 1.6% | VDD 0.238%, VSS 0.272% (2.94 mV); sign-off's ir check passes | R30 |
-| Static IR drop at 1.25 x peak power | 2% | VDD 0.298%, VSS 0.340% (3.67 mV) | R30, `make ir-report` |
-| Supply current density at 1.25 x peak power | 70% of 60% of the LEF limit | worst 0.334 of that bar (VSS Metal1 rails) | R30, `make em-report` |
-| 1PPS pad to pad, slow corner | 12 ns | 7.97 ns late, 6.76 ns early (extracted) | R30, `make targets-final` |
-| 1PPS pad to pad, typical and fast corners | -- (board calibrates) | 4.91 ns, 3.36 ns (late) | R30, `make pps-corners` |
-| Memory BIST on the final netlist | 10 N cycles a macro, 31,360 in all | every macro passes in exactly 10 N cycles | R30, `make bist-final` |
-| Block schedule | 7,351 cycles | 6,560 | bench `workload`; R30 |
-| Solver, three exclusions | 2,350 cycles | 1,027 (36 channels) | bench `workload`; R30 |
-| Tick sample to solution | 9,987 cycles | 7,612 | bench `workload`; R30 |
+| Core clock setup, slow corner | 8.51 ns | WNS +0.283 ns (sign-off, extracted; no ECO change) | R31 |
+| Hold, every corner and mode | 0 | met everywhere; worst +0.017 ns, shift mode at the fast corner | R31 |
+| Setup and hold at global route, both modes, sign-off's RC scale | 8.51 ns and 40 ns; 0 | func setup +0.320 ns slow; hold +0.095 ns fast, +0.205 ns slow; shift hold +0.006 ns fast, +0.000 ns slow; overflow 0 | R31 |
+| Clock pin slew, typical corner | 150 ps | every pin within; worst 129 ps (sign-off's clocks check passes) | R31 |
+| Clock trunk rule | every trunk net | 1,510 of 1,510 clean | R31, `make trunk-width` |
+| Detailed route | 0 | 0 router violations; antenna nets 81, 8, 0 over the repair rounds | R31 |
+| Routing, DRC, LVS | clean | clean (sign-off) | R31 |
+| Electrical | Liberty | no pin over (sign-off) | R31 |
+| Peak power (sustained workload), slow corner | -- | 27.0 mW (sign-off's power check) | R31 |
+| Static IR drop at the workload's power | 1.6% | VDD 0.238%, VSS 0.272% (2.94 mV); sign-off's ir check passes | R31 |
+| Static IR drop at 1.25 x peak power | 2% | VDD 0.298%, VSS 0.340% (3.67 mV) | R31, `make ir-report` |
+| Supply current density at 1.25 x peak power | 70% of 60% of the LEF limit | worst 0.334 of that bar (VSS Metal1 rails) | R31, `make em-report` |
+| 1PPS pad to pad, slow corner | 12 ns | 7.97 ns late, 6.76 ns early (extracted) | R31, `make targets-final` |
+| 1PPS pad to pad, typical and fast corners | -- (board calibrates) | 4.90 ns, 3.35 ns (late) | R31, `make pps-corners` |
+| Memory BIST on the final netlist | 10 N cycles a macro, 31,360 in all | every macro passes in exactly 10 N cycles | R31, `make bist-final` |
+| Block schedule | 7,351 cycles | 6,560 | bench `workload`; R31 |
+| Solver, three exclusions | 2,350 cycles | 1,027 (36 channels) | bench `workload`; R31 |
+| Tick sample to solution | 9,987 cycles | 7,612 | bench `workload`; R31 |
 | Programmed time to solution | 9,987 cycles | every tick checked in every run; 711 at most in `workload` | bench |
-| Die, core | locked outline, die at most 5,886,000 um2 | 2,426 x 2,426 um die (5,885,476 um2), 1,734.2 x 1,735.0 um core | R30 |
-| Utilisation | 56% +/- 3 | 60.3% after the tree, 61.7% at global route, 61.8% final (the target script); sign-off's cell area 1,128,200 um2 | R30 |
-| Pads per edge | W17 S13 E19 N19 | W17 S13 E19 N19 | R30 |
-| Scan chains | 8 | 8 chains, 8,915 scan flops; the shift simulation passes on the final netlist | R30 |
-| Coverage | 90% lines and branches | 99.6% and 99.3%; sign-off's coverage check passes | `make bench` at 13f36be; R30 |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20; sign-off's mutants check passes | `make bench` at 13f36be; R30 |
+| Die, core | locked outline, die at most 5,886,000 um2 | 2,426 x 2,426 um die (5,885,476 um2), 1,734.2 x 1,735.0 um core | R31 |
+| Utilisation | 56% +/- 3 | 60.3% after the tree, 61.7% at global route, 61.8% final (the target script); sign-off's cell area 1,128,319 um2 and utilisation 61.83% | R31 |
+| Pads per edge | W17 S13 E19 N19 | W17 S13 E19 N19 | R31 |
+| Scan chains | 8 | 8 chains, 8,915 scan flops; the shift simulation passes on the final netlist | R31 |
+| Coverage | 90% lines and branches | 99.6% and 99.3%; sign-off's coverage check passes | `make bench` at 13f36be; R31 |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20; sign-off's mutants check passes | `make bench` at 13f36be; R31 |
 
 ## Sign-off
 
-`signoff run signoff/loches.toml --record` (signoff 1.6d), inside R30's `make signoff`,
+`signoff run signoff/loches.toml --record` (signoff 1.6d), inside R31's `make signoff`,
 ended `SIGNOFF OPEN loches (not signed off): 27 passed; open: sdc`.
 
 | Result | Checks |
 |---|---|
-| PASS (27) | design, size, placement, structure, bench, antenna, crossings, grid, equiv, parasitics, electrical, slack, coverage, corners, exceptions, constrained, clocks, macros, routing, power, ir, rtl, gatesim, mutants, lvs, drc, goals |
+| PASS (27) | design, size, placement, bench, structure, antenna, crossings, grid, parasitics, electrical, slack, corners, equiv, coverage, exceptions, constrained, clocks, macros, routing, power, rtl, ir, gatesim, mutants, lvs, drc, goals |
 | OPEN (pending row) | sdc: the 1PPS output bound (`tool:`) |
-| not applicable | rebuilt, frozen, levels, faults; record (its 16 figures written to [runs/signoff.csv](runs/signoff.csv)); lock in the clean checkout, which has no lock folder beside it |
+| not applicable | rebuilt, frozen, levels, faults; record (its figures written to [runs/signoff.csv](runs/signoff.csv)); lock in the clean checkout, which has no lock folder beside it |
 
 The own checks of the same run: scan shift on the final netlist, four-state, EM report,
-IR report, BIST on the final netlist and 1PPS at every corner passed; the trunk-width
-check failed on three nets (1,507 of 1,510 clean) and the target script on utilisation
-(61.8%). `make signoff` ended `7 passed, 2 failed` after 4 h 50 min, from an empty
-build folder.
+IR report, BIST on the final netlist, trunk width and 1PPS at every corner passed; the
+target script failed on utilisation (61.8%). `make signoff` ended `8 passed, 1 failed`
+after 5 h 59 min (18:33 to 00:32 UTC), from an empty build folder.
 
 ## Release
 
@@ -89,7 +88,7 @@ signoff/loches.toml --release --out <own folder> -j 6` (signoff 1.6d) on R31's r
 ended `SIGNOFF FAIL loches (not signed off): 28 passed; failed: sdc`. The failed item is
 the 1PPS output bound, which stands in [signoff/pending](signoff/pending) as a `tool:`
 row and which an open row cannot pass under `--release`; the target script measures the
-bound instead (7.97 ns against 12 ns in R30). The release's DRC ran without the kit's
+bound instead (7.97 ns against 12 ns in R31). The release's DRC ran without the kit's
 extra decks, which signoff leaves out of a release over 10,000 cells; R31's own sign-off
 step runs them. Release 1.0 is therefore not signed off; the open items are listed
 below. Later commits add records and documents, and commit 977fb95 adds the clock report
@@ -108,13 +107,17 @@ Closed:
 - Constraints for the `func` and `shift` modes ([constraints/](constraints/)), and the
   flow from synthesis to a filled GDS with seal ring ([flow/](flow/)).
 - Own checks, each seen to fail on a bad input (table below).
-- In R30, from an empty folder: every sign-off check on the design passes: timing on
+- In R31, from an empty folder: every sign-off check on the design passes: timing on
   extracted parasitics in both modes at every corner, clock pin slew, routing, DRC, LVS,
   antennas, parasitics, electrical, logic (equivalence, RTL match, structure, crossings,
   gate-level simulation), placement, grid, IR, power and macros; the only open row is
-  the 1PPS `tool:` row. The own checks pass but for utilisation and trunk width (below).
+  the 1PPS `tool:` row. The own checks pass but for utilisation (below), trunk width
+  included (closed by commit 7ad963d; R30 had 3 offenders).
+- The release run of release 1.0 on R31's results (see Release).
+- Each clock's insertion delay and skew, in the specification and in the R31 record
+  (`make clock-report`).
 
-What the closure changed (R23 to R30):
+What the closure changed (R23 to R31):
 - All timing and electrical repair at global route, in `func` and `shift` at the slow
   and fast corners, at sign-off's RC scale (capacitance times 1.12 slow, 0.88 fast), with
   a hold margin of 0.2 ns and a setup margin of 0.4 ns; buffers at every memory input
@@ -122,40 +125,32 @@ What the closure changed (R23 to R30):
 - Wire estimates from per-layer figures fitted to the kit's extraction
   ([flow/wire_rc.tcl](flow/wire_rc.tcl), generated by
   [scripts/fit_wire_rc.py](scripts/fit_wire_rc.py) from R27's routed database): global
-  route read +0.320 ns and the extraction +0.088 ns in R28 (+0.224 ns in R30), where the platform's figures
+  route read +0.320 ns and the extraction +0.088 ns in R28 (+0.224 ns in R30, +0.283 ns in R31), where the platform's figures
   had read -0.048 and -0.854 ns in R26.
 - The clock tree balanced to its free registers, memories clocked at least 0.65 ns ahead
   of their writers (review R13), fanout 8, clock-pin slew checked on placement estimates
-  and again on the global routes before the final repair pass (R30: 5 nets over 0.2 ns
+  and again on the global routes before the final repair pass (R30 and R31: 5 nets over 0.2 ns
   slow, 2 drivers made larger, 5 buffers; worst pin 129 ps typical after routing, where
   R28 had 8 pins at 173 to 244 ps), the trunk rule on every trunk net the tree step
-  builds.
-- Antennas repaired in up to four rounds after the detailed route (R30: 77, 5, 0).
-- The ECO only for a residue on extracted parasitics, with no electrical repair; R28 and
-  R30 had none, and the ECO kept the routed database.
+  builds and on the nets that the global-route slew step buffers.
+- Antennas repaired in up to four rounds after the detailed route (R31: 81, 8, 0).
+- The ECO only for a residue on extracted parasitics, with no electrical repair; R28, R30 and
+  R31 had none, and the ECO kept the routed database.
 - Port pins on the pad cells' Metal5 pad pins, pad straps split at 30 um, fill cut from
   the gaps between routed wires, memory output registers at their pins, `test_mode`
   buffered; `shift` mode with `scan_en` free.
 
 Open (each in [signoff/pending](signoff/pending) with its figure and cause, where
 signoff has a row for it):
-- Trunk width (own check): 3 of 1,510 trunk nets in R30 lack the double rule, the three
-  nets on which the global-route slew step put a buffer (the multiplier's operand clock
-  leaf, the solver's `alu_clock` leaf, the tick schedule's `net21384`). A leaf net with
-  a buffer among its loads becomes a mixed trunk net, which the rule covers, and the
-  step did not give it the rule: a miss of commit 5525832, found by R30. Since commit
-  7ad963d the step applies the trunk rule before its incremental route; judged at global
-  route on R30's tree database, the three nets carry the rule and the stage summary
-  equals R30's. Not yet through a detailed route.
 - The ECO's route with held nets does not converge (R27 trial: 98 markers; a probe that
   changed no cell stood at 126, every marker between a rerouted and a held net) and, run
   to its end, crashed the router while it wrote its result back (signal 11 in
   `updateDbAccessPoints`). A run with a timing or antenna residue would stop in the ECO.
 - Utilisation 61.8% against 56% +/- 3 at the locked outline, missed by three attempts
-  (R20, R23, R25) and by R26, R28 and R30.
-- Release 1.0 has not been made: it waits on a run from an empty folder (from commit
-  7ad963d or later) in which the trunk-width check passes, and then `signoff run signoff/loches.toml --release` on its
-  results (about 2 h more on this machine).
+  (R20, R23, R25) and by R26, R28, R30 and R31 (61.8%): the tree, its balance cells
+  and the hold and setup repair of both modes add about three points after placement.
+- Release 1.0 is not signed off: its release run fails on the 1PPS `tool:` row alone,
+  which an open row cannot pass under `--release`.
 - The 1PPS output bound cannot be written as a sign-off port entry (a `tool:` row); the
   target script measures it instead.
 - The receiver-time wrap and the programmed-time bound are covered by the tick-schedule
@@ -253,7 +248,8 @@ The full run is:
 It builds every stage from synthesis to the filled GDS (about four and a half hours on
 eight threads in R26: detailed routing 94 minutes, the ECO 54, sign-off about 80; in
 R30, from an empty folder on a machine about twice as slow and fourteen threads, 4 h 50
-min: detailed routing with three antenna rounds 102 minutes, sign-off 120), runs `signoff run signoff/loches.toml` with every
+min: detailed routing with three antenna rounds 102 minutes, sign-off 120; R31, the same
+way, 5 h 59 min with detailed routing 155 minutes), runs `signoff run signoff/loches.toml` with every
 check, then the own checks on the final database, and ends with `N passed, N failed`.
 signoff's verdict is OPEN while each of its failures stands in
 [signoff/pending](signoff/pending). `make signoff SIGNOFF_ARGS=--record` also writes the
@@ -263,8 +259,9 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make g
 `make droute`, `make eco`, `make final`, `make gds`, `make early`, `make check-floorplan`,
 `make targets`, `make scan-sim`, `make fourstate`, `make lint`, `make bench`, and the
 hand-off reports on the final database, which `make signoff` also runs: `make em-report`
-(also `make density`), `make ir-report`, `make bist-final` and `make pps-corners`. `make
-pad-list` writes the table of pads and bond-pad centres. Their figures on R23 are in the
+(also `make density`), `make ir-report`, `make bist-final`, `make pps-corners` and `make
+clock-report`. `make
+pad-list` writes the table of pads and bond-pad centres. Their figures on R31 are in the
 integration notes. Each flow
 stage saves a database under `build/flow/results` and reruns only when the content of its
 inputs changes. The hand-off views are `build/flow/results/final.gds`, `final.lef`,
