@@ -4,14 +4,14 @@ Loches-GTR integration notes
 
 Loches-GTR is delivered as one flat chip with its pad ring, seal ring and fill. These
 notes cover what the board, the front end, the tester and the host software must do for
-the timing and the solution to hold. Figures come from R30, one uninterrupted ``make
-signoff`` from a clean checkout of commit 6749b2d with an empty build folder, and from the
-hand-off reports that ``make signoff`` runs on its final database (``make em-report``,
-``make ir-report``, ``make bist-final`` and ``make pps-corners``). In R30 every sign-off
-check on the design passes, timing met in both modes at every corner on extracted
-parasitics (setup +0.224 ns at the slow corner, hold +0.023 ns worst); the chip is not
-signed off, since utilisation and the trunk-width check stay open and the 1PPS output
-bound is a row that signoff cannot take. The README lists each open item with its cause.
+the timing and the solution to hold. Figures come from R31, one uninterrupted ``make
+signoff`` from a clean checkout of commit 2bf64df (release 1.0) with an empty build folder,
+and from the hand-off reports that ``make signoff`` runs on its final database (``make
+em-report``, ``make ir-report``, ``make bist-final`` and ``make pps-corners``). In R31 every
+sign-off check on the design passes, timing met in both modes at every corner on extracted
+parasitics (setup +0.283 ns at the slow corner, hold +0.017 ns worst); the chip is not
+signed off, since utilisation stays open and the 1PPS output bound is a row that signoff
+cannot take. The README lists each open item with its cause.
 
 Pads
 ====
@@ -19,7 +19,7 @@ Pads
 The die is 2,426 um square with 68 pads: 52 signal pads, five core supply pairs and three
 I/O supply pairs. Each pad cell has a 70 um bond pad outside it, between the pad row and
 the seal ring. Centres are in um from the die's lower left corner. The table is written by
-``make pad-list`` from R30's final database.
+``make pad-list`` from R31's final database (the same table as R30's).
 
 ===== ================= ======================= ====================== ====== ======
 Edge  Pin               Cell                    Instance               x (um) y (um)
@@ -104,11 +104,11 @@ pair on the south edge.
 
 The peak power is the testbench's sustained workload (every channel tracking, the solver
 taking three exclusions each tick, and the host draining the dump FIFO). signoff's power
-check on R30 reads 27.04 mW for it (run ``test=workload``, mode ``func``, slow corner, on
+check on R31 reads 27.04 mW for it (run ``test=workload``, mode ``func``, slow corner, on
 the extracted final netlist). The pad cells are left out of the core grid's analysis.
 
 At 1.25 times the peak (33.81 mW in the core, 30.8 mA a rail) the grid draws these
-currents through the core supply pads (``make ir-report``, R30):
+currents through the core supply pads (``make ir-report``, R31):
 
 ============ ============ ========= ============ ============ =========
 ``VDD`` pad  Instance     mA        ``VSS`` pad  Instance     mA
@@ -150,7 +150,7 @@ Current density
 
 Every ring, strap and via of both rails is judged at 1.25 times the peak against 70% of
 60% of the technology LEF's ``DCCURRENTDENSITY AVERAGE``, from the currents of signoff's
-own grid analysis (``make em-report``). The worst item of each class on R30 with a ratio of
+own grid analysis (``make em-report``). The worst item of each class on R31 with a ratio of
 0.04 or more, worst first (the via stacks from Metal1 to Metal5 read 0.032 at most):
 
 ========================= ===================== ============ ========= =====
@@ -233,15 +233,15 @@ synchronisers are bypassed, and the tester holds both resets released while it s
 The 1PPS edge follows GNSS time by the pad-to-pad delay from the ``core_clk`` input to the
 ``pps_out`` output plus the one-to-two-cycle stamp delay. The board calibrates the sum
 once. Only the slow corner has a limit (12 ns). ``make pps-corners`` measures every corner
-on R30's final database with that corner's Liberty and SPEF, the 10 pF load and the 5%
+on R31's final database with that corner's Liberty and SPEF, the 10 pF load and the 5%
 derate:
 
 ====== =============== ================ =========
 Corner Late (derated)  Early (derated)  Limit
 ====== =============== ================ =========
 slow   7.97 ns         6.76 ns          12 ns
-typ    4.91 ns         3.98 ns          --
-fast   3.36 ns         2.64 ns          --
+typ    4.90 ns         3.97 ns          --
+fast   3.35 ns         2.64 ns          --
 ====== =============== ================ =========
 
 The kit's extraction rules hold one nominal model, so the three SPEFs carry the same
@@ -277,13 +277,14 @@ Scan
 
 Scan uses ``test_mode`` = 1 and ``scan_en`` = 1 to shift, with ``core_clk`` at 25 MHz
 and both resets released. The eight chains run from ``apb_pwdata[i]`` to
-``apb_prdata[i]`` and hold 1,114 or 1,115 flops each on R30, so a load or unload takes
+``apb_prdata[i]`` and hold 1,114 or 1,115 flops each on R31, so a load or unload takes
 1,115 shift cycles (44.6 us). The tester changes its inputs between 10 ns and 16 ns
 after a ``core_clk`` rising edge at the pins and strobes the outputs 20 ns after it. The
-scan shift simulation passes on R30's final netlist. Capture cycles (``scan_en`` = 0 in
+scan shift simulation passes on R31's final netlist. Capture cycles (``scan_en`` = 0 in
 test mode) are timed with the shift cycles in the ``shift`` mode at 40 ns on ``core_clk``
-(R30: setup +11.47 ns, hold +0.023 ns at worst, extracted), so a tester may capture at
-25 MHz.
+(R31, sign-off's slack check on extracted parasitics: setup +4.49 ns at the slow corner,
+hold +0.017 ns at the fast corner; the flow's ECO-stage timing reads setup +11.48 ns for the
+same mode, a difference not traced here), so a tester may capture at 25 MHz.
 
 Memory BIST
 -----------
@@ -299,7 +300,7 @@ after reset). It destroys the contents of the RAMs.
    failed one (bit order as in the interface document).
 
 On a tester the APB pins take the functional APB timing above, at ``apb_pclk`` of
-25 MHz. ``make bist-final`` runs these steps at the pins of R30's final netlist, with the
+25 MHz. ``make bist-final`` runs these steps at the pins of R31's final netlist, with the
 kit's SRAM models and cell models from the kit's Liberty, without delays (so it checks the
 netlist's function and connections, and timing stays with sign-off). Each macro was
 tested for exactly the specification's cycle count:
@@ -321,3 +322,24 @@ Measurement store   pass    2,560
 began (the host polled every ten APB cycles), against 31,360 cycles of March
 operations. With bit 9 of the loop-filter RAM's read data held at 1, the same run reads
 ``BIST_PASS`` as ``0xEF``, so that macro alone fails.
+
+Open items
+==========
+
+Release 1.0 (commit 2bf64df, run R31) is not signed off. These items stand:
+
+- The 1PPS output bound (12 ns pad to pad at the slow corner) cannot be written as a
+  sign-off port entry, which takes a minimum and a maximum with the minimum first, so the
+  ``sdc`` check keeps it open and the release run fails on it alone. The target script
+  measures the bound instead: 7.97 ns in R31.
+- Utilisation is 61.8% against the target of 56% +/- 3 at the locked outline: the clock
+  trees, their balance cells and the hold and setup repair of both modes add about three
+  points after placement. Three attempts and three later runs missed it.
+- The ECO stage's route with held nets did not converge in a trial (R27) and crashed the
+  router at its end; R28, R30 and R31 had no ECO residue, so the stage kept the routed
+  database and never routed. A later change that leaves a residue would meet it.
+- The hand-off Liberty views are written in a session that reads the constraints'
+  ``set_driving_cell`` (``sg13g2_buf_4`` on every input, the clock inputs included).
+  The timing-model writer is known to count such a driver into the input arcs; this was
+  not measured on these views, and a level above that models its own drivers should
+  check it before use.

@@ -151,6 +151,10 @@ signoff has a row for it):
   and the hold and setup repair of both modes add about three points after placement.
 - Release 1.0 is not signed off: its release run fails on the 1PPS `tool:` row alone,
   which an open row cannot pass under `--release`.
+- The hand-off Liberty views are written with the constraints' driving cell on every
+  input, clocks included; the timing-model writer is known to count such a driver into
+  the input arcs, which was not measured on these views (listed in the integration
+  notes).
 - The 1PPS output bound cannot be written as a sign-off port entry (a `tool:` row); the
   target script measures it instead.
 - The receiver-time wrap and the programmed-time bound are covered by the tick-schedule
