@@ -8,29 +8,9 @@ source flow/clock_nets.tcl
 
 # LIBRARIES AND DATABASE
 set corner $::env(CLOCK_CORNER)
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set views {
-  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
-  typ {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C}
-  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
-}
-lassign [dict get $views $corner] cells pads memories
-read_liberty $platform/lib/$cells.lib
-read_liberty $platform/lib/$pads.lib
-read_db $::env(CLOCK_ODB)
-
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] && [sta::find_liberty_cell [$master getName]] eq "NULL"} {
-    read_liberty $sram_lib/[$master getName]_$memories.lib
-  }
-}
-
-read_sdc constraints/func.sdc
-read_spef $::env(CLOCK_SPEF)
-set_propagated_clock [all_clocks]
+set odb $::env(CLOCK_ODB)
+set spef $::env(CLOCK_SPEF)
+source scripts/corner_session.tcl
 # Arrivals are read from the timing graph, which the first slack query builds.
 sta::worst_slack -max
 

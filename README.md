@@ -91,8 +91,9 @@ row and which an open row cannot pass under `--release`; the target script measu
 bound instead (7.97 ns against 12 ns in R31). The release's DRC ran without the kit's
 extra decks, which signoff leaves out of a release over 10,000 cells; R31's own sign-off
 step runs them. Release 1.0 is therefore not signed off; the open items are listed
-below. Later commits add records and documents, and commit 977fb95 adds the clock report
-to `make signoff`'s own checks; none changes the RTL, the constraints or a flow stage.
+below. Later commits add records and documents, add the clock report to `make signoff`'s
+own checks (commit 977fb95) and share its corner loading with the 1PPS script (the same
+figures on R31's database); none changes the RTL, the constraints or a flow stage.
 
 ## What is closed and what is open
 
