@@ -81,7 +81,7 @@ after 5 h 59 min (18:33 to 00:32 UTC), from an empty build folder.
 
 ## Release
 
-Release 1.0 is the design of commit 2bf64df: the RTL, constraints and flow that R31 built
+Release 1.0 is the design of commit 2bf64df (git tag `release-1.0`): the RTL, constraints and flow that R31 built
 from an empty folder, with its hand-off views (`make signoff` writes them under
 `build/flow/results`, listed under Running it). Its release run, `signoff run
 signoff/loches.toml --release --out <own folder> -j 6` (signoff 1.6d) on R31's results,
