@@ -85,7 +85,8 @@ Release 1.0 is the design of commit 2bf64df (git tag `release-1.0`): the RTL, co
 from an empty folder, with its hand-off views (`make signoff` writes them under
 `build/flow/results`, listed under Running it). Its release run, `signoff run
 signoff/loches.toml --release --out <own folder> -j 6` (signoff 1.6d) on R31's results,
-ended `SIGNOFF FAIL loches (not signed off): 28 passed; failed: sdc`. The failed item is
+started once the flow had written them and run beside the make's own sign-off step (22:34
+to 23:50 UTC), ended `SIGNOFF FAIL loches (not signed off): 28 passed; failed: sdc`. The failed item is
 the 1PPS output bound, which stands in [signoff/pending](signoff/pending) as a `tool:`
 row and which an open row cannot pass under `--release`; the target script measures the
 bound instead (7.97 ns against 12 ns in R31). The release's DRC ran without the kit's
