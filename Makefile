@@ -80,7 +80,7 @@ signoff:
 	test $$failed -eq 0
 
 .PHONY: signoff-run scan-sim-final em-report density ir-report bist-final trunk-width targets-final pps-corners clock-report \
-        pad-list
+        pad-list compare-views
 
 # SIGNOFF_ARGS passes options to signoff, such as --record for the run whose figures runs/signoff.csv keeps.
 signoff-run:
@@ -122,6 +122,20 @@ clock-report:
 pad-list:
 	mkdir -p build/pad-list
 	PADS_ODB=$(FINAL) PADS_OUT=build/pad-list/pads.rst openroad -no_init -no_splash -exit scripts/pad_list.tcl
+
+# The hand-off Liberty views of this build against those of another (VIEWS_BEFORE names its results folder),
+# arc by arc at each corner
+VIEWS_BEFORE ?=
+compare-views:
+	test -n "$(VIEWS_BEFORE)" || { echo "VIEWS_BEFORE names the results folder to compare with"; exit 1; }
+	mkdir -p build/compare-views
+	status=0; \
+	for corner in slow typ fast; do \
+	    echo "== $$corner"; \
+	    python3 scripts/compare_views.py $(VIEWS_BEFORE)/final_$$corner.lib $(FLOW_DIR)/results/final_$$corner.lib \
+	        || status=1; \
+	done > build/compare-views/views.txt; \
+	cat build/compare-views/views.txt; exit $$status
 
 # FLOW
 -include flow/flow.mk
