@@ -11,7 +11,10 @@ em-report``, ``make ir-report``, ``make bist-final`` and ``make pps-corners``). 
 sign-off check on the design passes, timing met in both modes at every corner on extracted
 parasitics (setup +0.283 ns at the slow corner, hold +0.017 ns worst); the chip is not
 signed off, since utilisation stays open and the 1PPS output bound is a row that signoff
-cannot take. The README lists each open item with its cause.
+cannot take. R32 (commit 68bfbba, release 1.1) built the final stage again on R31's
+routed database, with the timing views written without the board's driver (see Timing
+views); its layout, sign-off figures and hand-off reports equal R31's. The README lists
+each open item with its cause.
 
 Pads
 ====
@@ -223,7 +226,7 @@ Each domain has its own reset, and either can be asserted alone.
   touches a core register. An access to a core register before then ends with
   ``apb_pslverr`` and a write is dropped.
 
-At power-up we hold both resets low until the supplies and all three clocks are stable,
+At power-up, hold both resets low until the supplies and all three clocks are stable,
 release ``apb_presetn``, then ``core_rst_n``, and poll ``CORE_STATE``. In test mode the
 synchronisers are bypassed, and the tester holds both resets released while it shifts.
 
@@ -246,6 +249,44 @@ fast   3.35 ns         2.64 ns          --
 
 The kit's extraction rules hold one nominal model, so the three SPEFs carry the same
 wires, and the corners differ by their cells and pads.
+
+Timing views
+============
+
+``make signoff`` writes one Liberty view of the chip for each corner (``final_slow.lib``,
+``final_typ.lib`` and ``final_fast.lib`` in the flow's results folder), each in an
+OpenROAD session of its own that loads only that corner's libraries and SPEF, in the
+functional mode. With several corners in one session the fast view would take the slow
+corner's delays on its clock paths and hide hold misses at the next level.
+
+From commit 68bfbba (run R32) the views are written from the functional constraints
+without the board's driving cell. The timing-model writer counts an input's driving
+cell into every arc from that input, so a level above that puts its own driver at the
+pins would count the board's ``sg13g2_buf_4`` twice. Each arc of a view therefore starts
+at the pin with no driver in front of it. The output arcs are tables over the load (1 to
+15 pF); the setup, hold and clock-tree arcs are single values. The constraints' 5% early and
+late derates are not in the arcs: the slow view written from R32's database with the
+derates unset was the same, table for table, so a level above applies its own derates to
+the views.
+
+``make compare-views VIEWS_BEFORE=<results folder>`` compares the views arc by arc. R31's
+views (release 1.0), written with the driver, against R32's, written without it from the
+same routed database (largest change of each kind, ns):
+
+====================== ======= ======= =======
+Arc                    slow    typ     fast
+====================== ======= ======= =======
+clock tree, late       0.363   0.235   0.174
+clock tree, early      0.304   0.202   0.151
+clock to output        0.303   0.183   0.117
+setup                  0.119   0.085   0.077
+hold                   0.057   0.034   0.035
+====================== ======= ======= =======
+
+At the slow corner the ``core_clk`` clock tree reads 1.106 to 3.166 ns in R32's view
+against 1.353 to 3.467 ns in R31's, and ``pps_out`` rises 7.406 ns after ``core_clk`` at
+9 pF against 7.707 ns. The 1PPS figures above and the clock report count from the board's
+driver, as sign-off does; the views count from the pin.
 
 Host software
 =============
@@ -326,7 +367,8 @@ operations. With bit 9 of the loop-filter RAM's read data held at 1, the same ru
 Open items
 ==========
 
-Release 1.0 (commit 2bf64df, run R31) is not signed off. These items stand:
+Release 1.1 (commit 68bfbba, run R32, on R31's layout) is not signed off, nor is release
+1.0 (commit 2bf64df, run R31). These items stand:
 
 - The 1PPS output bound (12 ns pad to pad at the slow corner) cannot be written as a
   sign-off port entry, which takes a minimum and a maximum with the minimum first, so the
@@ -338,8 +380,3 @@ Release 1.0 (commit 2bf64df, run R31) is not signed off. These items stand:
 - The ECO stage's route with held nets did not converge in a trial (R27) and crashed the
   router at its end; R28, R30 and R31 had no ECO residue, so the stage kept the routed
   database and never routed. A later change that leaves a residue would meet it.
-- The hand-off Liberty views are written in a session that reads the constraints'
-  ``set_driving_cell`` (``sg13g2_buf_4`` on every input, the clock inputs included).
-  The timing-model writer is known to count such a driver into the input arcs; this was
-  not measured on these views, and a level above that models its own drivers should
-  check it before use.

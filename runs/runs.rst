@@ -51,6 +51,8 @@ R30  sign-off, empty folder extracted        +0.22 0.00  +0.023 0         0     
                                                          shift
 R31  sign-off, empty folder extracted        +0.28 0.00  +0.017 0         0     1,128,319 um2 / 61.8%
      and release run                                     shift
+R32  views and sign-off,    extracted        +0.28 0.00  +0.017 0         0     1,128,319 um2 / 61.8%
+     R31's stages seeded                                 shift
 ==== ====================== ================ ===== ===== ====== ========= ===== =====================
 
 - R01: `first placement of the full RTL, 8 lanes <r01_first_placement.rst>`_
@@ -97,7 +99,12 @@ R31  sign-off, empty folder extracted        +0.28 0.00  +0.017 0         0     
 
 .. image:: images/r31_droute.png
 
-R22, R23, R26, R28, R30 and R31 take setup (slow corner), hold (fast corner) and DRC (the kit deck's markers)
+- R32: `the timing views without the board's driver, and release 1.1
+  <r32_views_run.rst>`_, ``make signoff`` in a clean checkout of commit 68bfbba with R31's
+  stages up to the ECO in its build folder (same keys), and ``signoff run --release`` on
+  its results; the layout is R31's.
+
+R22, R23, R26, R28, R30, R31 and R32 take setup (slow corner), hold (fast corner) and DRC (the kit deck's markers)
 from signoff; the others come from the flow's own reports.
 
 R01 to R04 come from commit 2166b99's flow on the RTL before the solver and time-pulse

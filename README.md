@@ -16,9 +16,15 @@ facing inward (rings west, loop filter and range table north, dump FIFO and meas
 store east, state RAM south), six lane fences in the centre, 61 pads and the bond pads
 around them.*
 
-**Status: not signed off; release 1.0 is the design of commit 2bf64df.** R31
+**Status: not signed off; release 1.1 is the design of commit 68bfbba** (release 1.0,
+commit 2bf64df, with the hand-off timing views written without the board's driver). R31
 ([runs/r31_final_run.rst](runs/r31_final_run.rst)) is one uninterrupted `make signoff
 SIGNOFF_ARGS=--record` in a clean checkout of commit 2bf64df with an empty build folder.
+R32 ([runs/r32_views_run.rst](runs/r32_views_run.rst)) is `make signoff
+SIGNOFF_ARGS=--record` in a clean checkout of commit 68bfbba with R31's stages up to the
+ECO in its build folder (their keys are unchanged), which wrote the final views and GDS
+again and ran sign-off and the own checks: its layout is R31's, and every sign-off figure
+and own-check summary equals R31's.
 Its `signoff run` ended `SIGNOFF OPEN` with 27 checks passed: every check on the design
 passes (timing on extracted parasitics in both modes at every corner, with setup
 +0.283 ns and hold +0.017 ns at worst; clock pin slew, worst 129 ps at the typical corner;
@@ -26,7 +32,7 @@ electrical, routing, DRC, LVS, antennas, parasitics, logic, bench), and the one 
 is the 1PPS output bound that a sign-off port entry cannot state (a `tool:` row). The
 release run, `signoff run signoff/loches.toml --release` on R31's results, ended
 `SIGNOFF FAIL` with 28 checks passed and that same row failed, since under `--release` an
-open row fails. Of the own checks of the same `make signoff` (`8 passed, 1 failed`), every one passes but the target script on utilisation (61.8% against 56% +/- 3, missed by three attempts); the trunk width now passes on all 1,510 trunk nets. So the chip is not signed off.
+open row fails. Of the own checks of the same `make signoff` (`8 passed, 1 failed`), every one passes but the target script on utilisation (61.8% against 56% +/- 3, missed by three attempts); the trunk width now passes on all 1,510 trunk nets. R32 ended the same way (`SIGNOFF OPEN`, 27 passed; own checks `9 passed, 1 failed`, the clock report added). So the chip is not signed off.
 
 ## Targets and results
 
@@ -51,6 +57,7 @@ flow figures the stage summaries. Earlier runs are in [runs/](runs/runs.rst).
 | Supply current density at 1.25 x peak power | 70% of 60% of the LEF limit | worst 0.334 of that bar (VSS Metal1 rails) | R31, `make em-report` |
 | 1PPS pad to pad, slow corner | 12 ns | 7.97 ns late, 6.76 ns early (extracted) | R31, `make targets-final` |
 | 1PPS pad to pad, typical and fast corners | -- (board calibrates) | 4.90 ns, 3.35 ns (late) | R31, `make pps-corners` |
+| Timing views | one session a corner; no board driver in the arcs | R31's views carried the board's `sg13g2_buf_4` (clock-tree arcs up to 0.363 ns longer at the slow corner); R32's are written without it, summaries unchanged | R32, `make compare-views` |
 | Memory BIST on the final netlist | 10 N cycles a macro, 31,360 in all | every macro passes in exactly 10 N cycles | R31, `make bist-final` |
 | Block schedule | 7,351 cycles | 6,560 | bench `workload`; R31 |
 | Solver, three exclusions | 2,350 cycles | 1,027 (36 channels) | bench `workload`; R31 |
@@ -79,22 +86,35 @@ IR report, BIST on the final netlist, trunk width and 1PPS at every corner passe
 target script failed on utilisation (61.8%). `make signoff` ended `8 passed, 1 failed`
 after 5 h 59 min (18:33 to 00:32 UTC), from an empty build folder.
 
+R32's sign-off step (commit 68bfbba, the same signoff 1.6d) ended with the same line and
+the same checks, and `--record` wrote the same figures to runs/signoff.csv; its `make
+signoff` ended `9 passed, 1 failed` (the clock report added, utilisation failed).
+
 ## Release
 
-Release 1.0 is the design of commit 2bf64df (git tag `release-1.0`): the RTL, constraints and flow that R31 built
-from an empty folder, with its hand-off views (`make signoff` writes them under
-`build/flow/results`, listed under Running it). Its release run, `signoff run
-signoff/loches.toml --release --out <own folder> -j 6` (signoff 1.6d) on R31's results,
-started once the flow had written them and run beside the make's own sign-off step (22:34
-to 23:50 UTC), ended `SIGNOFF FAIL loches (not signed off): 28 passed; failed: sdc`. The failed item is
-the 1PPS output bound, which stands in [signoff/pending](signoff/pending) as a `tool:`
-row and which an open row cannot pass under `--release`; the target script measures the
-bound instead (7.97 ns against 12 ns in R31). The release's DRC ran without the kit's
-extra decks, which signoff leaves out of a release over 10,000 cells; R31's own sign-off
-step runs them. Release 1.0 is therefore not signed off; the open items are listed
-below. Later commits add records and documents, add the clock report to `make signoff`'s
-own checks (commit 977fb95) and share its corner loading with the 1PPS script (the same
-figures on R31's database); none changes the RTL, the constraints or a flow stage.
+Release 1.1 is the design of commit 68bfbba (git tag `release-1.1`): release 1.0's RTL,
+constraints and flow, with the final stage writing each corner's Liberty view without the
+board's driving cell, which release 1.0's views counted into every input and clock arc (up
+to 0.363 ns at the slow corner). R32 built it: `make signoff` in a clean checkout of
+68bfbba with R31's stages up to the ECO in the build folder, so its layout is R31's. Its
+release run, `signoff run signoff/loches.toml --release --out <own folder> -j 3`
+(signoff 1.6d) on R32's results, started once the flow had written them and run beside
+the make's own sign-off step (02:43 to 04:53 UTC), ended `SIGNOFF FAIL loches (not
+signed off): 28 passed; failed: sdc`, with the record check passing 18 of 18 figures
+against R31's. The failed item is the 1PPS output bound, which stands in
+[signoff/pending](signoff/pending) as a `tool:` row and which an open row cannot pass
+under `--release`; the target script measures the bound instead (7.97 ns against 12 ns).
+The release's DRC ran without the kit's extra decks, which signoff leaves out of a release
+over 10,000 cells; R32's own sign-off step runs them. Release 1.1 is therefore not signed
+off; the open items are listed below.
+
+Release 1.0 is the design of commit 2bf64df (git tag `release-1.0`), built by R31 from an
+empty folder; its release run on R31's results (22:34 to 23:50 UTC, `-j 6`) ended the same
+way, `SIGNOFF FAIL loches (not signed off): 28 passed; failed: sdc`. Its timing views
+carry the board's driver; use release 1.1's.
+
+Later commits add records, documents, the views comparison and an ECO trial hook; none
+changes the RTL, the constraints or a flow stage's result.
 
 ## What is closed and what is open
 
@@ -115,7 +135,10 @@ Closed:
   gate-level simulation), placement, grid, IR, power and macros; the only open row is
   the 1PPS `tool:` row. The own checks pass but for utilisation (below), trunk width
   included (closed by commit 7ad963d; R30 had 3 offenders).
-- The release run of release 1.0 on R31's results (see Release).
+- The release runs of release 1.0 on R31's results and of release 1.1 on R32's (see
+  Release).
+- Timing views written one corner a session and without the board's driver (R32); the
+  writer leaves the constraints' derates out of the arcs (probe in the R32 record).
 - Each clock's insertion delay and skew, in the specification and in the R31 record
   (`make clock-report`).
 
@@ -149,14 +172,17 @@ signoff has a row for it):
   to its end, crashed the router while it wrote its result back (signal 11 in
   `updateDbAccessPoints`). A run with a timing or antenna residue would stop in the ECO.
 - Utilisation 61.8% against 56% +/- 3 at the locked outline, missed by three attempts
-  (R20, R23, R25) and by R26, R28, R30 and R31 (61.8%): the tree, its balance cells
+  (R20, R23, R25) and by R26, R28, R30, R31 and R32 (61.8%): the tree, its balance cells
   and the hold and setup repair of both modes add about three points after placement.
-- Release 1.0 is not signed off: its release run fails on the 1PPS `tool:` row alone,
-  which an open row cannot pass under `--release`.
-- The hand-off Liberty views are written with the constraints' driving cell on every
-  input, clocks included; the timing-model writer is known to count such a driver into
-  the input arcs, which was not measured on these views (listed in the integration
-  notes).
+- Releases 1.0 and 1.1 are not signed off: each release run fails on the 1PPS `tool:`
+  row alone, which an open row cannot pass under `--release`.
+- The flow's own sessions with both modes loaded time every output pad without its
+  10 pF load (the pad drives 0 pF there; sign-off, one mode a session, has the load):
+  the flow read `shift` setup at +11.48 ns where sign-off reads +4.49 ns on the same
+  path. Only the pads' delay depends on that load, and every output path met at
+  sign-off. Giving the load again in each mode after the modes are read gave sign-off's
+  figure in a probe; that fix changes every stage from the floorplan on and has not been
+  run ([runs/r32_views_run.rst](runs/r32_views_run.rst)).
 - The 1PPS output bound cannot be written as a sign-off port entry (a `tool:` row); the
   target script measures it instead.
 - The receiver-time wrap and the programmed-time bound are covered by the tick-schedule
@@ -195,6 +221,7 @@ placed database.
 | 1PPS at every corner | `scripts/pps_corners.sh` | the pad-to-pad delay at the slow, typical and fast corners from the final SPEFs and each corner's Liberty, under 12 ns at the slow corner | the 4 mA pad on `pps_out` (`tests/cases/pps_corners_weak_pad.tcl`) |
 | Clock report | `scripts/clock_report.sh` | a report with no limit of its own: insertion delay and skew of each clock by sink group (registers without a gate, behind one gate, behind nested gates; memory clock pins), and each memory clock pin's lead over the register that launches its worst hold path, at the slow, typical and fast corners, in `build/clock-report`; it fails where it cannot measure | the fast corner's SPEF missing |
 | Trunk width | `scripts/check_trunk_width.sh` | every clock net from pad to the last branch above the leaves carries the double rule, and every routed segment is at twice minimum width | the rule removed from one trunk, or one trunk's wire narrowed (`tests/cases/check_trunk_width_*.tcl`) |
+| Views comparison | `scripts/compare_views.py` | a comparison with no limit of its own: the hand-off Liberty views of this build against another build's, table by table at each corner (`make compare-views VIEWS_BEFORE=<results folder>`); it fails where the two views do not have the same tables | a view cut off inside a table; a view with one output arc removed |
 | GDS stream | `flow/stream.py` | every cell has a layout and every via is kept | a cell without a layout (`tests/cases/stream_cell_without_layout.tcl`) |
 
 The trunk-width check lets a narrow segment stand only where the router tapers a trunk
@@ -255,7 +282,8 @@ It builds every stage from synthesis to the filled GDS (about four and a half ho
 eight threads in R26: detailed routing 94 minutes, the ECO 54, sign-off about 80; in
 R30, from an empty folder on a machine about twice as slow and fourteen threads, 4 h 50
 min: detailed routing with three antenna rounds 102 minutes, sign-off 120; R31, the same
-way, 5 h 59 min with detailed routing 155 minutes), runs `signoff run signoff/loches.toml` with every
+way, 5 h 59 min with detailed routing 155 minutes; R32, with the stages up to the ECO
+seeded, 2 h 13 min, of which sign-off 2 h), runs `signoff run signoff/loches.toml` with every
 check, then the own checks on the final database, and ends with `N passed, N failed`.
 signoff's verdict is OPEN while each of its failures stands in
 [signoff/pending](signoff/pending). `make signoff SIGNOFF_ARGS=--record` also writes the
@@ -267,7 +295,8 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make g
 hand-off reports on the final database, which `make signoff` also runs: `make em-report`
 (also `make density`), `make ir-report`, `make bist-final`, `make pps-corners` and `make
 clock-report`. `make
-pad-list` writes the table of pads and bond-pad centres. Their figures on R31 are in the
+pad-list` writes the table of pads and bond-pad centres, and `make compare-views
+VIEWS_BEFORE=<results folder>` compares the timing views with another build's. Their figures on R31 are in the
 integration notes. Each flow
 stage saves a database under `build/flow/results` and reruns only when the content of its
 inputs changes. The hand-off views are `build/flow/results/final.gds`, `final.lef`,
