@@ -51,6 +51,12 @@ foreach scene [get_scenes] {
 if {[check_antennas]} {
   set residue 1
 }
+# A trial of the repair and route on a database without residue: ECO_TRIAL=1 counts it as residue, and
+# a hold margin above the routed slack (ECO_HOLD_MARGIN on make's command line) gives the repair work.
+if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) eq "1"} {
+  puts "ECO trial: the routed database is repaired and routed as if it had residue"
+  set residue 1
+}
 if {!$residue} {
   puts "ECO residue: none, the routed database is kept"
   file copy -force [result 8_route.odb] [result 9_eco.odb]
@@ -257,11 +263,13 @@ puts "Nets over an antenna ratio before the ECO: $antenna_nets"
 # that wire keeps the router from reaching the cell's pins: in R27's trial 94 shorts on Metal2 stayed
 # between held wires and new pins. Every data net with a wire or via on Metal1 to Metal3 over such a
 # cell, 1 um around it included, is routed again too, and so is a clock leaf net there (its whole
-# routing, from its guides); a trunk there stays held and is counted.
+# routing, from its guides); a trunk there stays held and is counted. ECO_FREE_MARGIN (um) widens that
+# window for a trial.
 proc nets_over_cells {cells} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set margin $dbu
+  set margin_um [expr {[info exists ::env(ECO_FREE_MARGIN)] ? $::env(ECO_FREE_MARGIN) : 1}]
+  set margin [expr {round($margin_um * $dbu)}]
   set bucket [expr {20 * $dbu}]
   set boxes [dict create]
   foreach inst $cells {
