@@ -378,5 +378,9 @@ Release 1.1 (commit 68bfbba, run R32, on R31's layout) is not signed off, nor is
   trees, their balance cells and the hold and setup repair of both modes add about three
   points after placement. Three attempts and three later runs missed it.
 - The ECO stage's route with held nets did not converge in a trial (R27) and crashed the
-  router at its end; R28, R30 and R31 had no ECO residue, so the stage kept the routed
-  database and never routed. A later change that leaves a residue would meet it.
+  router at its end; R28, R30, R31 and R32 had no ECO residue, so the stage kept the
+  routed database and never routed. Three trials on R31's routed database with 55 hold
+  buffers stood at 554 to 779 router markers when they ended or were stopped, each marker
+  between a held and a rerouted net;
+  the route read from DEF no longer crashed. A later change that leaves a residue would
+  meet it.

@@ -156,3 +156,43 @@ repair upstream of the pads saw the same loads as sign-off; the output paths had
 at sign-off in every run since (R31: ``pps_out`` 7.97 ns against 12 ns). The fix, the
 load given again in each mode in ``load_modes``, changes the key of every stage from the
 floorplan on and needs a full run; it is listed as open.
+
+ECO route trials
+================
+
+No run since R27 left an ECO residue, so the ECO's repair and held-net route had not run
+since R27's trial. Commit 4387bd2 adds a trial hook to ``flow/eco.tcl``: ``ECO_TRIAL=1``
+counts a routed database as residue, and ``ECO_FREE_MARGIN`` widens the window (1 um by
+default) of nets rerouted around changed cells. Each trial ran on a copy of R31's routed
+database and extracted parasitics, with ``ECO_HOLD_MARGIN=0.1`` (the stage's own margin
+is 0.05 ns and R31's worst hold 0.017 ns): the repair found 588 endpoints under the margin
+and inserted 55 hold buffers, and 585 cells were new, resized or moved after
+legalisation. Trial C ran as scratch scripts beside the flow (the stage up to its route, then a
+session that reads the patched DEF, holds the same nets and routes); none of the trials
+changed the flow's stages or R32.
+
+====== ============================== ============ ============= ===================================
+Trial  Route                          Nets routed  Nets held     Router markers by iteration
+====== ============================== ============ ============= ===================================
+A      the stage as committed: held   4,468        63,929        13,240, 6,077, 5,641, 1,066, 735 ...
+       nets made special in the                                  554 after 24; then signal 11 in
+       flow's session (four threads)                             ``updateDbAccessPoints`` while the
+                                                                 router wrote its result back
+B      as A, window 5 um              9,100        58,127        19,008, 8,710, 8,108, 1,453, 948,
+                                                                 863, 808, 779 (stopped)
+C      as A, but the route in a       4,479        63,929        23,839, 10,896, 10,045, 1,524, 773
+       session read from the                                     ... 555 after 24; written back
+       patched DEF (eight threads)                               without a crash; 46 nets over an
+                                                                 antenna ratio, stopped in the
+                                                                 first antenna round
+====== ============================== ============ ============= ===================================
+
+Trial A repeats R27's trial: the route settles at some 550 markers and the router then
+crashes while it writes its result to the database. In its 20th-iteration report every
+marker lies between a held net and a rerouted one (480 Metal2 spacing, 90 shorts), and the
+median marker lies 12 um from the nearest changed cell, so most are at the far pins and
+along the paths of the rerouted nets rather than at the new cells. Widening the window
+(B) frees more nets but leaves more markers; reading the design from DEF (C) removes the crash but not the markers, which settle
+where A's did (555 against 554).
+A route that lets the router move the nets around the rerouted ones, with only the clock
+trunks held, is the next step; the ECO's route stays open.

@@ -167,10 +167,14 @@ What the closure changed (R23 to R31):
 
 Open (each in [signoff/pending](signoff/pending) with its figure and cause, where
 signoff has a row for it):
-- The ECO's route with held nets does not converge (R27 trial: 98 markers; a probe that
-  changed no cell stood at 126, every marker between a rerouted and a held net) and, run
-  to its end, crashed the router while it wrote its result back (signal 11 in
-  `updateDbAccessPoints`). A run with a timing or antenna residue would stop in the ECO.
+- The ECO's route with held nets does not converge and, run to its end, crashes the
+  router while it writes its result back (signal 11 in `updateDbAccessPoints`). R27's
+  trial stood at 98 markers. Three trials on R31's routed database with 55 hold buffers
+  (ECO_TRIAL hook): the stage as it is, 554 markers after 24 iterations, then the crash;
+  a 5 um window of rerouted nets, 779 at the 8th iteration (stopped); the route in a
+  session read from DEF, 555 after 24 iterations and no crash. Every marker lies between a held and a rerouted
+  net ([runs/r32_views_run.rst](runs/r32_views_run.rst)). A run with a timing or antenna
+  residue would stop in the ECO.
 - Utilisation 61.8% against 56% +/- 3 at the locked outline, missed by three attempts
   (R20, R23, R25) and by R26, R28, R30, R31 and R32 (61.8%): the tree, its balance cells
   and the hold and setup repair of both modes add about three points after placement.
