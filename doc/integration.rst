@@ -381,6 +381,5 @@ Release 1.1 (commit 68bfbba, run R32, on R31's layout) is not signed off, nor is
   router at its end; R28, R30, R31 and R32 had no ECO residue, so the stage kept the
   routed database and never routed. Three trials on R31's routed database with 55 hold
   buffers stood at 554 to 779 router markers when they ended or were stopped, each marker
-  between a held and a rerouted net;
-  the route read from DEF no longer crashed. A later change that leaves a residue would
-  meet it.
+  between a held and a rerouted net; the route read from DEF no longer crashed. A later
+  change that leaves a residue would meet it.
