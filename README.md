@@ -17,29 +17,37 @@ store east, state RAM south), six lane fences in the centre, 61 pads and the bon
 around them.*
 
 **Status: not signed off; release 1.1 is the design of commit 68bfbba** (release 1.0,
-commit 2bf64df, with the hand-off timing views written without the board's driver). R31
-([runs/r31_final_run.rst](runs/r31_final_run.rst)) is one uninterrupted `make signoff
-SIGNOFF_ARGS=--record` in a clean checkout of commit 2bf64df with an empty build folder.
-R32 ([runs/r32_views_run.rst](runs/r32_views_run.rst)) is `make signoff
-SIGNOFF_ARGS=--record` in a clean checkout of commit 68bfbba with R31's stages up to the
-ECO in its build folder (their keys are unchanged), which wrote the final views and GDS
-again and ran sign-off and the own checks: its layout is R31's, and every sign-off figure
-and own-check summary equals R31's.
-Its `signoff run` ended `SIGNOFF OPEN` with 27 checks passed: every check on the design
-passes (timing on extracted parasitics in both modes at every corner, with setup
+commit 2bf64df, with the hand-off timing views written without the board's driver).
+
+R31 ([runs/r31_final_run.rst](runs/r31_final_run.rst)) is one uninterrupted `make
+signoff SIGNOFF_ARGS=--record` in a clean checkout of commit 2bf64df with an empty build
+folder. Its `signoff run` ended `SIGNOFF OPEN` with 27 checks passed: every check on the
+design passes (timing on extracted parasitics in both modes at every corner, with setup
 +0.283 ns and hold +0.017 ns at worst; clock pin slew, worst 129 ps at the typical corner;
 electrical, routing, DRC, LVS, antennas, parasitics, logic, bench), and the one open row
-is the 1PPS output bound that a sign-off port entry cannot state (a `tool:` row). The
-release run, `signoff run signoff/loches.toml --release` on R31's results, ended
-`SIGNOFF FAIL` with 28 checks passed and that same row failed, since under `--release` an
-open row fails. Of the own checks of the same `make signoff` (`8 passed, 1 failed`), every one passes but the target script on utilisation (61.8% against 56% +/- 3, missed by three attempts); the trunk width now passes on all 1,510 trunk nets. R32 ended the same way (`SIGNOFF OPEN`, 27 passed; own checks `9 passed, 1 failed`, the clock report added). So the chip is not signed off.
+is the 1PPS output bound that a sign-off port entry cannot state (a `tool:` row). Of the
+own checks of the same `make signoff` (`8 passed, 1 failed`), every one passes but the
+target script on utilisation (61.8% against 56% +/- 3, missed by three attempts); the
+trunk width passes on all 1,510 trunk nets.
+
+R32 ([runs/r32_views_run.rst](runs/r32_views_run.rst)) is `make signoff
+SIGNOFF_ARGS=--record` in a clean checkout of commit 68bfbba with R31's stages up to the
+ECO in its build folder (their keys are unchanged). It wrote the final views and GDS
+again and ran sign-off and the own checks: its layout is R31's, every sign-off figure and
+own-check summary equals R31's, signoff ended `SIGNOFF OPEN` with the same 27 checks
+passed, and the own checks ended `9 passed, 1 failed` (the clock report added,
+utilisation failed). The release runs on R31's results (release 1.0) and on R32's
+(release 1.1) each ended `SIGNOFF FAIL` with 28 checks passed and the 1PPS row failed,
+since under `--release` an open row fails. So the chip is not signed off.
 
 ## Targets and results
 
 Figures marked R31 come from `make signoff SIGNOFF_ARGS=--record` in a clean checkout of
 commit 2bf64df with an empty build folder
 ([runs/r31_final_run.rst](runs/r31_final_run.rst)); sign-off figures are signoff's own,
-flow figures the stage summaries. Earlier runs are in [runs/](runs/runs.rst).
+flow figures the stage summaries. R32 (commit 68bfbba, on R31's layout) gave the same
+figure in every row; the timing-views row is R32's. Earlier runs are in
+[runs/](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
