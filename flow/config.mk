@@ -89,6 +89,12 @@ export MAX_ROUTING_LAYER = Metal5
 # SCAN
 export SCAN_CHAINS = 8
 
+# TIE CELLS
+# Loads of one kind of tie within a square of this side (um) share a tie cell, up to the kit's fanout
+# limit (flow/place.tcl).
+export TIE_GROUP_SPAN = 50
+export TIE_MAX_LOADS = 8
+
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the leaf clusters. Trunk buffers every 100 um keep the slew of the
 # long root wires within the clock-pin limit. Left to itself the builder takes the largest buffer
@@ -118,6 +124,9 @@ export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.1
 # at the slow corner, a loss of 0.111 and 0.196 ns. From placement parasitics after the tree (+0.030
 # and +0.034 ns) the loss was 0.130 and 0.193 ns. The margin covers the largest.
 export ROUTE_HOLD_MARGIN = 0.2
+# R31's registers lost at most 0.08 ns of hold between placement parasitics and the extraction, where
+# memory inputs and the APB registers lost up to 0.17 ns (flow/groute.tcl); the registers get this.
+export REGISTER_HOLD_MARGIN = 0.1
 # A scan link is a flop-to-flop wire of a few micrometres, so routing takes from it little more than
 # the change in clock arrivals. Over 6,000 links sit under the full margin, and at 0.1 ns they took
 # 2,288 hold cells (2% of the cell area) on R23's tree, so links get 0.05 ns and the ECO takes what

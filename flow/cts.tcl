@@ -71,6 +71,93 @@ foreach inst $clock_gates {
 # CLOCK NETS
 source flow/clock_nets.tcl
 
+# LEAF MERGE
+# The builder halves a branch's region until fewer than CTS_CLUSTER_SIZE sinks are left in it, so a
+# region of exactly eight sinks ends in two leaf buffers of four: in R31 1,228 of the 2,176 leaf
+# buffers drove four sinks, and 667 nets drove two leaves or more. Leaves driven by one net are
+# merged, largest first into the first that has room, while their sinks together stay within
+# CTS_CLUSTER_SIZE and within a box of CTS_CLUSTER_DIAMETER on each side; the buffer kept moves to
+# the centre of its sinks, and the one emptied is removed with its net.
+proc leaf_sinks {inst} {
+  set net [output_net $inst]
+  if {$net eq "NULL" || [llength [tree_children $net]] || [llength [$net getBTerms]]} {
+    return {}
+  }
+  return [sink_pins $net]
+}
+
+proc sinks_box {terms} {
+  set boxes [lmap term $terms {$term getBBox}]
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  return [list $x0 $y0 $x1 $y1]
+}
+
+proc merge_leaves {} {
+  set block [ord::get_db_block]
+  set span [expr {$::env(CTS_CLUSTER_DIAMETER) * [$block getDbUnitsPerMicron]}]
+  set merged 0
+  set parents 0
+  foreach name [lmap net [all_clock_tree_nets] {$net getName}] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set leaves {}
+    foreach inst [tree_children $net 0] {
+      if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        set sinks [leaf_sinks $inst]
+        if {[llength $sinks]} {
+          lappend leaves [list $inst $sinks]
+        }
+      }
+    }
+    if {[llength $leaves] < 2} {
+      continue
+    }
+    set bins {}
+    foreach leaf [lsort -decreasing -command {apply {{a b} {
+        expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} $leaves] {
+      lassign $leaf inst sinks
+      set placed 0
+      for {set at 0} {$at < [llength $bins]} {incr at} {
+        lassign [lindex $bins $at] keeper kept
+        set together [concat $kept $sinks]
+        lassign [sinks_box $together] x0 y0 x1 y1
+        if {[llength $together] <= $::env(CTS_CLUSTER_SIZE) && $x1 - $x0 <= $span && $y1 - $y0 <= $span} {
+          set keeper_net [output_net $keeper]
+          set emptied [output_net $inst]
+          foreach term $sinks {
+            $term disconnect
+            $term connect $keeper_net
+          }
+          [$inst findITerm A] disconnect
+          odb::dbInst_destroy $inst
+          odb::dbNet_destroy $emptied
+          lset bins $at [list $keeper $together]
+          incr merged
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend bins [list $inst $sinks]
+      }
+    }
+    foreach bin $bins {
+      lassign $bin keeper kept
+      lassign [sinks_box $kept] x0 y0 x1 y1
+      $keeper setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+      $keeper setPlacementStatus PLACED
+    }
+    incr parents
+  }
+  return "$merged leaf buffers merged into their siblings below $parents nets"
+}
+puts "Leaf merge: [merge_leaves]"
+
 # The nets that a net reaches through buffers alone, itself included.
 proc buffered_nets {net} {
   set nets {}

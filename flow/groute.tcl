@@ -115,13 +115,45 @@ reroute
 # Hold is repaired in both modes at once, shift and capture paths included, on placement parasitics,
 # which lose as much hold to routed wires as the global routes. On global-route parasitics the repair
 # reroutes after every few cells, and it had passed about 800 of 7,762 endpoints after 20 minutes. The
-# scan links are left out of the first pass and get a margin of their own in the second, since over
-# 6,000 of them are under the full margin. set_false_path lands in shift mode, the mode read last.
+# scan links are left out of the first passes and get a margin of their own in the last, since over
+# 6,000 of them are under the full margin. set_false_path lands in shift mode, the mode read last,
+# unless a scene of the other mode is made the command scene (in_both_modes).
+# Routed wires take more hold from some endpoints than from others. On R31's database (placement
+# parasitics after the last repair against the routed extraction, fast corner, every endpoint under
+# 0.35 ns), the registers' inputs lost 0.08 ns at most (3,413 endpoints, 99% within 0.04 ns), the
+# memories' inputs up to 0.17 ns (252) and the APB clock's registers up to 0.16 ns (47). So the
+# memories, the APB registers and the ports keep ROUTE_HOLD_MARGIN in the first pass, and the other
+# registers get REGISTER_HOLD_MARGIN in the second.
+proc in_both_modes {script} {
+  set command_scene [sta::cmd_scene]
+  foreach scene [list [lindex $::env(CORNERS) 0] [lindex $::env(CORNERS) 0]_shift] {
+    sta::set_cmd_scene [sta::find_scene $scene]
+    uplevel 1 $script
+  }
+  sta::set_cmd_scene $command_scene
+}
+
 global_route -start_incremental
 estimate_parasitics -placement
 set scan_inputs [get_pins -hierarchical */SCD]
+set command_scene [sta::cmd_scene]
+sta::set_cmd_scene [sta::find_scene [lindex $::env(CORNERS) 0]]
+set apb_inputs [dict create]
+foreach pin [all_registers -clock [get_clocks apb_pclk] -data_pins] {
+  dict set apb_inputs [get_full_name $pin] 1
+}
+set register_inputs [lmap pin [all_registers -data_pins] {
+  expr {[get_property $pin lib_pin_name] eq "SCD" || [dict exists $apb_inputs [get_full_name $pin]]
+        ? [continue] : $pin}
+}]
+sta::set_cmd_scene $command_scene
+puts "Hold margins: [llength $register_inputs] register inputs at $::env(REGISTER_HOLD_MARGIN) ns,\
+  [dict size $apb_inputs] APB register inputs, the memories and the ports at $::env(ROUTE_HOLD_MARGIN) ns"
 set_false_path -hold -to $scan_inputs
+in_both_modes {set_false_path -hold -to $register_inputs}
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $setup_margin -verbose
+in_both_modes {unset_path_exceptions -hold -to $register_inputs}
+repair_timing -hold -hold_margin $::env(REGISTER_HOLD_MARGIN) -setup_margin $setup_margin -verbose
 unset_path_exceptions -hold -to $scan_inputs
 repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN) -setup_margin $setup_margin -verbose
 detailed_placement

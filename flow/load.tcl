@@ -34,6 +34,23 @@ proc report {name} {
   return $::env(FLOW_DIR)/reports/$name
 }
 
+# The lines of an SDC file that match a pattern, with those of the SDC files that it sources from its
+# own folder.
+proc sdc_lines {sdc pattern} {
+  set channel [open $sdc]
+  set lines [split [read $channel] \n]
+  close $channel
+  set found {}
+  foreach line $lines {
+    if {[regexp $pattern $line]} {
+      lappend found $line
+    } elseif {[regexp {^\s*source\s.*\m(\w+\.sdc)\M} $line -> name]} {
+      lappend found {*}[sdc_lines [file join [file dirname $sdc] $name] $pattern]
+    }
+  }
+  return $found
+}
+
 # Reads a database with the functional and shift modes, each at the slow and fast corners. The scenes
 # take the corners' names in functional mode and a _shift suffix in shift mode. Every mode is read from
 # a wrapper that propagates its clocks there, because set_mode does not switch the command mode in
@@ -66,6 +83,25 @@ proc load_modes {design} {
     set_corner_rc $corner $corner
     set_corner_rc ${corner}_shift $corner
   }
+  # OUTPUT LOADS
+  # The scenes defined from the modes lose the constraints' set_load in this build: the output pads
+  # drove 0 pF in these sessions, where sign-off, one mode a session, has the constraints' 10 pF (on
+  # R31's routed database shift setup read +11.48 ns here against sign-off's +4.49 ns on one pad's
+  # path). set_mode does not move the command mode, so each mode's set_load lines are given again with
+  # one of its scenes as the command scene, and the command scene is set back after.
+  set command_scene [sta::cmd_scene]
+  foreach {mode sdc scene} [list func $::env(SDC_FILE) [lindex $::env(CORNERS) 0] \
+                                 shift $::env(SHIFT_SDC_FILE) [lindex $::env(CORNERS) 0]_shift] {
+    set lines [sdc_lines $sdc {^\s*set_load\s}]
+    if {![llength $lines]} {
+      error "no set_load line in $sdc or the files that it sources"
+    }
+    sta::set_cmd_scene [sta::find_scene $scene]
+    foreach line $lines {
+      eval $line
+    }
+  }
+  sta::set_cmd_scene $command_scene
 }
 
 # RC CORNERS

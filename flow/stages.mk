@@ -29,11 +29,11 @@ SCAN_KEY := $(call key,flow/load.tcl flow/scan_replace.tcl,$(FLOORPLAN_KEY))
 PDN_KEY := $(call key,flow/load.tcl flow/pdn.tcl,$(SCAN_KEY) $(CORE_POWER_MW))
 PLACE_KEY := $(call key,flow/load.tcl flow/repair.tcl flow/report.tcl flow/place.tcl flow/scan_stitch.tcl \
              flow/report_place.tcl flow/image.tcl,$(PDN_KEY) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
-             $(SCAN_CHAINS))
+             $(SCAN_CHAINS) $(TIE_GROUP_SPAN) $(TIE_MAX_LOADS))
 CTS_KEY := $(call key,flow/load.tcl flow/repair.tcl flow/report.tcl flow/clock_nets.tcl flow/cts.tcl,$(PLACE_KEY) $(CTS_CLUSTER_SIZE) \
            $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_MEMORY_LEAD) $(HOLD_SLACK_MARGIN))
 GROUTE_KEY := $(call key,flow/load.tcl flow/report.tcl flow/repair.tcl flow/clock_nets.tcl flow/groute.tcl flow/image_groute.tcl \
-              $(SDC_FILE) $(SHIFT_SDC_FILE),$(CTS_KEY) $(ROUTING_LAYER_ADJUSTMENTS) $(ROUTE_HOLD_MARGIN) \
+              $(SDC_FILE) $(SHIFT_SDC_FILE),$(CTS_KEY) $(ROUTING_LAYER_ADJUSTMENTS) $(ROUTE_HOLD_MARGIN) $(REGISTER_HOLD_MARGIN) \
               $(SCAN_HOLD_MARGIN) $(ROUTE_SETUP_FLOOR) $(ROUTE_SETUP_MARGIN) $(MEMORY_INPUT_REACH) $(MEMORY_INPUT_BUFFER))
 DROUTE_KEY := $(call key,flow/load.tcl flow/report.tcl flow/repair.tcl flow/droute.tcl flow/image_droute.tcl,$(GROUTE_KEY) \
               $(ROUTE_FILL_CELLS))
