@@ -80,7 +80,7 @@ signoff:
 	test $$failed -eq 0
 
 .PHONY: signoff-run scan-sim-final em-report density ir-report bist-final trunk-width targets-final pps-corners clock-report \
-        pad-list compare-views
+        pad-list compare-views hold-loss
 
 # SIGNOFF_ARGS passes options to signoff, such as --record for the run whose figures runs/signoff.csv keeps.
 signoff-run:
@@ -136,6 +136,20 @@ compare-views:
 	        || status=1; \
 	done > build/compare-views/views.txt; \
 	cat build/compare-views/views.txt; exit $$status
+
+# Hold lost by each class of endpoint between the placement parasitics of the global-routed database,
+# on which the hold repair before routing works, and the routed extraction: a report with no limit of
+# its own, from which flow/config.mk takes ROUTE_HOLD_MARGIN and REGISTER_HOLD_MARGIN.
+hold-loss:
+	rm -rf build/hold-loss && mkdir -p build/hold-loss
+	for stage in groute routed; do \
+	    HOLD_LOSS_RESULTS=$(abspath $(FLOW_DIR))/results HOLD_LOSS_STAGE=$$stage HOLD_LOSS_OUT=build/hold-loss \
+	    HOLD_LOSS_LIMIT=0.8 $(MAKE) --no-print-directory -f scripts/hold_loss.mk session \
+	        FLOW_DIR=build/hold-loss/flow JOBS=$(JOBS) > build/hold-loss/$$stage.log 2>&1 \
+	        || { tail -20 build/hold-loss/$$stage.log; exit 1; }; \
+	done
+	python3 scripts/hold_loss.py build/hold-loss 0.35 > build/hold-loss/loss.txt; status=$$?; \
+	    cat build/hold-loss/loss.txt; exit $$status
 
 # FLOW
 -include flow/flow.mk
