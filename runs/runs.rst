@@ -53,6 +53,14 @@ R31  sign-off, empty folder extracted        +0.28 0.00  +0.017 0         0     
      and release run                                     shift
 R32  views and sign-off,    extracted        +0.28 0.00  +0.017 0         0     1,128,319 um2 / 61.8%
      R31's stages seeded                                 shift
+R33  clock tree, shared     propagated       +0.01 0.00  +0.030 --        --    1,051,846 um2 / 59.3%
+     ties, leaf merge
+R33  global route, A: hold  propagated       +0.17 0.00  +0.018 0         --    1,094,863 um2 / 60.7%
+     margin 0.2 ns                                       shift
+R33  global route, B: hold  propagated       +0.40 0.00  +0.020 0         --    1,072,387 um2 / 60.0%
+     margin 0.1 ns                                       shift
+R33  global route, C: split propagated       +0.38 0.00  +0.020 0         --    1,073,316 um2 / 60.0%
+     hold margins                                        shift
 ==== ====================== ================ ===== ===== ====== ========= ===== =====================
 
 - R01: `first placement of the full RTL, 8 lanes <r01_first_placement.rst>`_
@@ -103,6 +111,9 @@ R32  views and sign-off,    extracted        +0.28 0.00  +0.017 0         0     
   <r32_views_run.rst>`_, ``make signoff`` in a clean checkout of commit 68bfbba with R31's
   stages up to the ECO in its build folder (same keys), and ``signoff run --release`` on
   its results; the layout is R31's.
+- R33: `utilisation at its causes: shared tie cells, merged leaves and split hold
+  margins <r33_area_run.rst>`_, three variants to global route in scratch folders; C became
+  commit 699d2f0.
 
 R22, R23, R26, R28, R30, R31 and R32 take setup (slow corner), hold (fast corner) and DRC (the kit deck's markers)
 from signoff; the others come from the flow's own reports.

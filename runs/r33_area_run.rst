@@ -1,0 +1,114 @@
+======================================================
+R33: utilisation at its causes, judged at global route
+======================================================
+
+R33 is the fourth attempt at the utilisation target (56% +/- 3 at the locked outline,
+R31 61.8%). It takes area at three causes that R31's database shows, and it carries the
+fix of the flow's four-scene sessions that timed every output pad at 0 pF. Three variants
+were run from synthesis to global route in scratch build folders on the machine of R31
+(fifteen cores); the one chosen became commit 699d2f0, and R33's ``make signoff`` in a
+clean checkout of that commit continues from its global route (see the last section).
+
+Utilisation here is the flow's and the target script's: the cells and the memories over
+the core area (3,008,837 um2, the memories 731,100 um2 of it), the figure that sign-off
+gave as 61.83% on R31. 59% is therefore a cell area of 1,044,100 um2.
+
+Where R31's area went
+=====================
+
+Cell area by kind in R31's databases (``openroad`` on ``5_place.odb``, ``6_cts.odb`` and
+``7_groute.odb``, cells counted by master and by the name that each step gives)::
+
+    stage        cell area   step in area
+    placement    1,018,123   tie cells 4,281 (4,116 tie-high, 29,872 um2), one a load
+    clock tree   1,081,161   +63,038: tree buffers 3,186 (57,086 um2), hold cells 213
+    global route 1,125,353   +44,192: hold cells 2,195 more (35,844 um2), memory input
+                             buffers 386 (5,603 um2), setup and slew repair
+
+- Tie cells. The floorplan gives every constant input a tie cell of its own, so each
+  drives one load. 3,308 of the tie-high cells hold the reset pin of a register without a
+  reset (every flip-flop of the kit has one) and 29 a register's data input; 779 tie-high
+  and 108 tie-low cells tie memory pins, and 85 tie-low cells gate inputs.
+- Leaf buffers. The tree builder halves a branch's region until fewer than eight sinks
+  are left, so a region of exactly eight ends in two leaves of four: 1,228 of R31's 2,176
+  leaf buffers drove four sinks.
+- Hold cells. The first hold pass before routing, at 0.2 ns on placement parasitics,
+  started from a worst slack of -0.027 ns and added 1.5% of the area: nearly all of it is
+  the margin. ``make hold-loss`` on R31's database (placement parasitics of the global
+  route against the routed extraction, every endpoint under 0.35 ns)::
+
+      scene       class     endpoints  median     p99     max  routed worst
+      fast        register       3422  +0.000  +0.040  +0.080        +0.140
+      fast        memory          252  +0.020  +0.150  +0.170        +0.120
+      fast        apb              38  +0.020  +0.160  +0.160        +0.060
+      fast_shift  register       3459  +0.000  +0.040  +0.080        +0.140
+      fast_shift  memory          252  +0.020  +0.150  +0.170        +0.120
+      fast_shift  scan           8617  +0.000  +0.040  +0.100        +0.020
+      slow        none              0  (no endpoint under 0.35 ns)
+      slow_shift  scan            752  -0.010  +0.060  +0.210        +0.060
+
+  The registers lose 0.08 ns at most; the memory inputs and the APB clock's registers
+  lose up to 0.17 ns, and those set the 0.2 ns margin. The comment in
+  ``flow/groute.tcl`` quotes the first probe, which sorted the APB registers by hierarchy
+  (3,413 registers and 47 APB endpoints); the committed script sorts them by path group.
+
+What changed (commit 699d2f0)
+=============================
+
+- Tie cells (``flow/place.tcl``): once global placement and the scan stitching are done,
+  the loads of each kind of tie within a 50 um square (``TIE_GROUP_SPAN``) share one tie
+  cell, up to eight loads (``TIE_MAX_LOADS``, the kit's default fanout limit), the tie at
+  the centre of its loads. ``Tie cells sg13g2_tiehi: 4116 with 4116 loads, shared by
+  708``; tie-low 165 to 42. The largest tie net spans 145 um (half perimeter).
+- Leaf merge (``flow/cts.tcl``): right after the builder, leaves driven by one net are
+  merged while their sinks stay within eight and within a 60 um box
+  (``CTS_CLUSTER_DIAMETER``): ``243 leaf buffers merged into their siblings below 665
+  nets``. Most sibling leaves of four stand about 100 um apart, since gated registers
+  spread over several hundred micrometres, so the box keeps the rest apart.
+- Hold margins (``flow/groute.tcl``, ``REGISTER_HOLD_MARGIN``): the memory inputs, the
+  APB registers and the ports keep 0.2 ns in a first pass; the other registers' inputs
+  (28,355 pins) get 0.1 ns in a second; the scan links keep 0.05 ns in the last. The
+  exceptions that keep one class out of a pass are given in both modes, with a scene of
+  each mode as the command scene, since ``set_false_path`` otherwise lands only in the
+  mode read last.
+- Output loads (``flow/load.tcl``): after the four scenes are defined, each mode's
+  ``set_load`` lines are given again with one of its scenes as the command scene. On R31's
+  routed database the flow then reads ``shift`` setup at the slow corner as +4.4865 ns,
+  sign-off's figure (R32's record), and every output pad at 10 pF in all four scenes.
+
+The three variants
+==================
+
+A: ties, leaf merge and output loads, hold margin 0.2 ns everywhere. B: A with 0.1 ns
+everywhere. C: A with the split margins. Placement and the tree are common to the three
+(placement at six threads, the tree at eight; global route at eight, six and four)::
+
+    stage          R31                 A, B, C
+    placement      1,018,123  58.2%      992,497  57.3%   func slow -0.018, as R31
+    clock tree     1,081,161  60.3%    1,051,846  59.3%   setup +0.010, hold +0.102 slow
+
+    global route   cell area   util   func setup  func hold   shift hold  overflow
+    R31            1,125,353   61.7%    +0.320      +0.095      +0.006       0
+    A              1,094,863   60.7%    +0.173      +0.088      +0.018       0
+    B              1,072,387   60.0%    +0.401      +0.024      +0.020       0
+    C              1,073,316   60.0%    +0.384      +0.062      +0.020       0
+
+(setup at the slow corner, hold at the fast corner, in ns.) Hold cells at global route:
+R31 2,408 (39,322 um2), A 2,281 (37,248 um2), C 984 (16,068 um2). Tree buffers: R31
+3,186 (57,105 um2), A to C 2,947 (53,626 um2). The latency balance took 47 more delay
+cells than in R31 (228 against 181), since merged leaves change the branches' arrivals.
+With the output loads given, ``shift`` setup at global route reads +4.45 ns (R31's flow
+read +11.42 ns).
+
+C was chosen: it keeps 0.2 ns where R31 measured losses up to 0.17 ns, and costs 929 um2
+more than B. Its global route has no overflow and no incremental route ended congested.
+
+What limits the figure
+======================
+
+C's 60.0% at global route is 1.0 point over the band's top. The largest items left are
+set by the kit's fanout limit of eight: the clock tree's 2,947 buffers for some 9,000
+sinks, most behind 127 clock gates whose registers spread over several hundred
+micrometres, the scan-enable tree (1,605 buffers for 8,915 scan flops) and the reset
+trees (about 920 buffers). Inner tree buffers that drive two leaves are the larger
+``sg13g2_buf_8`` (700 of them); making them smaller is not tried here.

@@ -40,6 +40,15 @@ utilisation failed). The release runs on R31's results (release 1.0) and on R32'
 (release 1.1) each ended `SIGNOFF FAIL` with 28 checks passed and the 1PPS row failed,
 since under `--release` an open row fails. So the chip is not signed off.
 
+R33 ([runs/r33_area_run.rst](runs/r33_area_run.rst)) is the fourth attempt at the
+utilisation target, and its flow is commit 699d2f0: tie cells shared by up to eight
+nearby loads, sibling leaf buffers merged, split hold margins (0.1 ns on the registers,
+0.2 ns on memory inputs, APB registers and ports, from R31's measured losses) and the
+output loads given again in the flow's four-scene sessions. Judged at global route it
+gives 1,073,316 um2 of cells, 60.0% (R31 61.7%), with no overflow, func setup +0.384 ns
+and hold +0.020 ns at worst. At this commit the flow of 699d2f0 has been through global
+route only; R31's and R32's figures below are from the flow before it.
+
 ## Targets and results
 
 Figures marked R31 come from `make signoff SIGNOFF_ARGS=--record` in a clean checkout of
@@ -73,6 +82,7 @@ figure in every row; the timing-views row is R32's. Earlier runs are in
 | Programmed time to solution | 9,987 cycles | every tick checked in every run; 711 at most in `workload` | bench |
 | Die, core | locked outline, die at most 5,886,000 um2 | 2,426 x 2,426 um die (5,885,476 um2), 1,734.2 x 1,735.0 um core | R31 |
 | Utilisation | 56% +/- 3 | 60.3% after the tree, 61.7% at global route, 61.8% final (the target script); sign-off's cell area 1,128,319 um2 and utilisation 61.83% | R31 |
+| Utilisation, flow of commit 699d2f0 | 56% +/- 3 | 57.3% placed, 59.3% after the tree, 60.0% at global route (1,073,316 um2) | R33, global route |
 | Pads per edge | W17 S13 E19 N19 | W17 S13 E19 N19 | R31 |
 | Scan chains | 8 | 8 chains, 8,915 scan flops; the shift simulation passes on the final netlist | R31 |
 | Coverage | 90% lines and branches | 99.6% and 99.3%; sign-off's coverage check passes | `make bench` at 13f36be; R31 |
@@ -121,8 +131,10 @@ empty folder; its release run on R31's results (22:34 to 23:50 UTC, `-j 6`) ende
 way, `SIGNOFF FAIL loches (not signed off): 28 passed; failed: sdc`. Its timing views
 carry the board's driver; use release 1.1's.
 
-Later commits add records, documents, the views comparison and an ECO trial hook; none
-changes the RTL, the constraints or a flow stage's result.
+Later commits up to 8325076 add records, documents, the views comparison and an ECO
+trial hook, and change no flow stage's result. Commit 699d2f0 changes placement, the
+clock tree, global route and the four-scene sessions (R33); the RTL and the constraints
+are those of both releases.
 
 ## What is closed and what is open
 
@@ -186,15 +198,19 @@ signoff has a row for it):
 - Utilisation 61.8% against 56% +/- 3 at the locked outline, missed by three attempts
   (R20, R23, R25) and by R26, R28, R30, R31 and R32 (61.8%): the tree, its balance cells
   and the hold and setup repair of both modes add about three points after placement.
+  The fourth attempt, R33 (commit 699d2f0), reads 60.0% at global route; what is left
+  over the band is mostly the clock tree, the scan-enable tree and the reset trees,
+  which the kit's fanout limit of eight sizes.
 - Releases 1.0 and 1.1 are not signed off: each release run fails on the 1PPS `tool:`
   row alone, which an open row cannot pass under `--release`.
 - The flow's own sessions with both modes loaded time every output pad without its
   10 pF load (the pad drives 0 pF there; sign-off, one mode a session, has the load):
   the flow read `shift` setup at +11.48 ns where sign-off reads +4.49 ns on the same
   path. Only the pads' delay depends on that load, and every output path met at
-  sign-off. Giving the load again in each mode after the modes are read gave sign-off's
-  figure in a probe; that fix changes every stage from the floorplan on and has not been
-  run ([runs/r32_views_run.rst](runs/r32_views_run.rst)).
+  sign-off. Commit 699d2f0 gives each mode's `set_load` again once the scenes are
+  defined, with a scene of that mode as the command scene (set_mode alone does not move
+  it); R33's global route then reads `shift` setup +4.45 ns. That flow has not yet been
+  through detailed routing and sign-off.
 - The 1PPS output bound cannot be written as a sign-off port entry (a `tool:` row); the
   target script measures it instead.
 - The receiver-time wrap and the programmed-time bound are covered by the tick-schedule
@@ -233,6 +249,7 @@ placed database.
 | 1PPS at every corner | `scripts/pps_corners.sh` | the pad-to-pad delay at the slow, typical and fast corners from the final SPEFs and each corner's Liberty, under 12 ns at the slow corner | the 4 mA pad on `pps_out` (`tests/cases/pps_corners_weak_pad.tcl`) |
 | Clock report | `scripts/clock_report.sh` | a report with no limit of its own: insertion delay and skew of each clock by sink group (registers without a gate, behind one gate, behind nested gates; memory clock pins), and each memory clock pin's lead over the register that launches its worst hold path, at the slow, typical and fast corners, in `build/clock-report`; it fails where it cannot measure | the fast corner's SPEF missing |
 | Trunk width | `scripts/check_trunk_width.sh` | every clock net from pad to the last branch above the leaves carries the double rule, and every routed segment is at twice minimum width | the rule removed from one trunk, or one trunk's wire narrowed (`tests/cases/check_trunk_width_*.tcl`) |
+| Hold loss | `scripts/hold_loss.py`, `scripts/hold_loss.tcl` | a report with no limit of its own: hold lost by each class of endpoint (registers, memory inputs, APB registers, scan links) between the placement parasitics of the global-routed database and the routed extraction, in each scene (`make hold-loss`), the measurement behind the hold margins; it fails where it cannot measure | a report with a line it cannot read; a missing routed report; a report without endpoints |
 | Views comparison | `scripts/compare_views.py` | a comparison with no limit of its own: the hand-off Liberty views of this build against another build's, table by table at each corner (`make compare-views VIEWS_BEFORE=<results folder>`); it fails where the two views do not have the same tables | a view cut off inside a table; a view with one output arc removed |
 | GDS stream | `flow/stream.py` | every cell has a layout and every via is kept | a cell without a layout (`tests/cases/stream_cell_without_layout.tcl`) |
 
