@@ -112,7 +112,8 @@ proc share_ties {master_name pin_name} {
       set group [lrange $sorted $first [expr {$first + $::env(TIE_MAX_LOADS) - 1}]]
       set name "${master_name}_shared_$after"
       set tie [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      # A net may not take its driver's name: in Verilog both are names of one module.
+      set net [odb::dbNet_create $block ${name}_out]
       [$tie findITerm $pin_name] connect $net
       set sx 0
       set sy 0
