@@ -6,8 +6,12 @@ R33 is the fourth attempt at the utilisation target (56% +/- 3 at the locked out
 R31 61.8%). It takes area at three causes that R31's database shows, and it carries the
 fix of the flow's four-scene sessions that timed every output pad at 0 pF. Three variants
 were run from synthesis to global route in scratch build folders on the machine of R31
-(fifteen cores); the one chosen became commit 699d2f0, and R33's ``make signoff`` in a
-clean checkout of that commit continues from its global route (see the last section).
+(fifteen cores); the one chosen became commit 699d2f0. The continuation of that global
+route through detailed routing was stopped after 50 minutes: the scan simulation of CI
+found that each shared tie cell and its net had one name, which is invalid Verilog
+(Verilator: ``Instance has the same name as variable``). Commit 50b98fe names the nets
+``<cell>_out``, and R33 proper is ``make signoff SIGNOFF_ARGS=--record FLOW_JOBS=14
+JOBS=12`` in a clean checkout of 50b98fe with an empty build folder, started at 09:10 UTC.
 
 Utilisation here is the flow's and the target script's: the cells and the memories over
 the core area (3,008,837 um2, the memories 731,100 um2 of it), the figure that sign-off

@@ -41,13 +41,14 @@ utilisation failed). The release runs on R31's results (release 1.0) and on R32'
 since under `--release` an open row fails. So the chip is not signed off.
 
 R33 ([runs/r33_area_run.rst](runs/r33_area_run.rst)) is the fourth attempt at the
-utilisation target, and its flow is commit 699d2f0: tie cells shared by up to eight
+utilisation target, and its flow is commit 50b98fe (699d2f0 with the shared tie nets
+renamed): tie cells shared by up to eight
 nearby loads, sibling leaf buffers merged, split hold margins (0.1 ns on the registers,
 0.2 ns on memory inputs, APB registers and ports, from R31's measured losses) and the
 output loads given again in the flow's four-scene sessions. Judged at global route it
 gives 1,073,316 um2 of cells, 60.0% (R31 61.7%), with no overflow, func setup +0.384 ns
-and hold +0.020 ns at worst. At this commit the flow of 699d2f0 has been through global
-route only; R31's and R32's figures below are from the flow before it.
+and hold +0.020 ns at worst. At this commit that flow has been through global route
+only (at 699d2f0); R31's and R32's figures below are from the flow before it.
 
 ## Targets and results
 
@@ -82,7 +83,7 @@ figure in every row; the timing-views row is R32's. Earlier runs are in
 | Programmed time to solution | 9,987 cycles | every tick checked in every run; 711 at most in `workload` | bench |
 | Die, core | locked outline, die at most 5,886,000 um2 | 2,426 x 2,426 um die (5,885,476 um2), 1,734.2 x 1,735.0 um core | R31 |
 | Utilisation | 56% +/- 3 | 60.3% after the tree, 61.7% at global route, 61.8% final (the target script); sign-off's cell area 1,128,319 um2 and utilisation 61.83% | R31 |
-| Utilisation, flow of commit 699d2f0 | 56% +/- 3 | 57.3% placed, 59.3% after the tree, 60.0% at global route (1,073,316 um2) | R33, global route |
+| Utilisation, flow of commit 699d2f0 (50b98fe) | 56% +/- 3 | 57.3% placed, 59.3% after the tree, 60.0% at global route (1,073,316 um2) | R33, global route |
 | Pads per edge | W17 S13 E19 N19 | W17 S13 E19 N19 | R31 |
 | Scan chains | 8 | 8 chains, 8,915 scan flops; the shift simulation passes on the final netlist | R31 |
 | Coverage | 90% lines and branches | 99.6% and 99.3%; sign-off's coverage check passes | `make bench` at 13f36be; R31 |
@@ -132,9 +133,9 @@ way, `SIGNOFF FAIL loches (not signed off): 28 passed; failed: sdc`. Its timing 
 carry the board's driver; use release 1.1's.
 
 Later commits up to 8325076 add records, documents, the views comparison and an ECO
-trial hook, and change no flow stage's result. Commit 699d2f0 changes placement, the
-clock tree, global route and the four-scene sessions (R33); the RTL and the constraints
-are those of both releases.
+trial hook, and change no flow stage's result. Commits 699d2f0 and 50b98fe change
+placement, the clock tree, global route and the four-scene sessions (R33); the RTL and
+the constraints are those of both releases.
 
 ## What is closed and what is open
 
@@ -198,9 +199,9 @@ signoff has a row for it):
 - Utilisation 61.8% against 56% +/- 3 at the locked outline, missed by three attempts
   (R20, R23, R25) and by R26, R28, R30, R31 and R32 (61.8%): the tree, its balance cells
   and the hold and setup repair of both modes add about three points after placement.
-  The fourth attempt, R33 (commit 699d2f0), reads 60.0% at global route; what is left
-  over the band is mostly the clock tree, the scan-enable tree and the reset trees,
-  which the kit's fanout limit of eight sizes.
+  The fourth attempt, R33 (commits 699d2f0 and 50b98fe), reads 60.0% at global route;
+  what is left over the band is mostly the clock tree, the scan-enable tree and the
+  reset trees, which the kit's fanout limit of eight sizes.
 - Releases 1.0 and 1.1 are not signed off: each release run fails on the 1PPS `tool:`
   row alone, which an open row cannot pass under `--release`.
 - The flow's own sessions with both modes loaded time every output pad without its
