@@ -116,3 +116,69 @@ sinks, most behind 127 clock gates whose registers spread over several hundred
 micrometres, the scan-enable tree (1,605 buffers for 8,915 scan flops) and the reset
 trees (about 920 buffers). Inner tree buffers that drive two leaves are the larger
 ``sg13g2_buf_8`` (700 of them); making them smaller is not tried here.
+
+R33 from an empty folder
+========================
+
+``make signoff SIGNOFF_ARGS=--record FLOW_JOBS=14 JOBS=12`` in a clean checkout of commit
+50b98fe with an empty build folder, started at 09:10 UTC. Stage times (fourteen threads):
+placement 339 s, clock tree 353 s, global route 1,415 s, detailed route 8,103 s. The
+placement, tree and global-route summaries equal variant C's line for line (C ran them at
+six, eight and four threads)::
+
+    mode   corner  setup WNS  setup TNS   hold WNS   hold TNS
+    func   slow        0.384      0.000      0.011      0.000
+    shift  slow        4.452      0.000      0.003      0.000
+    func   fast        5.130      0.000      0.062      0.000
+    shift  fast       13.498      0.000      0.020      0.000
+    cell area 1073316 um2, utilization 60.0 %, overflow 0
+
+Detailed route: 34,401 markers at the first iteration (R31 33,320), 0 router violations
+after the 13th; antenna nets over the repair rounds 88, 6, 0 (R31: 81, 8, 0).
+
+.. image:: images/r33_droute.png
+
+*Detailed route of R33.*
+
+Routed cell area, counted as sign-off's placement figures count it (core cells without
+fillers, antenna diodes included; the same count gives R31's final database sign-off's
+1,128,319 um2): 1,076,217 um2 in 62,822 cells, 60.10% with the memories, against R31's
+1,128,319 um2 in 67,992 cells, 61.83%.
+
+The ECO stage extracted the routed database at sign-off's RC scale and timed it::
+
+    mode   corner  setup WNS  setup TNS   hold WNS   hold TNS
+    func   slow        0.262      0.000      0.175      0.000
+    shift  slow        4.595      0.000      0.086      0.000
+    func   fast        5.230      0.000      0.055      0.000
+    shift  fast       13.489      0.000     -0.004     -0.008
+    ECO residue: timing missed in at least one mode or corner, or an antenna ratio broken
+
+Setup is +0.262 ns (R31 +0.283), ``func`` hold +0.055 ns at the fast corner (R31
++0.060), and ``shift`` hold misses by 0.004 ns at two scan links (worst
+``u_core/g_lane[0].u_lane/g_accumulator[4].total[2]$_DFF_PN0_/SCD``; R31 +0.017 ns). The
+registers repaired at 0.1 ns all met: the miss is in the class whose margin did not
+change, the scan links at 0.05 ns, which R31's measurement shows losing up to 0.10 ns.
+
+The ECO then repaired hold at its 0.05 ns margin (31 hold buffers, all on scan links,
+``Nets routed again: 62``; 230 data nets and 13 clock leaf nets over changed cells routed
+again, 24 trunks held, 62,384 nets held) and routed: 345 markers at its first iteration,
+48 at the 4th, 43 at the 7th and 38 from the 9th to the 11th. This is the open ECO
+item: the held-net route does not converge. At 12:25 UTC the stage was still in its
+iterations; R33 did not reach the final stage, the GDS or sign-off before the session's
+landing time, so it gives no sign-off figure.
+
+What R33 decides
+================
+
+- The three causes taken out give 52,102 um2 and 1.73 points: 61.83% to 60.10% on the
+  routed database, with setup within 0.02 ns of R31's on the extraction. The target's top
+  (59%) is 1.1 points away; the pending row keeps the target open with 60.1% as its best
+  figure.
+- A scratch probe on R33's tree (inner ``sg13g2_buf_8`` that drive one or two tree
+  buffers made ``sg13g2_buf_4``: 833 cells, about 7,600 um2) moved the slow-corner setup
+  from +0.010 to -0.401 ns and hold from +0.102 to -0.386 ns on placement parasitics,
+  since the branches it slows are not balanced again: that saving needs the latency
+  balance after it, and is not in the flow.
+- The scan links need a margin from their own measured loss (up to 0.10 ns at the fast
+  corner in R31) or a working ECO route; R33 meets neither.

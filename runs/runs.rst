@@ -61,6 +61,9 @@ R33  global route, B: hold  propagated       +0.40 0.00  +0.020 0         --    
      margin 0.1 ns                                       shift
 R33  global route, C: split propagated       +0.38 0.00  +0.020 0         --    1,073,316 um2 / 60.0%
      hold margins                                        shift
+R33  ECO, empty folder      extracted        +0.26 0.00  -0.004 0         0     1,076,217 um2 / 60.1%
+     (route stalled),                                    shift
+     before its repair
 ==== ====================== ================ ===== ===== ====== ========= ===== =====================
 
 - R01: `first placement of the full RTL, 8 lanes <r01_first_placement.rst>`_
@@ -112,8 +115,9 @@ R33  global route, C: split propagated       +0.38 0.00  +0.020 0         --    
   stages up to the ECO in its build folder (same keys), and ``signoff run --release`` on
   its results; the layout is R31's.
 - R33: `utilisation at its causes: shared tie cells, merged leaves and split hold
-  margins <r33_area_run.rst>`_, three variants to global route in scratch folders; C became
-  commit 699d2f0.
+  margins <r33_area_run.rst>`_, three variants to global route in scratch folders (C became
+  commit 699d2f0), then ``make signoff`` from an empty folder at commit 50b98fe, which
+  stopped in the ECO's route.
 
 R22, R23, R26, R28, R30, R31 and R32 take setup (slow corner), hold (fast corner) and DRC (the kit deck's markers)
 from signoff; the others come from the flow's own reports.

@@ -42,13 +42,17 @@ since under `--release` an open row fails. So the chip is not signed off.
 
 R33 ([runs/r33_area_run.rst](runs/r33_area_run.rst)) is the fourth attempt at the
 utilisation target, and its flow is commit 50b98fe (699d2f0 with the shared tie nets
-renamed): tie cells shared by up to eight
-nearby loads, sibling leaf buffers merged, split hold margins (0.1 ns on the registers,
-0.2 ns on memory inputs, APB registers and ports, from R31's measured losses) and the
-output loads given again in the flow's four-scene sessions. Judged at global route it
-gives 1,073,316 um2 of cells, 60.0% (R31 61.7%), with no overflow, func setup +0.384 ns
-and hold +0.020 ns at worst. At this commit that flow has been through global route
-only (at 699d2f0); R31's and R32's figures below are from the flow before it.
+renamed): tie cells shared by up to eight nearby loads, sibling leaf buffers merged,
+split hold margins (0.1 ns on the registers, 0.2 ns on memory inputs, APB registers and
+ports, from R31's measured losses) and the output loads given again in the flow's
+four-scene sessions. Its `make signoff` in a clean checkout of 50b98fe with an empty
+build folder routed clean (0 router violations, antenna rounds 88, 6, 0) with 1,076,217
+um2 of cells, 60.10% (R31 61.83%); on the extraction setup read +0.262 ns and hold
+missed by 0.004 ns at two scan links in `shift` at the fast corner, so the ECO stage
+repaired them (31 hold cells) and its held-net route stalled at 38 markers. The run
+did not reach the final stage, the GDS or sign-off before the session's landing time,
+so the flow of 50b98fe has no sign-off figure; R31's and R32's figures below are from the
+flow before it.
 
 ## Targets and results
 
@@ -83,7 +87,7 @@ figure in every row; the timing-views row is R32's. Earlier runs are in
 | Programmed time to solution | 9,987 cycles | every tick checked in every run; 711 at most in `workload` | bench |
 | Die, core | locked outline, die at most 5,886,000 um2 | 2,426 x 2,426 um die (5,885,476 um2), 1,734.2 x 1,735.0 um core | R31 |
 | Utilisation | 56% +/- 3 | 60.3% after the tree, 61.7% at global route, 61.8% final (the target script); sign-off's cell area 1,128,319 um2 and utilisation 61.83% | R31 |
-| Utilisation, flow of commit 699d2f0 (50b98fe) | 56% +/- 3 | 57.3% placed, 59.3% after the tree, 60.0% at global route (1,073,316 um2) | R33, global route |
+| Utilisation, flow of commit 50b98fe | 56% +/- 3 | 57.3% placed, 59.3% after the tree, 60.0% at global route, 60.10% routed (1,076,217 um2, counted as sign-off's placement figures count it); not signed off | R33 |
 | Pads per edge | W17 S13 E19 N19 | W17 S13 E19 N19 | R31 |
 | Scan chains | 8 | 8 chains, 8,915 scan flops; the shift simulation passes on the final netlist | R31 |
 | Coverage | 90% lines and branches | 99.6% and 99.3%; sign-off's coverage check passes | `make bench` at 13f36be; R31 |
@@ -193,15 +197,19 @@ signoff has a row for it):
   trial stood at 98 markers. Three trials on R31's routed database with 55 hold buffers
   (ECO_TRIAL hook): the stage as it is, 554 markers after 24 iterations, then the crash;
   a 5 um window of rerouted nets, 779 at the 8th iteration (stopped); the route in a
-  session read from DEF, 555 after 24 iterations and no crash. Every marker lies between a held and a rerouted
-  net ([runs/r32_views_run.rst](runs/r32_views_run.rst)). A run with a timing or antenna
-  residue would stop in the ECO.
+  session read from DEF, 555 after 24 iterations and no crash. Every marker lies between
+  a held and a rerouted net ([runs/r32_views_run.rst](runs/r32_views_run.rst)). R33 had
+  such a residue (two scan links at -0.004 ns): its ECO put in 31 hold cells and its
+  route stood at 38 markers from the 9th iteration, which stopped the run there.
+- The scan links keep a hold margin of 0.05 ns before routing, where R31's measurement
+  (`make hold-loss`) shows them losing up to 0.10 ns at the fast corner; R33 missed on
+  two of them.
 - Utilisation 61.8% against 56% +/- 3 at the locked outline, missed by three attempts
   (R20, R23, R25) and by R26, R28, R30, R31 and R32 (61.8%): the tree, its balance cells
   and the hold and setup repair of both modes add about three points after placement.
-  The fourth attempt, R33 (commits 699d2f0 and 50b98fe), reads 60.0% at global route;
-  what is left over the band is mostly the clock tree, the scan-enable tree and the
-  reset trees, which the kit's fanout limit of eight sizes.
+  The fourth attempt, R33 (commits 699d2f0 and 50b98fe), reads 60.10% on its routed
+  database, the best figure; what is left over the band is mostly the clock tree, the
+  scan-enable tree and the reset trees, which the kit's fanout limit of eight sizes.
 - Releases 1.0 and 1.1 are not signed off: each release run fails on the 1PPS `tool:`
   row alone, which an open row cannot pass under `--release`.
 - The flow's own sessions with both modes loaded time every output pad without its
@@ -210,8 +218,8 @@ signoff has a row for it):
   path. Only the pads' delay depends on that load, and every output path met at
   sign-off. Commit 699d2f0 gives each mode's `set_load` again once the scenes are
   defined, with a scene of that mode as the command scene (set_mode alone does not move
-  it); R33's global route then reads `shift` setup +4.45 ns. That flow has not yet been
-  through detailed routing and sign-off.
+  it); R33's global route then reads `shift` setup +4.45 ns and its extraction +4.60 ns.
+  That flow has not been through sign-off.
 - The 1PPS output bound cannot be written as a sign-off port entry (a `tool:` row); the
   target script measures it instead.
 - The receiver-time wrap and the programmed-time bound are covered by the tick-schedule
