@@ -162,11 +162,11 @@ change, the scan links at 0.05 ns, which R31's measurement shows losing up to 0.
 
 The ECO then repaired hold at its 0.05 ns margin (31 hold buffers, all on scan links,
 ``Nets routed again: 62``; 230 data nets and 13 clock leaf nets over changed cells routed
-again, 24 trunks held, 62,384 nets held) and routed: 345 markers at its first iteration,
-48 at the 4th, 43 at the 7th and 38 from the 9th to the 11th. This is the open ECO
-item: the held-net route does not converge. At 12:25 UTC the stage was still in its
-iterations; R33 did not reach the final stage, the GDS or sign-off before the session's
-landing time, so it gives no sign-off figure.
+again, 24 trunks held, 62,384 nets held) and routed: 1,393 markers after its first
+iteration, 86 after the fourth, 48 after the fifth, then 38 after each of the last six.
+This is the open ECO item: the held-net route does not converge. The run was stopped at
+12:25 UTC in the ECO's 16th route iteration, so R33 did not reach the final stage, the
+GDS or sign-off, and gives no sign-off figure.
 
 What R33 decides
 ================

@@ -49,9 +49,9 @@ four-scene sessions. Its `make signoff` in a clean checkout of 50b98fe with an e
 build folder routed clean (0 router violations, antenna rounds 88, 6, 0) with 1,076,217
 um2 of cells, 60.10% (R31 61.83%); on the extraction setup read +0.262 ns and hold
 missed by 0.004 ns at two scan links in `shift` at the fast corner, so the ECO stage
-repaired them (31 hold cells) and its held-net route stalled at 38 markers. The run
-did not reach the final stage, the GDS or sign-off before the session's landing time,
-so the flow of 50b98fe has no sign-off figure; R31's and R32's figures below are from the
+repaired them (31 hold cells) and its held-net route stalled at 38 markers, where the
+run was stopped. It did not reach the final stage, the GDS or sign-off, so the flow of
+50b98fe has no sign-off figure; R31's and R32's figures below are from the
 flow before it.
 
 ## Targets and results
@@ -200,7 +200,7 @@ signoff has a row for it):
   session read from DEF, 555 after 24 iterations and no crash. Every marker lies between
   a held and a rerouted net ([runs/r32_views_run.rst](runs/r32_views_run.rst)). R33 had
   such a residue (two scan links at -0.004 ns): its ECO put in 31 hold cells and its
-  route stood at 38 markers from the 9th iteration, which stopped the run there.
+  route stood at 38 markers for six iterations; the run was stopped there.
 - The scan links keep a hold margin of 0.05 ns before routing, where R31's measurement
   (`make hold-loss`) shows them losing up to 0.10 ns at the fast corner; R33 missed on
   two of them.
