@@ -738,7 +738,10 @@ The longest pad edge (19 pads) needs 19 x 80 + 2 x 180 + 2 x 140 = 2,160 um, so 
 is set by the core. The core was sized for 56% of the placed netlist; the clock trees,
 their balance cells and the hold and setup repair in both modes add about three points
 after placement (60.3% after the tree, 61.7% at global route, 61.8% final in R31), so the
-utilisation target is missed and stays listed in the README.
+utilisation target is missed and stays listed in the README. The flow of commit 50b98fe
+shares tie cells among up to eight nearby loads, merges sibling leaf buffers and repairs
+the registers for hold at 0.1 ns instead of 0.2 ns; run R33 routed it at 1,076,217 um2 of
+cells, 60.10%, but stopped in the ECO, so that figure is not signed off.
 
 Power and IR
 ------------
