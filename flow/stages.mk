@@ -135,7 +135,7 @@ $(call stamp,eco,$(ECO_KEY)): $(call stamp,droute,$(DROUTE_KEY))
 	export ECO_STEP=repair; $(call run,eco)
 	ECO_STEP=check $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_check.log 2>&1
 	ECO_STEP=report $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_report.log 2>&1
-	awk '/ECO residue|Nets routed again|Clock leaf nets rerouted|Clock trunks rerouted/ {print} /Number of violations/ {violations = $$NF; routed = 1} \
+	awk '/ECO residue|Nets whose cells changed|Signal nets whose wires/ {print} /Number of violations/ {violations = $$NF; routed = 1} \
 	    END {if (routed) print "router violations " violations}' $(LOGS)/eco.log >> $(REPORTS)/eco_summary.txt
 	$(call record,eco,$(ECO_KEY))
 
