@@ -139,6 +139,12 @@ $(call stamp,eco,$(ECO_KEY)): $(call stamp,droute,$(DROUTE_KEY))
 	    END {if (routed) print "router violations " violations}' $(LOGS)/eco.log >> $(REPORTS)/eco_summary.txt
 	$(call record,eco,$(ECO_KEY))
 
+# The picture of the ECO's routed database, which the ECO stage itself does not draw: make image-eco.
+.PHONY: image-eco
+image-eco:
+	QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -gui flow/image_eco.tcl \
+	    > $(LOGS)/image_eco.log 2>&1
+
 # CHECKS
 # ci-flow fails on an unconstrained endpoint (report_place), a constraint that matches nothing,
 # an illegal macro placement or an unconnected supply (pdn, place and check-floorplan).
