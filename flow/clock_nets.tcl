@@ -113,9 +113,43 @@ proc apply_trunk_rule {} {
   return "$trunks, $mixed of them with sinks too"
 }
 
+# Pins grouped by place, for the slew mends: a group is the pins in one square of CTS_CLUSTER_DIAMETER
+# on a side of a grid over the die, at most eight of them (the kit's fanout limit), so that the buffer
+# at a group's centre stands next to each of its pins. One buffer at the centre of all the pins of a
+# net left R33 with leaf nets up to 1,212 um wide (half perimeter of driver and sinks), whose farthest
+# clock pin read 165 ps at the typical corner after routing (limit 150).
+proc pin_groups {terms} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set side [expr {$::env(CTS_CLUSTER_DIAMETER) * $dbu}]
+  set squares [dict create]
+  foreach term $terms {
+    set box [$term getBBox]
+    set i [expr {(([$box xMin] + [$box xMax]) / 2) / $side}]
+    set j [expr {(([$box yMin] + [$box yMax]) / 2) / $side}]
+    dict lappend squares "$i,$j" $term
+  }
+  set groups {}
+  foreach key [lsort [dict keys $squares]] {
+    set members [dict get $squares $key]
+    for {set k 0} {$k < [llength $members]} {incr k 8} {
+      lappend groups [lrange $members $k [expr {$k + 7}]]
+    }
+  }
+  return $groups
+}
+
+# The centre of a group of pins, in um.
+proc group_centre {terms} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set boxes [lmap term $terms {$term getBBox}]
+  set x [tcl::mathfunc::avg {*}[lmap box $boxes {expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}}]]
+  set y [tcl::mathfunc::avg {*}[lmap box $boxes {expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}}]]
+  return [list $x $y]
+}
+
 # The slow corner's slew bounds the typical one's, which must stay under 150 ps at every clock pin.
 # A smaller leaf driver whose sinks see more than 175 ps at the slow corner is made a size larger,
-# and pins that still see more get a buffer of their own next to them.
+# and pins that still see more get a buffer next to them, one for each group of pins (pin_groups).
 proc slow_pins {net {bound 0.175}} {
   return [lmap term [sink_pins $net] {
     expr {[get_property [get_pins [$term getName]] slew_max_rise] > $bound ? $term : [continue]}

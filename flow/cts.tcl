@@ -334,15 +334,11 @@ proc mend_clock_slew {} {
   }
   estimate_parasitics -placement
   set buffered 0
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   foreach net $nets {
-    set pins [slow_pins $net]
-    if {[llength $pins]} {
-      set boxes [lmap term $pins {$term getBBox}]
-      set x [tcl::mathfunc::avg {*}[lmap box $boxes {expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}}]]
-      set y [tcl::mathfunc::avg {*}[lmap box $boxes {expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}}]]
+    foreach pins [pin_groups [slow_pins $net]] {
       insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
-        -load_pins [lmap term $pins {get_pins [$term getName]}] -location [list $x $y] -buffer_name clock_slew
+        -load_pins [lmap term $pins {get_pins [$term getName]}] -location [group_centre $pins] \
+        -buffer_name clock_slew
       incr buffered
     }
   }

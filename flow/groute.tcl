@@ -175,8 +175,8 @@ reroute
 # 1.49 to 1.74 times the typical slew at each of the 9,043 clock pins, so 0.2 ns at the slow corner
 # keeps the typical one under 134 ps. The check runs here, after the repairs whose incremental routes
 # move the sinks, and before the final pass, which repairs what it changes: the sg13g2_buf_4 driving
-# a net with a pin over the bound is made a size larger, and pins still over it get a buffer of
-# their own next to them.
+# a net with a pin over the bound is made a size larger, and pins still over it get a buffer next to
+# them, one for each group of pins (pin_groups in flow/clock_nets.tcl).
 set ::routed_clock_slew 0.2
 proc routed_slow_pins {} {
   set count 0
@@ -204,19 +204,17 @@ proc mend_routed_clock_slew {} {
   # The pins still over are all found before the first buffer goes in, since a new net has no
   # global route to read until the incremental route ends.
   estimate_parasitics -global_routing
-  set groups [lmap net $nets {
-    set pins [slow_pins $net $::routed_clock_slew]
-    expr {[llength $pins] ? [list $net $pins] : [continue]}
-  }]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set groups {}
+  foreach net $nets {
+    foreach pins [pin_groups [slow_pins $net $::routed_clock_slew]] {
+      lappend groups [list $net $pins]
+    }
+  }
   global_route -start_incremental
   foreach group $groups {
     lassign $group net pins
-    set boxes [lmap term $pins {$term getBBox}]
-    set x [tcl::mathfunc::avg {*}[lmap box $boxes {expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}}]]
-    set y [tcl::mathfunc::avg {*}[lmap box $boxes {expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}}]]
     insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
-      -load_pins [lmap term $pins {get_pins [$term getName]}] -location [list $x $y] \
+      -load_pins [lmap term $pins {get_pins [$term getName]}] -location [group_centre $pins] \
       -buffer_name clock_slew
   }
   # A net that now drives one of these buffers is a trunk net, mixed with sinks, and takes the
