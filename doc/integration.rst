@@ -379,7 +379,7 @@ Release 1.1 (commit 68bfbba, run R32, on R31's layout) is not signed off, nor is
   points after placement. Three attempts and three later runs missed it.
 - The ECO stage's route with held nets did not converge in a trial (R27) and crashed the
   router at its end; R28, R30, R31 and R32 had no ECO residue, so the stage kept the
-  routed database and never routed. Three trials on R31's routed database with 55 hold
-  buffers stood at 554 to 779 router markers when they ended or were stopped, each marker
-  between a held and a rerouted net; the route read from DEF no longer crashed. A later
-  change that leaves a residue would meet it.
+  routed database and never routed. Both releases carry that stage. From commit 9ac867d
+  (after both releases) the ECO routes the whole block again from its guides; run R34
+  repaired R33's residue that way and routed clean, with routing, DRC and LVS passing at
+  sign-off.

@@ -741,7 +741,9 @@ after placement (60.3% after the tree, 61.7% at global route, 61.8% final in R31
 utilisation target is missed and stays listed in the README. The flow of commit 50b98fe
 shares tie cells among up to eight nearby loads, merges sibling leaf buffers and repairs
 the registers for hold at 0.1 ns instead of 0.2 ns; run R33 routed it at 1,076,217 um2 of
-cells, 60.10%, but stopped in the ECO, so that figure is not signed off.
+cells, 60.10%, and run R34 took it through the ECO and sign-off at 1,076,980 um2, 60.12%
+(sign-off's figure). R34 is not signed off (clock pin slew at one leaf net), so that
+figure is the best one measured, not a signed-off one.
 
 Power and IR
 ------------

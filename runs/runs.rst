@@ -64,6 +64,11 @@ R33  global route, C: split propagated       +0.38 0.00  +0.020 0         --    
 R33  ECO, empty folder      extracted        +0.26 0.00  -0.004 0         0     1,076,217 um2 / 60.1%
      (route stalled),                                    shift
      before its repair
+R34  sign-off, R33's stages extracted        +0.34 0.00  +0.046 0         0     1,076,980 um2 / 60.1%
+     seeded, ECO full route
+R34  global route, slew     propagated       +0.33 0.00  +0.019 0         --    1,073,869 um2 / 60.0%
+     mends by pin groups                                 shift
+     (scratch)
 ==== ====================== ================ ===== ===== ====== ========= ===== =====================
 
 - R01: `first placement of the full RTL, 8 lanes <r01_first_placement.rst>`_
@@ -118,8 +123,14 @@ R33  ECO, empty folder      extracted        +0.26 0.00  -0.004 0         0     
   margins <r33_area_run.rst>`_, three variants to global route in scratch folders (C became
   commit 699d2f0), then ``make signoff`` from an empty folder at commit 50b98fe, which
   stopped in the ECO's route.
+- R34: `the ECO routes the whole block again, and sign-off <r34_eco_run.rst>`_, ``make
+  signoff`` in a clean checkout of commit 9ac867d with R33's stages up to the detailed
+  route in its build folder (same keys); sign-off failed on clock pin slew at one net,
+  whose cause commit 026ed85 removes (judged at global route in a scratch folder).
 
-R22, R23, R26, R28, R30, R31 and R32 take setup (slow corner), hold (fast corner) and DRC (the kit deck's markers)
+.. image:: images/r34_eco.png
+
+R22, R23, R26, R28, R30, R31, R32 and R34 take setup (slow corner), hold (fast corner) and DRC (the kit deck's markers)
 from signoff; the others come from the flow's own reports.
 
 R01 to R04 come from commit 2166b99's flow on the RTL before the solver and time-pulse

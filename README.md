@@ -9,9 +9,9 @@ and an interrupt. The target is IHP SG13G2 at 117.5 MHz with a pad ring, eight S
 macros, seal ring and fill. The plan called for 48 channels; its own rule set the lane
 count to six once the first synthesis counted the cells (see the specification).
 
-![routed chip](runs/images/r31_droute.png)
+![routed chip](runs/images/r34_eco.png)
 
-*Detailed route, run R31 (commit 2bf64df): every memory on a core edge with its pins
+*Routed chip after the ECO, run R34 (commit 9ac867d on R33's layout): every memory on a core edge with its pins
 facing inward (rings west, loop filter and range table north, dump FIFO and measurement
 store east, state RAM south), six lane fences in the centre, 61 pads and the bond pads
 around them.*
@@ -50,9 +50,25 @@ build folder routed clean (0 router violations, antenna rounds 88, 6, 0) with 1,
 um2 of cells, 60.10% (R31 61.83%); on the extraction setup read +0.262 ns and hold
 missed by 0.004 ns at two scan links in `shift` at the fast corner, so the ECO stage
 repaired them (31 hold cells) and its held-net route stalled at 38 markers, where the
-run was stopped. It did not reach the final stage, the GDS or sign-off, so the flow of
-50b98fe has no sign-off figure; R31's and R32's figures below are from the
-flow before it.
+run was stopped. It did not reach the final stage, the GDS or sign-off.
+
+R34 ([runs/r34_eco_run.rst](runs/r34_eco_run.rst)) is `make signoff
+SIGNOFF_ARGS=--record` in a clean checkout of commit 9ac867d with R33's stages up to the
+detailed route in its build folder (their keys are unchanged). Commit 9ac867d makes the
+ECO route the whole block again from its guides after its repair, as the detailed-route
+stage does, in place of the held-net route, which never cleared its markers and, run to
+its end on R33's database, crashed the router. R34's ECO repaired R33's two scan links
+(31 hold cells) and routed clean (0 markers; antenna rounds 31, 5, 0). Its sign-off
+ended `SIGNOFF FAIL loches (not signed off): 26 passed; failed: clocks; open: sdc`:
+timing passes on the extraction in both modes at every corner with setup +0.338 ns and
+hold +0.046 ns, and routing, DRC, LVS, antennas, IR and the rest pass at 60.12%
+utilisation (R31 61.83%), but two clock pins of one leaf net read 164.87 ps at the
+typical corner (limit 150). That net, 1,212 um wide, was built by the clock slew mends,
+which put one buffer at the centre of all of a net's slow pins. Commit 026ed85 gives
+each group of nearby slow pins its own buffer; judged at global route in a scratch
+folder from R33's placement, no clock pin is over the bound and timing holds, but that
+flow has not been routed or signed off. The own checks of R34 ended `8 passed, 2 failed`
+(sign-off, and utilisation in the target script).
 
 ## Targets and results
 
@@ -60,18 +76,23 @@ Figures marked R31 come from `make signoff SIGNOFF_ARGS=--record` in a clean che
 commit 2bf64df with an empty build folder
 ([runs/r31_final_run.rst](runs/r31_final_run.rst)); sign-off figures are signoff's own,
 flow figures the stage summaries. R32 (commit 68bfbba, on R31's layout) gave the same
-figure in every row; the timing-views row is R32's. Earlier runs are in
+figure in every row; the timing-views row is R32's. Rows marked R34 are from R34's `make
+signoff` (commit 9ac867d on R33's layout, [runs/r34_eco_run.rst](runs/r34_eco_run.rst)),
+the flow after both releases, which is not signed off. Earlier runs are in
 [runs/](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock setup, slow corner | 8.51 ns | WNS +0.283 ns (sign-off, extracted; no ECO change) | R31 |
 | Hold, every corner and mode | 0 | met everywhere; worst +0.017 ns, shift mode at the fast corner | R31 |
+| Core clock setup and hold, flow after the releases | 8.51 ns; 0 | setup WNS +0.338 ns, hold +0.046 ns (sign-off, extracted, both modes, every corner) | R34 |
 | Setup and hold at global route, both modes, sign-off's RC scale | 8.51 ns and 40 ns; 0 | func setup +0.320 ns slow; hold +0.095 ns fast, +0.205 ns slow; shift hold +0.006 ns fast, +0.000 ns slow; overflow 0 | R31 |
 | Clock pin slew, typical corner | 150 ps | every pin within; worst 129 ps (sign-off's clocks check passes) | R31 |
+| Clock pin slew, typical corner, flow after the releases | 150 ps | **missed**: 2 of 8,915 pins over, worst 164.87 ps, one leaf net 1,212 um wide that the slew mends built; commit 026ed85 removes the cause (global route only, scratch) | R34 |
 | Clock trunk rule | every trunk net | 1,510 of 1,510 clean | R31, `make trunk-width` |
 | Detailed route | 0 | 0 router violations; antenna nets 81, 8, 0 over the repair rounds | R31 |
 | Routing, DRC, LVS | clean | clean (sign-off) | R31 |
+| ECO route | converges, clean | 0 markers after a full route from the guides (1 h 13 min), antenna rounds 31, 5, 0; routing, DRC and LVS clean at sign-off | R34 |
 | Electrical | Liberty | no pin over (sign-off) | R31 |
 | Peak power (sustained workload), slow corner | -- | 27.0 mW (sign-off's power check) | R31 |
 | Static IR drop at the workload's power | 1.6% | VDD 0.238%, VSS 0.272% (2.94 mV); sign-off's ir check passes | R31 |
@@ -87,7 +108,8 @@ figure in every row; the timing-views row is R32's. Earlier runs are in
 | Programmed time to solution | 9,987 cycles | every tick checked in every run; 711 at most in `workload` | bench |
 | Die, core | locked outline, die at most 5,886,000 um2 | 2,426 x 2,426 um die (5,885,476 um2), 1,734.2 x 1,735.0 um core | R31 |
 | Utilisation | 56% +/- 3 | 60.3% after the tree, 61.7% at global route, 61.8% final (the target script); sign-off's cell area 1,128,319 um2 and utilisation 61.83% | R31 |
-| Utilisation, flow of commit 50b98fe | 56% +/- 3 | 57.3% placed, 59.3% after the tree, 60.0% at global route, 60.10% routed (1,076,217 um2, counted as sign-off's placement figures count it); not signed off | R33 |
+| Utilisation, flow of commit 50b98fe | 56% +/- 3 | 57.3% placed, 59.3% after the tree, 60.0% at global route, 60.10% routed (1,076,217 um2, counted as sign-off's placement figures count it) | R33 |
+| Utilisation, final, flow after the releases | 56% +/- 3 | **missed**: sign-off's cell area 1,076,980 um2, 60.12% with the memories (the target script: 60.1%) | R34 |
 | Pads per edge | W17 S13 E19 N19 | W17 S13 E19 N19 | R31 |
 | Scan chains | 8 | 8 chains, 8,915 scan flops; the shift simulation passes on the final netlist | R31 |
 | Coverage | 90% lines and branches | 99.6% and 99.3%; sign-off's coverage check passes | `make bench` at 13f36be; R31 |
@@ -110,8 +132,16 @@ target script failed on utilisation (61.8%). `make signoff` ended `8 passed, 1 f
 after 5 h 59 min (18:33 to 00:32 UTC), from an empty build folder.
 
 R32's sign-off step (commit 68bfbba, the same signoff 1.6d) ended with the same line and
-the same checks, and `--record` wrote the same figures to runs/signoff.csv; its `make
-signoff` ended `9 passed, 1 failed` (the clock report added, utilisation failed).
+the same checks; its `make signoff` ended `9 passed, 1 failed` (the clock report added,
+utilisation failed).
+
+R34's sign-off step (commit 9ac867d on R33's layout, signoff 1.6d) ended `SIGNOFF FAIL
+loches (not signed off): 26 passed; failed: clocks; open: sdc`: every check that R31
+passed passes again but clocks, where 2 of 8,915 clock pins read 164.87 ps at the typical
+corner against 150 ps. `--record` wrote R34's figures to [runs/signoff.csv](runs/signoff.csv)
+(setup +0.338 ns, hold +0.046 ns, cell area 1,076,980 um2, 26.68 mW, 4,387,430 um of
+wire); R31's figures are in its record. Its `make signoff` ended `8 passed, 2 failed`
+(sign-off, and utilisation at 60.1% in the target script) after 3 h 35 min.
 
 ## Release
 
@@ -138,8 +168,10 @@ carry the board's driver; use release 1.1's.
 
 Later commits up to 8325076 add records, documents, the views comparison and an ECO
 trial hook, and change no flow stage's result. Commits 699d2f0 and 50b98fe change
-placement, the clock tree, global route and the four-scene sessions (R33); the RTL and
-the constraints are those of both releases.
+placement, the clock tree, global route and the four-scene sessions (R33), commit 9ac867d
+the ECO's route (R34), and commit 026ed85 the clock slew mends of the tree and
+global-route steps (not yet run past global route); the RTL and the constraints are those
+of both releases.
 
 ## What is closed and what is open
 
@@ -166,6 +198,10 @@ Closed:
   writer leaves the constraints' derates out of the arcs (probe in the R32 record).
 - Each clock's insertion delay and skew, in the specification and in the R31 record
   (`make clock-report`).
+- The ECO's route (commit 9ac867d, R34): after its repair the ECO routes the whole block
+  again from the guides, as the detailed-route stage does. R34's ECO routed clean
+  (0 markers) and passed sign-off's routing, DRC and LVS; it costs a detailed route
+  (the stage took 1 h 49 min).
 
 What the closure changed (R23 to R31):
 - All timing and electrical repair at global route, in `func` and `shift` at the slow
@@ -185,31 +221,32 @@ What the closure changed (R23 to R31):
   builds and on the nets that the global-route slew step buffers.
 - Antennas repaired in up to four rounds after the detailed route (R31: 81, 8, 0).
 - The ECO only for a residue on extracted parasitics, with no electrical repair; R28, R30 and
-  R31 had none, and the ECO kept the routed database.
+  R31 had none, and the ECO kept the routed database; R34's ECO repaired R33's residue
+  and routed the block again.
 - Port pins on the pad cells' Metal5 pad pins, pad straps split at 30 um, fill cut from
   the gaps between routed wires, memory output registers at their pins, `test_mode`
   buffered; `shift` mode with `scan_en` free.
 
 Open (each in [signoff/pending](signoff/pending) with its figure and cause, where
 signoff has a row for it):
-- The ECO's route with held nets does not converge and, run to its end, crashes the
-  router while it writes its result back (signal 11 in `updateDbAccessPoints`). R27's
-  trial stood at 98 markers. Three trials on R31's routed database with 55 hold buffers
-  (ECO_TRIAL hook): the stage as it is, 554 markers after 24 iterations, then the crash;
-  a 5 um window of rerouted nets, 779 at the 8th iteration (stopped); the route in a
-  session read from DEF, 555 after 24 iterations and no crash. Every marker lies between
-  a held and a rerouted net ([runs/r32_views_run.rst](runs/r32_views_run.rst)). R33 had
-  such a residue (two scan links at -0.004 ns): its ECO put in 31 hold cells and its
-  route stood at 38 markers for six iterations; the run was stopped there.
+- Clock pin slew in the flow after the releases: R34 failed sign-off's clocks check on
+  2 of 8,915 pins (164.87 ps at the typical corner, limit 150), both on one leaf net
+  1,212 um wide that the slew mends built by putting one buffer at the centre of all of
+  a net's slow pins. Commit 026ed85 gives each group of nearby slow pins its own buffer;
+  at global route in a scratch folder no clock pin is over the bound, but it has not
+  been routed or signed off. The next step is a full `make signoff` from an empty
+  folder with it (about 5 h 45 min plus the ECO's 1 h 49 min when there is a residue).
 - The scan links keep a hold margin of 0.05 ns before routing, where R31's measurement
   (`make hold-loss`) shows them losing up to 0.10 ns at the fast corner; R33 missed on
-  two of them.
+  two of them. The ECO now repairs such a residue (R34), at the cost of a second
+  detailed route.
 - Utilisation 61.8% against 56% +/- 3 at the locked outline, missed by three attempts
   (R20, R23, R25) and by R26, R28, R30, R31 and R32 (61.8%): the tree, its balance cells
   and the hold and setup repair of both modes add about three points after placement.
   The fourth attempt, R33 (commits 699d2f0 and 50b98fe), reads 60.10% on its routed
-  database, the best figure; what is left over the band is mostly the clock tree, the
-  scan-enable tree and the reset trees, which the kit's fanout limit of eight sizes.
+  database and R34 60.12% final (sign-off's cell area 1,076,980 um2), the best figure;
+  what is left over the band is mostly the clock tree, the scan-enable tree and the
+  reset trees, which the kit's fanout limit of eight sizes.
 - Releases 1.0 and 1.1 are not signed off: each release run fails on the 1PPS `tool:`
   row alone, which an open row cannot pass under `--release`.
 - The flow's own sessions with both modes loaded time every output pad without its
@@ -218,8 +255,8 @@ signoff has a row for it):
   path. Only the pads' delay depends on that load, and every output path met at
   sign-off. Commit 699d2f0 gives each mode's `set_load` again once the scenes are
   defined, with a scene of that mode as the command scene (set_mode alone does not move
-  it); R33's global route then reads `shift` setup +4.45 ns and its extraction +4.60 ns.
-  That flow has not been through sign-off.
+  it); R33's global route then reads `shift` setup +4.45 ns and its extraction +4.60 ns,
+  and R34's sign-off passes timing with that flow.
 - The 1PPS output bound cannot be written as a sign-off port entry (a `tool:` row); the
   target script measures it instead.
 - The receiver-time wrap and the programmed-time bound are covered by the tick-schedule
@@ -321,14 +358,15 @@ eight threads in R26: detailed routing 94 minutes, the ECO 54, sign-off about 80
 R30, from an empty folder on a machine about twice as slow and fourteen threads, 4 h 50
 min: detailed routing with three antenna rounds 102 minutes, sign-off 120; R31, the same
 way, 5 h 59 min with detailed routing 155 minutes; R32, with the stages up to the ECO
-seeded, 2 h 13 min, of which sign-off 2 h), runs `signoff run signoff/loches.toml` with every
+seeded, 2 h 13 min, of which sign-off 2 h; R34, with the stages up to the detailed route
+seeded and an ECO residue, 3 h 35 min: the ECO 1 h 49 min, sign-off 1 h 19 min), runs `signoff run signoff/loches.toml` with every
 check, then the own checks on the final database, and ends with `N passed, N failed`.
 signoff's verdict is OPEN while each of its failures stands in
 [signoff/pending](signoff/pending). `make signoff SIGNOFF_ARGS=--record` also writes the
 run's figures to runs/signoff.csv, which later runs are compared with.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`,
-`make droute`, `make eco`, `make final`, `make gds`, `make early`, `make check-floorplan`,
+`make droute`, `make eco`, `make image-eco` (the picture of the ECO's database), `make final`, `make gds`, `make early`, `make check-floorplan`,
 `make targets`, `make scan-sim`, `make fourstate`, `make lint`, `make bench`, and the
 hand-off reports on the final database, which `make signoff` also runs: `make em-report`
 (also `make density`), `make ir-report`, `make bist-final`, `make pps-corners` and `make
