@@ -142,7 +142,7 @@ $(call stamp,eco,$(ECO_KEY)): $(call stamp,droute,$(DROUTE_KEY))
 # The picture of the ECO's routed database, which the ECO stage itself does not draw: make image-eco.
 .PHONY: image-eco
 image-eco:
-	QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -gui flow/image_eco.tcl \
+	IMAGE_STAGE=eco QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -gui flow/image_droute.tcl \
 	    > $(LOGS)/image_eco.log 2>&1
 
 # CHECKS
