@@ -146,6 +146,25 @@ left over after its mend)::
 (R33: setup +0.384 ns, hold +0.003 ns at worst, 1,073,316 um2.) That flow has not been
 routed or signed off.
 
+Scan-link hold margin at global route (scratch)
+===============================================
+
+The scan links keep 0.05 ns of hold margin before routing (``SCAN_HOLD_MARGIN``), where
+R31's measurement shows them losing up to 0.10 ns, and R33 missed on two of them. From
+the same scratch tree of commit 026ed85, global route was run again with
+``SCAN_HOLD_MARGIN=0.1`` (ten threads)::
+
+    mode   corner  setup WNS  setup TNS   hold WNS   hold TNS
+    func   slow        0.364      0.000      0.036      0.000
+    shift  slow        4.395      0.000      0.036      0.000
+    func   fast        5.095      0.000      0.065      0.000
+    shift  fast       13.493      0.000      0.064      0.000
+    cell area 1085512 um2, utilization 60.4 %, overflow 0
+
+The scan pass put in 1,164 hold cells (456 at 0.05 ns), 11,643 um2 and 0.39 points more.
+Since the ECO now repairs a residue on the scan links (at the cost of a second detailed
+route), and utilisation is already over its band, the margin stays at 0.05 ns.
+
 Own checks
 ==========
 

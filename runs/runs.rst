@@ -69,6 +69,9 @@ R34  sign-off, R33's stages extracted        +0.34 0.00  +0.046 0         0     
 R34  global route, slew     propagated       +0.33 0.00  +0.019 0         --    1,073,869 um2 / 60.0%
      mends by pin groups                                 shift
      (scratch)
+R34  global route, scan     propagated       +0.36 0.00  +0.036 0         --    1,085,512 um2 / 60.4%
+     hold margin 0.1 ns
+     (scratch)
 ==== ====================== ================ ===== ===== ====== ========= ===== =====================
 
 - R01: `first placement of the full RTL, 8 lanes <r01_first_placement.rst>`_

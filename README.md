@@ -239,7 +239,8 @@ signoff has a row for it):
 - The scan links keep a hold margin of 0.05 ns before routing, where R31's measurement
   (`make hold-loss`) shows them losing up to 0.10 ns at the fast corner; R33 missed on
   two of them. The ECO now repairs such a residue (R34), at the cost of a second
-  detailed route.
+  detailed route. A margin of 0.1 ns, judged at global route in a scratch folder, added
+  708 hold cells (0.39 points of utilisation), so the margin stays at 0.05 ns.
 - Utilisation 61.8% against 56% +/- 3 at the locked outline, missed by three attempts
   (R20, R23, R25) and by R26, R28, R30, R31 and R32 (61.8%): the tree, its balance cells
   and the hold and setup repair of both modes add about three points after placement.
