@@ -38,9 +38,21 @@ set_output_delay -clock apb_pclk -max 20.0 $apb_outputs
 set_output_delay -clock apb_pclk -min 0.0 $apb_outputs
 
 # TIME PULSE
-# Under 12 ns from the core_clk pad to the pps_out pad is an output delay of 8.51 - 12 = -3.49 ns.
-set_output_delay -clock core_clk -max -3.49 [get_ports pps_out]
+# Under 12 ns from the core_clk pad to the pps_out pad ("Loches-GTR specification", section 1PPS).
+# The bound is longer than a core_clk cycle, so it is written as a two-cycle output path: the
+# setup edge moves to 2 x 8.51 = 17.02 ns, and an output delay of 17.02 - 12 = 5.02 ns leaves
+# 12 ns from the core_clk edge, the same required time as a one-cycle output delay of -3.49 ns
+# (which a sign-off port entry cannot state, since its maximum would be below its minimum).
+# The hold check stays at the launch edge with an output delay of 0 ns, as before: the
+# specification states no hold bound, and the board calibrates the delay. scripts/check_targets.tcl
+# fails unless the setup required time at the pad is 12 ns less the setup uncertainty and the
+# hold required time is the hold uncertainty.
+set_output_delay -clock core_clk -max 5.02 [get_ports pps_out]
 set_output_delay -clock core_clk -min 0.0 [get_ports pps_out]
+# The 1PPS bound is 12 ns, not one cycle: the setup check moves to the second core_clk edge.
+set_multicycle_path -setup 2 -to [get_ports pps_out]
+# The hold check goes back to the launch edge, where a one-cycle path has it.
+set_multicycle_path -hold 1 -to [get_ports pps_out]
 
 # CORE RESET
 # core_rst_n is asynchronous and reaches only the reset synchronizers. Its delay is nominal, and the

@@ -15,6 +15,10 @@ foreach inst [$block getInsts] {
 }
 
 read_sdc constraints/func.sdc
+# A case from tests/cases may add constraints after the project's own.
+if {[info exists ::env(TARGETS_SDC_CASE)] && $::env(TARGETS_SDC_CASE) ne ""} {
+  read_sdc $::env(TARGETS_SDC_CASE)
+}
 source $platform/setRC.tcl
 
 # PARASITICS
@@ -219,6 +223,37 @@ if {!$tree_built} {
   verdict PASS "1PPS pad to pad" [format "%.2f ns, limit 12 ns" $pulse_delay]
 } else {
   verdict FAIL "1PPS pad to pad" [format "%.2f ns, limit 12 ns" $pulse_delay]
+}
+
+# 1PPS BOUND IN THE CONSTRAINTS
+# The SDC writes the 12 ns bound as a two-cycle output path. Whatever the parasitics, its setup
+# required time at the pps_out pad must be 12 ns after the core_clk edge less core_clk's setup
+# uncertainty (0.25 ns), and its hold required time the hold uncertainty (0.05 ns) after the
+# launch edge, as with a one-cycle output delay of -3.49 ns.
+set bound_text {}
+set bound_met 1
+foreach {delay expected} {max 11.75 min 0.05} {
+  foreach edge {-rise_to -fall_to} {
+    set path [find_timing_paths $edge [get_ports pps_out] -path_delay $delay]
+    if {$path eq ""} {
+      set bound_met 0
+      lappend bound_text "no $delay path to pps_out"
+      continue
+    }
+    set arrival [get_property [lindex [get_property $path points] end] arrival]
+    set slack [get_property $path slack]
+    set required [expr {$delay eq "max" ? $arrival + $slack : $arrival - $slack}]
+    if {abs($required - $expected) > 0.001} {
+      set bound_met 0
+      lappend bound_text [format "%s %s required %.3f ns, expected %.3f ns" $delay [string range $edge 1 end] \
+        $required $expected]
+    }
+  }
+}
+if {$bound_met} {
+  verdict PASS "1PPS bound in the SDC" "setup required 11.750 ns after the core_clk edge (12 ns less 0.25 ns), hold 0.050 ns"
+} else {
+  verdict FAIL "1PPS bound in the SDC" [join $bound_text "; "]
 }
 
 # PORT REGISTERS

@@ -24,6 +24,13 @@ input_ns = [10.0, 16.0]
 output_ns = [0.0, 20.0]
 modes = ["shift"]
 
+# The 1PPS bound, under 12 ns from the core_clk pad to the pps_out pad, as the SDC states it: a
+# two-cycle output path with 5.02 ns of output delay (2 x 8.51 - 12), hold at the launch edge.
+[[timing.port]]
+name = "pps_out"
+output_ns = [0.0, 5.02]
+modes = ["func"]
+
 # Board drivers and loads of the interface document
 [[timing.port]]
 name = "*"
