@@ -370,10 +370,16 @@ Open items
 Release 1.1 (commit 68bfbba, run R32, on R31's layout) is not signed off, nor is release
 1.0 (commit 2bf64df, run R31). These items stand:
 
-- The 1PPS output bound (12 ns pad to pad at the slow corner) cannot be written as a
-  sign-off port entry, which takes a minimum and a maximum with the minimum first, so the
-  ``sdc`` check keeps it open and the release run fails on it alone. The target script
-  measures the bound instead: 7.97 ns in R31.
+- In both releases the 1PPS output bound (12 ns pad to pad at the slow corner) was an
+  output delay of -3.49 ns, which a sign-off port entry cannot state (its maximum would
+  lie below its minimum), so the ``sdc`` check kept it open and the release runs failed
+  on it alone. From commit b62480e (after both releases) the constraints write the same
+  bound as a two-cycle output path with 5.02 ns of output delay, and the sign-off
+  configuration gives ``pps_out`` that entry: the required times at the pad are
+  unchanged (11.750 ns setup, 0.050 ns hold, on R34's database at the slow and fast
+  corners), and signoff's ``sdc`` check passes on R34's database (22 of 22 items). The
+  target script measures the pad-to-pad delay as before (7.98 ns in R34) and checks the
+  constraints' required times.
 - Utilisation is 61.8% against the target of 56% +/- 3 at the locked outline: the clock
   trees, their balance cells and the hold and setup repair of both modes add about three
   points after placement. Three attempts and three later runs missed it.

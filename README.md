@@ -170,8 +170,8 @@ Later commits up to 8325076 add records, documents, the views comparison and an 
 trial hook, and change no flow stage's result. Commits 699d2f0 and 50b98fe change
 placement, the clock tree, global route and the four-scene sessions (R33), commit 9ac867d
 the ECO's route (R34), and commit 026ed85 the clock slew mends of the tree and
-global-route steps (not yet run past global route); the RTL and the constraints are those
-of both releases.
+global-route steps (not yet run past global route), and commit b62480e the form of the
+1PPS constraint (the same required times); the RTL is that of both releases.
 
 ## What is closed and what is open
 
@@ -248,8 +248,9 @@ signoff has a row for it):
   database and R34 60.12% final (sign-off's cell area 1,076,980 um2), the best figure;
   what is left over the band is mostly the clock tree, the scan-enable tree and the
   reset trees, which the kit's fanout limit of eight sizes.
-- Releases 1.0 and 1.1 are not signed off: each release run fails on the 1PPS `tool:`
-  row alone, which an open row cannot pass under `--release`.
+- Releases 1.0 and 1.1 are not signed off: each release run fails on the 1PPS row
+  alone, which an open row cannot pass under `--release`. From commit b62480e the
+  constraints state that bound in a form that sign-off takes (below).
 - The flow's own sessions with both modes loaded time every output pad without its
   10 pF load (the pad drives 0 pF there; sign-off, one mode a session, has the load):
   the flow read `shift` setup at +11.48 ns where sign-off reads +4.49 ns on the same
@@ -258,8 +259,16 @@ signoff has a row for it):
   defined, with a scene of that mode as the command scene (set_mode alone does not move
   it); R33's global route then reads `shift` setup +4.45 ns and its extraction +4.60 ns,
   and R34's sign-off passes timing with that flow.
-- The 1PPS output bound cannot be written as a sign-off port entry (a `tool:` row); the
-  target script measures it instead.
+- The 1PPS output bound: both releases wrote it as an output delay of -3.49 ns, which a
+  sign-off port entry cannot state (its maximum would lie below its minimum), and kept
+  it as a `tool:` row. Commit b62480e writes the same bound as a two-cycle output path
+  with 5.02 ns of output delay (2 x 8.51 - 12) and the hold check at the launch edge,
+  and gives `pps_out` that port entry. On R34's database the required times at the pad
+  are unchanged (11.750 ns setup and 0.050 ns hold, at the slow and fast corners), and
+  `signoff run --only sdc` passes 22 of 22 items, `--only exceptions,constrained` passes
+  both (the two multicycle lines are the project's to prove: the target script checks
+  the required times, and fails on a one-cycle case). Both sdc rows left
+  [signoff/pending](signoff/pending); a full sign-off with it is the next run.
 - The receiver-time wrap and the programmed-time bound are covered by the tick-schedule
   bench; the top-level bench does not reach the wrap, since signoff's bench may not
   preset the counter inside the chip.
@@ -289,7 +298,7 @@ placed database.
 | Tick schedule | `scripts/tick_schedule.sh` | tick blocks, `NEXT_TICK_BLOCK` and the receiver time of each tick, for 1 ms ticks at all 64 positions in the block and for 1 ms, 3 ms and 1 s ticks across the wrap of the ms count (Verilator, `make tick-sim`) | the earlier rules (`tests/cases/tick_schedule_previous_rules.sv`) |
 | Scan shift | `scripts/scan_shift.sh` | a pattern shifts through all 8 chains of the netlist | a bypassed scan flop (`tests/cases/scan_shift_broken_chain.tcl`) |
 | Floorplan | `scripts/check_floorplan.tcl` | pad sides and counts, memory placement, supplies | a turned ring (`tests/cases/check_floorplan_turned_ring.tcl`) |
-| Targets | `scripts/check_targets.sh` | 1PPS pad to pad at the slow corner, utilisation, pads per edge, port-register skew and insertion delay, parasitics on every driven net | a moved pad (`tests/cases/check_targets_moved_pad.tcl`); a net dropped from the SPEF |
+| Targets | `scripts/check_targets.sh` | 1PPS pad to pad at the slow corner, the 1PPS bound's required times in the constraints (12 ns less the setup uncertainty, hold at the launch edge), utilisation, pads per edge, port-register skew and insertion delay, parasitics on every driven net | a moved pad (`tests/cases/check_targets_moved_pad.tcl`); a net dropped from the SPEF; the pps_out path back to one cycle (`TARGETS_SDC_CASE=tests/cases/check_targets_pps_one_cycle.sdc`: setup required 3.240 ns) |
 | Supply density (EM report) | `scripts/check_density.sh` | every ring, strap and via under 70% of 60% of the technology LEF's DC limit at 1.25 times the peak power of signoff's power report, from signoff's current files; table by class in `build/em-report` | one via at twenty times its current (`tests/cases/check_density_hot_via.tcl`); a peak of 200 mW (`tests/cases/peak_power_raised.tcl`) |
 | IR report | `scripts/ir_report.sh` | static drop of each rail under 2% at 1.25 times the peak power, fed at the supply pads, with the worst cell, its nearest feed and each pad's current, in `build/ir-report` | a peak of 200 mW (`tests/cases/peak_power_raised.tcl`) |
 | BIST on the final netlist | `scripts/bist_final.sh` | BIST started and read over APB at the pins of `final.v` passes every macro within the specification's cycle count | bit 9 of the loop-filter RAM's read data stuck at 1 (`tests/cases/bist_final_stuck_bit.svh`) |
