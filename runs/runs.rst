@@ -72,6 +72,10 @@ R34  global route, slew     propagated       +0.33 0.00  +0.019 0         --    
 R34  global route, scan     propagated       +0.36 0.00  +0.036 0         --    1,085,512 um2 / 60.4%
      hold margin 0.1 ns
      (scratch)
+R35  global route, empty    propagated       +0.33 0.00  +0.019 0         --    1,073,869 um2 / 60.0%
+     folder                                              shift
+R35  sign-off, empty folder extracted        +0.36 0.00  +0.014 0         0     1,076,743 um2 / 60.1%
+     (SIGNOFF PASS)                                      shift
 ==== ====================== ================ ===== ===== ====== ========= ===== =====================
 
 - R01: `first placement of the full RTL, 8 lanes <r01_first_placement.rst>`_
@@ -133,7 +137,14 @@ R34  global route, scan     propagated       +0.36 0.00  +0.036 0         --    
 
 .. image:: images/r34_eco.png
 
-R22, R23, R26, R28, R30, R31, R32 and R34 take setup (slow corner), hold (fast corner) and DRC (the kit deck's markers)
+- R35: `the run from an empty folder that signoff passes <r35_final_run.rst>`_, one
+  uninterrupted ``make signoff`` in a clean checkout of commit b62480e (the clock slew
+  mends by pin groups of commit 026ed85 and the 1PPS bound as a two-cycle output path):
+  ``SIGNOFF PASS``, 28 checks passed.
+
+.. image:: images/r35_droute.png
+
+R22, R23, R26, R28, R30, R31, R32, R34 and R35 take setup (slow corner), hold (fast corner) and DRC (the kit deck's markers)
 from signoff; the others come from the flow's own reports.
 
 R01 to R04 come from commit 2166b99's flow on the RTL before the solver and time-pulse

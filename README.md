@@ -9,139 +9,113 @@ and an interrupt. The target is IHP SG13G2 at 117.5 MHz with a pad ring, eight S
 macros, seal ring and fill. The plan called for 48 channels; its own rule set the lane
 count to six once the first synthesis counted the cells (see the specification).
 
-![routed chip](runs/images/r34_eco.png)
+![routed chip](runs/images/r35_droute.png)
 
-*Routed chip after the ECO, run R34 (commit 9ac867d on R33's layout): every memory on a core edge with its pins
+*Routed chip, run R35 (commit b62480e, signed off): every memory on a core edge with its pins
 facing inward (rings west, loop filter and range table north, dump FIFO and measurement
 store east, state RAM south), six lane fences in the centre, 61 pads and the bond pads
 around them.*
 
-**Status: not signed off; release 1.1 is the design of commit 68bfbba** (release 1.0,
-commit 2bf64df, with the hand-off timing views written without the board's driver).
+**Status: signed off at commit b62480e (run R35, `SIGNOFF PASS`); utilisation, the
+project's own target, stays open at 60.12% against 56% +/- 3.** Releases 1.0 and 1.1
+(below) came before it and are not signed off.
 
-R31 ([runs/r31_final_run.rst](runs/r31_final_run.rst)) is one uninterrupted `make
-signoff SIGNOFF_ARGS=--record` in a clean checkout of commit 2bf64df with an empty build
-folder. Its `signoff run` ended `SIGNOFF OPEN` with 27 checks passed: every check on the
-design passes (timing on extracted parasitics in both modes at every corner, with setup
-+0.283 ns and hold +0.017 ns at worst; clock pin slew, worst 129 ps at the typical corner;
-electrical, routing, DRC, LVS, antennas, parasitics, logic, bench), and the one open row
-is the 1PPS output bound that a sign-off port entry cannot state (a `tool:` row). Of the
-own checks of the same `make signoff` (`8 passed, 1 failed`), every one passes but the
-target script on utilisation (61.8% against 56% +/- 3, missed by three attempts); the
-trunk width passes on all 1,510 trunk nets.
+R35 ([runs/r35_final_run.rst](runs/r35_final_run.rst)) is one uninterrupted `make signoff
+SIGNOFF_ARGS=--record FLOW_JOBS=14 JOBS=12` in a clean checkout of commit b62480e with an
+empty build folder (3 h 59 min). Its `signoff run` ended `SIGNOFF PASS loches: 28
+passed`: timing on extracted parasitics in both modes at every corner (setup +0.358 ns,
+hold +0.014 ns at worst), clock pin slew (worst 115 ps at the typical corner, limit 150),
+electrical, routing, DRC, LVS, antennas, IR, power, parasitics, logic, bench, coverage
+and mutants, with the 1PPS bound checked by sdc and no pending row under any sign-off
+check. Of the own checks of the same `make signoff` (`9 passed, 1 failed`), every one
+passes but the target script on utilisation (60.1%, missed by four attempts; below).
+Against the runs before it, R35 has two changes:
+- the clock slew mends of the tree and global-route steps give each group of nearby
+  slow pins its own buffer (commit 026ed85); R34 had failed the clock slew limit at two
+  pins of a 1,212 um leaf net that one buffer at the centre of all slow pins had built;
+- the 1PPS bound (12 ns pad to pad) is written as a two-cycle output path with 5.02 ns of
+  output delay, with the same required times at the pad as the one-cycle output delay of
+  -3.49 ns that no sign-off port entry can state (commit b62480e); releases 1.0 and 1.1
+  kept it as a `tool:` row and their release runs failed on it alone.
 
-R32 ([runs/r32_views_run.rst](runs/r32_views_run.rst)) is `make signoff
-SIGNOFF_ARGS=--record` in a clean checkout of commit 68bfbba with R31's stages up to the
-ECO in its build folder (their keys are unchanged). It wrote the final views and GDS
-again and ran sign-off and the own checks: its layout is R31's, every sign-off figure and
-own-check summary equals R31's, signoff ended `SIGNOFF OPEN` with the same 27 checks
-passed, and the own checks ended `9 passed, 1 failed` (the clock report added,
-utilisation failed). The release runs on R31's results (release 1.0) and on R32's
-(release 1.1) each ended `SIGNOFF FAIL` with 28 checks passed and the 1PPS row failed,
-since under `--release` an open row fails. So the chip is not signed off.
-
-R33 ([runs/r33_area_run.rst](runs/r33_area_run.rst)) is the fourth attempt at the
-utilisation target, and its flow is commit 50b98fe (699d2f0 with the shared tie nets
-renamed): tie cells shared by up to eight nearby loads, sibling leaf buffers merged,
-split hold margins (0.1 ns on the registers, 0.2 ns on memory inputs, APB registers and
-ports, from R31's measured losses) and the output loads given again in the flow's
-four-scene sessions. Its `make signoff` in a clean checkout of 50b98fe with an empty
-build folder routed clean (0 router violations, antenna rounds 88, 6, 0) with 1,076,217
-um2 of cells, 60.10% (R31 61.83%); on the extraction setup read +0.262 ns and hold
-missed by 0.004 ns at two scan links in `shift` at the fast corner, so the ECO stage
-repaired them (31 hold cells) and its held-net route stalled at 38 markers, where the
-run was stopped. It did not reach the final stage, the GDS or sign-off.
-
-R34 ([runs/r34_eco_run.rst](runs/r34_eco_run.rst)) is `make signoff
-SIGNOFF_ARGS=--record` in a clean checkout of commit 9ac867d with R33's stages up to the
-detailed route in its build folder (their keys are unchanged). Commit 9ac867d makes the
-ECO route the whole block again from its guides after its repair, as the detailed-route
-stage does, in place of the held-net route, which never cleared its markers and, run to
-its end on R33's database, crashed the router. R34's ECO repaired R33's two scan links
-(31 hold cells) and routed clean (0 markers; antenna rounds 31, 5, 0). Its sign-off
-ended `SIGNOFF FAIL loches (not signed off): 26 passed; failed: clocks; open: sdc`:
-timing passes on the extraction in both modes at every corner with setup +0.338 ns and
-hold +0.046 ns, and routing, DRC, LVS, antennas, IR and the rest pass at 60.12%
-utilisation (R31 61.83%), but two clock pins of one leaf net read 164.87 ps at the
-typical corner (limit 150). That net, 1,212 um wide, was built by the clock slew mends,
-which put one buffer at the centre of all of a net's slow pins. Commit 026ed85 gives
-each group of nearby slow pins its own buffer; judged at global route in a scratch
-folder from R33's placement, no clock pin is over the bound and timing holds, but that
-flow has not been routed or signed off. The own checks of R34 ended `8 passed, 2 failed`
-(sign-off, and utilisation in the target script).
+Earlier runs, each with its record in [runs/](runs/runs.rst):
+- R31 (commit 2bf64df, release 1.0) and R32 (commit 68bfbba, release 1.1, on R31's
+  layout) passed every sign-off check on the design but the 1PPS row, at 61.83%
+  utilisation (setup +0.283 ns, hold +0.017 ns).
+- R33 (commit 50b98fe) was the fourth attempt at utilisation: tie cells shared by up to
+  eight loads, sibling leaf buffers merged, split hold margins and the output loads given
+  again in the flow's four-scene sessions; 60.10% routed, and a 0.004 ns hold residue on
+  two scan links whose ECO route stalled.
+- R34 (commit 9ac867d on R33's layout) routed the ECO again from its guides (0 markers)
+  and failed only the clock pin slew (164.87 ps at two pins), the cause that commit
+  026ed85 removes.
 
 ## Targets and results
 
-Figures marked R31 come from `make signoff SIGNOFF_ARGS=--record` in a clean checkout of
-commit 2bf64df with an empty build folder
-([runs/r31_final_run.rst](runs/r31_final_run.rst)); sign-off figures are signoff's own,
-flow figures the stage summaries. R32 (commit 68bfbba, on R31's layout) gave the same
-figure in every row; the timing-views row is R32's. Rows marked R34 are from R34's `make
-signoff` (commit 9ac867d on R33's layout, [runs/r34_eco_run.rst](runs/r34_eco_run.rst)),
-the flow after both releases, which is not signed off. Earlier runs are in
-[runs/](runs/runs.rst).
+Figures marked R35 come from `make signoff SIGNOFF_ARGS=--record` in a clean checkout of
+commit b62480e with an empty build folder
+([runs/r35_final_run.rst](runs/r35_final_run.rst)); sign-off figures are signoff's own
+(also in [runs/signoff.csv](runs/signoff.csv)), flow figures the stage summaries. The
+timing-views row is R32's (commit 68bfbba), whose view writer R35 runs unchanged. Earlier
+runs are in [runs/](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup, slow corner | 8.51 ns | WNS +0.283 ns (sign-off, extracted; no ECO change) | R31 |
-| Hold, every corner and mode | 0 | met everywhere; worst +0.017 ns, shift mode at the fast corner | R31 |
-| Core clock setup and hold, flow after the releases | 8.51 ns; 0 | setup WNS +0.338 ns, hold +0.046 ns (sign-off, extracted, both modes, every corner) | R34 |
-| Setup and hold at global route, both modes, sign-off's RC scale | 8.51 ns and 40 ns; 0 | func setup +0.320 ns slow; hold +0.095 ns fast, +0.205 ns slow; shift hold +0.006 ns fast, +0.000 ns slow; overflow 0 | R31 |
-| Clock pin slew, typical corner | 150 ps | every pin within; worst 129 ps (sign-off's clocks check passes) | R31 |
-| Clock pin slew, typical corner, flow after the releases | 150 ps | **missed**: 2 of 8,915 pins over, worst 164.87 ps, one leaf net 1,212 um wide that the slew mends built; commit 026ed85 removes the cause (global route only, scratch) | R34 |
-| Clock trunk rule | every trunk net | 1,510 of 1,510 clean | R31, `make trunk-width` |
-| Detailed route | 0 | 0 router violations; antenna nets 81, 8, 0 over the repair rounds | R31 |
-| Routing, DRC, LVS | clean | clean (sign-off) | R31 |
+| Core clock setup, slow corner | 8.51 ns | WNS +0.358 ns (sign-off, extracted) | R35 |
+| Hold, every corner and mode | 0 | met everywhere; worst +0.014 ns, shift mode at the fast corner (a scan link); func +0.034 ns at the fast corner | R35 |
+| Recovery and removal | 0 | +3.009 ns and +0.207 ns at worst | R35 |
+| Setup and hold at global route, both modes, sign-off's RC scale | 8.51 ns and 40 ns; 0 | func setup +0.328 ns slow; hold +0.068 ns fast, +0.032 ns slow; shift hold +0.019 ns fast and slow; overflow 0 | R35 |
+| Clock pin slew, typical corner | 150 ps | 0 of 8,915 pins over; worst 115.41 ps (sign-off's clocks check) | R35 |
+| Clock trunk rule | every trunk net | 1,569 of 1,569 clean | R35, `make trunk-width` |
+| Detailed route | 0 | 0 router violations; antenna nets 84, 3, 0 over the repair rounds; no ECO residue | R35 |
+| Routing, DRC, LVS | clean | 0 of 62,751 signal nets open, 0 DRC markers, LVS 29 of 29 items (sign-off) | R35 |
 | ECO route | converges, clean | 0 markers after a full route from the guides (1 h 13 min), antenna rounds 31, 5, 0; routing, DRC and LVS clean at sign-off | R34 |
-| Electrical | Liberty | no pin over (sign-off) | R31 |
-| Peak power (sustained workload), slow corner | -- | 27.0 mW (sign-off's power check) | R31 |
-| Static IR drop at the workload's power | 1.6% | VDD 0.238%, VSS 0.272% (2.94 mV); sign-off's ir check passes | R31 |
-| Static IR drop at 1.25 x peak power | 2% | VDD 0.298%, VSS 0.340% (3.67 mV) | R31, `make ir-report` |
-| Supply current density at 1.25 x peak power | 70% of 60% of the LEF limit | worst 0.334 of that bar (VSS Metal1 rails) | R31, `make em-report` |
-| 1PPS pad to pad, slow corner | 12 ns | 7.97 ns late, 6.76 ns early (extracted) | R31, `make targets-final` |
-| 1PPS pad to pad, typical and fast corners | -- (board calibrates) | 4.90 ns, 3.35 ns (late) | R31, `make pps-corners` |
+| Electrical | Liberty | no pin over (sign-off) | R35 |
+| Peak power (sustained workload), slow corner | -- | 26.69 mW (sign-off's power check) | R35 |
+| Static IR drop at the workload's power | 1.6% | VDD 0.240%, VSS 0.272% (2.94 mV); sign-off's ir check passes | R35 |
+| Static IR drop at 1.25 x peak power | 2% | VDD 0.299%, VSS 0.340% (3.67 mV) | R35, `make ir-report` |
+| Supply current density at 1.25 x peak power | 70% of 60% of the LEF limit | worst 0.317 of that bar (VDD Metal1 rails) | R35, `make em-report` |
+| 1PPS pad to pad, slow corner | 12 ns | 8.01 ns late, 6.78 ns early (extracted); sign-off's output setup +3.442 ns on the same bound | R35, `make targets-final`, `make pps-corners` |
+| 1PPS pad to pad, typical and fast corners | -- (board calibrates) | 4.92 ns, 3.35 ns (late) | R35, `make pps-corners` |
 | Timing views | one session a corner; no board driver in the arcs | R31's views carried the board's `sg13g2_buf_4` (clock-tree arcs up to 0.363 ns longer at the slow corner); R32's are written without it, summaries unchanged | R32, `make compare-views` |
-| Memory BIST on the final netlist | 10 N cycles a macro, 31,360 in all | every macro passes in exactly 10 N cycles | R31, `make bist-final` |
-| Block schedule | 7,351 cycles | 6,560 | bench `workload`; R31 |
-| Solver, three exclusions | 2,350 cycles | 1,027 (36 channels) | bench `workload`; R31 |
-| Tick sample to solution | 9,987 cycles | 7,612 | bench `workload`; R31 |
+| Memory BIST on the final netlist | 10 N cycles a macro, 31,360 in all | every macro passes in exactly 10 N cycles | R35, `make bist-final` |
+| Block schedule | 7,351 cycles | 6,560 | bench `workload`; R35 |
+| Solver, three exclusions | 2,350 cycles | 1,027 (36 channels) | bench `workload`; R35 |
+| Tick sample to solution | 9,987 cycles | 7,612 | bench `workload`; R35 |
 | Programmed time to solution | 9,987 cycles | every tick checked in every run; 711 at most in `workload` | bench |
-| Die, core | locked outline, die at most 5,886,000 um2 | 2,426 x 2,426 um die (5,885,476 um2), 1,734.2 x 1,735.0 um core | R31 |
-| Utilisation | 56% +/- 3 | 60.3% after the tree, 61.7% at global route, 61.8% final (the target script); sign-off's cell area 1,128,319 um2 and utilisation 61.83% | R31 |
-| Utilisation, flow of commit 50b98fe | 56% +/- 3 | 57.3% placed, 59.3% after the tree, 60.0% at global route, 60.10% routed (1,076,217 um2, counted as sign-off's placement figures count it) | R33 |
-| Utilisation, final, flow after the releases | 56% +/- 3 | **missed**: sign-off's cell area 1,076,980 um2, 60.12% with the memories (the target script: 60.1%) | R34 |
-| Pads per edge | W17 S13 E19 N19 | W17 S13 E19 N19 | R31 |
-| Scan chains | 8 | 8 chains, 8,915 scan flops; the shift simulation passes on the final netlist | R31 |
-| Coverage | 90% lines and branches | 99.6% and 99.3%; sign-off's coverage check passes | `make bench` at 13f36be; R31 |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20; sign-off's mutants check passes | `make bench` at 13f36be; R31 |
+| Die, core | locked outline, die at most 5,886,000 um2 | 2,426 x 2,426 um die (5,885,476 um2), 1,734.2 x 1,735.0 um core | R35 |
+| Utilisation | 56% +/- 3 | **missed**: 57.3% placed, 59.3% after the tree, 60.0% at global route; sign-off's cell area 1,076,743 um2, 60.12% with the memories (the target script: 60.1%), the best figure of the four attempts (R31 61.83%) | R35 |
+| Pads per edge | W17 S13 E19 N19 | W17 S13 E19 N19 | R35 |
+| Scan chains | 8 | 8 chains, 8,915 scan flops; the shift simulation passes on the final netlist | R35 |
+| Coverage | 90% lines and branches | 99.6% and 99.3%; sign-off's coverage check passes | `make bench` at 13f36be; R35 |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20; sign-off's mutants check passes | `make bench` at 13f36be; R35 |
 
 ## Sign-off
 
-`signoff run signoff/loches.toml --record` (signoff 1.6d), inside R31's `make signoff`,
-ended `SIGNOFF OPEN loches (not signed off): 27 passed; open: sdc`.
+`signoff run signoff/loches.toml --out build/signoff/loches -j 12 --record` (signoff
+1.6d), inside R35's `make signoff` (21:43 to 23:00 UTC), ended `SIGNOFF PASS loches: 28
+passed; not applicable: lock, frozen, rebuilt, levels, faults, record`.
 
 | Result | Checks |
 |---|---|
-| PASS (27) | design, size, placement, bench, structure, antenna, crossings, grid, parasitics, electrical, slack, corners, equiv, coverage, exceptions, constrained, clocks, macros, routing, power, rtl, ir, gatesim, mutants, lvs, drc, goals |
-| OPEN (pending row) | sdc: the 1PPS output bound (`tool:`) |
+| PASS (28) | design, size, placement, structure, bench, antenna, grid, crossings, parasitics, electrical, slack, corners, equiv, coverage, constrained, clocks, exceptions, sdc, macros, routing, power, rtl, ir, gatesim, mutants, lvs, drc, goals |
 | not applicable | rebuilt, frozen, levels, faults; record (its figures written to [runs/signoff.csv](runs/signoff.csv)); lock in the clean checkout, which has no lock folder beside it |
 
+[signoff/pending](signoff/pending) holds no row under a sign-off check; its one row is
+the project's own utilisation target. The exceptions check names the two multicycle
+lines of the 1PPS bound as the project's to prove: the proof is in
+[constraints/func.sdc](constraints/func.sdc) and the R35 record, and the target script
+checks the required times on every database.
+
 The own checks of the same run: scan shift on the final netlist, four-state, EM report,
-IR report, BIST on the final netlist, trunk width and 1PPS at every corner passed; the
-target script failed on utilisation (61.8%). `make signoff` ended `8 passed, 1 failed`
-after 5 h 59 min (18:33 to 00:32 UTC), from an empty build folder.
+IR report, BIST on the final netlist, trunk width, 1PPS at every corner and the clock
+report passed; the target script failed on utilisation alone (60.1%). `make signoff`
+ended `9 passed, 1 failed` after 3 h 59 min (19:13 to 23:12 UTC), from an empty build
+folder.
 
-R32's sign-off step (commit 68bfbba, the same signoff 1.6d) ended with the same line and
-the same checks; its `make signoff` ended `9 passed, 1 failed` (the clock report added,
-utilisation failed).
-
-R34's sign-off step (commit 9ac867d on R33's layout, signoff 1.6d) ended `SIGNOFF FAIL
-loches (not signed off): 26 passed; failed: clocks; open: sdc`: every check that R31
-passed passes again but clocks, where 2 of 8,915 clock pins read 164.87 ps at the typical
-corner against 150 ps. `--record` wrote R34's figures to [runs/signoff.csv](runs/signoff.csv)
-(setup +0.338 ns, hold +0.046 ns, cell area 1,076,980 um2, 26.68 mW, 4,387,430 um of
-wire); R31's figures are in its record. Its `make signoff` ended `8 passed, 2 failed`
-(sign-off, and utilisation at 60.1% in the target script) after 3 h 35 min.
+Before R35: R31's and R32's sign-off steps ended `SIGNOFF OPEN ... 27 passed; open: sdc`
+(the 1PPS row), and R34's `SIGNOFF FAIL ... 26 passed; failed: clocks; open: sdc`; their
+figures are in their records.
 
 ## Release
 
@@ -166,12 +140,15 @@ empty folder; its release run on R31's results (22:34 to 23:50 UTC, `-j 6`) ende
 way, `SIGNOFF FAIL loches (not signed off): 28 passed; failed: sdc`. Its timing views
 carry the board's driver; use release 1.1's.
 
+The design of commit b62480e, built by R35, is signed off (see Sign-off); the commits
+after it change records and documents only.
+
 Later commits up to 8325076 add records, documents, the views comparison and an ECO
 trial hook, and change no flow stage's result. Commits 699d2f0 and 50b98fe change
 placement, the clock tree, global route and the four-scene sessions (R33), commit 9ac867d
 the ECO's route (R34), and commit 026ed85 the clock slew mends of the tree and
-global-route steps (not yet run past global route), and commit b62480e the form of the
-1PPS constraint (the same required times); the RTL is that of both releases.
+global-route steps, and commit b62480e the form of the 1PPS constraint (the same required
+times); R35 ran them all. The RTL is that of both releases.
 
 ## What is closed and what is open
 
@@ -186,12 +163,22 @@ Closed:
 - Constraints for the `func` and `shift` modes ([constraints/](constraints/)), and the
   flow from synthesis to a filled GDS with seal ring ([flow/](flow/)).
 - Own checks, each seen to fail on a bad input (table below).
-- In R31, from an empty folder: every sign-off check on the design passes: timing on
-  extracted parasitics in both modes at every corner, clock pin slew, routing, DRC, LVS,
-  antennas, parasitics, electrical, logic (equivalence, RTL match, structure, crossings,
-  gate-level simulation), placement, grid, IR, power and macros; the only open row is
-  the 1PPS `tool:` row. The own checks pass but for utilisation (below), trunk width
-  included (closed by commit 7ad963d; R30 had 3 offenders).
+- Sign-off (R35, commit b62480e, from an empty folder): `SIGNOFF PASS`, 28 checks:
+  timing on extracted parasitics in both modes at every corner, clock pin slew, routing,
+  DRC, LVS, antennas, parasitics, electrical, logic (equivalence, RTL match, structure,
+  crossings, gate-level simulation), placement, grid, IR, power, macros, the constraints
+  (the 1PPS bound included) and the bench, coverage and mutants. The own checks pass but
+  for utilisation (below).
+- Clock pin slew (commit 026ed85, R35): the slew mends of the tree and global-route
+  steps give each group of nearby slow pins its own buffer; worst pin 115 ps at the
+  typical corner, where R34 had two pins at 164.87 ps.
+- The 1PPS output bound (commit b62480e, R35): both releases wrote it as an output delay
+  of -3.49 ns, which a sign-off port entry cannot state (its maximum would lie below its
+  minimum), and kept it as a `tool:` row. It is now a two-cycle output path with 5.02 ns
+  of output delay (2 x 8.51 - 12) and the hold check at the launch edge, with a `pps_out`
+  port entry. On R34's database the required times at the pad are the same in both
+  forms (11.750 ns setup, 0.050 ns hold, at the slow and fast corners); the target
+  script checks them on every database and fails on a one-cycle case.
 - The release runs of release 1.0 on R31's results and of release 1.1 on R32's (see
   Release).
 - Timing views written one corner a session and without the board's driver (R32); the
@@ -228,29 +215,22 @@ What the closure changed (R23 to R31):
   buffered; `shift` mode with `scan_en` free.
 
 Open (each in [signoff/pending](signoff/pending) with its figure and cause, where
-signoff has a row for it):
-- Clock pin slew in the flow after the releases: R34 failed sign-off's clocks check on
-  2 of 8,915 pins (164.87 ps at the typical corner, limit 150), both on one leaf net
-  1,212 um wide that the slew mends built by putting one buffer at the centre of all of
-  a net's slow pins. Commit 026ed85 gives each group of nearby slow pins its own buffer;
-  at global route in a scratch folder no clock pin is over the bound, but it has not
-  been routed or signed off. The next step is a full `make signoff` from an empty
-  folder with it (about 5 h 45 min plus the ECO's 1 h 49 min when there is a residue).
+signoff or the project's checks have a row for it):
+- Utilisation 60.12% against 56% +/- 3 at the locked outline (R35, sign-off's cell area
+  1,076,743 um2; the target script fails on it), missed by three attempts (R20, R23, R25)
+  and by R26 to R32 (61.8%): the tree, its balance cells and the hold and setup repair of
+  both modes add about three points after placement. The fourth attempt, R33 (commits
+  699d2f0 and 50b98fe), brought it to 60.10% routed; R34 and R35 hold that figure. What
+  is left over the band is mostly the clock tree, the scan-enable tree and the reset
+  trees, which the kit's fanout limit of eight sizes.
 - The scan links keep a hold margin of 0.05 ns before routing, where R31's measurement
-  (`make hold-loss`) shows them losing up to 0.10 ns at the fast corner; R33 missed on
-  two of them. The ECO now repairs such a residue (R34), at the cost of a second
-  detailed route. A margin of 0.1 ns, judged at global route in a scratch folder, added
-  708 hold cells (0.39 points of utilisation), so the margin stays at 0.05 ns.
-- Utilisation 61.8% against 56% +/- 3 at the locked outline, missed by three attempts
-  (R20, R23, R25) and by R26, R28, R30, R31 and R32 (61.8%): the tree, its balance cells
-  and the hold and setup repair of both modes add about three points after placement.
-  The fourth attempt, R33 (commits 699d2f0 and 50b98fe), reads 60.10% on its routed
-  database and R34 60.12% final (sign-off's cell area 1,076,980 um2), the best figure;
-  what is left over the band is mostly the clock tree, the scan-enable tree and the
-  reset trees, which the kit's fanout limit of eight sizes.
+  (`make hold-loss`) shows them losing up to 0.10 ns at the fast corner. R33 missed on
+  two of them by 0.004 ns; R35 holds them by 0.014 ns, the chip's worst hold slack. The
+  ECO repairs such a residue (R34), at the cost of a second detailed route. A margin of
+  0.1 ns, judged at global route in a scratch folder, added 708 hold cells (0.39 points
+  of utilisation), so the margin stays at 0.05 ns.
 - Releases 1.0 and 1.1 are not signed off: each release run fails on the 1PPS row
-  alone, which an open row cannot pass under `--release`. From commit b62480e the
-  constraints state that bound in a form that sign-off takes (below).
+  alone, which an open row cannot pass under `--release`.
 - The flow's own sessions with both modes loaded time every output pad without its
   10 pF load (the pad drives 0 pF there; sign-off, one mode a session, has the load):
   the flow read `shift` setup at +11.48 ns where sign-off reads +4.49 ns on the same
@@ -259,16 +239,6 @@ signoff has a row for it):
   defined, with a scene of that mode as the command scene (set_mode alone does not move
   it); R33's global route then reads `shift` setup +4.45 ns and its extraction +4.60 ns,
   and R34's sign-off passes timing with that flow.
-- The 1PPS output bound: both releases wrote it as an output delay of -3.49 ns, which a
-  sign-off port entry cannot state (its maximum would lie below its minimum), and kept
-  it as a `tool:` row. Commit b62480e writes the same bound as a two-cycle output path
-  with 5.02 ns of output delay (2 x 8.51 - 12) and the hold check at the launch edge,
-  and gives `pps_out` that port entry. On R34's database the required times at the pad
-  are unchanged (11.750 ns setup and 0.050 ns hold, at the slow and fast corners), and
-  `signoff run --only sdc` passes 22 of 22 items, `--only exceptions,constrained` passes
-  both (the two multicycle lines are the project's to prove: the target script checks
-  the required times, and fails on a one-cycle case). Both sdc rows left
-  [signoff/pending](signoff/pending); a full sign-off with it is the next run.
 - The receiver-time wrap and the programmed-time bound are covered by the tick-schedule
   bench; the top-level bench does not reach the wrap, since signoff's bench may not
   preset the counter inside the chip.
