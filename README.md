@@ -333,16 +333,14 @@ The full run is:
 
     make signoff
 
-It builds every stage from synthesis to the filled GDS (about four and a half hours on
-eight threads in R26: detailed routing 94 minutes, the ECO 54, sign-off about 80; in
-R30, from an empty folder on a machine about twice as slow and fourteen threads, 4 h 50
-min: detailed routing with three antenna rounds 102 minutes, sign-off 120; R31, the same
-way, 5 h 59 min with detailed routing 155 minutes; R32, with the stages up to the ECO
-seeded, 2 h 13 min, of which sign-off 2 h; R34, with the stages up to the detailed route
-seeded and an ECO residue, 3 h 35 min: the ECO 1 h 49 min, sign-off 1 h 19 min), runs `signoff run signoff/loches.toml` with every
-check, then the own checks on the final database, and ends with `N passed, N failed`.
-signoff's verdict is OPEN while each of its failures stands in
-[signoff/pending](signoff/pending). `make signoff SIGNOFF_ARGS=--record` also writes the
+It builds every stage from synthesis to the filled GDS (R35, from an empty folder at
+fourteen threads on fifteen cores: 3 h 59 min, of which global route 21 minutes,
+detailed routing with its antenna rounds 99 minutes and sign-off 77; an ECO residue adds
+a second detailed route, 1 h 49 min in R34; R31, the same way, took
+5 h 59 min), runs `signoff run signoff/loches.toml` with every check, then the own checks
+on the final database, and ends with `N passed, N failed`. signoff's verdict would be
+OPEN while each of its failures stands in [signoff/pending](signoff/pending); R35's is
+PASS. `make signoff SIGNOFF_ARGS=--record` also writes the
 run's figures to runs/signoff.csv, which later runs are compared with.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`,
@@ -352,8 +350,8 @@ hand-off reports on the final database, which `make signoff` also runs: `make em
 (also `make density`), `make ir-report`, `make bist-final`, `make pps-corners` and `make
 clock-report`. `make
 pad-list` writes the table of pads and bond-pad centres, and `make compare-views
-VIEWS_BEFORE=<results folder>` compares the timing views with another build's. Their figures on R31 are in the
-integration notes. Each flow
+VIEWS_BEFORE=<results folder>` compares the timing views with another build's. Their figures on R35 are in the
+integration notes (the pad list's and the views comparison's on R31 and R32). Each flow
 stage saves a database under `build/flow/results` and reruns only when the content of its
 inputs changes. The hand-off views are `build/flow/results/final.gds`, `final.lef`,
 `final_{slow,typ,fast}.lib`, `final.v`, `final_pg.v`, `final_{slow,typ,fast}.spef` and
