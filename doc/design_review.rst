@@ -76,12 +76,13 @@ C3   serious  Residuals folded to +/-0.5 ms split the   Fold around the predicte
 C4   moderate A FIFO pop could not tell a completed     A pop toggle in the APB domain, flipped on a ``resets``
               read from one cut by APB reset            completed last-byte read and cleared only by
                                                         the core reset
-C5   moderate Capture-cycle hold across domains was     The ``shift`` mode leaves ``scan_en``        R31 times every capture and
+C5   moderate Capture-cycle hold across domains was     The ``shift`` mode leaves ``scan_en``        R35 times every capture and
               never timed in test mode                  free, so capture cycles are timed with       shift path on extracted
-                                                        the shift cycles at 40 ns on ``core_clk``,   parasitics: sign-off's setup
-                                                        crossing paths as ordinary paths, hold       +4.49 ns slow, hold +0.017 ns
-                                                        included                                     fast and +0.055 ns slow, with
-                                                                                                     no ECO change
+                                                        the shift cycles at 40 ns on ``core_clk``,   parasitics: sign-off's output
+                                                        crossing paths as ordinary paths, hold       setup +4.68 ns slow, hold
+                                                        included                                     +0.014 ns fast and +0.097 ns
+                                                                                                     slow, with no ECO change (R31:
+                                                                                                     +4.49, +0.017 and +0.055 ns)
 C6   serious  The ms count of the receiver time wrapped The ms count wraps at 4,294,967,000, a whole tick-schedule bench (1 ms, 3 ms
               at 2^32 ms (49.7 days), so the receiver   second, and due and its distance are taken   and 1 s ticks across the wrap)
               time and with it the pulse stepped by 296 modulo that wrap
