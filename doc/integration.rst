@@ -366,7 +366,8 @@ R31's netlist read ``BIST_PASS`` as ``0xEF``, so that macro alone fails.
 Open items
 ==========
 
-The design of commit b62480e is signed off (R35). Releases 1.0 (commit 2bf64df, run R31)
+The design of commit b62480e is signed off (R35) and is release 1.2, whose release run
+on R35's results ended ``SIGNOFF PASS``. Releases 1.0 (commit 2bf64df, run R31)
 and 1.1 (commit 68bfbba, run R32, on R31's layout) are not: in both, the 1PPS output bound
 was an output delay of -3.49 ns, which a sign-off port entry cannot state (its maximum
 would lie below its minimum), so the ``sdc`` check kept it open and their release runs

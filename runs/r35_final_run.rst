@@ -139,12 +139,27 @@ clean), 1PPS at every corner (slow 8.01 ns late and 6.78 ns early, typical 4.92 
 (60.1% against 56% +/- 3), with the 1PPS pad to pad at 8.01 ns and the 1PPS bound in the
 constraints passing.
 
+Release run
+===========
+
+``signoff run signoff/loches.toml --release --out <own folder> -j 10`` (signoff 1.6d) in
+R35's checkout on R35's results, with R35's runs/signoff.csv as the record, 23:12 to
+23:56 UTC, ended::
+
+    SIGNOFF PASS loches: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed
+    PASS  drc          3 of 3 items passed, 2,608 s
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+R35's own sign-off step ran the extra rules, and they passed. Commit b62480e is tagged
+``release-1.2``.
+
 What R35 decides
 ================
 
 - The chip is signed off at commit b62480e: ``SIGNOFF PASS`` from an empty build folder,
   every sign-off check passed in both modes and at every corner, with no pending row
-  under any sign-off check.
+  under any sign-off check; its release run passed too (release 1.2).
 - The clock slew mends by pin groups (commit 026ed85) close the clock pin slew with
   35 ps to spare, at no cost in area against R34.
 - Utilisation stays over its band (60.12% against 56% +/- 3), the project's own target,

@@ -17,8 +17,9 @@ store east, state RAM south), six lane fences in the centre, 61 pads and the bon
 around them.*
 
 **Status: signed off at commit b62480e (run R35, `SIGNOFF PASS`); utilisation, the
-project's own target, stays open at 60.12% against 56% +/- 3.** Releases 1.0 and 1.1
-(below) came before it and are not signed off.
+project's own target, stays open at 60.12% against 56% +/- 3.** Release 1.2 (git tag
+`release-1.2`) is that design, and its release run ended `SIGNOFF PASS` (see Release);
+releases 1.0 and 1.1 came before it and are not signed off.
 
 R35 ([runs/r35_final_run.rst](runs/r35_final_run.rst)) is one uninterrupted `make signoff
 SIGNOFF_ARGS=--record FLOW_JOBS=14 JOBS=12` in a clean checkout of commit b62480e with an
@@ -119,6 +120,18 @@ figures are in their records.
 
 ## Release
 
+Release 1.2 is the design of commit b62480e (git tag `release-1.2`), built by R35 from
+an empty folder: release 1.1's RTL, with the flow after it (commits 699d2f0, 50b98fe,
+9ac867d and 026ed85) and the 1PPS bound as a two-cycle output path. Its release run,
+`signoff run signoff/loches.toml --release --out <own folder> -j 10` (signoff 1.6d) in
+R35's checkout on R35's results, with R35's runs/signoff.csv as the record to compare
+(23:12 to 23:56 UTC), ended `SIGNOFF PASS loches: 29 passed; not applicable: lock,
+frozen, rebuilt, levels, faults`, the record check passing 19 of 19 figures. Its DRC ran
+without the kit's extra rules, which signoff leaves out of a release over 10,000 cells
+("the kit's extra rules were not run"); R35's own sign-off step ran them and passed.
+**Release 1.2 is signed off.** Its timing views are written one corner a session and
+without the board's driver, as in release 1.1.
+
 Release 1.1 is the design of commit 68bfbba (git tag `release-1.1`): release 1.0's RTL,
 constraints and flow, with the final stage writing each corner's Liberty view without the
 board's driving cell, which release 1.0's views counted into every input and clock arc (up
@@ -179,8 +192,9 @@ Closed:
   port entry. On R34's database the required times at the pad are the same in both
   forms (11.750 ns setup, 0.050 ns hold, at the slow and fast corners); the target
   script checks them on every database and fails on a one-cycle case.
-- The release runs of release 1.0 on R31's results and of release 1.1 on R32's (see
-  Release).
+- Release 1.2 (commit b62480e): its release run on R35's results ended `SIGNOFF PASS`,
+  29 checks (see Release); the release runs of releases 1.0 and 1.1 are described there
+  too.
 - Timing views written one corner a session and without the board's driver (R32); the
   writer leaves the constraints' derates out of the arcs (probe in the R32 record).
 - Each clock's insertion delay and skew, in the specification and in the R31 record
