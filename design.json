@@ -85,7 +85,8 @@
       "+test=resets",
       "+test=bist_overrun",
       "+test=late_disable",
-      "+test=scan_reset"
+      "+test=scan_reset",
+      "+test=code_phase"
     ]
   },
   "spec": "doc/spec.rst",

@@ -298,12 +298,13 @@ package loches_model;
     endcase
   endfunction
 
-  // Code phase of a measurement as a fraction of the 1 ms code period, 2^-32 ms
+  // Code phase of a measurement's prompt chip as a fraction of the 1 ms code period, 2^-32 ms.
+  // The prompt is two half chips behind the count.
   function automatic bit [31:0] code_fraction(bit [63:0] word0);
     /*verilator no_inline_task*/
     bit [1:0] band = (word0[62:61] == 2'd3) ? GPS : word0[62:61];
-    bit [63:0] x = {32'd0, word0[43:32], word0[31:12]};
-    bit [63:0] product = x * phase_scale(band);
+    longint x = longint'({word0[43:32], word0[31:12]}) - (64'sd2 <<< 20);
+    longint product = x * phase_scale(band);
 
     return product[53:22];
   endfunction

@@ -557,11 +557,13 @@ module clock_solver #(
   operand_a_t         a_select;
   operand_b_t         b_select;
   logic [15:0]        constant;
-  logic [31:0]        code_count;
+  logic signed [32:0] code_count;
   logic signed [35:0] operand_a;
   logic signed [16:0] operand_b;
 
-  assign code_count = {measure_read_data[43:32], measure_read_data[31:12]};
+  // The lane's prompt chip is two half chips behind its count, so two come off the count here,
+  // where the path from the store's output register to the multiplier's operand register is short.
+  assign code_count = {13'({1'b0, measure_read_data[43:32]} - 13'd2), measure_read_data[31:12]};
 
   always_comb begin
     issue = 1'b0;

@@ -245,25 +245,23 @@ package loches_scene;
     endfunction
 
     // Transmit time of satellite s at a GNSS time in ms, modulo 1 ms, in 2^-32 ms: the code
-    // phase that a receiver sees at that time. A satellite's code position moves by its code
-    // rate each sample, so it is known at any sample entry, past the generated ones too.
+    // phase that a receiver sees at that time. The signal carries the transmitter's prompt chip,
+    // which is two half chips behind its count, and its code position moves by its code rate each
+    // sample, so it is known at any sample entry, past the generated ones too.
     function bit [31:0] transmit_phase(int s, real gnss_ms);
       real entry = zero_entry + gnss_ms / sample_ms;
       longint whole = longint'($floor(entry));
       bit [1:0] band = band_of(satellite[s].config_word);
       longint period = longint'(2 * code_length(band)) << 32;
-      longint position = ((longint'(satellite[s].half_chips) << 32) + longint'(satellite[s].code_phase)
+      longint position = (((longint'(satellite[s].half_chips) - 2) << 32) + longint'(satellite[s].code_phase)
                           + whole * longint'(satellite[s].code_rate)) % period;
-      channel_t state = satellite[s];
-      real rest = (entry - real'(whole)) * real'(satellite[s].code_rate) * real'(phase_scale(band))
-                  / 17179869184.0;
+      real half_chips;
 
       if (position < 0) begin
         position = position + period;
       end
-      state.half_chips = 12'(position >> 32);
-      state.code_phase = position[31:0];
-      return code_fraction(measurement_word0(state, 1'b1)) + 32'(longint'(rest + 0.5));
+      half_chips = (real'(position) + (entry - real'(whole)) * real'(satellite[s].code_rate)) / 4294967296.0;
+      return 32'(longint'($floor(half_chips / real'(2 * code_length(band)) * 4294967296.0 + 0.5)));
     endfunction
 
   endclass

@@ -1297,6 +1297,143 @@ module loches_tb;
     note($sformatf("PULSE_SECONDS %0d after the GNSS second", value[31:0]));
   endtask
 
+  // CODE PHASE ON THE SIGNAL
+  // Two satellites on each band, each tracked by a channel loaded with the transmitter's own
+  // state, so that its prompt chip is the chip on the signal, and loop closure off. GNSS time
+  // runs with the samples, CODE_PHASE_BIAS_MS ahead of the receiver time, and the range table
+  // holds every transmit time at the receiver time of the tick sample. Each residual, and so
+  // the bias, is then GNSS time less receiver time whatever the band, and the statistic bounds
+  // the spread of the residuals.
+  localparam real CODE_PHASE_BIAS_MS = 0.0712345;
+  localparam real CODE_PHASE_BOUND_NS = 3.0;
+
+  // Chip index of a code, from the generators' initial states
+  function automatic bit code_chip(bit [63:0] configuration, int index);
+    bit [1:0] band = band_of(configuration);
+    bit [10:0] g1 = generator1_initial(band);
+    bit [10:0] g2 = generator2_initial(configuration);
+
+    for (int i = 0; i < index; i++) begin
+      g1 = generator1_step(band, g1);
+      g2 = generator2_step(band, g2);
+    end
+    return generator_chip(band, g1, g2);
+  endfunction
+
+  // The bench's transmit time against the prompt chip on the signal, at a few samples of a block
+  function automatic void check_signal_chips(int count, longint block);
+    for (int s = 0; s < count; s++) begin
+      int length = code_length(band_of(world.satellite[s].config_word));
+
+      for (int i = 0; i < 16; i++) begin
+        longint entry = model.sample_origin + BLOCK * block + 61 * i;
+        channel_t state = world.satellite_at(s, entry);
+        real chips = real'(world.transmit_phase(s, world.entry_time(entry))) / MS_UNITS * real'(length);
+        int index = int'($floor(chips));
+
+        if (chips - real'(index) > 1.0e-4 && chips - real'(index) < 1.0 - 1.0e-4
+            && state.prompt != code_chip(world.satellite[s].config_word, index)) begin
+          fail($sformatf("satellite %0d sends prompt chip %0b at sample entry %0d, not chip %0d of its code",
+                         s, state.prompt, entry, index));
+        end
+      end
+    end
+  endfunction
+
+  task automatic test_code_phase();
+    longint first_tick;
+    longint start;
+    longint now;
+    longint tick [4];
+    int first_valid = -1;
+    bit [31:0] phase [MAX_CHANNELS];
+    bit [31:0] rate [MAX_CHANNELS];
+    bit [15:0] weight [MAX_CHANNELS];
+    solution_t got;
+    longint bias_true = longint'(CODE_PHASE_BIAS_MS * MS_UNITS);
+    bit [1:0] bands [6] = '{GPS, BEIDOU, GLONASS, GPS, BEIDOU, GLONASS};
+
+    deadline = 3.0e6;
+    world = new(128, 32'hC0DE_0B1A, 1.0);
+    for (int s = 0; s < 6; s++) begin
+      int doppler = (world.random_below(2000) - 1000) * 1000;
+
+      case (bands[s])
+        BEIDOU:  void'(world.add_satellite(BEIDOU, 11'(37 * s + 5), CARRIER_IF + 32'(doppler),
+                                           BEIDOU_CODE + 32'(doppler / 763), 32));
+        GLONASS: void'(world.add_satellite(GLONASS, 11'd0, CARRIER_IF + 32'(s - 3) * GLONASS_SPACING
+                                           + 32'(doppler), GLONASS_CODE + 32'(doppler / 3134), 32));
+        default: void'(world.add_satellite(GPS, {1'b0, gps_generator2_initial(3 * s + 4)},
+                                           CARRIER_IF + 32'(doppler), GPS_CODE + 32'(doppler / 1540), 32));
+      endcase
+    end
+    world.generate_samples(16368 * 3);
+    model.sample_memory = world.samples;
+
+    bring_up();
+    write_register(IRQ_ENABLE, 8'h01 << SOLUTION);
+    start_ticks_now(1, first_tick);
+    calibration_begin(2);
+    calibration_end();
+    world.zero_entry = real'(model.sample_origin) - CODE_PHASE_BIAS_MS / world.sample_ms;
+    for (int k = 0; k < 4; k++) begin
+      tick[k] = tick_block_number(first_tick, 1, k);
+    end
+    read_block_number(now);
+    start = now + 8;
+    for (int k = 0; k < 3; k++) begin
+      if (first_valid < 0 && tick[k] - 1 >= start) begin
+        first_valid = k;
+      end
+    end
+    if (first_valid < 0 || first_valid > 1) begin
+      fail($sformatf("the channels start at block %0d, too late for the ticks", start));
+      return;
+    end
+    check_signal_chips(6, tick[first_valid]);
+
+    write_bytes(BIAS_PREDICTED, {16'd0, 48'(bias_true + longint'(217.0e-6 * MS_UNITS))}, 6);
+    model.predicted_bias = 48'(bias_true + longint'(217.0e-6 * MS_UNITS));
+    write_bytes(THRESHOLD, 64'hFFFF_FFFF, 4);
+    model.threshold = 32'hFFFF_FFFF;
+    load_tracking(0, 6, 1, start, 1'b1);
+    for (int c = 0; c < channels; c++) begin
+      weight[c] = (c < 6) ? 16'd1000 : 16'd0;
+      rate[c] = (c < 6) ? world.gnss_code_rate[c] : 32'd0;
+    end
+    for (int c = 0; c < 6; c++) begin
+      arm_channel(c);
+    end
+
+    for (int k = 0; k <= first_valid + 1; k++) begin
+      if (k >= first_valid) begin
+        for (int c = 0; c < 6; c++) begin
+          phase[c] = world.transmit_phase(c, receiver_ms_real(tick[k]));
+        end
+        write_epoch(k % 2, tick[k], 6, phase, rate, weight, 1'b1);
+      end
+      model_horizon = tick[k + 1];
+      wait (irq);
+      take_solution(k, got);
+      if (k >= first_valid) begin
+        real error_ns = real'(longint'(signed'(got.bias)) - bias_true) / MS_UNITS * 1.0e6;
+        real spread_ns = $sqrt(real'(got.statistic) / 6000.0) * 256.0 / MS_UNITS * 1.0e6;
+
+        note($sformatf("tick %0d: bias %0.2f ns from GNSS time less receiver time, residuals %0.2f ns rms about it",
+                       k, error_ns, spread_ns));
+        if (!got.valid || got.used != 8'd6 || got.excluded_count != 2'd0) begin
+          fail($sformatf("tick %0d: a valid solution with all six channels was expected", k));
+        end
+        if (error_ns > CODE_PHASE_BOUND_NS || error_ns < -CODE_PHASE_BOUND_NS) begin
+          fail($sformatf("tick %0d: the solved bias is %0.1f ns from GNSS time less receiver time", k, error_ns));
+        end
+        if (spread_ns > CODE_PHASE_BOUND_NS) begin
+          fail($sformatf("tick %0d: the residuals of the three bands spread %0.1f ns rms", k, spread_ns));
+        end
+      end
+    end
+  endtask
+
   // RETUNE
   // The host rewrites the rate word of a channel of lane 1 in round 2 while it is resident. A
   // write that the core commits during the round applies from the next round; one that lands
@@ -2634,6 +2771,7 @@ module loches_tb;
       "bist_overrun": test_bist_overrun();
       "late_disable": test_late_disable();
       "scan_reset":   test_scan_reset();
+      "code_phase":   test_code_phase();
       default:        fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
