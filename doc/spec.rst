@@ -354,6 +354,10 @@ step::
 ``L`` is 1,023 for GPS, 2,046 for BeiDou and 511 for GLONASS. ``generator_chip`` is the
 code chip before the step. The epoch check follows the generator step, so a load wins.
 
+After a carry into count ``h`` the prompt is chip floor((h - 2) / 2), modulo ``L``, of the
+code. A channel whose prompt is on the signal therefore has its count two half chips ahead
+of the transmit code phase.
+
 Code generators
 ---------------
 
@@ -497,7 +501,7 @@ Load pass
 For each channel ``c`` in ascending order, the channel is in the pass if its measurement
 is valid and ``w > 0``. For those::
 
-    x  = {half_chip_count[11:0], code_phase[31:12]}                     (32 bits)
+    x  = {half_chip_count[11:0] - 2, code_phase[31:12]}                 (33 bits, signed)
     m  = (x * K[band]) >> 22, mod 2^32                                   (2^-32 ms)
     d  = signed32(m - p - bp[31:0])                                      (fold around bp)
     q  = saturate32((signed32(code_rate - predicted_rate) * KR[band]) >>> 20)
@@ -511,9 +515,13 @@ BeiDou  4,198,404  4,194,304  2^30
 GLONASS 16,810,048 16,793,632 268,173,056
 ======= ========== ========== =====================================
 
-``K`` is 2^34 / (2 L) rounded, so ``m`` is the code phase as a fraction of the 1 ms code
-period. ``KR`` is 2^20 times the sample rate over the half-chip rate, so ``q`` is the
-code-rate residual as a fraction of the nominal rate in units of 2^-32.
+The prompt chip is two half chips behind the half-chip count (see Carrier and code NCOs),
+so ``x`` is the position of the prompt in units of 2^-20 half chip. ``K`` is 2^34 / (2 L)
+rounded, so ``m`` is the code phase of the prompt as a fraction of the 1 ms code period, the
+quantity that ``p`` predicts. ``K`` is even, so ``m`` is the count's own product less
+``K[band] / 2``. A count of 0 or 1 gives a negative ``x``, which wraps to the end of the
+period modulo 2^32. ``KR`` is 2^20 times the sample rate over the half-chip rate, so ``q``
+is the code-rate residual as a fraction of the nominal rate in units of 2^-32.
 
 Exclusion passes
 ----------------
