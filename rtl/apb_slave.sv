@@ -48,8 +48,8 @@ module apb_slave #(
         .data_out(core_reset_seen)
     );
 
-    // Cleared by the core reset only, so that an APB reset cannot hide a late acknowledge
-    // and let it answer the next request.
+    // Cleared by the core reset only, so that a late acknowledge caught while apb_presetn is
+    // low still holds off the next request.
     sync_bit u_sync_acknowledge (
         .clock   (clock),
         .reset_n (core_reset_for_apb_n),
@@ -138,6 +138,25 @@ module apb_slave #(
         endcase
     end
 
+    // APB RELEASE
+
+    // A request cut by apb_presetn can still be committed, and its acknowledge ends within
+    // four core cycles of the cut. No request rises on the first two edges after the release,
+    // so that acknowledge is either gone or already at the synchroniser's output, where the
+    // request gate sees it.
+    logic [1:0] release_delay;
+    logic       request_allowed;
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            release_delay <= 2'b00;
+        end else begin
+            release_delay <= {release_delay[0], 1'b1};
+        end
+    end
+
+    assign request_allowed = release_delay[1];
+
     // TRANSFER CONTROL
 
     logic wait_error;
@@ -185,21 +204,26 @@ module apb_slave #(
 
     // REQUEST
 
+    logic request_next;
+
     // A new request waits until the previous acknowledge is seen low, and the request
     // falls as soon as the acknowledge is seen or the core enters reset.
+    assign request_next = (start_core | (pending & ~pready)) & ~core_reset_seen & ~acknowledge_seen
+                          & request_allowed;
+
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             request <= 1'b0;
         end else begin
-            request <= (start_core | (pending & ~pready)) & ~core_reset_seen & ~acknowledge_seen;
+            request <= request_next;
         end
     end
 
-    // No reset here: the core may still take a request for two of its cycles after an
-    // APB or core reset cuts it, and must then see the same address and data. The core
-    // reads these only while the request is up.
+    // No reset here: the core may still take a request for up to three of its cycles after
+    // an APB or core reset cuts it, and must then see the same address and data. They load
+    // only as a request rises, while the bus holds the transfer's address and data.
     always_ff @(posedge clock) begin
-        if (start_core) begin
+        if (request_next && !request) begin
             request_address <= paddr;
             request_write <= pwrite;
             request_write_data <= pwdata;

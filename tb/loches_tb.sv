@@ -2029,6 +2029,152 @@ module loches_tb;
     apb_penable = 1'b0;
   endtask
 
+  // A read of THRESHOLD byte 0 set up for edge E0, then apb_presetn low from fall ns after E0,
+  // either over E1 alone and released 3 ns after it, or over no edge and released 16 ns after
+  // E0. The setup phase of the next access is driven with the release.
+  task automatic apb_short_reset(input real fall, input bit over_edge, input bit write,
+                                 input bit [9:0] address, input bit [7:0] data,
+                                 output bit [7:0] read_data, output bit error, output int waits);
+    realtime setup_edge;
+
+    @(posedge apb_pclk);
+    #1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = THRESHOLD;
+    apb_pwdata = 8'h00;
+    @(posedge apb_pclk);
+    setup_edge = $realtime;
+    #1;
+    apb_penable = 1'b1;
+    #(fall - 1.0);
+    if (apb_pready) begin
+      fail($sformatf("THRESHOLD read ended before apb_presetn fell %0.0f ns after its setup edge", fall));
+    end
+    apb_presetn = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    if (over_edge) begin
+      @(posedge apb_pclk);
+      #3;
+    end else begin
+      wait_until(setup_edge + 16.0);
+    end
+    apb_presetn = 1'b1;
+    apb_psel = 1'b1;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(posedge apb_pclk);
+    #1;
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(negedge apb_pclk);
+      if (apb_pready) begin
+        break;
+      end
+      waits = waits + 1;
+      if (waits > 5000) begin
+        fail($sformatf("access to 0x%03h after a short apb_presetn never ended", address));
+        finish_run();
+      end
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    @(posedge apb_pclk);
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // THRESHOLD byte 1 right after a short apb_presetn, written on even steps and read on odd
+  // ones; the access must wait for its own answer.
+  task automatic short_reset_threshold(input real fall, input bit over_edge, input int step,
+                                       inout bit [7:0] threshold_byte);
+    bit [7:0] data;
+    bit error;
+    int waits;
+
+    if (step % 2 == 0) begin
+      threshold_byte = 8'h40 + 8'(step % 64);
+      apb_short_reset(fall, over_edge, 1'b1, THRESHOLD + 10'h1, threshold_byte, data, error, waits);
+      if (error || waits < 3) begin
+        fail($sformatf("THRESHOLD byte 1 write after apb_presetn fell at E0 + %0.1f ns: apb_pslverr %0d after %0d wait states",
+                       fall, error, waits));
+      end
+    end else begin
+      apb_short_reset(fall, over_edge, 1'b0, THRESHOLD + 10'h1, 8'h00, data, error, waits);
+      if (error || data != threshold_byte || waits < 3) begin
+        fail($sformatf("THRESHOLD byte 1 read 0x%02h with apb_pslverr %0d after %0d wait states, apb_presetn fell at E0 + %0.1f ns, expected 0x%02h",
+                       data, error, waits, fall, threshold_byte));
+      end
+    end
+    check_register(THRESHOLD + 10'h1, threshold_byte, "THRESHOLD byte 1 after a short apb_presetn");
+    check_register(THRESHOLD, 8'hA5, "THRESHOLD byte 0 after a short apb_presetn");
+  endtask
+
+  // The cut read's acknowledge may come while apb_presetn is low or just after. Whatever it does,
+  // the next access waits for its own answer: a THRESHOLD byte 1 access, a first-byte FIFO read,
+  // or a filter RAM read command. The fall steps through the core's commit window.
+  task automatic sweep_short_resets();
+    bit [63:0] filter_word = 64'hC3A5_0F96_5A3C_E187;
+    int filter_spare = 63;
+    bit [7:0] data;
+    bit [7:0] threshold_byte;
+    bit [7:0] bytes [4];
+    bit error;
+    int waits;
+    int available;
+    bit [63:0] value;
+
+    write_register(THRESHOLD + 10'h1, 8'h3C);
+    threshold_byte = 8'h3C;
+    ram_write(FILTER_RAM, filter_spare, filter_word);
+
+    // Low over E1 alone
+    for (int fall = 18; fall <= 39; fall++) begin
+      short_reset_threshold(real'(fall), 1'b1, fall, threshold_byte);
+
+      for (int i = 0; i < 200; i++) begin
+        read_fifo_count(available);
+        if (available > 0) begin
+          break;
+        end
+        wait_apb(20);
+      end
+      apb_short_reset(real'(fall), 1'b1, 1'b0, FIFO_DATA, 8'h00, bytes[0], error, waits);
+      for (int i = 1; i < 4; i++) begin
+        read_register(FIFO_DATA + 10'(i), bytes[i]);
+      end
+      if (error) begin
+        fail($sformatf("FIFO byte 0 read with apb_pslverr after apb_presetn fell at E0 + %0d ns", fall));
+      end
+      check_entry({bytes[3], bytes[2], bytes[1], bytes[0]});
+
+      set_ram_address(filter_spare);
+      set_ram_data(~filter_word ^ 64'(fall));
+      apb_short_reset(real'(fall), 1'b1, 1'b1, RAM_COMMAND, {5'd0, 1'b0, 2'(FILTER_RAM)}, data, error,
+                      waits);
+      plan.forget();
+      read_bytes(RAM_DATA, 8, value);
+      if (error || value != filter_word) begin
+        fail($sformatf("RAM_DATA 0x%016h with apb_pslverr %0d after a filter read command set up right after apb_presetn fell at E0 + %0d ns",
+                       value, error, fall));
+      end
+    end
+
+    // Low over no edge and released 16 ns after E0: an acknowledge that rises after E0 and is
+    // still up at E1 is seen only on the second edge after the release. Each extra APB cycle
+    // moves the core clock's phase by 5.96 ns, so ten steps cover a core cycle.
+    for (int step = 0; step < 300; step++) begin
+      wait_apb(1);
+      short_reset_threshold(4.3 + 0.4 * real'(step / 10), 1'b0, step, threshold_byte);
+    end
+    note("short apb_presetn swept from E0 + 18 ns to E0 + 39 ns over one edge, and from E0 + 4.3 ns to E0 + 15.9 ns over none");
+  endtask
+
   task automatic load_fast_channels(int count, output longint start);
     channel_t states [MAX_CHANNELS];
     bit [63:0] filters [MAX_CHANNELS];
@@ -2059,7 +2205,7 @@ module loches_tb;
     realtime moment;
     int cycles;
 
-    deadline = 3.0e6;
+    deadline = 3.5e6;
     gps_scene(16368 * 4, 48, 32'h2E5E_7500, 1.0);
     bring_up();
 
@@ -2217,6 +2363,8 @@ module loches_tb;
       fail($sformatf("BLOCK_CYCLES_MAX %0d two blocks after its clearing write, last schedule %0d",
                      value[15:0], wanted[15:0]));
     end
+
+    sweep_short_resets();
 
     // The core kept tracking through both APB resets: no dump lost.
     read_block_number(now);
