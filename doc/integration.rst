@@ -219,7 +219,10 @@ Each domain has its own reset, and either can be asserted alone.
   reset and ends a waiting transfer with ``apb_pslverr``.
 - ``apb_presetn`` resets the APB slave, ``IRQ_ENABLE`` and the request side of the
   handshake. The host releases it synchronously to ``apb_pclk``, and the slave accepts a
-  setup phase in the cycle after release. The core keeps tracking through it.
+  setup phase in the cycle after release. It needs no minimum low time. The slave raises
+  its first request to the core on the third ``apb_pclk`` edge after the release at the
+  earliest, so an access right after the release takes two more wait states. The core keeps
+  tracking through it.
 - After ``core_rst_n`` rises, the host reads ``CORE_STATE`` until bit 0 is 0 before it
   touches a core register. An access to a core register before then ends with
   ``apb_pslverr`` and a write is dropped.

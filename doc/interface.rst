@@ -257,11 +257,13 @@ Access right after ``core_rst_n`` rises         ``apb_pslverr`` while ``CORE_STA
                                                 synchroniser; then served normally
 ``apb_presetn`` low during a core access        the request falls; the core drops it, or has
                                                 completed it (a write may have been made);
-                                                the next access is served normally
-Access in the first cycle after ``apb_presetn`` accepted and served normally; if the
-rises                                           core is in reset too, it ends with
-                                                ``apb_pslverr`` after up to three cycles,
-                                                once the reset-state flag has crossed again
+                                                the next access is served normally and
+                                                returns its own data, for any low time
+Access in the first cycle after ``apb_presetn`` accepted and served normally, with two
+rises                                           more wait states than usual; if the core is
+                                                in reset too, it ends with ``apb_pslverr``
+                                                after up to three cycles, once the
+                                                reset-state flag has crossed again
 FIFO last-byte read cut by ``apb_presetn``      no pop
 Core reset during FIFO traffic                  the FIFO empties; the pop toggle clears
 ``apb_presetn`` alone                           ``IRQ_ENABLE`` clears; the core keeps

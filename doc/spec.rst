@@ -612,9 +612,23 @@ Every other address goes through the handshake:
 #. The core drops ``acknowledge`` when it sees ``request`` low. It abandons a request
    whose line falls before its acknowledge rises.
 
-The acknowledge synchroniser in the APB domain is cleared by the core reset state, not by
-``apb_presetn``, so a reset of the APB side alone cannot turn a late acknowledge into the
-answer to a new request.
+The slave loads address, direction and write data as it raises ``request``, and they stay
+until the next request rises.
+
+A request cut by ``apb_presetn`` can still be committed, because the core sees it for up to
+three more cycles, and its acknowledge then ends within four ``core_clk`` cycles of the cut.
+We handle this in two ways:
+
+- The acknowledge synchroniser in the APB domain is cleared by the core reset state, not by
+  ``apb_presetn``, so it keeps following the acknowledge through the APB reset.
+- The slave raises no request on the first two ``apb_pclk`` edges after ``apb_presetn``
+  rises. By then the late acknowledge is either gone or at the synchroniser's output, where
+  it holds off the next request.
+
+A reset of the APB side alone, of any length, therefore cannot turn a late acknowledge into
+the answer to a new request. This needs the four ``core_clk`` cycles to end before the
+second edge after the release, at least 64 ns after it, so the ``core_clk`` period must
+stay below 16 ns.
 
 FIFO pops
 ---------
