@@ -86,7 +86,8 @@
       "+test=bist_overrun",
       "+test=late_disable",
       "+test=scan_reset",
-      "+test=code_phase"
+      "+test=code_phase",
+      "+test=tick_writes"
     ]
   },
   "spec": "doc/spec.rst",

@@ -272,6 +272,17 @@ package loches_model;
     return (64 * block + 1022) / 1023;
   endfunction
 
+  // due of ticks started from zero with BLOCK_NUMBER at block: P after the block's whole ms, or 2P
+  // when the tick block would otherwise come less than three blocks on
+  function automatic longint started_due(longint block, int period);
+    longint due = (64 * block) / 1023 + period;
+
+    if (tick_block_of(due) < block + 3) begin
+      due = due + period;
+    end
+    return due;
+  endfunction
+
   // MEASUREMENTS
   function automatic bit [63:0] measurement_word0(channel_t ch, bit valid);
     return {valid, band_of(ch.config_word), ch.epochs, 1'b0, ch.half_chips, ch.code_phase};

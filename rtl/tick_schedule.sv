@@ -64,12 +64,19 @@ module tick_schedule (
   end
 
   // DUE TIME
-  // Ticks restart P after the current block whenever P leaves zero. due and the distance are
-  // taken modulo the wrap. Adding 296 (2^32 less the wrap) turns the wrap into the carry out
-  // of bit 31, so each modulo step is two adders side by side and a select.
+  // Ticks restart P after the current block whenever P leaves zero, or 2P when the tick block
+  // would begin less than three blocks on, which only P = 1 ms with rx_rem above 831 gives. The
+  // sequencer picks the block before a tick as that block starts, and a stopped schedule may
+  // still be solving from the measurement store through the block after its tick. due and the
+  // distance are taken modulo the wrap. Adding 296 (2^32 less the wrap) turns the wrap into the
+  // carry out of bit 31, so each modulo step is two adders side by side and a select.
   localparam logic [32:0] WRAP_COMPLEMENT = 33'h1_0000_0000 - 33'(RECEIVER_WRAP);
 
   logic        ticks_enabled;
+  logic        restart;
+  logic        restart_late;
+  logic        restarted;                      // due set afresh since the last block step
+  logic [9:0]  due_step;
   logic [31:0] due;
   logic [31:0] due_base;
   logic [31:0] due_sum;
@@ -81,20 +88,29 @@ module tick_schedule (
   logic        due_update;
   logic        due_clock;
 
+  assign restart = !ticks_enabled && tick_period != 10'd0;
+  assign restart_late = restart && tick_period == 10'd1 && rx_rem > 10'd831;
+  assign due_step = restart_late ? 10'd2 : tick_period;
+
   assign due_base = ticks_enabled ? due : rx_ms;
-  assign due_sum = due_base + {22'd0, tick_period};
-  assign due_sum_wrapped = {1'b0, due_base} + ({23'd0, tick_period} + WRAP_COMPLEMENT);
+  assign due_sum = due_base + {22'd0, due_step};
+  assign due_sum_wrapped = {1'b0, due_base} + ({23'd0, due_step} + WRAP_COMPLEMENT);
   assign due_next = due_sum_wrapped[32] ? due_sum_wrapped[31:0] : due_sum;
   assign difference = {1'b0, due} - {1'b0, rx_ms};
   assign difference_wrapped = due - rx_ms - WRAP_COMPLEMENT[31:0];
   assign distance = difference[32] ? difference_wrapped : difference[31:0];
-  assign due_update = (!ticks_enabled && tick_period != 10'd0) || tick_taken;
+
+  // A stopped schedule's tick whose block before had begun is still taken. Its step is dropped
+  // after a restart, which has set due afresh.
+  assign due_update = restart || (tick_taken && !restarted);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       ticks_enabled <= 1'b0;
+      restarted <= 1'b0;
     end else begin
       ticks_enabled <= tick_period != 10'd0;
+      restarted <= !block_advance && (restarted || restart);
     end
   end
 

@@ -2842,6 +2842,180 @@ module loches_tb;
     end
   endtask
 
+  // WRITES OF THE TICK PERIOD
+  // Ticks started and restarted at three points of a block: between blocks, in round 0 and in
+  // round 5. Each schedule's first solution must be for the block that NEXT_TICK_BLOCK gave
+  // after the write, with the epoch tagged from it, and its tick sample must not come after
+  // the programmed time. A tick whose block before has begun when P is written is still solved.
+  localparam int BETWEEN_BLOCKS = 0;
+  localparam int EARLY = 1;
+  localparam int LATE = 2;
+
+  real     schedule_cycles = 6560.0;
+  int      tag_epoch = 0;
+  longint  promised_tick = -1;                 // next tick of the running schedule
+  bit      promised_first = 1'b0;              // that tick is the first of its schedule
+  realtime promised_time = 0.0;                // and its programmed time
+  longint  pending_tick = -1;                  // tick of a stopped schedule that is still solved
+  bit      pending_first = 1'b0;
+  realtime pending_time = 0.0;
+  longint  last_tick = -1;
+
+  // Waits for a point of block n: between blocks is 2.5 us after block n - 1 ends.
+  task automatic wait_block_point(longint block, int point, realtime lead);
+    realtime moment;
+
+    case (point)
+      BETWEEN_BLOCKS: begin
+        moment = edge_time(model.sample_origin + BLOCK * block) + fe_period
+                 + (schedule_cycles + 3.4) * core_period + 2500.0 - lead;
+        if ($realtime > moment) begin
+          fail($sformatf("the bench reached the end of block %0d too late to place its write", block - 1));
+        end
+        wait_until(moment);
+      end
+      EARLY: wait_round(block, 0, 0.5, lead);
+      default: wait_round(block, 5, 0.2, lead);
+    endcase
+  endtask
+
+  // Reads the next solution, waiting up to two blocks after the tick block
+  task automatic check_tick_solution(longint wanted, bit first, realtime programmed, string what);
+    bit [63:0] value;
+    realtime limit = block_launch_time(wanted + 2);
+    longint tick = -1;
+    bit no_epoch = 1'b0;
+
+    while (!irq && $realtime < limit) begin
+      wait_apb(20);
+    end
+    if (irq) begin
+      read_bytes(SOLUTION_STATUS, 2, value);
+      no_epoch = value[1];
+      read_bytes(SOLUTION_STATUS + 10'h18, 4, value);
+      tick = longint'(value[31:0]);
+      write_register(EVENTS, 8'h01 << SOLUTION);
+    end
+    note($sformatf("%s: solution for tick block %0d, no_epoch %0b", what, tick, no_epoch));
+    if (tick != wanted || no_epoch) begin
+      fail($sformatf("%s: expected a solution for tick block %0d with its epoch, got block %0d with no_epoch %0b",
+                     what, wanted, tick, no_epoch));
+    end
+    if (first && block_launch_time(wanted) > programmed) begin
+      fail($sformatf("%s: the first tick sample of the schedule comes %0.0f ns after its programmed time", what,
+                     block_launch_time(wanted) - programmed));
+    end
+    last_tick = tick;
+  endtask
+
+  // Writes P at a point of block n, from zero or as a stop and restart, and tags an epoch
+  // with the NEXT_TICK_BLOCK read after it
+  task automatic write_tick_period(longint block, int point, int period);
+    bit [63:0] value;
+    longint now;
+    longint due = started_due(block, period);
+    string where = point == BETWEEN_BLOCKS ? "between blocks" : point == EARLY ? "in round 0" : "in round 5";
+
+    read_block_number(now);
+    if (now > block) begin
+      fail($sformatf("the bench reached block %0d before its write in block %0d", now, block));
+    end
+    wait_block_point(block, point, 400.0);
+    if (promised_tick >= 0) begin
+      if ((point == BETWEEN_BLOCKS && block == promised_tick) || (point != BETWEEN_BLOCKS && block + 1 == promised_tick)) begin
+        pending_tick = promised_tick;
+        pending_first = promised_first;
+        pending_time = promised_time;
+      end
+      write_register(TICK_PERIOD, 8'd0);
+    end
+    write_register(TICK_PERIOD, 8'(period));
+    read_bytes(NEXT_TICK_BLOCK, 4, value);
+    read_block_number(now);
+    note($sformatf("P %0d ms written %s of block %0d (rx_rem %0d): NEXT_TICK_BLOCK %0d", period, where,
+                   block, receiver_remainder(block), value[31:0]));
+    if (now != block) begin
+      fail($sformatf("the write meant for block %0d found BLOCK_NUMBER %0d", block, now));
+    end
+    expect_value($sformatf("NEXT_TICK_BLOCK after P %0d ms written %s of block %0d", period, where, block),
+                 value[31:0], tick_block_of(due));
+    promised_tick = longint'(value[31:0]);
+    promised_first = 1'b1;
+    promised_time = edge_time(model.sample_origin + SAMPLES_PER_MS * due);
+    plan.write_bytes(EPOCH0_TAG + 10'(2 * tag_epoch), {48'd0, value[15:0]}, 2);
+    plan.add(1'b1, EPOCH_CONTROL, 8'h01 << tag_epoch);
+    run_steps(1'b1);
+    tag_epoch = 1 - tag_epoch;
+  endtask
+
+  // The stopped schedule's tick where it is still solved, then if asked the running schedule's
+  // next tick, and the NEXT_TICK_BLOCK that follows
+  task automatic check_ticks(bit running);
+    bit [63:0] value;
+
+    if (pending_tick >= 0) begin
+      check_tick_solution(pending_tick, pending_first, pending_time, "tick of a stopped schedule");
+      pending_tick = -1;
+    end
+    if (running) begin
+      check_tick_solution(promised_tick, promised_first, promised_time, "first tick of a schedule");
+      read_bytes(NEXT_TICK_BLOCK, 4, value);
+      promised_tick = longint'(value[31:0]);
+      promised_first = 1'b0;
+    end
+  endtask
+
+  task automatic test_tick_writes();
+    longint now;
+    longint block;
+    bit [31:0] phase [MAX_CHANNELS];
+    bit [31:0] rate [MAX_CHANNELS];
+    bit [15:0] weight [MAX_CHANNELS];
+    bit [63:0] value;
+
+    deadline = 8.0e6;
+    gps_scene(16368 * 2, 48, 32'h71C4_5EED, 1.0);
+    bring_up();
+    calibration_begin(2);
+    calibration_end();
+    write_register(IRQ_ENABLE, 8'h01 << SOLUTION);
+    for (int c = 0; c < channels; c++) begin
+      weight[c] = 16'd0;
+    end
+    write_epoch(0, 0, 0, phase, rate, weight, 1'b1);
+    write_epoch(1, 0, 0, phase, rate, weight, 1'b1);
+    read_bytes(BLOCK_CYCLES_LAST, 2, value);
+    schedule_cycles = real'(value[15:0]);
+    measure_schedule();
+
+    // From zero in round 0 of a block whose due falls in the next block
+    read_block_number(now);
+    block = now + 2;
+    while (receiver_remainder(block) < 896 || receiver_remainder(block) > 959) begin
+      block = block + 1;
+    end
+    write_tick_period(block, EARLY, 1);
+    check_ticks(1'b1);
+
+    // Restart in round 5 of that tick block, with due in the block
+    write_tick_period(last_tick, LATE, 1);
+    check_ticks(1'b1);
+
+    // Restart between blocks, with the block before the next tick not begun: that tick is dropped.
+    write_tick_period(last_tick + 1, BETWEEN_BLOCKS, 2);
+    check_ticks(1'b0);
+
+    // Restart inside the block before that schedule's first tick. The tick is solved, and
+    // NEXT_TICK_BLOCK stays put as its block before ends.
+    block = promised_tick - 1;
+    write_tick_period(block, EARLY, 3);
+    check_ticks(1'b0);
+    read_bytes(NEXT_TICK_BLOCK, 4, value);
+    expect_value($sformatf("NEXT_TICK_BLOCK after the stopped schedule's tick at block %0d", block + 1), value[31:0],
+                 promised_tick);
+    write_register(TICK_PERIOD, 8'd0);
+  endtask
+
   // MODEL KNOWN ANSWERS
   // First ten chips of GPS PRNs 1 to 10 (octal, from the GPS interface specification), code
   // periods, and solver cases worked by hand.
@@ -2920,6 +3094,7 @@ module loches_tb;
       "late_disable": test_late_disable();
       "scan_reset":   test_scan_reset();
       "code_phase":   test_code_phase();
+      "tick_writes":  test_tick_writes();
       default:        fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
