@@ -304,7 +304,10 @@ A channel is started as follows:
 
 For each tick, the host writes the predicted code phases, code rates and weights of one
 epoch of the range table, its tag (the tick block's low 16 bits, from
-``NEXT_TICK_BLOCK``), and sets its ready flag. Before the first tick it writes
+``NEXT_TICK_BLOCK``), and sets its ready flag. After it starts or restarts ticks, the
+host takes the first tag from ``NEXT_TICK_BLOCK`` rather than counting ``P`` from the
+current block, because a 1 ms start late in a millisecond takes its first tick a period
+later. A stopped schedule's last tick may still be solved with the tag it already had. Before the first tick it writes
 ``BIAS_PREDICTED`` to within 0.5 ms of the true bias. The servo reads the solution 85 us
 after the tick, starting with ``SOLUTION_STATUS``, which snapshots the rest.
 

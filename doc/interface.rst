@@ -140,13 +140,17 @@ Address   Name                  Type Contents
                                      bit 3 with ``STATUS`` bit 1. A source that fires
                                      in the cycle of its clearing write stays set
 ``0x014`` ``TICK_PERIOD``       RW   10 bits over two bytes: ms between ticks, 1 to
-                                     1,000; 0 stops ticks (reset)
+                                     1,000; 0 stops ticks (reset). A write from zero
+                                     starts ticks as the specification, "Starting and
+                                     stopping ticks", gives
 ``0x018`` ``BLOCK_NUMBER``      RO   32 bits: the block being processed, or the next;
                                      reading ``0x018`` snapshots all four bytes
 ``0x01C`` ``NEXT_TICK_BLOCK``   RO   32 bits: the next tick block, the block that
-                                     contains the programmed time (0 with ticks
-                                     stopped); reading ``0x01C`` snapshots all four
-                                     bytes
+                                     contains the programmed time, and after a start
+                                     the first tick block of the new schedule (0 with
+                                     ticks stopped, also while a stopped schedule's
+                                     last tick is still solved); reading ``0x01C``
+                                     snapshots all four bytes
 ``0x020`` ``CARRIER_K1``        RW   5 bits: proportional gain shift
 ``0x021`` ``CARRIER_K2``        RW   5 bits: integral gain shift
 ``0x022`` ``CODE_K1``           RW   5 bits

@@ -437,20 +437,21 @@ The part runs for years without a reset, and the time pulse takes the GNSS secon
 ``rx_ms`` modulo 1,000, so every wrap must fall on a whole second. A wrap at 2^32 would
 step the pulse by 296 ms. W is the largest multiple of 1,000 below 2^32.
 
-The next tick is due at ``due`` ms. When ``P`` is written from zero (the first write
-after reset included), ``due`` becomes the receiver time of the current block plus ``P``;
-after each tick it moves on by ``P``, and a change between non-zero values takes effect
-at that update. ``due`` and its distance to ``rx_ms`` are taken modulo W. The hardware
-adds 2^32 - W = 296 beside each sum and difference and selects on the carry or borrow,
-so each modulo step is one adder deep.
+The next tick is due at ``due`` ms. After each tick, ``due`` moves on by ``P``. It does
+so when the block before the tick block ends, as the solver starts, and with the ``P`` of
+that moment. A change between non-zero values that lands before that point is used for
+the step after this tick, and one that lands later is used for the step after the next
+tick. ``due`` and its distance to ``rx_ms`` are taken modulo W. The hardware adds
+2^32 - W = 296 beside each sum and difference and selects on the carry or borrow, so
+each modulo step is one adder deep.
 
 The tick block is the block that contains the programmed time: block ``b`` with
 ``rx_time(b) <= due < rx_time(b + 1)``, where ``rx_time(b) = b * 64 / 1023`` ms. The tick
 sample, the first sample of the tick block, therefore comes at most one block (62.6 us)
 before the programmed time and never after it. A 1 ms period moves the programmed time
 16 samples back in its block at each tick, so it takes every one of the 64 positions that
-a whole millisecond can have. A due time that has already passed makes the next block the
-tick block.
+a whole millisecond can have. A due time that has already passed, as after a ring
+overrun that skips the block before a tick, makes the next block the tick block.
 
 On the block before a tick block (block ``b - 1``), every swap-out of an active channel
 also stores the channel's measurement, which is its state after the last sample of block
@@ -469,6 +470,31 @@ a channel that was not active through its round. Band 3 is reported as 0.
 The tick's time stamp is the core time counter and the time-pulse phase, both latched on
 the block flag of the tick block. The last measurement is stored at most one block
 schedule after the tick sample reaches the pins, and the solver starts on the next cycle.
+
+Starting and stopping ticks
+---------------------------
+
+The sequencer decides whether a block is the block before a tick as that block starts,
+because the block's first swap-in already writes measurement word 1. A block that is
+under way can therefore not become the block before a tick, and a start places its first
+tick where that decision is still open:
+
+- When ``P`` is written from zero (the first write after reset included), ``due`` becomes
+  ``rx_ms`` of the current block plus ``P``. The current block is the one that
+  ``BLOCK_NUMBER`` shows when the write reaches the core, which is the block being
+  processed or, between blocks, the next one.
+- If the block that contains that time begins less than three blocks after the current
+  block, ``due`` moves on by ``P`` once more. Only ``P`` = 1 ms with ``rx_rem`` above 831
+  does this. The block before the first tick then has not begun, and it does not directly
+  follow the block before a tick of a stopped schedule, whose solve may still be reading
+  the measurement store.
+- Writing 0 stops ticks, and ``NEXT_TICK_BLOCK`` reads 0. A tick whose block before has
+  begun is still solved, and one whose block before has not begun is dropped.
+- A stop followed by a new start is a start from zero. When the stopped schedule's tick
+  is still solved, its step of ``due`` is dropped, so it does not move the new schedule.
+
+The first tick of a start is thus the block that contains its programmed time, with the
+tick sample never after it, and ``NEXT_TICK_BLOCK`` gives that block from the write on.
 
 Clock solver
 ============
