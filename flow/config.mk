@@ -132,6 +132,9 @@ export REGISTER_HOLD_MARGIN = 0.1
 # 2,288 hold cells (2% of the cell area) on R23's tree, so links get 0.05 ns and the ECO takes what
 # routing leaves.
 export SCAN_HOLD_MARGIN = 0.05
+# The last hold pass, on global-route parasitics, keeps this much. Routing took 0.024 ns from a scan
+# link in R33 (+0.020 ns at global route, -0.004 ns extracted) and 0.005 ns in R35.
+export GROUTE_HOLD_MARGIN = 0.03
 # Setup reads worse on global-route parasitics than extracted (R23: -0.112 ns at global route, +0.073 ns
 # after detailed routing), so detailed routing may start from up to 0.15 ns of setup miss.
 export ROUTE_SETUP_FLOOR = -0.15

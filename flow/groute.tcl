@@ -237,7 +237,7 @@ puts "Clock pin slew on global routes: [mend_routed_clock_slew]"
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 200 -verbose
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.0 -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN) -setup_margin $setup_margin -verbose
 global_route -start_incremental
 join_lane_fences
 detailed_placement

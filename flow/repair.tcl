@@ -27,10 +27,18 @@ proc remove_buffer_chains {} {
       lappend links [$inst getName]
     }
   }
-  puts "Buffer chain links removed: [llength $links]"
-  if {[llength $links]} {
-    remove_buffers {*}$links
+  # One link a call: with two links of one chain in a single call, the global router's net
+  # callback crashed (signal 11 in grt::GlobalRouter::removeNet). An empty or unmatched argument
+  # would strip every buffer, so each name is looked up first.
+  set removed 0
+  foreach name $links {
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] == 1} {
+      remove_buffers $cell
+      incr removed
+    }
   }
+  puts "Buffer chain links removed: $removed of [llength $links]"
 }
 
 # Every memory output feeds a register that must sit at the macro, because the pin's own limit of

@@ -34,7 +34,7 @@ CTS_KEY := $(call key,flow/load.tcl flow/repair.tcl flow/report.tcl flow/clock_n
            $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_MEMORY_LEAD) $(HOLD_SLACK_MARGIN))
 GROUTE_KEY := $(call key,flow/load.tcl flow/report.tcl flow/repair.tcl flow/clock_nets.tcl flow/groute.tcl flow/image_groute.tcl \
               $(SDC_FILE) $(SHIFT_SDC_FILE),$(CTS_KEY) $(ROUTING_LAYER_ADJUSTMENTS) $(ROUTE_HOLD_MARGIN) $(REGISTER_HOLD_MARGIN) \
-              $(SCAN_HOLD_MARGIN) $(ROUTE_SETUP_FLOOR) $(ROUTE_SETUP_MARGIN) $(MEMORY_INPUT_REACH) $(MEMORY_INPUT_BUFFER))
+              $(SCAN_HOLD_MARGIN) $(GROUTE_HOLD_MARGIN) $(ROUTE_SETUP_FLOOR) $(ROUTE_SETUP_MARGIN) $(MEMORY_INPUT_REACH) $(MEMORY_INPUT_BUFFER))
 DROUTE_KEY := $(call key,flow/load.tcl flow/report.tcl flow/repair.tcl flow/droute.tcl flow/image_droute.tcl,$(GROUTE_KEY) \
               $(ROUTE_FILL_CELLS))
 ECO_KEY := $(call key,flow/load.tcl flow/report.tcl flow/eco.tcl $(SDC_FILE) $(SHIFT_SDC_FILE),$(DROUTE_KEY) \
