@@ -16,10 +16,13 @@ facing inward (rings west, loop filter and range table north, dump FIFO and meas
 store east, state RAM south), six lane fences in the centre, 61 pads and the bond pads
 around them.*
 
-**Status: signed off at commit b62480e (run R35, `SIGNOFF PASS`); utilisation, the
-project's own target, stays open at 60.12% against 56% +/- 3.** Release 1.2 (git tag
-`release-1.2`) is that design, and its release run ended `SIGNOFF PASS` (see Release);
-releases 1.0 and 1.1 came before it and are not signed off.
+**Status: the RTL of commit 270bf07 is not signed off yet.** It mends four faults of
+release 1.2 (see RTL changes after release 1.2), and its bench, coverage and mutant checks
+pass; R36, `make signoff` from an empty folder at commit 72cd7fa, lays it out and signs
+it off, and its record is not in yet. Every layout and sign-off figure below is R35's and
+holds for commit b62480e, release 1.2, which is signed off (`SIGNOFF PASS`); utilisation,
+the project's own target, stays open there at 60.12% against 56% +/- 3. Releases 1.0 and
+1.1 came before it and are not signed off.
 
 R35 ([runs/r35_final_run.rst](runs/r35_final_run.rst)) is one uninterrupted `make signoff
 SIGNOFF_ARGS=--record FLOW_JOBS=14 JOBS=12` in a clean checkout of commit b62480e with an
@@ -88,8 +91,8 @@ runs are in [runs/](runs/runs.rst).
 | Utilisation | 56% +/- 3 | **missed**: 57.3% placed, 59.3% after the tree, 60.0% at global route; sign-off's cell area 1,076,743 um2, 60.12% with the memories (the target script: 60.1%), the best figure of the four attempts (R31 61.83%) | R35 |
 | Pads per edge | W17 S13 E19 N19 | W17 S13 E19 N19 | R35 |
 | Scan chains | 8 | 8 chains, 8,915 scan flops; the shift simulation passes on the final netlist | R35 |
-| Coverage | 90% lines and branches | 99.6% and 99.3%; sign-off's coverage check passes | `make bench` at 13f36be; R35 |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20; sign-off's mutants check passes | `make bench` at 13f36be; R35 |
+| Coverage | 90% lines and branches | 99.6% and 99.3%; sign-off's coverage check passes | `make bench` at 270bf07; R35 at b62480e |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20; sign-off's mutants check passes | `make bench` at 270bf07; R35 at b62480e |
 
 ## Sign-off
 
@@ -153,8 +156,10 @@ empty folder; its release run on R31's results (22:34 to 23:50 UTC, `-j 6`) ende
 way, `SIGNOFF FAIL loches (not signed off): 28 passed; failed: sdc`. Its timing views
 carry the board's driver; use release 1.1's.
 
-The design of commit b62480e, built by R35, is signed off (see Sign-off); the commits
-after it change records and documents only.
+The design of commit b62480e, built by R35, is signed off (see Sign-off). The commits
+after it up to ee30a7a change records and documents only; commits 502fd4c, d65b0cd and
+3bd7207 change the RTL, and commit 72cd7fa the global-route stage, so release 1.2's
+figures do not hold for them.
 
 Later commits up to 8325076 add records, documents, the views comparison and an ECO
 trial hook, and change no flow stage's result. Commits 699d2f0 and 50b98fe change
@@ -256,6 +261,17 @@ signoff or the project's checks have a row for it):
 - The receiver-time wrap and the programmed-time bound are covered by the tick-schedule
   bench; the top-level bench does not reach the wrap, since signoff's bench may not
   preset the counter inside the chip.
+- The APB slave's hold-off after `apb_presetn` rises is a fixed two `apb_pclk` edges, so
+  it needs the `core_clk` period below 16 ns (the specification states the bound). A
+  handshake without that bound would have to keep the request up through an APB reset.
+- No bench case makes the solver load a measurement whose half-chip count is 0 or 1,
+  where the two half chips taken off wrap to the end of the code period. Every solution
+  is compared with the model, but nothing forces that case.
+- A 1 ms start of ticks late in a millisecond takes its first tick a period later than
+  the one the block under way would allow, because the sequencer picks the block before a
+  tick as that block starts (specification, "Starting and stopping ticks").
+- `TICK_PERIOD` is written a byte at a time, so a period of 256 ms or more written from
+  zero starts with the low byte's value for its first period.
 
 ## RTL freeze
 
@@ -270,6 +286,26 @@ in its commit:
 - The time pulse's phase accumulator is a carry-select adder, and the solver's multiplier
   takes the free clock, which removes a second gating level.
 
+## RTL changes after release 1.2
+
+Four faults of release 1.2 were mended in one change of the RTL, each with a bench case
+that fails on release 1.2's RTL and passes after the mend (the lines are in each commit):
+- The clock solver's load pass takes two half chips off the half-chip count, so that `m`
+  is the code phase of the prompt chip, which the lane keeps two half chips behind the
+  count (commit 502fd4c). Before, every bias was one chip of its band late. Run
+  `code_phase` checks the bias against GNSS time less receiver time with GPS, BeiDou and
+  GLONASS satellites, and the workload and `fe_ppm` runs now take their true code phase
+  from the chip on the signal.
+- The APB slave raises no request on the first two `apb_pclk` edges after `apb_presetn`
+  rises, so a late acknowledge of a transfer cut by a short APB reset cannot answer the
+  next access (commit d65b0cd). The `resets` run sweeps the reset's fall over the core's
+  commit window with a reset low over one edge and over none.
+- A start of ticks whose first tick block would begin less than three blocks on takes
+  its first tick a period later, so `NEXT_TICK_BLOCK` is the tick block from the write on
+  and the tick sample never follows the programmed time; a restart inside the block
+  before a stopped schedule's tick no longer lets that tick's step move the new schedule
+  (commit 3bd7207). Run `tick_writes` and the tick-schedule bench cover both.
+
 ## Own checks
 
 These cover what `signoff` does not measure. `make signoff` runs all of them after the
@@ -279,7 +315,7 @@ placed database.
 | Check | Script | Holds | Seen to fail on |
 |---|---|---|---|
 | Four-state run | `scripts/fourstate.sh` | no unknown control output after reset (Icarus), and every region's reset released on one core_clk cycle, one after the synchroniser | an undriven reset; lane 3's reset released a cycle late (`FOURSTATE_CASE=tests/cases/fourstate_late_region.sv`) |
-| Tick schedule | `scripts/tick_schedule.sh` | tick blocks, `NEXT_TICK_BLOCK` and the receiver time of each tick, for 1 ms ticks at all 64 positions in the block and for 1 ms, 3 ms and 1 s ticks across the wrap of the ms count (Verilator, `make tick-sim`) | the earlier rules (`tests/cases/tick_schedule_previous_rules.sv`) |
+| Tick schedule | `scripts/tick_schedule.sh` | tick blocks, `NEXT_TICK_BLOCK` and the receiver time of each tick, for 1 ms ticks at all 64 positions in the block and for 1 ms, 3 ms and 1 s ticks across the wrap of the ms count; 5,250 writes of `P` (starts, stops, restarts and changes, between blocks and within them), each started schedule's first tick at the `NEXT_TICK_BLOCK` read after the write (Verilator, `make tick-sim`) | the earlier rules (`tests/cases/tick_schedule_previous_rules.sv`) |
 | Scan shift | `scripts/scan_shift.sh` | a pattern shifts through all 8 chains of the netlist | a bypassed scan flop (`tests/cases/scan_shift_broken_chain.tcl`) |
 | Floorplan | `scripts/check_floorplan.tcl` | pad sides and counts, memory placement, supplies | a turned ring (`tests/cases/check_floorplan_turned_ring.tcl`) |
 | Targets | `scripts/check_targets.sh` | 1PPS pad to pad at the slow corner, the 1PPS bound's required times in the constraints (12 ns less the setup uncertainty, hold at the launch edge), utilisation, pads per edge, port-register skew and insertion delay, parasitics on every driven net | a moved pad (`tests/cases/check_targets_moved_pad.tcl`); a net dropped from the SPEF; the pps_out path back to one cycle (`TARGETS_SDC_CASE=tests/cases/check_targets_pps_one_cycle.sdc`: setup required 3.240 ns) |
@@ -298,7 +334,7 @@ into a pin, within 5 um of the pin, and prints how many it let through.
 
 ## Surviving mutants
 
-`make bench` at commit 758bff6 catches 28 of the 30 mutants drawn over all modules and 17
+`make bench` at commit 270bf07 catches the same 28 of the 30 mutants drawn over all modules and 17
 of the 20 in control logic. Two survivors of the draw before it now fail a run:
 
 - The loop engine's `push_pending` stuck at 0, which loses a FIFO push that meets a
