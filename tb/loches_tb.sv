@@ -1997,7 +1997,7 @@ module loches_tb;
   // Releases apb_presetn on a clock edge with the setup phase of the next access in the same cycle
   task automatic apb_release_with(input bit write, input bit [9:0] address, input bit [7:0] data,
                                   output bit [7:0] read_data, output bit error);
-    int waits = 0;
+    int waits;
 
     @(posedge apb_pclk);
     #1;
@@ -2007,9 +2007,16 @@ module loches_tb;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = data;
+    apb_access_phase("the first access after apb_presetn", read_data, error, waits);
+  endtask
+
+  // Access phase of a transfer whose setup phase is on the bus, to its end
+  task automatic apb_access_phase(input string what, output bit [7:0] read_data, output bit error,
+                                  output int waits);
     @(posedge apb_pclk);
     #1;
     apb_penable = 1'b1;
+    waits = 0;
     forever begin
       @(negedge apb_pclk);
       if (apb_pready) begin
@@ -2017,7 +2024,7 @@ module loches_tb;
       end
       waits = waits + 1;
       if (waits > 5000) begin
-        fail("the first access after apb_presetn never ended");
+        fail($sformatf("%s never ended", what));
         finish_run();
       end
     end
@@ -2066,27 +2073,8 @@ module loches_tb;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = data;
-    @(posedge apb_pclk);
-    #1;
-    apb_penable = 1'b1;
-    waits = 0;
-    forever begin
-      @(negedge apb_pclk);
-      if (apb_pready) begin
-        break;
-      end
-      waits = waits + 1;
-      if (waits > 5000) begin
-        fail($sformatf("access to 0x%03h after a short apb_presetn never ended", address));
-        finish_run();
-      end
-    end
-    read_data = apb_prdata;
-    error = apb_pslverr;
-    @(posedge apb_pclk);
-    #1;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
+    apb_access_phase($sformatf("access to 0x%03h after a short apb_presetn", address), read_data, error,
+                     waits);
   endtask
 
   // THRESHOLD byte 1 right after a short apb_presetn, written on even steps and read on odd

@@ -94,6 +94,16 @@ module tick_schedule_tb;
   // BLOCK STEPS
   // A block step, the schedule read a few cycles later, and the tick published when the next
   // block is a tick block.
+  // Block step, with the tick taken when the block before a tick ends
+  task automatic end_block(bit taken);
+    @(negedge clock);
+    block_advance = 1'b1;
+    tick_taken = taken;
+    @(negedge clock);
+    block_advance = 1'b0;
+    tick_taken = 1'b0;
+  endtask
+
   task automatic run_blocks(int count);
     for (int n = 0; n < count; n++) begin
       longint block = longint'(block_number);
@@ -126,12 +136,7 @@ module tick_schedule_tb;
         ticks = ticks + 1;
         due = due + tick_period;
       end
-      @(negedge clock);
-      block_advance = 1'b1;
-      tick_taken = taken;
-      @(negedge clock);
-      block_advance = 1'b0;
-      tick_taken = 1'b0;
+      end_block(taken);
     end
   endtask
 
@@ -229,12 +234,7 @@ module tick_schedule_tb;
       end
       ticks = ticks + 1;
     end
-    @(negedge clock);
-    block_advance = 1'b1;
-    tick_taken = taken;
-    @(negedge clock);
-    block_advance = 1'b0;
-    tick_taken = 1'b0;
+    end_block(taken);
   endtask
 
   initial begin
