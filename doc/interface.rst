@@ -122,7 +122,8 @@ Core domain
 Every address from ``0x010`` to ``0x0FF`` goes through the handshake to the core.
 An access takes three or four wait states (five for ``0x0A0``), longer for a RAM command
 that waits behind a state swap (about 44 wait states) or, for the range table and the
-measurement store, behind the solver's load pass (about 300 core cycles at 36 channels). Register writes, clears,
+measurement store, behind the solver's load pass (about 300 core cycles at 36 channels).
+The first access after ``apb_presetn`` rises takes two more (see Resets). Register writes, clears,
 snapshots and commands take effect when the core raises its acknowledge, and only if the
 request is still up then. Unlisted addresses in
 this range read 0.
