@@ -76,6 +76,12 @@ R35  global route, empty    propagated       +0.33 0.00  +0.019 0         --    
      folder                                              shift
 R35  sign-off, empty folder extracted        +0.36 0.00  +0.014 0         0     1,076,743 um2 / 60.1%
      (SIGNOFF PASS)                                      shift
+R36  global route, scratch, propagated       +0.31 0.00  +0.006 0         --    1,078,610 um2 / 60.2%
+     last hold margin 0                                  shift
+R36  global route, empty    propagated       +0.31 0.00  +0.031 0         --    1,078,773 um2 / 60.2%
+     folder, margin 0.03                                 shift
+R36  sign-off, empty folder extracted        +0.21 0.00  +0.000 0         0     1,081,511 um2 / 60.3%
+     (SIGNOFF PASS)                                      shift
 ==== ====================== ================ ===== ===== ====== ========= ===== =====================
 
 - R01: `first placement of the full RTL, 8 lanes <r01_first_placement.rst>`_
@@ -144,7 +150,15 @@ R35  sign-off, empty folder extracted        +0.36 0.00  +0.014 0         0     
 
 .. image:: images/r35_droute.png
 
-R22, R23, R26, R28, R30, R31, R32, R34 and R35 take setup (slow corner), hold (fast corner) and DRC (the kit deck's markers)
+- R36: `the mended RTL laid out and signed off from an empty folder <r36_final_run.rst>`_,
+  one uninterrupted ``make signoff`` in a clean checkout of commit 72cd7fa (the solver,
+  APB and tick-schedule mends, buffer chain links removed one a call, a last hold margin
+  of 0.03 ns at global route, judged first in two scratch folders): ``SIGNOFF PASS``, 28
+  checks passed, hold +0.000137 ns on one scan link.
+
+.. image:: images/r36_droute.png
+
+R22, R23, R26, R28, R30, R31, R32, R34, R35 and R36 take setup (slow corner), hold (fast corner) and DRC (the kit deck's markers)
 from signoff; the others come from the flow's own reports.
 
 R01 to R04 come from commit 2166b99's flow on the RTL before the solver and time-pulse
