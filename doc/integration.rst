@@ -4,13 +4,14 @@ Loches-GTR integration notes
 
 Loches-GTR is delivered as one flat chip with its pad ring, seal ring and fill. These
 notes cover what the board, the front end, the tester and the host software must do for
-the timing and the solution to hold. Figures come from R35, one uninterrupted ``make
-signoff`` from a clean checkout of commit b62480e with an empty build folder, and from the
+the timing and the solution to hold. Figures come from R36, one uninterrupted ``make
+signoff`` from a clean checkout of commit 72cd7fa with an empty build folder, and from the
 hand-off reports that ``make signoff`` runs on its final database (``make em-report``,
 ``make ir-report``, ``make bist-final`` and ``make pps-corners``), unless a run is named.
-R35's sign-off ended ``SIGNOFF PASS``: every check passed, timing met in both modes at
-every corner on extracted parasitics (setup +0.358 ns at the slow corner, hold +0.014 ns
-worst). Utilisation, the project's own target, stays open (60.12% against 56% +/- 3).
+R36's sign-off ended ``SIGNOFF PASS``: every check passed, timing met in both modes at
+every corner on extracted parasitics (setup +0.214 ns at the slow corner, hold
++0.000137 ns worst). Utilisation, the project's own target, stays open (60.27% against
+56% +/- 3).
 The timing views are written as in release 1.1 (see Timing views). The README lists each
 open item with its cause.
 
@@ -105,19 +106,19 @@ pair on the south edge.
 
 The peak power is the testbench's sustained workload (every channel tracking, the solver
 taking three exclusions each tick, and the host draining the dump FIFO). signoff's power
-check on R35 reads 26.69 mW for it (run ``test=workload``, mode ``func``, slow corner, on
+check on R36 reads 26.69 mW for it (run ``test=workload``, mode ``func``, slow corner, on
 the extracted final netlist). The pad cells are left out of the core grid's analysis.
 
 At 1.25 times the peak (33.36 mW, 30.4 mA a rail) the grid draws these currents through
-the core supply pads (``make ir-report``, R35):
+the core supply pads (``make ir-report``, R36):
 
 ============ ============ ========= ============ ============ =========
 ``VDD`` pad  Instance     mA        ``VSS`` pad  Instance     mA
 ============ ============ ========= ============ ============ =========
-west         vdd_west     4.16      west         vss_west     4.53
-south, 0     vdd_south0   5.97      south, 0     vss_south0   7.16
-south, 1     vdd_south1   6.68      south, 1     vss_south1   6.13
-east         vdd_east     5.37      east         vss_east     5.44
+west         vdd_west     4.15      west         vss_west     4.51
+south, 0     vdd_south0   5.96      south, 0     vss_south0   7.15
+south, 1     vdd_south1   6.69      south, 1     vss_south1   6.14
+east         vdd_east     5.38      east         vss_east     5.45
 north        vdd_north    8.21      north        vss_north    7.14
 all                       30.39     all                       30.39
 ============ ============ ========= ============ ============ =========
@@ -137,41 +138,40 @@ to 1.25 times the peak. Bond wires and the package are not included. The limit i
 ==== ================== ===================================== ============== ==========================
 Rail Drop at 1.25 x     Worst logic cell                      Nearest feed   signoff at the workload
 ==== ================== ===================================== ============== ==========================
-VDD  0.299% (3.23 mV)   ``clkbuf_5_6_0_inner_core_clk_regs``  ``vdd_east``   0.240% (2.59 mV)
-                        (1351, 1184)
-VSS  0.340% (3.67 mV)   ``clkbuf_regs_0_core_clk``            ``vss_east``   0.272% (2.94 mV)
-                        (1326, 1149)
+VDD  0.305% (3.30 mV)   ``clkbuf_regs_0_core_clk``            ``vdd_east``   0.244% (2.64 mV)
+                        (1334, 1146)
+VSS  0.333% (3.60 mV)   lane 3's ``hold22850``                ``vss_east``   0.266% (2.88 mV)
+                        (1327, 1149)
 ==== ================== ===================================== ============== ==========================
 
-Both worst cells are core clock tree buffers near the core's centre, about 800 um from the
-east supply pads.
+Both worst cells lie near the core's centre, about 800 um from the east supply pads.
 
 Current density
 ---------------
 
 Every ring, strap and via of both rails is judged at 1.25 times the peak against 70% of
 60% of the technology LEF's ``DCCURRENTDENSITY AVERAGE``, from the currents of signoff's
-own grid analysis (``make em-report``). The worst item of each class on R35 with a ratio of
-0.04 or more, worst first (the via stacks from Metal1 to Metal5 read 0.033 at most):
+own grid analysis (``make em-report``). The worst item of each class on R36 with a ratio of
+0.04 or more, worst first (the via stacks from Metal1 to Metal5 read 0.029 at most):
 
 ========================= ===================== ============ ========= =====
 Class                     Worst item at (um)    Density      Bar       Ratio
 ========================= ===================== ============ ========= =====
-VDD Metal1 rails          (1670.8, 926.1)       0.133 mA/um  0.420     0.317
-VSS Metal1 rails          (2060.6, 1451.5)      0.131 mA/um  0.420     0.311
-VSS TopVia2 vias          (1181.1, 2087.3)      1.256 mA/cut 4.200     0.299
-VDD TopVia2 vias          (331.6, 918.0)        0.984 mA/cut 4.200     0.234
-VSS TopMetal1 ring        (339.6, 1563.3)       0.905 mA/um  6.300     0.144
-VDD TopMetal1 ring        (331.6, 918.0)        0.833 mA/um  6.300     0.132
-VDD TopMetal2 ring        (1075.1, 2096.3)      0.774 mA/um  6.720     0.115
-VDD TopVia1 vias          (1077.9, 2073.1)      0.062 mA/cut 0.588     0.106
+VSS Metal1 rails          (2067.8, 1451.5)      0.143 mA/um  0.420     0.341
+VSS TopVia2 vias          (1181.1, 2087.3)      1.255 mA/cut 4.200     0.299
+VDD Metal1 rails          (776.0, 941.2)        0.108 mA/um  0.420     0.258
+VDD TopVia2 vias          (331.6, 918.0)        0.982 mA/cut 4.200     0.234
+VSS TopMetal1 ring        (339.6, 1563.3)       0.903 mA/um  6.300     0.143
+VDD TopMetal1 ring        (331.6, 918.0)        0.831 mA/um  6.300     0.132
+VDD TopMetal2 ring        (1075.1, 2096.3)      0.773 mA/um  6.720     0.115
+VDD TopVia1 vias          (1077.9, 2073.1)      0.062 mA/cut 0.588     0.105
+VSS Metal5 straps         (1191.3, 2068.9)      0.086 mA/um  0.840     0.103
 VSS TopVia1 vias          (888.8, 352.8)        0.060 mA/cut 0.588     0.102
-VSS Metal5 straps         (1191.3, 2068.9)      0.085 mA/um  0.840     0.102
-VSS TopMetal2 ring        (1253.1, 2088.3)      0.666 mA/um  6.720     0.099
+VSS TopMetal2 ring        (1253.1, 2088.3)      0.668 mA/um  6.720     0.099
 VDD Metal5 straps         (1600.1, 362.8)       0.074 mA/um  0.840     0.088
 VSS TopMetal1 straps      (888.9, 342.3)        0.391 mA/um  6.300     0.062
-VDD TopMetal1 straps      (1077.9, 2073.1)      0.363 mA/um  6.300     0.058
-VDD TopMetal2 straps      (2060.7, 1306.4)      0.360 mA/um  6.720     0.054
+VDD TopMetal1 straps      (1077.9, 2073.1)      0.362 mA/um  6.300     0.057
+VDD TopMetal2 straps      (2060.7, 1306.4)      0.361 mA/um  6.720     0.054
 VSS TopMetal2 straps      (2022.9, 1419.8)      0.326 mA/um  6.720     0.049
 ========================= ===================== ============ ========= =====
 
@@ -237,15 +237,15 @@ synchronisers are bypassed, and the tester holds both resets released while it s
 The 1PPS edge follows GNSS time by the pad-to-pad delay from the ``core_clk`` input to the
 ``pps_out`` output plus the one-to-two-cycle stamp delay. The board calibrates the sum
 once. Only the slow corner has a limit (12 ns). ``make pps-corners`` measures every corner
-on R35's final database with that corner's Liberty and SPEF, the 10 pF load and the 5%
+on R36's final database with that corner's Liberty and SPEF, the 10 pF load and the 5%
 derate:
 
 ====== =============== ================ =========
 Corner Late (derated)  Early (derated)  Limit
 ====== =============== ================ =========
-slow   8.01 ns         6.78 ns          12 ns
-typ    4.92 ns         3.97 ns          --
-fast   3.35 ns         2.63 ns          --
+slow   8.19 ns         6.92 ns          12 ns
+typ    5.03 ns         4.07 ns          --
+fast   3.42 ns         2.70 ns          --
 ====== =============== ================ =========
 
 The kit's extraction rules hold one nominal model, so the three SPEFs carry the same
@@ -322,14 +322,14 @@ Scan
 
 Scan uses ``test_mode`` = 1 and ``scan_en`` = 1 to shift, with ``core_clk`` at 25 MHz
 and both resets released. The eight chains run from ``apb_pwdata[i]`` to
-``apb_prdata[i]`` and hold 1,114 or 1,115 flops each on R35, so a load or unload takes
+``apb_prdata[i]`` and hold 1,114 or 1,115 flops each on R36, so a load or unload takes
 1,115 shift cycles (44.6 us). The tester changes its inputs between 10 ns and 16 ns
 after a ``core_clk`` rising edge at the pins and strobes the outputs 20 ns after it. The
-scan shift simulation passes on R35's final netlist. Capture cycles (``scan_en`` = 0 in
+scan shift simulation passes on R36's final netlist. Capture cycles (``scan_en`` = 0 in
 test mode) are timed with the shift cycles in the ``shift`` mode at 40 ns on ``core_clk``
-(R35, sign-off's slack check on extracted parasitics: output setup +4.68 ns at the slow
-corner, hold +0.014 ns at the fast corner; the flow's ECO-stage timing reads the same
-+4.68 ns since it gives each mode's output loads in its own scenes), so a tester may
+(R36, sign-off's slack check on extracted parasitics: output setup +4.44 ns at the slow
+corner, hold +0.000137 ns at the fast corner; the flow's ECO-stage timing reads the same
++4.44 ns since it gives each mode's output loads in its own scenes), so a tester may
 capture at 25 MHz.
 
 Memory BIST
@@ -346,7 +346,7 @@ after reset). It destroys the contents of the RAMs.
    failed one (bit order as in the interface document).
 
 On a tester the APB pins take the functional APB timing above, at ``apb_pclk`` of
-25 MHz. ``make bist-final`` runs these steps at the pins of R35's final netlist, with the
+25 MHz. ``make bist-final`` runs these steps at the pins of R36's final netlist, with the
 kit's SRAM models and cell models from the kit's Liberty, without delays (so it checks the
 netlist's function and connections, and timing stays with sign-off). Each macro was
 tested for exactly the specification's cycle count:
@@ -372,8 +372,9 @@ R31's netlist read ``BIST_PASS`` as ``0xEF``, so that macro alone fails.
 Open items
 ==========
 
-The design of commit b62480e is signed off (R35) and is release 1.2, whose release run
-on R35's results ended ``SIGNOFF PASS``. Releases 1.0 (commit 2bf64df, run R31)
+The design of commit 72cd7fa is signed off (R36). The design of commit b62480e
+(R35) is release 1.2, whose release run on R35's results ended ``SIGNOFF PASS``; its RTL
+has the four faults that commit 72cd7fa mends. Releases 1.0 (commit 2bf64df, run R31)
 and 1.1 (commit 68bfbba, run R32, on R31's layout) are not: in both, the 1PPS output bound
 was an output delay of -3.49 ns, which a sign-off port entry cannot state (its maximum
 would lie below its minimum), so the ``sdc`` check kept it open and their release runs
@@ -383,12 +384,12 @@ two-cycle output path with 5.02 ns of output delay, and the sign-off configurati
 0.050 ns hold, on R34's database at the slow and fast corners), and the target script
 checks them on every database. These items stand:
 
-- Utilisation is 60.12% against the target of 56% +/- 3 at the locked outline (R35): the
+- Utilisation is 60.27% against the target of 56% +/- 3 at the locked outline (R36): the
   clock trees, their balance cells and the hold and setup repair of both modes add about
   three points after placement. Four attempts missed it; R33's brought it from 61.8% to
   60.1%.
-- The scan links hold by 0.014 ns at the fast corner in ``shift`` (R35), the chip's worst
-  hold slack; R33 missed on two of them by 0.004 ns. The ECO stage repairs such a residue
-  and then routes the whole block again from its guides (commit 9ac867d; R34 routed
-  clean that way, with routing, DRC and LVS passing at sign-off), at the cost of a second
-  detailed route.
+- The worst scan link holds by 0.000137 ns at the fast corner in ``shift`` (R36), the
+  chip's worst hold slack; R35 held by 0.014 ns and R33 missed on two links by 0.004 ns.
+  The ECO stage repairs such a residue and then routes the whole block again from its
+  guides (commit 9ac867d; R34 routed clean that way, with routing, DRC and LVS passing at
+  sign-off), at the cost of a second detailed route.

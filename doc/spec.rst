@@ -790,9 +790,11 @@ utilisation target is missed and stays listed in the README. The flow of commit 
 shares tie cells among up to eight nearby loads, merges sibling leaf buffers and repairs
 the registers for hold at 0.1 ns instead of 0.2 ns; run R33 routed it at 1,076,217 um2 of
 cells, 60.10%, and run R34 took it through the ECO and sign-off at 1,076,980 um2, 60.12%
-(sign-off's figure). Run R35, the signed-off run (commit b62480e, from an empty folder),
-ends at 1,076,743 um2 of cells, 60.12% with the memories (sign-off's figure): 57.3%
-placed, 59.3% after the tree and 60.0% at global route.
+(sign-off's figure). Run R35 (commit b62480e, from an empty folder) ended at 1,076,743
+um2 of cells, 60.12% with the memories. Run R36, the signed-off run of the current RTL
+(commit 72cd7fa, from an empty folder), ends at 1,081,511 um2 of cells, 60.27% with the
+memories (sign-off's figure): 57.3% placed, 59.3% after the tree and 60.2% at global
+route.
 
 Power and IR
 ------------
