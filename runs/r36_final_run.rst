@@ -156,3 +156,16 @@ What was not checked
   block again (about 70 minutes and a new sign-off).
 - The 16 pins over the flow's own clock slew bound on the global routes were not traced
   one by one; sign-off's slew check at the typical corner passes on all 8,918 pins.
+
+Release run
+===========
+
+``signoff run signoff/loches.toml --release --out <own folder> -j 10`` (signoff 1.6d) in
+R36's checkout on R36's results, with R36's runs/signoff.csv as the record, 11:53 to
+12:22 UTC, ended::
+
+    SIGNOFF PASS loches: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed
+    note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+The design of commit 72cd7fa is release 1.3 (git tag ``release-1.3``).

@@ -9,40 +9,42 @@ and an interrupt. The target is IHP SG13G2 at 117.5 MHz with a pad ring, eight S
 macros, seal ring and fill. The plan called for 48 channels; its own rule set the lane
 count to six once the first synthesis counted the cells (see the specification).
 
-![routed chip](runs/images/r35_droute.png)
+![routed chip](runs/images/r36_droute.png)
 
-*Routed chip, run R35 (commit b62480e, signed off): every memory on a core edge with its pins
+*Routed chip, run R36 (commit 72cd7fa, signed off): every memory on a core edge with its pins
 facing inward (rings west, loop filter and range table north, dump FIFO and measurement
 store east, state RAM south), six lane fences in the centre, 61 pads and the bond pads
 around them.*
 
-**Status: the RTL of commit 270bf07 is not signed off yet.** It mends four faults of
-release 1.2 (see RTL changes after release 1.2), and its bench, coverage and mutant checks
-pass; R36, `make signoff` from an empty folder at commit 72cd7fa, lays it out and signs
-it off, and its record is not in yet. Every layout and sign-off figure below is R35's and
-holds for commit b62480e, release 1.2, which is signed off (`SIGNOFF PASS`); utilisation,
-the project's own target, stays open there at 60.12% against 56% +/- 3. Releases 1.0 and
-1.1 came before it and are not signed off.
+**Status: signed off at commit 72cd7fa (run R36, `SIGNOFF PASS`), with the worst hold
+slack at +0.000137 ns on one scan link; utilisation, the project's own target, stays open
+at 60.27% against 56% +/- 3.** Commit 72cd7fa holds the RTL that mends four faults of
+release 1.2 (see RTL changes after release 1.2). Release 1.3 (git tag `release-1.3`) is
+that design, and its release run ended `SIGNOFF PASS` (see Release). Release 1.2 (commit
+b62480e, R35) is signed off too but carries the four faults; releases 1.0 and 1.1 are
+not signed off.
 
-R35 ([runs/r35_final_run.rst](runs/r35_final_run.rst)) is one uninterrupted `make signoff
-SIGNOFF_ARGS=--record FLOW_JOBS=14 JOBS=12` in a clean checkout of commit b62480e with an
-empty build folder (3 h 59 min). Its `signoff run` ended `SIGNOFF PASS loches: 28
-passed`: timing on extracted parasitics in both modes at every corner (setup +0.358 ns,
-hold +0.014 ns at worst), clock pin slew (worst 115 ps at the typical corner, limit 150),
-electrical, routing, DRC, LVS, antennas, IR, power, parasitics, logic, bench, coverage
-and mutants, with the 1PPS bound checked by sdc and no pending row under any sign-off
-check. Of the own checks of the same `make signoff` (`9 passed, 1 failed`), every one
-passes but the target script on utilisation (60.1%, missed by four attempts; below).
-Against the runs before it, R35 has two changes:
-- the clock slew mends of the tree and global-route steps give each group of nearby
-  slow pins its own buffer (commit 026ed85); R34 had failed the clock slew limit at two
-  pins of a 1,212 um leaf net that one buffer at the centre of all slow pins had built;
-- the 1PPS bound (12 ns pad to pad) is written as a two-cycle output path with 5.02 ns of
-  output delay, with the same required times at the pad as the one-cycle output delay of
-  -3.49 ns that no sign-off port entry can state (commit b62480e); releases 1.0 and 1.1
-  kept it as a `tool:` row and their release runs failed on it alone.
+R36 ([runs/r36_final_run.rst](runs/r36_final_run.rst)) is one uninterrupted `make signoff
+SIGNOFF_ARGS=--record FLOW_JOBS=14 JOBS=12` in a clean checkout of commit 72cd7fa with an
+empty build folder (2 h 30 min). Its `signoff run` ended `SIGNOFF PASS loches: 28
+passed`: timing on extracted parasitics in both modes at every corner (setup +0.214 ns;
+hold +0.000137 ns at worst, a scan link in `shift` mode at the fast corner, and +0.077 ns
+in `func`), clock pin slew (worst 129.6 ps at the typical corner, limit 150), electrical,
+routing, DRC, LVS, antennas, IR, power, parasitics, logic, bench, coverage and mutants,
+with the 1PPS bound checked by sdc and no pending row under any sign-off check. Of the
+own checks of the same `make signoff` (`9 passed, 1 failed`), every one passes but the
+target script on utilisation (60.3%, missed by four attempts; below). Against R35 it has
+the RTL mends and one change of the global-route stage (commit 72cd7fa): buffer chain
+links are removed one a call, since 32 in one call crashed the stage on the new netlist,
+and the last hold pass on global-route parasitics keeps 0.03 ns, which raised the scan
+links from +0.006 to +0.037 ns there for 163 um2. Routing then took 0.031 ns from one of
+them, so its margin at sign-off is a tenth of a picosecond.
 
 Earlier runs, each with its record in [runs/](runs/runs.rst):
+- R35 (commit b62480e, release 1.2) signed off release 1.2's RTL (setup +0.358 ns, hold
+  +0.014 ns, 60.12%), with the clock slew mends by pin groups (commit 026ed85) and the
+  1PPS bound as a two-cycle output path (commit b62480e), which releases 1.0 and 1.1 had
+  kept as a `tool:` row.
 - R31 (commit 2bf64df, release 1.0) and R32 (commit 68bfbba, release 1.1, on R31's
   layout) passed every sign-off check on the design but the 1PPS row, at 61.83%
   utilisation (setup +0.283 ns, hold +0.017 ns).
@@ -56,48 +58,48 @@ Earlier runs, each with its record in [runs/](runs/runs.rst):
 
 ## Targets and results
 
-Figures marked R35 come from `make signoff SIGNOFF_ARGS=--record` in a clean checkout of
-commit b62480e with an empty build folder
-([runs/r35_final_run.rst](runs/r35_final_run.rst)); sign-off figures are signoff's own
+Figures marked R36 come from `make signoff SIGNOFF_ARGS=--record` in a clean checkout of
+commit 72cd7fa with an empty build folder
+([runs/r36_final_run.rst](runs/r36_final_run.rst)); sign-off figures are signoff's own
 (also in [runs/signoff.csv](runs/signoff.csv)), flow figures the stage summaries. The
-timing-views row is R32's (commit 68bfbba), whose view writer R35 runs unchanged. Earlier
+timing-views row is R32's (commit 68bfbba), whose view writer R36 runs unchanged. Earlier
 runs are in [runs/](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup, slow corner | 8.51 ns | WNS +0.358 ns (sign-off, extracted) | R35 |
-| Hold, every corner and mode | 0 | met everywhere; worst +0.014 ns, shift mode at the fast corner (a scan link); func +0.034 ns at the fast corner | R35 |
-| Recovery and removal | 0 | +3.009 ns and +0.207 ns at worst | R35 |
-| Setup and hold at global route, both modes, sign-off's RC scale | 8.51 ns and 40 ns; 0 | func setup +0.328 ns slow; hold +0.068 ns fast, +0.032 ns slow; shift hold +0.019 ns fast and slow; overflow 0 | R35 |
-| Clock pin slew, typical corner | 150 ps | 0 of 8,915 pins over; worst 115.41 ps (sign-off's clocks check) | R35 |
-| Clock trunk rule | every trunk net | 1,569 of 1,569 clean | R35, `make trunk-width` |
-| Detailed route | 0 | 0 router violations; antenna nets 84, 3, 0 over the repair rounds; no ECO residue | R35 |
-| Routing, DRC, LVS | clean | 0 of 62,751 signal nets open, 0 DRC markers, LVS 29 of 29 items (sign-off) | R35 |
+| Core clock setup, slow corner | 8.51 ns | WNS +0.214 ns (sign-off, extracted) | R36 |
+| Hold, every corner and mode | 0 | met everywhere; worst +0.000137 ns, shift mode at the fast corner (a scan link); func +0.077 ns at the fast corner | R36 |
+| Recovery and removal | 0 | +1.716 ns and +0.170 ns at worst | R36 |
+| Setup and hold at global route, both modes, sign-off's RC scale | 8.51 ns and 40 ns; 0 | func setup +0.314 ns slow; hold +0.067 ns fast, +0.058 ns slow; shift hold +0.031 ns fast, +0.037 ns slow; overflow 0 | R36 |
+| Clock pin slew, typical corner | 150 ps | 0 of 8,918 pins over; worst 129.57 ps (sign-off's clocks check) | R36 |
+| Clock trunk rule | every trunk net | 1,525 of 1,525 clean | R36, `make trunk-width` |
+| Detailed route | 0 | 0 router violations; antenna nets 1, 0 over the repair rounds; no ECO residue | R36 |
+| Routing, DRC, LVS | clean | 0 of 63,043 signal nets open, 0 DRC markers, LVS 29 of 29 items (sign-off) | R36 |
 | ECO route | converges, clean | 0 markers after a full route from the guides (1 h 13 min), antenna rounds 31, 5, 0; routing, DRC and LVS clean at sign-off | R34 |
-| Electrical | Liberty | no pin over (sign-off) | R35 |
-| Peak power (sustained workload), slow corner | -- | 26.69 mW (sign-off's power check) | R35 |
-| Static IR drop at the workload's power | 1.6% | VDD 0.240%, VSS 0.272% (2.94 mV); sign-off's ir check passes | R35 |
-| Static IR drop at 1.25 x peak power | 2% | VDD 0.299%, VSS 0.340% (3.67 mV) | R35, `make ir-report` |
-| Supply current density at 1.25 x peak power | 70% of 60% of the LEF limit | worst 0.317 of that bar (VDD Metal1 rails) | R35, `make em-report` |
-| 1PPS pad to pad, slow corner | 12 ns | 8.01 ns late, 6.78 ns early (extracted); sign-off's output setup +3.442 ns on the same bound | R35, `make targets-final`, `make pps-corners` |
-| 1PPS pad to pad, typical and fast corners | -- (board calibrates) | 4.92 ns, 3.35 ns (late) | R35, `make pps-corners` |
+| Electrical | Liberty | no pin over (sign-off) | R36 |
+| Peak power (sustained workload), slow corner | -- | 26.69 mW (sign-off's power check) | R36 |
+| Static IR drop at the workload's power | 1.6% | VDD 0.244%, VSS 0.266% (2.88 mV); sign-off's ir check passes | R36 |
+| Static IR drop at 1.25 x peak power | 2% | VDD 0.305%, VSS 0.333% (3.60 mV) | R36, `make ir-report` |
+| Supply current density at 1.25 x peak power | 70% of 60% of the LEF limit | worst 0.341 of that bar (VSS Metal1 rails) | R36, `make em-report` |
+| 1PPS pad to pad, slow corner | 12 ns | 8.19 ns late, 6.92 ns early (extracted); sign-off's output setup +3.264 ns on the same bound | R36, `make targets-final`, `make pps-corners` |
+| 1PPS pad to pad, typical and fast corners | -- (board calibrates) | 5.03 ns, 3.42 ns (late) | R36, `make pps-corners` |
 | Timing views | one session a corner; no board driver in the arcs | R31's views carried the board's `sg13g2_buf_4` (clock-tree arcs up to 0.363 ns longer at the slow corner); R32's are written without it, summaries unchanged | R32, `make compare-views` |
-| Memory BIST on the final netlist | 10 N cycles a macro, 31,360 in all | every macro passes in exactly 10 N cycles | R35, `make bist-final` |
-| Block schedule | 7,351 cycles | 6,560 | bench `workload`; R35 |
-| Solver, three exclusions | 2,350 cycles | 1,027 (36 channels) | bench `workload`; R35 |
-| Tick sample to solution | 9,987 cycles | 7,612 | bench `workload`; R35 |
+| Memory BIST on the final netlist | 10 N cycles a macro, 31,360 in all | every macro passes in exactly 10 N cycles | R36, `make bist-final` |
+| Block schedule | 7,351 cycles | 6,560 | bench `workload`; R36 |
+| Solver, three exclusions | 2,350 cycles | 1,027 (36 channels) | bench `workload`; R36 |
+| Tick sample to solution | 9,987 cycles | 7,612 | bench `workload`; R36 |
 | Programmed time to solution | 9,987 cycles | every tick checked in every run; 711 at most in `workload` | bench |
-| Die, core | locked outline, die at most 5,886,000 um2 | 2,426 x 2,426 um die (5,885,476 um2), 1,734.2 x 1,735.0 um core | R35 |
-| Utilisation | 56% +/- 3 | **missed**: 57.3% placed, 59.3% after the tree, 60.0% at global route; sign-off's cell area 1,076,743 um2, 60.12% with the memories (the target script: 60.1%), the best figure of the four attempts (R31 61.83%) | R35 |
-| Pads per edge | W17 S13 E19 N19 | W17 S13 E19 N19 | R35 |
-| Scan chains | 8 | 8 chains, 8,915 scan flops; the shift simulation passes on the final netlist | R35 |
-| Coverage | 90% lines and branches | 99.6% and 99.3%; sign-off's coverage check passes | `make bench` at 270bf07; R35 at b62480e |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20; sign-off's mutants check passes | `make bench` at 270bf07; R35 at b62480e |
+| Die, core | locked outline, die at most 5,886,000 um2 | 2,426 x 2,426 um die (5,885,476 um2), 1,734.2 x 1,735.0 um core | R36 |
+| Utilisation | 56% +/- 3 | **missed**: 57.3% placed, 59.3% after the tree, 60.2% at global route; sign-off's cell area 1,081,511 um2, 60.27% with the memories (the target script: 60.3%); the best figure of the four attempts is R35's 60.12% on release 1.2's RTL (R31 61.83%) | R36 |
+| Pads per edge | W17 S13 E19 N19 | W17 S13 E19 N19 | R36 |
+| Scan chains | 8 | 8 chains, 8,918 scan flops; the shift simulation passes on the final netlist | R36 |
+| Coverage | 90% lines and branches | 99.6% and 99.3%; sign-off's coverage check passes | `make bench` at 270bf07; R36 |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20; sign-off's mutants check passes | `make bench` at 270bf07; R36 |
 
 ## Sign-off
 
 `signoff run signoff/loches.toml --out build/signoff/loches -j 12 --record` (signoff
-1.6d), inside R35's `make signoff` (21:43 to 23:00 UTC), ended `SIGNOFF PASS loches: 28
+1.6d), inside R36's `make signoff` (10:39 to 11:30 UTC), ended `SIGNOFF PASS loches: 28
 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`.
 
 | Result | Checks |
@@ -113,15 +115,28 @@ checks the required times on every database.
 
 The own checks of the same run: scan shift on the final netlist, four-state, EM report,
 IR report, BIST on the final netlist, trunk width, 1PPS at every corner and the clock
-report passed; the target script failed on utilisation alone (60.1%). `make signoff`
-ended `9 passed, 1 failed` after 3 h 59 min (19:13 to 23:12 UTC), from an empty build
+report passed; the target script failed on utilisation alone (60.3%). `make signoff`
+ended `9 passed, 1 failed` after 2 h 30 min (09:07 to 11:38 UTC), from an empty build
 folder.
 
-Before R35: R31's and R32's sign-off steps ended `SIGNOFF OPEN ... 27 passed; open: sdc`
+R35, on release 1.2's RTL, ended the same way (`SIGNOFF PASS`, 28 checks; own checks 9 of
+10). Before it: R31's and R32's sign-off steps ended `SIGNOFF OPEN ... 27 passed; open: sdc`
 (the 1PPS row), and R34's `SIGNOFF FAIL ... 26 passed; failed: clocks; open: sdc`; their
 figures are in their records.
 
 ## Release
+
+Release 1.3 is the design of commit 72cd7fa (git tag `release-1.3`), built by R36 from an
+empty folder: release 1.2 with the four RTL mends (commits 502fd4c, d65b0cd and 3bd7207)
+and the global-route change of commit 72cd7fa. Its release run, `signoff run
+signoff/loches.toml --release --out <own folder> -j 10` (signoff 1.6d) in R36's checkout
+on R36's results, with R36's runs/signoff.csv as the record to compare (11:53 to 12:22
+UTC), ended `SIGNOFF PASS loches: 29 passed; not applicable: lock, frozen, rebuilt,
+levels, faults`, the record check passing 19 of 19 figures. Its DRC ran without the
+kit's extra rules, which signoff leaves out of a release over 10,000 cells ("the kit's
+extra rules were not run"); R36's own sign-off step ran them and passed. **Release 1.3 is
+signed off.** Its worst hold slack is +0.000137 ns on one scan link (`shift`, fast
+corner), which meets the bar of 0 with nothing to spare.
 
 Release 1.2 is the design of commit b62480e (git tag `release-1.2`), built by R35 from
 an empty folder: release 1.1's RTL, with the flow after it (commits 699d2f0, 50b98fe,
@@ -156,17 +171,17 @@ empty folder; its release run on R31's results (22:34 to 23:50 UTC, `-j 6`) ende
 way, `SIGNOFF FAIL loches (not signed off): 28 passed; failed: sdc`. Its timing views
 carry the board's driver; use release 1.1's.
 
-The design of commit b62480e, built by R35, is signed off (see Sign-off). The commits
-after it up to ee30a7a change records and documents only; commits 502fd4c, d65b0cd and
-3bd7207 change the RTL, and commit 72cd7fa the global-route stage, so release 1.2's
-figures do not hold for them.
+The design of commit 72cd7fa, built by R36, is signed off (see Sign-off): release 1.2
+with commits 502fd4c, d65b0cd and 3bd7207, which change the RTL, and commit 72cd7fa, which
+changes the global-route stage. The commits after 72cd7fa change the testbench's form
+(shared tasks in place of copies, every run passing as before), documents and records.
 
 Later commits up to 8325076 add records, documents, the views comparison and an ECO
 trial hook, and change no flow stage's result. Commits 699d2f0 and 50b98fe change
 placement, the clock tree, global route and the four-scene sessions (R33), commit 9ac867d
 the ECO's route (R34), and commit 026ed85 the clock slew mends of the tree and
 global-route steps, and commit b62480e the form of the 1PPS constraint (the same required
-times); R35 ran them all. The RTL is that of both releases.
+times); R35 ran them all. Up to commit ee30a7a the RTL is that of releases 1.0 to 1.2.
 
 ## What is closed and what is open
 
@@ -181,12 +196,16 @@ Closed:
 - Constraints for the `func` and `shift` modes ([constraints/](constraints/)), and the
   flow from synthesis to a filled GDS with seal ring ([flow/](flow/)).
 - Own checks, each seen to fail on a bad input (table below).
-- Sign-off (R35, commit b62480e, from an empty folder): `SIGNOFF PASS`, 28 checks:
+- The four RTL mends after release 1.2 (see below), each with a bench case that fails
+  before it and passes after.
+- Sign-off (R36, commit 72cd7fa, from an empty folder): `SIGNOFF PASS`, 28 checks:
   timing on extracted parasitics in both modes at every corner, clock pin slew, routing,
   DRC, LVS, antennas, parasitics, electrical, logic (equivalence, RTL match, structure,
   crossings, gate-level simulation), placement, grid, IR, power, macros, the constraints
   (the 1PPS bound included) and the bench, coverage and mutants. The own checks pass but
-  for utilisation (below).
+  for utilisation (below). R35 signed off release 1.2 the same way.
+- The global-route stage (commit 72cd7fa, R36): buffer chain links removed one a call,
+  and a last hold pass on global-route parasitics that keeps 0.03 ns.
 - Clock pin slew (commit 026ed85, R35): the slew mends of the tree and global-route
   steps give each group of nearby slow pins its own buffer; worst pin 115 ps at the
   typical corner, where R34 had two pins at 164.87 ps.
@@ -197,9 +216,9 @@ Closed:
   port entry. On R34's database the required times at the pad are the same in both
   forms (11.750 ns setup, 0.050 ns hold, at the slow and fast corners); the target
   script checks them on every database and fails on a one-cycle case.
-- Release 1.2 (commit b62480e): its release run on R35's results ended `SIGNOFF PASS`,
-  29 checks (see Release); the release runs of releases 1.0 and 1.1 are described there
-  too.
+- Release 1.3 (commit 72cd7fa): its release run on R36's results ended `SIGNOFF PASS`,
+  29 checks (see Release). Release 1.2 (commit b62480e) ended the same way on R35's; the
+  release runs of releases 1.0 and 1.1 are described there too.
 - Timing views written one corner a session and without the board's driver (R32); the
   writer leaves the constraints' derates out of the arcs (probe in the R32 record).
 - Each clock's insertion delay and skew, in the specification and in the R31 record
@@ -235,19 +254,21 @@ What the closure changed (R23 to R31):
 
 Open (each in [signoff/pending](signoff/pending) with its figure and cause, where
 signoff or the project's checks have a row for it):
-- Utilisation 60.12% against 56% +/- 3 at the locked outline (R35, sign-off's cell area
-  1,076,743 um2; the target script fails on it), missed by three attempts (R20, R23, R25)
+- Utilisation 60.27% against 56% +/- 3 at the locked outline (R36, sign-off's cell area
+  1,081,511 um2; the target script fails on it), missed by three attempts (R20, R23, R25)
   and by R26 to R32 (61.8%): the tree, its balance cells and the hold and setup repair of
   both modes add about three points after placement. The fourth attempt, R33 (commits
-  699d2f0 and 50b98fe), brought it to 60.10% routed; R34 and R35 hold that figure. What
-  is left over the band is mostly the clock tree, the scan-enable tree and the reset
-  trees, which the kit's fanout limit of eight sizes.
-- The scan links keep a hold margin of 0.05 ns before routing, where R31's measurement
-  (`make hold-loss`) shows them losing up to 0.10 ns at the fast corner. R33 missed on
-  two of them by 0.004 ns; R35 holds them by 0.014 ns, the chip's worst hold slack. The
-  ECO repairs such a residue (R34), at the cost of a second detailed route. A margin of
-  0.1 ns, judged at global route in a scratch folder, added 708 hold cells (0.39 points
-  of utilisation), so the margin stays at 0.05 ns.
+  699d2f0 and 50b98fe), brought it to 60.10% routed; R34 and R35 (60.12%, the best
+  figure) hold it, and R36 on the mended RTL reads 60.27%. What is left over the band is
+  mostly the clock tree, the scan-enable tree and the reset trees, which the kit's fanout
+  limit of eight sizes.
+- The scan links keep a hold margin of 0.05 ns on placement parasitics and 0.03 ns in the
+  last pass on global routes, where R31's measurement (`make hold-loss`) shows them
+  losing up to 0.10 ns at the fast corner. R33 missed on two of them by 0.004 ns; R35
+  held them by 0.014 ns, and R36 holds the worst by 0.000137 ns (routing took 0.031 ns
+  from it), the chip's worst hold slack. The ECO repairs such a residue (R34), at the
+  cost of a second detailed route. A margin of 0.1 ns on placement parasitics, judged at
+  global route in a scratch folder, added 708 hold cells (0.39 points of utilisation).
 - Releases 1.0 and 1.1 are not signed off: each release run fails on the 1PPS row
   alone, which an open row cannot pass under `--release`.
 - The flow's own sessions with both modes loaded time every output pad without its
@@ -383,13 +404,12 @@ The full run is:
 
     make signoff
 
-It builds every stage from synthesis to the filled GDS (R35, from an empty folder at
-fourteen threads on fifteen cores: 3 h 59 min, of which global route 21 minutes,
-detailed routing with its antenna rounds 99 minutes and sign-off 77; an ECO residue adds
-a second detailed route, 1 h 49 min in R34; R31, the same way, took
-5 h 59 min), runs `signoff run signoff/loches.toml` with every check, then the own checks
+It builds every stage from synthesis to the filled GDS (R36, from an empty folder at
+fourteen threads on fifteen cores: 2 h 30 min, of which global route 9 minutes,
+detailed routing with its antenna rounds 68 minutes and sign-off 51; R35 took 3 h 59 min
+the same way; an ECO residue adds a second detailed route, 1 h 49 min in R34), runs `signoff run signoff/loches.toml` with every check, then the own checks
 on the final database, and ends with `N passed, N failed`. signoff's verdict would be
-OPEN while each of its failures stands in [signoff/pending](signoff/pending); R35's is
+OPEN while each of its failures stands in [signoff/pending](signoff/pending); R36's is
 PASS. `make signoff SIGNOFF_ARGS=--record` also writes the
 run's figures to runs/signoff.csv, which later runs are compared with.
 
