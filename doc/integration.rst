@@ -372,7 +372,8 @@ R31's netlist read ``BIST_PASS`` as ``0xEF``, so that macro alone fails.
 Open items
 ==========
 
-The design of commit 72cd7fa is signed off (R36). The design of commit b62480e
+The design of commit 72cd7fa is signed off (R36) and is release 1.3, whose release run on
+R36's results ended ``SIGNOFF PASS``. The design of commit b62480e
 (R35) is release 1.2, whose release run on R35's results ended ``SIGNOFF PASS``; its RTL
 has the four faults that commit 72cd7fa mends. Releases 1.0 (commit 2bf64df, run R31)
 and 1.1 (commit 68bfbba, run R32, on R31's layout) are not: in both, the 1PPS output bound
