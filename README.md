@@ -313,8 +313,7 @@ Four faults of release 1.2 were mended in one change of the RTL, each with a ben
 that fails on release 1.2's RTL and passes after the mend (the lines are in each commit):
 - The clock solver's load pass takes two half chips off the half-chip count, so that `m`
   is the code phase of the prompt chip, which the lane keeps two half chips behind the
-  count (commit 502fd4c). Before, every bias was one chip of its band late. Run
-  `code_phase` checks the bias against GNSS time less receiver time with GPS, BeiDou and
+  count (commit 502fd4c). Run `code_phase` checks the bias against GNSS time less receiver time with GPS, BeiDou and
   GLONASS satellites, and the workload and `fe_ppm` runs now take their true code phase
   from the chip on the signal.
 - The APB slave raises no request on the first two `apb_pclk` edges after `apb_presetn`
