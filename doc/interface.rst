@@ -78,14 +78,15 @@ Register map
 
 Every register is 8 bits wide at a 10-bit byte address. A multi-byte value is
 little-endian: the lowest address holds bits ``[7:0]``. Reserved bits read 0 and ignore
-writes. Addresses from ``0x100`` up are unmapped: they read 0, ignore writes and never
-set ``apb_pslverr``.
+writes. Addresses from ``0x100`` up are unmapped: they read 0, ignore writes, never set
+``apb_pslverr`` and answer in the access phase's first cycle.
 
 APB domain
 ----------
 
 These answer in the access phase's first cycle (no wait state), whatever the state of the
-core.
+core. Their read data is taken at the ``apb_pclk`` edge that ends the setup phase, the
+edge at which ``irq`` takes the same ``IRQ_STATUS``.
 
 ========= ============== ==== ======================================================
 Address   Name           Type Contents
@@ -120,13 +121,18 @@ Core domain
 -----------
 
 Every address from ``0x010`` to ``0x0FF`` goes through the handshake to the core.
-An access takes three or four wait states (five for ``0x0A0``), longer for a RAM command
-that waits behind a state swap (about 44 wait states) or, for the range table and the
-measurement store, behind the solver's load pass (about 300 core cycles at 36 channels).
-The first access after ``apb_presetn`` rises takes two more (see Resets). Register writes, clears,
-snapshots and commands take effect when the core raises its acknowledge, and only if the
-request is still up then. Unlisted addresses in
-this range read 0.
+An access takes three or four wait states (up to six for ``0x0A0``, whose fetch takes
+eight core cycles), longer for a RAM command that waits behind a state swap (about 44 wait
+states) or, for the range table and the measurement store, behind the solver's load pass
+(about 300 core cycles at 36 channels). The first access after ``apb_presetn`` rises
+takes two more (see Resets). A RAM command and the fetch of a ``0x0A0`` read start when
+the core takes the request and run to their end even if the request falls; ``RAM_DATA``
+takes a read's result only if the request is still up at that end. Register writes, clears,
+snapshots and the other commands take effect when the core raises its acknowledge, and
+only if the request is still up then. Unlisted addresses in this range read 0.
+
+Every core register resets to 0, except ``EXCLUDED`` (``0xFF`` in each byte) and
+``PULSE_STEP`` (2,395,531,717); ``BIST_PASS`` reads 0 until a BIST has finished.
 
 ========= ===================== ==== ==================================================
 Address   Name                  Type Contents
@@ -157,7 +163,8 @@ Address   Name                  Type Contents
 ``0x022`` ``CODE_K1``           RW   5 bits
 ``0x023`` ``CODE_K2``           RW   5 bits
 ``0x024`` ``CHANNEL_COMMAND``   WO   ``[5:0]`` channel, ``[7:6]``: 1 arm, 2 disable;
-                                     other values and channels from 36 up do nothing
+                                     other values and channels from 36 up do nothing;
+                                     reads 0
 ``0x028`` ``CHANNEL_ACTIVE``    RO   64 bits, bit ``c`` for channel ``c``
 ``0x030`` ``CHANNEL_ARMED``     RO   64 bits
 ``0x038`` ``CHANNEL_MISSED``    W1C  64 bits, sticky
@@ -165,11 +172,13 @@ Address   Name                  Type Contents
                                      bits it needs
 ``0x042`` ``RAM_COMMAND``       WO   ``[1:0]`` RAM (0 state, 1 loop filter, 2 range
                                      table, 3 measurement store), bit 2: 1 write,
-                                     0 read. The transfer ends once the access is done
+                                     0 read. The transfer ends once the access is done;
+                                     reads 0
 ``0x048`` ``RAM_DATA``          RW   64 bits: write data, and the result of a read
 ``0x050`` ``EPOCH_CONTROL``     RW   write: bit 0 or 1 sets the ready flag of epoch 0
-                                     or 1, bit 4 or 5 clears it; read: bits 0 and 1 are
-                                     the ready flags
+                                     or 1, bit 4 or 5 clears it, and a write that sets
+                                     and clears one flag clears it; read: bits 0 and 1
+                                     are the ready flags
 ``0x052`` ``EPOCH0_TAG``        RW   16 bits: the tick block (low 16 bits) of epoch 0
 ``0x054`` ``EPOCH1_TAG``        RW   16 bits
 ``0x058`` ``BIAS_PREDICTED``    RW   48 bits, 2^-32 ms; the solver rewrites it after
@@ -191,7 +200,8 @@ Address   Name                  Type Contents
 ``0x0A4`` ``FIFO_COUNT``        RO   10 bits: entries in the FIFO
 ``0x0A8`` ``PULSE_SECONDS``     RO   32 bits; reading ``0x0A8`` snapshots
 ``0x0AC`` ``PULSE_STEP``        RO   32 bits, 2^-48 ms per core cycle, read live
-``0x0B0`` ``BIST_CONTROL``      RW   write bit 0: start; read bit 0 busy, bit 1 done
+``0x0B0`` ``BIST_CONTROL``      RW   write bit 0: start, ignored while a BIST runs;
+                                     read bit 0 busy, bit 1 done
 ``0x0B1`` ``BIST_PASS``         RO   a pass bit per macro: 0 to 2 the GPS, BeiDou and
                                      GLONASS rings, 3 state RAM, 4 loop filter, 5 dump
                                      FIFO, 6 range table, 7 measurement store
@@ -261,8 +271,11 @@ Access right after ``core_rst_n`` rises         ``apb_pslverr`` while ``CORE_STA
                                                 one ``core_clk`` cycle after the
                                                 synchroniser; then served normally
 ``apb_presetn`` low during a core access        the request falls; the core drops it, or has
-                                                completed it (a write may have been made);
-                                                the next access is served normally and
+                                                completed it (a write may have been made).
+                                                A RAM command or ``0x0A0`` fetch that the
+                                                core has begun runs to its end (a RAM write
+                                                is made), and the next access waits for it.
+                                                The next access is served normally and
                                                 returns its own data, for any low time
 Access in the first cycle after ``apb_presetn`` accepted and served normally, with two
 rises                                           more wait states than usual; if the core is

@@ -207,7 +207,10 @@ A sample code ``s[1:0]`` has the value ``(s[1] ? -1 : +1) * (s[0] ? 3 : 1)``. A 
 sample is the four bits ``{i[1:0], q[1:0]}``.
 
 The capture unit registers the twelve data pins on each ``fe_clk`` rising edge. A sample
-counter ``n`` (11 bits, from 0 after reset) numbers the samples. Sample ``n`` goes into
+counter ``n`` (11 bits) numbers the samples. Sample 0 is registered on the third ``fe_clk``
+rising edge after ``core_rst_n`` rises, or on the fourth when the release meets the first
+edge. A sample's time is the ``fe_clk`` rising edge that registers it, one ``fe_clk``
+period after the edge that presents it. Sample ``n`` goes into
 bits ``[4k+3:4k]`` of word ``n[10:2]`` of its band's ring, with ``k = n[1:0]``, and the
 word is written once its fourth sample is in. The 10-bit count of written words crosses
 to the core in Gray code. A word is readable by the core once the count shows it.
@@ -227,6 +230,13 @@ Blocks are numbered from 0 after reset. Block ``b`` holds samples ``1024 b`` to
 rounds ``r`` = 0 to 5. Each round reads the block's 256 words from all three rings in step
 and presents one sample per cycle for 1,024 cycles.
 
+The last word is written on the ``fe_clk`` edge after the one that registers the block's
+last sample. The written count then passes the two-flop crossing and the count register,
+and the block's first swap cycle begins three core cycles after the first ``core_clk``
+edge that samples the new count. A block therefore starts 86.6 to 95.1 ns, at most 12 core
+cycles, after the edge that registers its last sample, which is the edge that presents
+the next block's first sample.
+
 Before round 0 the swap loads the round's channels into the lanes. Between rounds it
 stores the finished channels and loads the next ones. After round 5 it stores the last
 channels. The core then waits for the next block. ``block_cycles`` counts from the first
@@ -243,17 +253,23 @@ the last loaded word. Host commands and the loop engine's rate writes pass throu
 same two stages.
 
 A ring overrun occurs when the writer reaches the first word of block ``b + 2`` before the
-core has finished reading block ``b``. The core then sets the sticky ``overrun`` status
-and interrupt source, abandons that block (no write-back, no dump, no measurement for its
+core has finished reading block ``b``. It arises only with ``core_clk`` far below its
+rating against ``fe_clk``: at the rated clocks the schedule takes 6,560 of the 7,351
+cycles of a block period at six lanes (bench ``workload``) and, at 60 swap cycles a lane
+per block, about 6,800 at ten. The core then sets the sticky ``overrun`` status and
+interrupt source, abandons that block (no write-back, no dump, no measurement for its
 remaining rounds) and resumes at the newest complete block. The block count still
 advances by one for every block written, so sample indices stay exact.
 
-The overrun is detected from the word count up to the last ring read of round 5.
-Accesses already issued complete and no new one is issued; finished rounds stay written
-back, and the lanes' dump latches are cleared. Processing resumes at the block before the
-newest complete one, and the receiver time advances once for every skipped block. If the
-block before a tick is abandoned, that tick is lost: there is no solve, and the due time
-moves on by ``P``.
+The overrun is detected from the word count up to the last ring read of round 5. The
+sequencer issues no swap access from then on, also between the four stores of one lane;
+accesses already issued complete, and the lanes' dump latches are cleared. Rounds whose
+swap-out had ended stay written back, but a channel of the round being swapped out may
+keep some words from the abandoned block and the others from the block before, for
+example word 1 from one and word 2 from the other, and then track half a chip off. The
+host reloads its active channels after an overrun. The receiver time advances once for
+every skipped block. If the block before a tick is abandoned, that tick is lost: there
+is no solve, and the due time moves on by ``P``.
 
 If the ring word count does not change for 256 core cycles, the sample-clock watchdog
 raises the ``sample_lost`` status, and sets its interrupt source on the rising edge. The
@@ -468,8 +484,9 @@ rate that the lane used in that round. Word 0 is written at swap-out, and is all
 a channel that was not active through its round. Band 3 is reported as 0.
 
 The tick's time stamp is the core time counter and the time-pulse phase, both latched on
-the block flag of the tick block. The last measurement is stored at most one block
-schedule after the tick sample reaches the pins, and the solver starts on the next cycle.
+the block flag of the tick block. The last measurement is stored at most 12 core cycles
+(the block start, see Block schedule) plus one block schedule after the edge that
+presents the tick sample at the pins, and the solver starts on the next cycle.
 
 Starting and stopping ticks
 ---------------------------
@@ -612,15 +629,22 @@ and the unit steers:
    ``step = ((G - G_prev) << 16) / (C - C_prev)``, unsigned and truncated, kept only if
    it fits 32 bits and both differences are positive.
 
+The phase steps about 44 core cycles after a valid solution is published: four two-cycle
+adder steps and a 32-step divide come before it.
+
 Because W is a multiple of 1,000 ms, the phase step is unaffected by the wrap of ``rx_ms``.
 For the one pair of ticks that straddles the wrap, ``G - G_prev`` is negative, so the
 step keeps its value until the next pair.
 
 An invalid solution leaves the phase and step alone, so the pulse holds its last rate.
-The latched phase is the value of the cycle before the stamp, so the pulse follows GNSS
-time by 1 to 2 core cycles (the testbench measured 11 to 13 ns) plus the pad delay, which
-the board calibrates. With ``fe_clk`` off nominal by a few ppm, the pulse edge stays within
-50 ns of the GNSS second from the second valid solution on.
+The latched phase is the value of the cycle before the stamp, so the phase follows GNSS
+time by 1 to 2 core cycles, with a sample's time taken at the edge that registers it (see
+Samples and capture). ``pps_out`` rises on the first ``core_clk`` edge at which the phase has reached
+the second, so between 1 and 3 core cycles (8.5 to 25.5 ns) after the GNSS second, plus
+the pad-to-pad delay from ``core_clk`` to ``pps_out``, which the board calibrates. The
+bench run ``fe_ppm`` reads 6.8 ns with its solved bias 1.6 ns over the true one. With
+``fe_clk`` off nominal by a few ppm, the pulse edge stays within 50 ns of the GNSS second
+from the second valid solution on.
 
 APB and the core handshake
 ==========================
@@ -715,20 +739,21 @@ against 7,351 cycles per block period (1,024 / 16.368 MHz x 117.5 MHz), so the r
 Tick to solution
 ----------------
 
-The last measurement is stored at most one block schedule after the tick sample reaches
-the pins: the block before the tick is complete when the tick sample arrives, plus the
-two-flop word-count crossing. The solver is serial by nature, since each pass needs the
+The block before the tick starts at most 12 core cycles after the edge that presents the
+tick sample at the pins (see Block schedule), and its last measurement is stored within
+one block schedule of that. The solver is serial by nature, since each pass needs the
 mean of the pass before. It spends 8 cycles a channel in the load pass and 3 in each
-statistic pass through one shared multiplier, with two 32-cycle divides after each pass::
+statistic pass through one shared multiplier, with two 32-cycle divides after each pass.
+With three exclusions::
 
-    solver:            20 x CHANNELS + 280 = 1,000 cycles at 36 channels, 1,480 at 60
-    tick to readable:  7 (crossing) + 6,774 + 1,000 = 7,781 cycles at 6 lanes
+    solver:            20 x CHANNELS + 307 = 1,027 cycles at 36 channels, 1,507 at 60
+    tick to readable:  12 (block start) + 6,774 + 1,027 = 7,813 cycles at 6 lanes
 
 against 2,350 and 9,987 cycles (85 us).
 
 The 85 us read is counted from the programmed time as well as from the tick sample. Since
 the tick sample is never after the programmed time, the solution is readable within
-7,775 cycles of the programmed time too, and up to 7,351 cycles (one block) earlier than
+7,813 cycles of the programmed time too, and up to 7,351 cycles (one block) earlier than
 that. With the tick on the first block at or after the programmed time, the wait for the
 boundary could add up to one block and reach about 15,100 cycles.
 

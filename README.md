@@ -293,6 +293,14 @@ signoff or the project's checks have a row for it):
   tick as that block starts (specification, "Starting and stopping ticks").
 - `TICK_PERIOD` is written a byte at a time, so a period of 256 ms or more written from
   zero starts with the low byte's value for its first period.
+- A ring overrun stops a swap under way at once, so a channel of the round being swapped
+  out may keep words from two blocks and track half a chip off; the host reloads its
+  active channels after an overrun (specification, "Block schedule"). An overrun needs
+  `core_clk` far below its rating against `fe_clk`.
+- The 1PPS edge comes 1 to 3 core cycles after the GNSS second before the pad-to-pad
+  delay. The cycles vary with the phase of `core_clk` against `fe_clk` at the tick and
+  against the second, so a spread of two core cycles (17 ns) stays after the board's
+  calibration (specification, "Time pulse").
 
 ## RTL freeze
 
