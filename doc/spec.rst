@@ -233,9 +233,10 @@ and presents one sample per cycle for 1,024 cycles.
 The last word is written on the ``fe_clk`` edge after the one that registers the block's
 last sample. The written count then passes the two-flop crossing and the count register,
 and the block's first swap cycle begins three core cycles after the first ``core_clk``
-edge that samples the new count. A block therefore starts 86.6 to 95.1 ns, at most 12 core
-cycles, after the edge that registers its last sample, which is the edge that presents
-the next block's first sample.
+edge that samples the new count. A block therefore starts 86.6 to 95.1 ns after the edge
+that registers its last sample, which is the edge that presents the next block's first
+sample, and one core cycle later when the crossing takes the count's change an edge late:
+at most 13 core cycles.
 
 Before round 0 the swap loads the round's channels into the lanes. Between rounds it
 stores the finished channels and loads the next ones. After round 5 it stores the last
@@ -484,7 +485,7 @@ rate that the lane used in that round. Word 0 is written at swap-out, and is all
 a channel that was not active through its round. Band 3 is reported as 0.
 
 The tick's time stamp is the core time counter and the time-pulse phase, both latched on
-the block flag of the tick block. The last measurement is stored at most 12 core cycles
+the block flag of the tick block. The last measurement is stored at most 13 core cycles
 (the block start, see Block schedule) plus one block schedule after the edge that
 presents the tick sample at the pins, and the solver starts on the next cycle.
 
@@ -739,7 +740,7 @@ against 7,351 cycles per block period (1,024 / 16.368 MHz x 117.5 MHz), so the r
 Tick to solution
 ----------------
 
-The block before the tick starts at most 12 core cycles after the edge that presents the
+The block before the tick starts at most 13 core cycles after the edge that presents the
 tick sample at the pins (see Block schedule), and its last measurement is stored within
 one block schedule of that. The solver is serial by nature, since each pass needs the
 mean of the pass before. It spends 8 cycles a channel in the load pass and 3 in each
@@ -747,13 +748,13 @@ statistic pass through one shared multiplier, with two 32-cycle divides after ea
 With three exclusions::
 
     solver:            20 x CHANNELS + 307 = 1,027 cycles at 36 channels, 1,507 at 60
-    tick to readable:  12 (block start) + 6,774 + 1,027 = 7,813 cycles at 6 lanes
+    tick to readable:  13 (block start) + 6,774 + 1,027 = 7,814 cycles at 6 lanes
 
 against 2,350 and 9,987 cycles (85 us).
 
 The 85 us read is counted from the programmed time as well as from the tick sample. Since
 the tick sample is never after the programmed time, the solution is readable within
-7,813 cycles of the programmed time too, and up to 7,351 cycles (one block) earlier than
+7,814 cycles of the programmed time too, and up to 7,351 cycles (one block) earlier than
 that. With the tick on the first block at or after the programmed time, the wait for the
 boundary could add up to one block and reach about 15,100 cycles.
 
