@@ -641,8 +641,9 @@ An invalid solution leaves the phase and step alone, so the pulse holds its last
 The latched phase is the value of the cycle before the stamp, so the phase follows GNSS
 time by 1 to 2 core cycles, with a sample's time taken at the edge that registers it (see
 Samples and capture). ``pps_out`` rises on the first ``core_clk`` edge at which the phase has reached
-the second, so between 1 and 3 core cycles (8.5 to 25.5 ns) after the GNSS second, plus
-the pad-to-pad delay from ``core_clk`` to ``pps_out``, which the board calibrates. The
+the second, so between 1 and 3 core cycles (8.5 to 25.5 ns) after the GNSS second, one
+cycle more when the block flag's crossing takes it an edge late, plus the pad-to-pad delay
+from ``core_clk`` to ``pps_out``, which the board calibrates. The
 bench run ``fe_ppm`` reads 6.8 ns with its solved bias 1.6 ns over the true one. With
 ``fe_clk`` off nominal by a few ppm, the pulse edge stays within 50 ns of the GNSS second
 from the second valid solution on.
