@@ -237,7 +237,8 @@ synchronisers are bypassed, and the tester holds both resets released while it s
 The 1PPS edge follows GNSS time by the pad-to-pad delay from the ``core_clk`` input to the
 ``pps_out`` output plus 1 to 3 core cycles ("Loches-GTR specification", section "Time
 pulse"), which vary with the phase of ``core_clk`` against ``fe_clk`` at the tick and
-against the second. The board calibrates the delay and the cycles' mean once. Only the slow corner has a limit (12 ns). ``make pps-corners`` measures every corner
+against the second. The board calibrates the delay and the cycles' mean once. Only the
+slow corner has a limit (12 ns). ``make pps-corners`` measures every corner
 on R36's final database with that corner's Liberty and SPEF, the 10 pF load and the 5%
 derate:
 

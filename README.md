@@ -300,7 +300,8 @@ signoff or the project's checks have a row for it):
 - The 1PPS edge comes 1 to 3 core cycles after the GNSS second before the pad-to-pad
   delay. The cycles vary with the phase of `core_clk` against `fe_clk` at the tick and
   against the second, so a spread of two core cycles (17 ns), three when the block
-  flag's crossing resolves late, stays after the board's calibration (specification, "Time pulse").
+  flag's crossing resolves late, stays after the board's calibration (specification,
+  "Time pulse").
 
 ## RTL freeze
 
