@@ -640,13 +640,13 @@ step keeps its value until the next pair.
 An invalid solution leaves the phase and step alone, so the pulse holds its last rate.
 The latched phase is the value of the cycle before the stamp, so the phase follows GNSS
 time by 1 to 2 core cycles, with a sample's time taken at the edge that registers it (see
-Samples and capture). ``pps_out`` rises on the first ``core_clk`` edge at which the phase has reached
-the second, so between 1 and 3 core cycles (8.5 to 25.5 ns) after the GNSS second, one
-cycle more when the block flag's crossing takes it an edge late, plus the pad-to-pad delay
-from ``core_clk`` to ``pps_out``, which the board calibrates. The
-bench run ``fe_ppm`` reads 6.8 ns with its solved bias 1.6 ns over the true one. With
-``fe_clk`` off nominal by a few ppm, the pulse edge stays within 50 ns of the GNSS second
-from the second valid solution on.
+Samples and capture). ``pps_out`` rises on the first ``core_clk`` edge at which the phase
+has reached the second, so between 1 and 3 core cycles (8.5 to 25.5 ns) after the GNSS
+second, one cycle more when the block flag's crossing takes it an edge late, plus the
+pad-to-pad delay from ``core_clk`` to ``pps_out``, which the board calibrates. The bench
+run ``fe_ppm`` reads 6.8 ns with its solved bias 1.6 ns over the true one. With ``fe_clk``
+off nominal by a few ppm, the pulse edge stays within 50 ns of the GNSS second from the
+second valid solution on.
 
 APB and the core handshake
 ==========================
@@ -657,12 +657,14 @@ Every other address goes through the handshake:
 #. In the access phase the slave holds address, direction and write data, and raises
    ``request``. ``apb_pready`` stays low.
 #. The core sees ``request`` through two flops, performs the access, registers the read
-   data and raises ``acknowledge``. It commits a write only if ``request`` is still high
-   when it raises ``acknowledge``.
+   data and raises ``acknowledge``. It commits a register write only if ``request`` is
+   still high when it raises ``acknowledge``; a RAM command or FIFO fetch that it has
+   begun runs to its end whatever ``request`` does.
 #. The slave sees ``acknowledge`` through two flops, ends the transfer with the read data,
    and drops ``request``. It raises no new request until it sees ``acknowledge`` low.
 #. The core drops ``acknowledge`` when it sees ``request`` low. It abandons a request
-   whose line falls before its acknowledge rises.
+   whose line falls before its acknowledge rises, once a RAM command or fetch that it
+   has begun has ended.
 
 The slave loads address, direction and write data as it raises ``request``, and they stay
 until the next request rises.
