@@ -124,12 +124,13 @@ Every address from ``0x010`` to ``0x0FF`` goes through the handshake to the core
 An access takes three or four wait states (up to six for ``0x0A0``, whose fetch takes
 eight core cycles), longer for a RAM command that waits behind a state swap (about 44 wait
 states) or, for the range table and the measurement store, behind the solver's load pass
-(about 300 core cycles at 36 channels). The first access after ``apb_presetn`` rises
-takes two more (see Resets). A RAM command and the fetch of a ``0x0A0`` read start when
-the core takes the request and run to their end even if the request falls; ``RAM_DATA``
-takes a read's result only if the request is still up at that end. Register writes, clears,
-snapshots and the other commands take effect when the core raises its acknowledge, and
-only if the request is still up then. Unlisted addresses in this range read 0.
+(about 300 core cycles at 36 channels). An access in the first cycle after
+``apb_presetn`` rises takes two more, one in the second cycle one more (see Resets). A RAM
+command and the fetch of a ``0x0A0`` read start when the core takes the request and run to
+their end even if the request falls; ``RAM_DATA`` takes a read's result only if the
+request is still up at that end. Register writes, clears, snapshots and the other commands
+take effect when the core raises its acknowledge, and only if the request is still up
+then. Unlisted addresses in this range read 0.
 
 Every core register resets to 0, except ``EXCLUDED`` (``0xFF`` in each byte) and
 ``PULSE_STEP`` (2,395,531,717); ``BIST_PASS`` reads 0 until a BIST has finished.

@@ -256,11 +256,11 @@ same two stages.
 A ring overrun occurs when the writer reaches the first word of block ``b + 2`` before the
 core has finished reading block ``b``. It arises only with ``core_clk`` far below its
 rating against ``fe_clk``: at the rated clocks the schedule takes 6,560 of the 7,351
-cycles of a block period at six lanes (bench ``workload``) and, at 60 swap cycles a lane
-per block, about 6,800 at ten. The core then sets the sticky ``overrun`` status and
-interrupt source, abandons that block (no write-back, no dump, no measurement for its
-remaining rounds) and resumes at the newest complete block. The block count still
-advances by one for every block written, so sample indices stay exact.
+cycles of a block period at six lanes and, at 60 swap cycles a lane per block, about
+6,800 at ten. The core then sets the sticky ``overrun`` status and interrupt source,
+abandons that block (no write-back, no dump, no measurement for its remaining rounds) and
+resumes at the newest complete block. The block count still advances by one for every
+block written, so sample indices stay exact.
 
 The overrun is detected from the word count up to the last ring read of round 5. The
 sequencer issues no swap access from then on, also between the four stores of one lane;
@@ -643,10 +643,9 @@ time by 1 to 2 core cycles, with a sample's time taken at the edge that register
 Samples and capture). ``pps_out`` rises on the first ``core_clk`` edge at which the phase
 has reached the second, so between 1 and 3 core cycles (8.5 to 25.5 ns) after the GNSS
 second, one cycle more when the block flag's crossing takes it an edge late, plus the
-pad-to-pad delay from ``core_clk`` to ``pps_out``, which the board calibrates. The bench
-run ``fe_ppm`` reads 6.8 ns with its solved bias 1.6 ns over the true one. With ``fe_clk``
-off nominal by a few ppm, the pulse edge stays within 50 ns of the GNSS second from the
-second valid solution on.
+pad-to-pad delay from ``core_clk`` to ``pps_out``, which the board calibrates. With
+``fe_clk`` off nominal by a few ppm, the pulse edge stays within 50 ns of the GNSS second
+from the second valid solution on.
 
 APB and the core handshake
 ==========================

@@ -19,10 +19,9 @@ around them.*
 **Status: signed off at commit 72cd7fa (run R36, `SIGNOFF PASS`), with the worst hold
 slack at +0.000137 ns on one scan link; utilisation, the project's own target, stays open
 at 60.27% against 56% +/- 3.** Commit 72cd7fa holds the RTL that mends four faults of
-release 1.2 (see RTL changes after release 1.2). Release 1.3 (git tag `release-1.3`) is
-that design, and its release run ended `SIGNOFF PASS` (see Release). Release 1.2 (commit
-b62480e, R35) is signed off too but carries the four faults; releases 1.0 and 1.1 are
-not signed off.
+release 1.2. Release 1.3 (git tag `release-1.3`) is that design, and its release run
+ended `SIGNOFF PASS` (see Release). Release 1.2 (commit b62480e, R35) is signed off too
+but carries the four faults; releases 1.0 and 1.1 are not signed off.
 
 R36 ([runs/r36_final_run.rst](runs/r36_final_run.rst)) is one uninterrupted `make signoff
 SIGNOFF_ARGS=--record FLOW_JOBS=14 JOBS=12` in a clean checkout of commit 72cd7fa with an
@@ -315,25 +314,6 @@ in its commit:
   test mode (review R12).
 - The time pulse's phase accumulator is a carry-select adder, and the solver's multiplier
   takes the free clock, which removes a second gating level.
-
-## RTL changes after release 1.2
-
-Four faults of release 1.2 were mended in one change of the RTL, each with a bench case
-that fails on release 1.2's RTL and passes after the mend (the lines are in each commit):
-- The clock solver's load pass takes two half chips off the half-chip count, so that `m`
-  is the code phase of the prompt chip, which the lane keeps two half chips behind the
-  count (commit 502fd4c). Run `code_phase` checks the bias against GNSS time less receiver time with GPS, BeiDou and
-  GLONASS satellites, and the workload and `fe_ppm` runs now take their true code phase
-  from the chip on the signal.
-- The APB slave raises no request on the first two `apb_pclk` edges after `apb_presetn`
-  rises, so a late acknowledge of a transfer cut by a short APB reset cannot answer the
-  next access (commit d65b0cd). The `resets` run sweeps the reset's fall over the core's
-  commit window with a reset low over one edge and over none.
-- A start of ticks whose first tick block would begin less than three blocks on takes
-  its first tick a period later, so `NEXT_TICK_BLOCK` is the tick block from the write on
-  and the tick sample never follows the programmed time; a restart inside the block
-  before a stopped schedule's tick no longer lets that tick's step move the new schedule
-  (commit 3bd7207). Run `tick_writes` and the tick-schedule bench cover both.
 
 ## Own checks
 
