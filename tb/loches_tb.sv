@@ -1206,6 +1206,9 @@ module loches_tb;
     deadline = 3.5e6;
     gps_scene(16368 * 6, 64, 32'h5EED_0FE5, 1.0 + 3.0e-6);
     bring_up();
+    // The phase counts from zero at reset and, before any solution, has run well under a second.
+    read_bytes(PULSE_SECONDS, 4, value);
+    expect_value("PULSE_SECONDS before any solution", value[31:0], 0);
     write_register(IRQ_ENABLE, 8'h01 << SOLUTION);
     start_ticks_now(1, first_tick);
     calibration_begin(2);
@@ -1278,6 +1281,18 @@ module loches_tb;
       end
     end
 
+    // The run ends within its 3.5 ms deadline, so GNSS time, from -3.5 ms on, never lies 500 ms
+    // from the phase, which counts from zero at reset. Each steer then moves the phase to GNSS
+    // time itself rather than to another second, and PULSE_SECONDS reads the whole seconds of
+    // GNSS time: all ones (-1) from the first steer up to the GNSS second, and 0 after it.
+    if ($realtime > target_second - 20000.0) begin
+      fail($sformatf("the second solution ends at %t, too close to the GNSS second to read PULSE_SECONDS before it",
+                     $realtime));
+    end else begin
+      read_bytes(PULSE_SECONDS, 4, value);
+      expect_value("PULSE_SECONDS between the first steer and the GNSS second", value[31:0], 32'hFFFF_FFFF);
+    end
+
     wait_until(target_second + 20000.0);
     if (pps_rise_time.size() != 1) begin
       fail($sformatf("pps_out rose %0d times; once was expected, at %t", pps_rise_time.size(), target_second));
@@ -1294,7 +1309,7 @@ module loches_tb;
       fail("pps_out is low 20 us after the GNSS second");
     end
     read_bytes(PULSE_SECONDS, 4, value);
-    note($sformatf("PULSE_SECONDS %0d after the GNSS second", value[31:0]));
+    expect_value("PULSE_SECONDS after the GNSS second", value[31:0], 0);
   endtask
 
   // CODE PHASE ON THE SIGNAL
