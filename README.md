@@ -377,6 +377,13 @@ No test at the pins can show the five that remain:
   cycle the store register behind its clock gate holds the reset state either way, and
   the sequencer reads the flag only in drain states that it does not reach.
 
+One fault outside the draw has its own check. The fe_ppm run reads `PULSE_SECONDS` before
+any solution (0), between the first steer and the GNSS second (all ones, since the steer
+moves the phase back across zero to GNSS time) and after the GNSS second (0). With the
+condition that steps the seconds count in `time_pulse` inverted, so that the count steps on
+every cycle but a wrap, all three checks fail (commit f92c107, run by hand on a copy of the
+RTL); the unchanged RTL passes them.
+
 ## Running it
 
 The test command, which CI runs, is:
